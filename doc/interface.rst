@@ -288,7 +288,7 @@ Settings and counters
    * - 0x05
      - phase gain shift
      - 4
-     - 2
+     - 0
      - proportional gain of the carrier loop, K1
    * - 0x06
      - frequency gain shift
@@ -347,9 +347,9 @@ word of every record with ``obs_last``.
    * - [18:16]
      - error record: {short, long, framing}; otherwise zero
    * - [15:0]
-     - observable and error records: block number (the value of the blocks
-       counter before this block was counted, modulo 65536); responses:
-       {opcode, index} as received
+     - observable and error records: block number, a count of accepted
+       blocks before this one that wraps at 65536 and returns to zero with
+       the counters; responses: {opcode, index} as received
 
 Observable record
 ~~~~~~~~~~~~~~~~~

@@ -121,12 +121,12 @@ to 31 are the signal's previous block and 32 to 63 the current one. The
 previous half is zero after a core reset and after a flagged block of the
 signal.
 
-The taper is a Hann window offset by half a sample, so that both ends are
-non-zero and it is symmetric, w[n] = w[63-n]::
+The taper is a Hann window offset by half a sample, so that it is symmetric,
+w[n] = w[63-n]::
 
    w[n] = round(256 * (0.5 - 0.5 * cos(2 * pi * (n + 0.5) / 64)))
 
-w is 9 bits unsigned, from 1 at the ends to 256 in the middle. The tapered
+w is 9 bits unsigned, from 0 at the ends to 256 in the middle. The tapered
 point p[n] = x[n] * w[n] is exact in 17 bits and is sign-extended to the
 FFT's 24 bits.
 

@@ -1,0 +1,269 @@
+Sulafat-TRK reference model
+===========================
+
+The reference model (``model/trk_model.py``) computes, from a stimulus of
+residual beats, every observable record, error record and response that the
+design must deliver. It is written from the Sulafat-TRK interface and the
+Sulafat-TRK specification (Arithmetic, Track table), not from the RTL, and the
+testbench compares the design with it word for word. The case generator
+(``model/gen_cases.py``) builds the stimuli, runs the model and writes the case
+files in ``tests/cases``.
+
+Organization
+------------
+
+The model follows the units of the design, with one function or method for
+each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - part
+     - what it does
+   * - ``Tracker.run``
+     - the input unit: works out the cycle in which each beat is taken, frames
+       blocks and packets, flags malformed blocks, counts stray beats
+   * - ``Tracker.execute``
+     - the configuration unit: settings, counters and responses
+   * - ``Tracker.close_block``
+     - window, taper, ``fft64``, ``power``, ``leaky_sum`` and ``find_peaks``
+   * - ``run_lane``
+     - NCO, counter-rotation, integration and the carrier loop of one slot
+   * - ``associate``
+     - match, misses and deaths, merges, ageing, births and ranks
+   * - ``Tracker.track_side``
+     - generation snapshots, lane write-backs, association writes and track
+       reads, in cycle order
+   * - ``Block.record``, ``Packet.response``
+     - the record and response words
+
+The FFT is coded exactly as the index split of the specification, with
+rounding only at the two twiddle multipliers, so it gives the same bits as
+the pipelined FFT whatever order the hardware computes in. Everything is done
+on Python integers, and numpy is used only to synthesize signals and in the
+tests.
+
+What it covers
+--------------
+
+The model is bit-exact for the contents and the order of two streams: the
+observable and error records, in block order, and the responses, in packet
+order. It does not model how the two streams interleave at the observable
+port, the latency, ``obs_ready`` or the FIFO, so the testbench splits the
+port's words by header type and checks the timing itself. It always starts
+from the state after a core reset and its dropped-records counter stays at
+zero.
+
+Timing
+------
+
+Only the generation rule makes results depend on timing. The model therefore
+works out the cycle at which every beat is taken, counting from the start of
+the stimulus, with these rules.
+
+* A beat is offered ``gap`` cycles after the previous beat was taken (the
+  first one ``gap`` cycles after the start).
+* A beat that opens a block or packet, or a stray beat, is taken no earlier
+  than 33 cycles after the last beat of the previous block. Every other beat
+  is taken when it is offered.
+* Nothing else holds ``res_ready`` low. This is exact when ``obs_ready`` is
+  high and no response waits for the FIFO.
+
+Events on the track table then happen at fixed distances from the block's
+beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - cycle
+     - constant
+   * - generation and birth-bin snapshot
+     - first beat taken
+     -
+   * - lane write-back (dropped if the generation moved)
+     - last beat + 16
+     - ``LANE_WRITE``
+   * - association writes status and generations
+     - last beat + 126
+     - ``ASSOC_WRITE``
+   * - track read samples the table
+     - packet's last beat + 1
+     -
+
+A snapshot in the same cycle as an association write still sees the old
+generation. The design's exact cycles may differ from these constants, so the
+generator runs every case again with ``ASSOC_WRITE`` at 104 and 134,
+``LANE_WRITE`` at 1 and 32, and with random extra stalls where the testbench
+or the design may add them. It stops with an error if any record or response
+changes. Every case is therefore valid for any design whose association
+writes between +104 and +134 and whose lanes write back within 32 cycles.
+
+The stalls tried depend on the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stalls
+     - where
+   * - packet
+     - up to 40 cycles before the first beat after a packet
+   * - opening
+     - as above, and up to 40 cycles before any first beat
+   * - any
+     - as above, and up to 300 cycles before any beat
+   * - none
+     - only the constants are varied
+
+Case files
+----------
+
+Each case has three files, each starting with a comment line that says it is
+generated, then one hexadecimal word per line for ``$readmemh``. The first
+word is the number of words that follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - file
+     - words
+   * - ``NAME.stim``
+     - one 40-bit word per beat: [39:24] idle cycles before the beat is
+       offered, [23] ``res_packet``, [22] ``res_last``, [21] ``res_first``,
+       [20] zero, [19:16] ``res_signal``, [15:8] ``res_i``, [7:0] ``res_q``
+   * - ``NAME.rec``
+     - the observable and error records (types 0x1 and 0x2), in block order
+   * - ``NAME.rsp``
+     - the responses (types 0x3 and 0x4), in packet order
+
+A gap of zero offers the beat in the cycle after the previous transfer.
+
+Signals
+~~~~~~~
+
+Every signal is a sum of a few rays plus noise. A ray is a complex tone with
+an amplitude, a Doppler position in FFT bins (1024 NCO units per bin), a drift
+in bins per block and a start phase, and it may start and stop at given
+blocks. Sample n of a signal (counted over its own blocks) is
+
+.. math::
+
+   x[n] = \sum_{\text{rays}} A \, e^{j(\phi + 2\pi (b\,n + d\,n^2/64)/64)}
+          + \sigma (g_I + j g_Q)
+
+with the Gaussian noise g drawn from numpy's ``default_rng`` seeded by (case
+seed, signal, block), so a block does not depend on the ones before it. I and
+Q are rounded and clipped to 8 bits. Ordinary signals have two or three rays
+at least six bins apart, within 0.2 bin of a bin centre, with amplitudes
+from 28 up to 110 divided by the ray count, drifts up to 0.02 bin per block
+and a noise of 3 LSB.
+
+Cases
+~~~~~
+
+Every case starts from reset settings. The figures below are for the default
+seed, 2026, with each case's generator seeded by (seed, CRC-32 of its name).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 47 8 8 10 10
+
+   * - case
+     - traffic
+     - stalls
+     - beats
+     - records (words)
+     - responses
+   * - workload
+     - 16 signals with two or three rays, 10 blocks each, in a fixed
+       interleaved order with no gaps
+     - any
+     - 5120
+     - 160 (2080)
+     - 0
+   * - packets
+     - setting writes and reads, track reads, bad packets of every kind,
+       stray beats and a counter clear, between rounds of 4 signals
+     - opening
+     - 1017
+     - 28 (364)
+     - 60
+   * - malformed
+     - short, long, repeated-first, signal-change and packet-beat blocks,
+       stray beats, then good blocks of the same signals
+     - opening
+     - 555
+     - 19 (163)
+     - 3
+   * - onesignal
+     - one signal back to back (gate 0, leak shift 1, frequency gain shift 4)
+       with 6 births, 3 merges and 2 deaths, then track reads of every slot
+     - packet
+     - 806
+     - 24 (312)
+     - 19
+   * - gaps
+     - pauses of 60 to 200 cycles inside blocks of one signal among 5 others,
+       and one signal back to back with idle cycles in every block
+     - none
+     - 1216
+     - 38 (494)
+     - 0
+   * - backpressure
+     - 8 signals, 10 rounds, reads every second round
+     - any
+     - 2570
+     - 80 (1040)
+     - 5
+   * - obsfull
+     - 8 signals, then reads, a setting write and a round of single tones
+     - any
+     - 1300
+     - 40 (520)
+     - 10
+   * - core_reset, obs_reset, both_resets, xfer_resets
+     - 6 signals, 6 rounds, reads every second round
+     - any
+     - 1158
+     - 36 (468)
+     - 3
+   * - the ``_post`` cases
+     - reads of settings and counters, 3 rounds of 4 signals, a counter read
+     - opening
+     - 404
+     - 12 (156)
+     - 10
+
+The ``_post`` cases expect the state fresh from reset in both domains (cleared
+RAMs, reset settings and counters). A reset case and its ``_post`` case use
+different signals.
+
+In onesignal the settings make the lanes swing across bins, so that a slot is
+born, merged away or dies every few blocks while the next two blocks of the
+signal are already in flight. Their lane write-backs to the changed slot are
+dropped, and the track reads at the end show the carrier words that remain.
+The generator tries seeds until this happens.
+
+Regenerating
+------------
+
+The case files are committed and must be regenerated whenever the model or
+the generator changes::
+
+   python3 model/gen_cases.py              # every case
+   python3 model/gen_cases.py gaps packets # some cases
+   python3 model/gen_cases.py --seed 7 --out build/model/cases
+
+The generator prints the size of every case. The model's own tests, which
+also check that the committed case files are current, run with::
+
+   python3 -m pytest model/test_model.py
+
+To add a case, write a function that returns a ``Stimulus`` and its stall
+kind, and add it to ``CASES``. ``Stimulus`` has helpers for blocks (with
+gaps, length and per-beat flag changes), packets (with changed flags or a
+single beat), stray beats and idle time.

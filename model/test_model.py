@@ -1,0 +1,292 @@
+"""Tests of the reference model."""
+
+import math
+
+import numpy as np
+import pytest
+
+import gen_cases
+import trk_model as model
+from gen_cases import Ray, Signal, Stimulus
+
+
+def tone_stimulus(blocks, amplitude=60, bin_position=20.1, signal=5, gains=None, seed=1):
+    stimulus = Stimulus()
+    for index, value in (gains or {}).items():
+        stimulus.packet(model.WRITE_SETTING, index, value)
+    source = Signal(signal, [Ray(amplitude, bin_position, phase=0.7)], noise=2.0, seed=seed)
+    for _ in range(blocks):
+        stimulus.block(source)
+    return stimulus, source
+
+
+def track_reads(stimulus, signal):
+    stimulus.idle(200)
+    for slot in range(model.LANES):
+        for word in range(4):
+            stimulus.packet(model.READ_TRACK, slot << 2 | word, signal=signal)
+
+
+# FFT
+
+def test_tables():
+    assert model.TAPER[0] == model.TAPER[63] == 0
+    assert model.TAPER[31] == model.TAPER[32] == 256
+    assert all(model.TAPER[n] == model.TAPER[63 - n] for n in range(64))
+    assert model.TWIDDLE_RE[0] == 16384 and model.TWIDDLE_IM[16] == -16384
+    assert model.ROTATE_COS[0] == 127 and model.ROTATE_SIN[16] == 127
+
+
+def test_fft_matches_numpy():
+    rng = np.random.default_rng(3)
+    for trial in range(100):
+        if trial == 0:
+            samples = np.full((64, 2), -128)
+        else:
+            samples = rng.integers(-128, 128, size=(64, 2))
+        points = model.taper([tuple(int(v) for v in sample) for sample in samples])
+        spectrum = model.fft64(points)
+        reference = np.fft.fft(np.array([re + 1j * im for re, im in points]))
+        for k in range(64):
+            # rounding at two multipliers, then up to 16 exact additions
+            assert abs(complex(*spectrum[k]) - reference[k]) < 24
+            assert max(abs(spectrum[k][0]), abs(spectrum[k][1])) < 1 << 22
+
+
+def rounded_product(point, m):
+    re, im = point
+    c = math.floor(16384 * math.cos(2 * math.pi * m / 64) + 0.5)
+    d = math.floor(-16384 * math.sin(2 * math.pi * m / 64) + 0.5)
+    return (re * c - im * d + 8192) // 16384, (re * d + im * c + 8192) // 16384
+
+
+def times_minus_j(point, exponent):
+    for _ in range(exponent % 4):
+        point = (point[1], -point[0])
+    return point
+
+
+def negate(point, condition):
+    return (-point[0], -point[1]) if condition else point
+
+
+@pytest.mark.parametrize("position", [1, 5, 11, 14])
+def test_fft_impulse_rounding(position):
+    """An impulse at n < 16 meets one product per multiplier, so each bin can be worked out alone."""
+    value = (12345, -6789)
+    points = [(0, 0)] * 64
+    points[position] = value
+    spectrum = model.fft64(points)
+    m1, m2, m3 = position >> 3, position >> 2 & 1, position & 3
+    for k in range(64):
+        k1, k2, q1, q2, r1, r2 = (k >> bit & 1 for bit in range(6))
+        first = rounded_product(value, position * (k1 + 2 * k2))
+        second = times_minus_j(negate(first, m1 and q1), (q1 + 2 * q2) * m2)
+        second = rounded_product(second, 4 * m3 * (q1 + 2 * q2))
+        third = times_minus_j(negate(second, (m3 >> 1) and r1), (r1 + 2 * r2) * (m3 & 1))
+        assert spectrum[k] == third, k
+
+
+def test_fft_single_point_is_flat():
+    points = [(0, 0)] * 64
+    points[0] = (32768, -32768)
+    assert model.fft64(points) == [(32768, -32768)] * 64
+
+
+def test_output_order_even_bins_first():
+    order = model.output_order()
+    assert order[:4] == [0, 32, 16, 48]
+    assert all(b % 2 == 0 for b in order[:32])
+    assert all(b % 2 == 1 for b in order[32:])
+    assert sorted(order) == list(range(64))
+
+
+# Tone tracking
+
+def test_tone_is_a_peak_in_its_bin_and_tracked():
+    stimulus, _ = tone_stimulus(24)
+    _, _, tracker = model.run(stimulus.beats)
+    for block in tracker.blocks:
+        assert block.peaks[0][0] == 20
+        assert len(block.peaks) == 1
+    assert [kind for _, _, kind, _ in tracker.events] == ["birth"]
+    status = tracker.status[5][0]
+    assert status.active and status.birth_bin == 20 and status.lock == 23 and status.miss == 0
+    assert all(block.lanes[0].bin == 20 for block in tracker.blocks[4:])
+
+
+def test_loop_converges_on_a_steady_tone():
+    stimulus, _ = tone_stimulus(40, amplitude=50, bin_position=20.3, gains={0x05: 0, 0x06: 6})
+    _, _, tracker = model.run(stimulus.beats)
+    for block in tracker.blocks[-10:]:
+        lane = block.lanes[0]
+        assert abs(math.degrees(math.atan2(lane.integrated_im, lane.integrated_re))) < 5
+        assert abs(model.signed16(lane.frequency) / 1024 - 20.3) < 0.02
+
+
+def test_workload_rays_are_tracked():
+    rng = np.random.default_rng(11)
+    signals = [gen_cases.random_signal(s, rng, 3) for s in range(4)]
+    stimulus = Stimulus()
+    for _ in range(10):
+        for signal in signals:
+            stimulus.block(signal)
+    _, _, tracker = model.run(stimulus.beats)
+    for signal in signals:
+        slots = tracker.status[signal.number]
+        for ray in signal.rays:
+            assert any(slot.active and slot.lock >= 5 and model.bin_distance(slot.birth_bin, round(ray.bin) % 64) <= 1
+                       for slot in slots)
+
+
+# Malformed blocks
+
+@pytest.mark.parametrize("length, edits", [
+    (20, None),
+    (1, None),
+    (34, None),
+    (32, {12: dict(first=True)}),
+    (32, {5: dict(signal=9)}),
+    (32, {31: dict(packet=True)}),
+])
+def test_malformed_block_changes_no_track(length, edits):
+    stimulus, source = tone_stimulus(6)
+    clean = model.Tracker()
+    clean.run(list(stimulus.beats))
+
+    stimulus.idle(200)
+    stimulus.block(source, length=length, edits=edits)
+    flagged = model.Tracker()
+    records, _ = flagged.run(stimulus.beats)
+
+    assert flagged.blocks[-1].flagged
+    assert records[-1] >> 28 == model.ERROR_RECORD
+    assert flagged.counters["malformed"] == 1
+    assert flagged.sums == clean.sums
+    assert flagged.status == clean.status
+    assert flagged.carrier == clean.carrier
+    assert flagged.generation == clean.generation
+    assert flagged.old_half[5] == [(0, 0)] * 32
+
+
+def test_stray_beats_and_bad_packets_are_counted():
+    stimulus = Stimulus()
+    stimulus.stray(count=3)
+    stimulus.packet(model.WRITE_SETTING, 0x08, 1)
+    stimulus.packet(model.READ, 0x00, length=1, first_edits=dict(last=True))
+    stimulus.packet(model.READ, 0x0A)
+    stimulus.packet(model.READ, 0x0B)
+    _, responses, _ = model.run(stimulus.beats)
+    assert responses == [
+        0x40100108, 0, 0x40100200, 0,
+        0x3010020A, 3, 0x3010020B, 2,
+    ]
+
+
+# Generations
+
+def generation_pair(gap):
+    """A birth on block 0 of one signal, then block 1 offered `gap` cycles after block 0."""
+    source = Signal(2, [Ray(60, 12.0, phase=0.2)], noise=1.0, seed=4)
+    stimulus = Stimulus()
+    stimulus.block(source)
+    stimulus.block(source, gaps={0: gap})
+    _, _, tracker = model.run(stimulus.beats)
+    return tracker
+
+
+def test_generation_applies_after_the_association_write():
+    on_time = generation_pair(model.ASSOC_WRITE - 1)
+    assert on_time.blocks[1].first_cycle == on_time.blocks[0].last_cycle + model.ASSOC_WRITE
+    assert on_time.blocks[1].snapshot[0] == 0
+
+    late = generation_pair(model.ASSOC_WRITE)
+    assert late.blocks[1].snapshot[0] == 1
+    assert late.blocks[1].lanes[0].frequency == (12 * 1024 + (late.blocks[1].lanes[0].error >> 6)) & 0xFFFF
+
+
+def test_lane_write_dropped_for_blocks_in_flight():
+    stimulus, _ = tone_stimulus(5, amplitude=60, bin_position=12.0, signal=2)
+    track_reads(stimulus, 2)
+    _, responses, tracker = model.run(stimulus.beats)
+    blocks = tracker.blocks
+    assert blocks[0].events == [("birth", 0)]
+    assert [block.snapshot[0] for block in blocks] == [0, 0, 0, 1, 1]
+
+    # block 1 writes with the old generation, block 2 is dropped, block 3 restarts the loop
+    assert blocks[1].last_cycle + model.LANE_WRITE < blocks[0].last_cycle + model.ASSOC_WRITE
+    assert blocks[2].last_cycle + model.LANE_WRITE > blocks[0].last_cycle + model.ASSOC_WRITE
+    carrier = tracker.carrier[2][0]
+    assert (carrier.phase, carrier.frequency, carrier.generation) == (blocks[4].lanes[0].phase,
+                                                                      blocks[4].lanes[0].frequency, 1)
+    assert responses[1] == carrier.phase << 16 | carrier.frequency
+    assert responses[3] == 1 << 16 | carrier.error & 0xFFFF
+
+
+def test_carrier_keeps_the_last_write_before_the_change():
+    stimulus, _ = tone_stimulus(3, amplitude=60, bin_position=12.0, signal=2)
+    tracker = model.Tracker()
+    tracker.run(stimulus.beats)
+    blocks = tracker.blocks
+    carrier = tracker.carrier[2][0]
+    assert carrier.generation == 0
+    assert (carrier.phase, carrier.frequency) == (blocks[1].lanes[0].phase, blocks[1].lanes[0].frequency)
+
+
+# Counters
+
+def test_counters_stop_at_maximum():
+    tracker = model.Tracker()
+    for name in tracker.counters:
+        tracker.counters[name] = 0xFFFE
+    tracker.block_number = 0xFFFE
+    stimulus = Stimulus()
+    source = Signal(1, [Ray(30, 5.0)], noise=1.0, seed=2)
+    for _ in range(3):
+        stimulus.block(source, length=10)
+    stimulus.stray(count=3)
+    stimulus.packet(0x09, 0x00)
+    stimulus.packet(0x09, 0x00)
+    for index in (0x08, 0x09, 0x0A, 0x0B):
+        stimulus.packet(model.READ, index)
+    records, responses = tracker.run(stimulus.beats)
+
+    assert [word & 0xFFFF for word in records] == [0xFFFE, 0xFFFF, 0x0000]
+    assert responses[5::2] == [0xFFFF] * 4
+
+
+def test_reset_values():
+    stimulus = Stimulus()
+    for index in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x08, 0x09, 0x0A, 0x0B, 0x0C):
+        stimulus.packet(model.READ, index)
+    _, responses, _ = model.run(stimulus.beats)
+    assert responses[1::2] == [2, 0x40, 0x100, 2, 4, 0, 6, 0, 0, 0, 0, 0]
+
+
+def test_clear_counters():
+    stimulus, _ = tone_stimulus(2)
+    stimulus.stray(count=2)
+    stimulus.packet(model.CLEAR_COUNTERS, 0x00)
+    stimulus.packet(model.READ, 0x08)
+    stimulus.packet(model.READ, 0x0A)
+    _, responses, _ = model.run(stimulus.beats)
+    assert responses == [0x30100400, 0, 0x30100208, 0, 0x3010020A, 0]
+
+
+# Case files
+
+def test_case_files_are_current(tmp_path):
+    for name in gen_cases.CASES:
+        beats, records, responses, _ = gen_cases.generate(name, 2026)
+        for suffix, words, digits in (("stim", [beat.encode() for beat in beats], 10),
+                                      ("rec", records, 8), ("rsp", responses, 8)):
+            fresh = tmp_path / f"{name}.{suffix}"
+            gen_cases.write_words(fresh, words, digits)
+            committed = gen_cases.CASES_DIR / f"{name}.{suffix}"
+            assert committed.read_text() == fresh.read_text(), f"{committed} is stale; run model/gen_cases.py"
+
+
+def test_stimulus_encoding_round_trip():
+    beat = model.Beat(gap=300, signal=9, i=-128, q=127, first=True, last=False, packet=True)
+    assert model.Beat.decode(beat.encode()) == beat
+    assert beat.encode() == 0x012CA9807F
