@@ -447,14 +447,19 @@ settings and the counters. ``res_ready`` is low during the reset. After
 release the core clears the window, spectral and track RAMs in a sweep of 512
 core_clk cycles, and ``res_ready`` stays low until the sweep has ended and the
 FIFO's two sides have restarted their pointers. The observable side finishes
-the record that it has started, with ``obs_valid`` and ``obs_last`` as
-normal, and then discards every record that it has not started.
+every record whose header it has already fetched from the FIFO RAM (the record
+at the port and up to three words queued behind it), with ``obs_valid`` and
+``obs_last`` as normal, and then discards every record that it has not
+started. If ``obs_ready`` stays low, the core waits for that record to leave
+before its pointers restart.
 
 ``obs_rst_n`` alone clears the observable side. ``obs_valid`` is low during the
 reset and until the two sides have restarted their pointers. A record that was
 partly transferred is not resumed. The core keeps taking blocks and packets,
 and drops each record and response that it completes while the observable
-side is down, counting each in the dropped-records counter. Once the
+side is down, counting each in the dropped-records counter. A record or
+response completed in the two or three core_clk cycles before the core sees
+the observable reset is lost without being counted. Once the
 observable side is up again, the next record or response that the core
 completes is the first to be delivered.
 
