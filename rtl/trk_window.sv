@@ -131,13 +131,16 @@ module trk_window
     end
   end
 
-  // The next block may start in the cycle after the last point is requested.
+  // The input unit needs three cycles from win_idle to the next sample here
+  // (ready flop, port register, sample register), so idle is raised three
+  // cycles before the last read-back request and the next block still lands
+  // after it.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       win_idle <= 1'b1;
     end else if (smp_valid) begin
       win_idle <= 1'b0;
-    end else if (readback_active && readback_count == 5'd30) begin
+    end else if (readback_active && readback_count == 5'd28) begin
       win_idle <= 1'b1;
     end
   end
