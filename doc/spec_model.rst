@@ -87,7 +87,7 @@ beats.
      - last beat + 16
      - ``LANE_WRITE``
    * - association writes status and generations
-     - last beat + 126
+     - last beat + 118
      - ``ASSOC_WRITE``
    * - track read samples the table
      - packet's last beat + 1

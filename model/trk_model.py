@@ -9,14 +9,14 @@ the order in which the observable port delivers it.
 import math
 from dataclasses import dataclass, field, replace
 
-LANES = 4
+LANES = 3
 SIGNALS = 16
 BLOCK_SAMPLES = 32
 RECORD_WORDS = 1 + 3 * LANES
 
 # Cycles counted from a block's last beat
 BLOCK_PAUSE = 33
-ASSOC_WRITE = 126
+ASSOC_WRITE = 118
 LANE_WRITE = 16
 
 # Header types
