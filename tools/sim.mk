@@ -41,6 +41,7 @@ VERILATOR_BIN := $(VERILATOR_DIR)/V$(TB_TOP)
 .PHONY: bench-verilator bench-poppy
 
 $(VERILATOR_BIN): $(TB_SOURCES)
+	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-assign unique --x-initial unique -j $(TB_THREADS) --Mdir $(VERILATOR_DIR) --top-module $(TB_TOP) \
 	    -f $(TB_FILES) $(TB_CELLS) > $(TB_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
@@ -66,3 +67,20 @@ bench-poppy:
 	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    test "$$verdict" = "BENCH PASS" || failed=1;) \
 	exit $$failed
+
+# Four-state run from an all-X start (no --two-state option), for scripts/xcheck
+XCHECK_TOP  := sulafat_trk_xcheck_tb
+XCHECK_LIST ?= $(TB_BUILD)/xcheck.f
+XCHECK_CASE ?= core_reset_post
+XCHECK_LOG   = $(TB_BUILD)/xcheck.log
+
+.PHONY: xcheck
+
+# It fails on a failed assertion too, for which the simulator exits with 1.
+xcheck:
+	@mkdir -p $(TB_BUILD)
+	@poppy sim -f $(XCHECK_LIST) $(TB_CELLS) --top $(XCHECK_TOP) --seed 1 --threads $(TB_THREADS) \
+	    --build-threads $(TB_THREADS) +case=$(XCHECK_CASE) $(TB_PERIOD) > $(XCHECK_LOG).all 2>&1; \
+	status=$$?; \
+	$(TB_QUIET) $(XCHECK_LOG).all > $(XCHECK_LOG); \
+	test $$status -eq 0 && grep -v -e "^- " -e "^poppy: " $(XCHECK_LOG) | tail -n 1 | grep -qx "XCHECK PASS"
