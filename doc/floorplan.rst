@@ -1,0 +1,218 @@
+Sulafat-TRK floorplan
+=====================
+
+Sulafat-TRK is one flat block with six SRAMs, two clocks and about 46,000
+cells at ``LANES`` = 3. Data flows from the residual port on the west edge to
+the observable port on the east edge, and the floorplan follows it: the logic
+sits in a central band, west to east, between a row of SRAMs along the south
+edge and a row along the north edge. The SRAMs block met1 to met4 and met5
+carries power only, so no signal crosses a SRAM; every signal that reaches one
+comes through a channel.
+
+The floorplan is written by ``flow/floorplan.py`` from the synthesized
+netlist. It finds each SRAM by its master and its hierarchy (``u_window``,
+``u_spectral`` with ``even`` or ``odd``, ``u_assoc``, ``u_lanes``,
+``u_fifo``), sizes the core, places the rows and writes the Tcl that the flow
+runs (``macros.tcl``, ``pins.tcl``) with the outline (``floorplan.mk``).
+
+Outline
+-------
+
+The core is sized at 45% utilization, counting standard cells and SRAMs over
+the core area as sign-off does, at an aspect of 3:2, wider than tall. Flip-flops
+are counted at the area of their scan twins, because the scan step swaps them
+in after the floorplan. The outline is fixed only at RTL freeze; until then it
+follows each new netlist.
+
+.. list-table:: Outline from the netlist at LANES = 3 (run r06)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells (scan twins counted)
+     - 513,068 um2
+   * - SRAMs (four 256x32, two 512x32)
+     - 1,331,927 um2
+   * - core
+     - 2480.0 x 1653.8 um
+   * - utilization planned
+     - 45.0%
+   * - die
+     - 2500.0 x 1673.8 um (core plus 10 um)
+   * - utilization after placement (taps, buffers and repair included)
+     - 48.0%
+
+If the rows of SRAMs with their channels were wider than the core, the script
+would widen the core at 3:2 and say so (``widened`` in ``floorplan.json``);
+at 46,000 cells they fit.
+
+SRAM rows
+---------
+
+The bottom edge of each SRAM carries most of its pins (din0, dout0, wmask0,
+clk0, the low bits of addr0 and the high bits of addr1), so it faces the band.
+The south row is therefore mirrored (MX) and the north row is upright (R0).
+The top edge (dout1, clk1, addr1[0]) then faces the core edge, the left edge
+carries the rest of addr0 with csb0 and web0, and the right edge csb1 and the
+middle bits of addr1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Instance
+     - Row
+     - Orientation
+     - Lower left (um)
+   * - window
+     - ``u_window.u_ram.u_macro``
+     - south, west end
+     - MX
+     - 69.92, 72.50
+   * - spectral even
+     - ``u_spectral.u_ram_even.u_macro``
+     - south
+     - MX
+     - 609.50, 74.16
+   * - spectral odd
+     - ``u_spectral.u_ram_odd.u_macro``
+     - south
+     - MX
+     - 1352.86, 74.16
+   * - track status
+     - ``u_assoc.u_ram.u_macro``
+     - north, middle
+     - R0
+     - 740.14, 1204.10
+   * - track carrier
+     - ``u_lanes.u_ram.u_macro``
+     - north, middle
+     - R0
+     - 1279.72, 1204.10
+   * - FIFO
+     - ``u_fifo.u_ram.u_macro``
+     - north, east end
+     - R0
+     - 1949.94, 1204.10
+
+Because every edge of a SRAM has pins, each keeps a channel of 60 um with rows
+on every side, the side towards the core edge and the east side of the FIFO
+included, and 60 um between neighbours. The signals of the outer edge (dout1,
+addr1[0]) are registered in that channel and reach the band through the gaps.
+Each top edge is placed 0.8 um above a multiple of 6.9 um, where routing over
+SRAMs came through on this kit; the placer then snaps the pins to the track
+grid, which moves the edges up by 0.4 to 0.6 um. No SRAM is flush with the
+core edge, because no strip of rows beside one is under 14 um (the distance
+that still takes a tap).
+
+The track RAMs sit either side of the middle of the core, next to the
+association and the lanes, which are their only users. The band between the
+rows is 593 um high (y from 551 to 1144 um) and holds, west to east, input and
+configuration, window, FFT, spectral, association, lanes and output.
+
+Keep-outs
+---------
+
+Each SRAM has a halo of 4 um in which no row is kept. Soft blockages cover the
+last 120 um of each channel between two SRAMs where it opens into the band, so
+that global placement does not pack logic into the channel mouths, which the
+global router has to cross. With 30 um the placer packed logic just below them
+and global routing was tightest there (run r04). The detailed placer may still use those rows.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west, facing the band
+     - ``core_clk`` at the middle of the edge, ``core_rst_n``, ``res_valid``,
+       ``res_ready``, ``res_i[7:0]``, ``res_q[7:0]``, ``res_signal[3:0]``,
+       ``res_first``, ``res_last``, ``res_packet``
+     - met3
+   * - east, facing the band
+     - ``obs_clk`` at the middle of the edge, ``obs_rst_n``, ``obs_valid``,
+       ``obs_data[31:0]``, ``obs_last``, ``obs_ready``
+     - met3
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met2
+
+The clock pins are placed by hand. The others are placed by the flow within
+their edge and range, after the scan chains are stitched, so that the scan
+ports land near the ends of their chains.
+
+Power grid
+----------
+
+The grid is ``flow/pdn.tcl``. Standard cells get met1 rails along every row,
+met4 straps of 1.6 um at a pitch of 27.14 um and met5 straps of 1.6 um at a
+pitch of 27.2 um. The met5 straps are the block's power pins (VDD and VSS), so
+the top connects on met5. The SRAMs' own rings (vccd1 and vssd1, on met3 and
+met4 inside the macro) are tied to VDD and VSS, and a macro grid joins the
+ring's met4 sides to the met5 straps that cross each SRAM. Signals stay on met1
+to met4.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the west edge and ``obs_clk`` at the
+middle of the east edge. ``obs_clk`` serves only the read side of the FIFO and
+the output, at the east end of the band and in the FIFO's channel. Each unit
+and lane has its own clock gate (``sdlclkp`` behind ``trk_clock_gate``), whose
+test enable is ``scan_en``. Until the trees are built, timing uses ideal
+clocks. After the tree, the constraints are read again (``flow/post_cts.tcl``),
+so that the observable port counts from the mean clock arrival, and the timing
+is repaired once more.
+
+The tree built so far (run r06) gives core_clk an insertion delay of 2.83 to
+3.26 ns and obs_clk 1.28 to 1.42 ns. core_clk is over the 3.0 ns that the
+specification allows and over the mean of about 2.6 ns that ``res_ready``
+needs, so the tree is not final.
+
+Scan chains
+-----------
+
+Every flip-flop is a scan flip-flop. The flow swaps them after the floorplan
+(``flow/scan_swap.tcl``, keeping each register's name) and stitches the chains
+by location after the first global placement (``flow/scan_stitch.tcl``). The
+core_clk flip-flops are split into seven strips of equal count from west to
+east. Within a strip the chain runs up and down columns about 50 um wide, so
+it starts and ends near the south edge, where its ports are. A chain never
+ends on a synchronizer's first stage, whose output may be metastable when
+shifting starts. The RTL ties the scan outputs low; stitching replaces each tie
+with a buffer from the chain's last flip-flop.
+
+.. list-table:: Chains at LANES = 3 (run r06)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - core_clk
+     - 1,111 or 1,112 each
+   * - 7
+     - obs_clk
+     - 237
+
+``scan_en`` drives about 8,100 scan inputs and clock-gate test enables. The
+stitch step gives it a buffer tree by location: loads are split at the median
+of the wider side into groups of at most 16, each group gets a ``buf_4`` at its
+centre, and the buffers are grouped again until the port drives 16 or fewer.
+At LANES = 3 the tree has three levels.
+
+Checks
+------
+
+``make check-placed`` reads the placed DEF and the flow's settings and fails
+when the outline is not 3:2, the planned utilization is not 45%, a SRAM is not
+where it was planned or has the wrong orientation, a channel is narrower than
+planned, a cell lies in a halo, a port is off its edge or a clock pin off the
+middle, a signal layer above met4 is allowed, or a chain is broken, has the
+wrong clock or ends on a synchronizer's first stage. ``make check-placed-test``
+runs it on a copy of the DEF with one SRAM turned, and passes only if the check
+fails there.

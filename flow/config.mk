@@ -1,0 +1,59 @@
+# Flow settings for sulafat_trk on sky130hd, by stage
+FLOW_BUILD    ?= $(abspath build/flow)
+SETUP_DIR      = $(FLOW_BUILD)/setup
+FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
+FLOW_DIR       = $(abspath flow)
+
+export DESIGN_NAME     = sulafat_trk
+export DESIGN_NICKNAME = sulafat_trk
+export PLATFORM        = sky130hd
+export PLATFORM_DIR    = $(SETUP_DIR)/platform
+
+# Libraries: LIB_FILES (the slow corner and the set-up's SRAM views) comes from the make command line,
+# since the platform's settings would replace it.
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+export ADDITIONAL_LEFS  = $(foreach sram,$(SRAMS),$(SETUP_DIR)/sram/$(sram).lef)
+export ADDITIONAL_GDS   = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+export LAYER_PARASITICS_FILE = $(SETUP_DIR)/rc/max.tcl
+export DONT_USE_CELLS   = $(shell cat $(SETUP_DIR)/cells/dont_use.txt 2>/dev/null)
+export CTS_BUF_LIST     = $(shell grep clkbuf $(SETUP_DIR)/cells/clock_tree.txt 2>/dev/null)
+
+# Synthesis is run ahead of the flow, which takes its netlist
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/synth.v
+export SDC_FILE            = $(FLOW_BUILD)/flow.sdc
+
+# Floorplan
+include $(FLOORPLAN_DIR)/floorplan.mk
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 4 4
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export IO_PLACER_H           = met3
+export IO_PLACER_V           = met2
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
+export PLACE_DENSITY         = 0.50
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
+export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
+export TNS_END_PERCENT       = 100
+
+# Clock tree and routing
+export PRE_CTS_TCL           = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC              = $(FLOW_BUILD)/flow.sdc
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export HOLD_SLACK_MARGIN     = 0.15
+export SKIP_REPORT_METRICS   = 1
+
+include $(SETUP_DIR)/margins.mk
+export MARGIN_PLACEMENT MARGIN_CLOCK_TREE MARGIN_GLOBAL_ROUTE

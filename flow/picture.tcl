@@ -1,0 +1,8 @@
+# Picture of the placed layout: SRAMs, pins and outline, without the supply nets
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PLACED_DEF)
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -1,0 +1,348 @@
+#!/usr/bin/env python3
+"""Run-time set-up over the installed sky130hd kit: cell lists, layer RC, SRAM views, derates and stage margins."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+KIT = PDK_ROOT / "sky130A"
+CELL_LIB_DIR = KIT / "libs.ref/sky130_fd_sc_hd/lib"
+SRAM_DIR = KIT / "libs.ref/sky130_sram_macros"
+RC_RULES = KIT / "libs.tech/openlane/rules.openrcx.sky130A.{}.calibre"
+PLATFORM = FLOW_HOME / "platforms/sky130hd"
+PREFIX = "sky130_fd_sc_hd__"
+
+CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
+SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
+
+# Cell lists
+
+# Cells with flip-flops that have no plain scan twin, latches, tri-states, power-management cells and
+# the weakest drives are left out of synthesis and repair.
+DONT_USE_PATTERNS = [
+    r"probe.*", r"lpflow_.*", r"macro_sparecell",
+    r"dfbb.*", r"dfrbp.*", r"dfsbp.*", r"dfxbp.*", r"dfrtn.*", r"edf.*",
+    r"sdf.*", r"sedf.*",
+    r"dl[rx].*", r"dlclkp.*",
+    r"ebufn.*", r"einv.*",
+    r".*_0",
+    r"decap.*", r"fill.*", r"tapvpwrvgnd.*", r"diode.*",
+]
+CLOCK_TREE_PATTERNS = [r"clkbuf_(1|2|4|8|16)", r"clkinv_(1|2|4|8|16)"]
+HOLD_FIX_PATTERNS = [r"dlygate4sd[123]_1", r"dlymetal6s[246]s_1", r"buf_(1|2)"]
+# Kept out of logic synthesis only: the flow uses them where their own job needs them.
+FLOW_ONLY_PATTERNS = CLOCK_TREE_PATTERNS + [r"clkinvlp.*", r"clkdlybuf.*", r"dlygate.*", r"dlymetal.*"]
+# Scan twins of the flip-flops that synthesis may use
+SCAN_TWINS = {"dfxtp": "sdfxtp", "dfrtp": "sdfrtp", "dfstp": "sdfstp"}
+
+
+def lib_path(corner):
+    return CELL_LIB_DIR / f"sky130_fd_sc_hd__{corner}.lib"
+
+
+def cell_names(lib_text):
+    return [name[len(PREFIX):] for name in re.findall(r'cell \("([^"]+)"\)', lib_text)]
+
+
+def matching(names, patterns):
+    return sorted(n for n in names if any(re.fullmatch(p, n) for p in patterns))
+
+
+def write_list(path, names):
+    path.write_text("".join(PREFIX + n + "\n" for n in names))
+
+
+# Liberty tables
+
+def group_body(text, start):
+    """Text of the brace group that opens at or after start."""
+    open_at = text.index("{", start)
+    depth = 0
+    for index in range(open_at, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[open_at + 1:index]
+    raise ValueError("unbalanced Liberty group")
+
+
+def numbers(text):
+    return [float(v) for v in re.findall(r"[-+]?\d*\.?\d+(?:[eE][-+]?\d+)?", text)]
+
+
+def parse_table(body, name):
+    match = re.search(name + r"\s*\(\s*\"?[\w]+\"?\s*\)\s*\{", body)
+    if not match:
+        return None
+    table = group_body(body, match.start())
+    index_1 = numbers(re.search(r"index_1\s*\(\s*\"([^\"]*)\"", table).group(1))
+    index_2 = numbers(re.search(r"index_2\s*\(\s*\"([^\"]*)\"", table).group(1))
+    rows = re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1)
+    values = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", rows)]
+    return index_1, index_2, values
+
+
+def interpolate(table, slew, load):
+    index_1, index_2, values = table
+
+    def bracket(axis, x):
+        for i in range(len(axis) - 1):
+            if x <= axis[i + 1]:
+                return i
+        return len(axis) - 2
+
+    i = bracket(index_1, slew)
+    j = bracket(index_2, load)
+    tx = (slew - index_1[i]) / (index_1[i + 1] - index_1[i])
+    ty = (load - index_2[j]) / (index_2[j + 1] - index_2[j])
+    low = values[i][j] * (1 - ty) + values[i][j + 1] * ty
+    high = values[i + 1][j] * (1 - ty) + values[i + 1][j + 1] * ty
+    return low * (1 - tx) + high * tx
+
+
+def arc_delay(lib_text, cell, related, kind, slew, load):
+    """Mean of rise and fall delay of the cell's arc from related, at one slew and load."""
+    start = lib_text.index(f'cell ("{PREFIX}{cell}")')
+    body = group_body(lib_text, start)
+    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+        timing = group_body(body, match.start())
+        if f'related_pin : "{related}"' not in timing:
+            continue
+        if kind and f'timing_type : "{kind}"' not in timing:
+            continue
+        delays = [interpolate(parse_table(timing, t), slew, load) for t in ("cell_rise", "cell_fall")]
+        return sum(delays) / 2
+    raise ValueError(f"{cell}: no arc from {related}")
+
+
+# Cells whose arcs resemble the SRAM's own: a clock-to-output register and the output drivers.
+COMPARABLE_ARCS = [
+    ("dfxtp_1", "CLK", "rising_edge"), ("dfxtp_2", "CLK", "rising_edge"), ("dfrtp_1", "CLK", "rising_edge"),
+    ("buf_2", "A", None), ("buf_4", "A", None), ("inv_2", "A", None), ("nand2_1", "A", None),
+]
+RATIO_SLEW_NS = 0.1
+RATIO_LOAD_PF = 0.01
+LEAST_SRAM_DERATE = 0.10
+
+
+def corner_ratios(libs):
+    rows = []
+    for cell, pin, kind in COMPARABLE_ARCS:
+        delays = {role: arc_delay(libs[role], cell, pin, kind, RATIO_SLEW_NS, RATIO_LOAD_PF) for role in CORNERS}
+        rows.append({"cell": PREFIX + cell, "pin": pin,
+                     "slow_ns": round(delays["slow"], 4), "typical_ns": round(delays["typical"], 4),
+                     "fast_ns": round(delays["fast"], 4),
+                     "slow_ratio": round(delays["slow"] / delays["typical"], 3),
+                     "fast_ratio": round(delays["fast"] / delays["typical"], 3)})
+    return rows
+
+
+def sram_derates(rows):
+    """Late and early derates of the SRAMs' typical view by role: the kit's corner ratio, never under 10%, plus 5% OCV."""
+    slow = max(r["slow_ratio"] for r in rows)
+    fast = min(r["fast_ratio"] for r in rows)
+    ocv = 0.05
+    late_least = 1 + LEAST_SRAM_DERATE + ocv
+    early_least = 1 - LEAST_SRAM_DERATE - ocv
+    return {
+        "slow": {"late": math.ceil(max(slow + ocv, late_least) * 100) / 100, "early": round(early_least, 2)},
+        "typical": {"late": round(late_least, 2), "early": round(early_least, 2)},
+        "fast": {"late": round(late_least, 2), "early": math.floor(min(fast - ocv, early_least) * 100) / 100},
+        "slow_ratio": slow, "fast_ratio": fast,
+    }
+
+
+# SRAM run-time views
+
+def sram_liberty(source, target):
+    """Copy of the typical view without the 0.04 ns slew limit on address and mask pins."""
+    text = source.read_text()
+    cleaned, count = re.subn(r"\n\s*max_transition\s*:\s*0\.04\s*;", "", text)
+    if count == 0:
+        sys.exit(f"{source}: no 0.04 ns pin limit found")
+    target.write_text(cleaned)
+    return count
+
+
+def sram_lef(source, target, gate_area):
+    """Copy of the LEF with an antenna gate area on every input pin, which the kit's view lacks."""
+    text = source.read_text()
+    cleaned, count = re.subn(r"(DIRECTION INPUT ;)", r"\1\n      ANTENNAGATEAREA %.2f ;" % gate_area, text)
+    target.write_text(cleaned)
+    return count
+
+
+# Layer RC from the kit's extraction rules
+
+ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+# sky130 via resistance per cut in ohms, from the kit's Magic extraction section
+VIA_OHMS = {"mcon": 9.3, "via": 4.5, "via2": 3.41, "via3": 3.41, "via4": 0.38}
+
+
+def tech_pitches():
+    text = (PLATFORM / "lef/sky130_fd_sc_hd.tlef").read_text()
+    pitches = {}
+    for match in re.finditer(r"LAYER (\S+)\s*\n(.*?)END \1", text, re.S):
+        layer, body = match.groups()
+        pitch = re.search(r"PITCH ([\d.]+)", body)
+        width = re.search(r"^\s*WIDTH ([\d.]+) ;", body, re.M)
+        if pitch and width:
+            pitches[layer] = (float(pitch.group(1)), float(width.group(1)))
+    return pitches
+
+
+def rule_tables(text):
+    """{(metal, context): [(distance, coupling, fringe, resistance)]}, context such as 'OVER 1' or 'RESOVER 0'."""
+    tables = {}
+    for match in re.finditer(r"^Metal (\d) ([A-Z][A-Z0-9 ]*?)\s*\nDIST count \d+ width [\d.]+\n(.*?)END DIST", text, re.S | re.M):
+        rows = [tuple(float(v) for v in line.split()) for line in match.group(3).strip().splitlines()]
+        tables[(int(match.group(1)), match.group(2).strip())] = rows
+    return tables
+
+
+def row_at(rows, distance):
+    """The table row at the first distance not below the one asked for."""
+    for row in rows:
+        if row[0] >= distance:
+            return row
+    return rows[-1]
+
+
+def layer_rc(rules_text, pitches):
+    """Per-um R (kohm) and C (pF) of each routing layer, at minimum width with a neighbour on each side one
+    free track away, over the layer below it."""
+    tables = rule_tables(rules_text)
+    result = {}
+    for number, layer in enumerate(ROUTING_LAYERS, start=1):
+        pitch, width = pitches[layer]
+        distance, coupling, fringe, _ = row_at(tables[(number, f"OVER {number - 1}")], 2 * pitch - width)
+        resistance = tables[(number, "RESOVER 0")][0][3]
+        result[layer] = {"capacitance_pf_per_um": 2 * coupling + fringe,
+                         "resistance_kohm_per_um": resistance, "spacing_um": distance}
+    return result
+
+
+def write_rc_tcl(path, rc, corner):
+    lines = [f"# Layer RC at the {corner} extraction corner, generated by flow/setup.py"]
+    for layer in ROUTING_LAYERS:
+        values = rc[layer]
+        lines.append(f"set_layer_rc -layer {layer} -capacitance {values['capacitance_pf_per_um']:.5e} "
+                     f"-resistance {values['resistance_kohm_per_um']:.5e}")
+    for via, ohms in VIA_OHMS.items():
+        lines.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
+    lines += [
+        "set_wire_rc -signal -layers {met1 met2 met3 met4}",
+        "set_wire_rc -clock -layers {met3 met4}",
+    ]
+    path.write_text("\n".join(lines) + "\n")
+
+
+# Stage margins
+
+# Setup loss from each stage to the next, in ns at the slow corner, and where each comes from.
+STAGE_LOSS = [
+    ("synthesis", "floorplan", 0.18, "scan mux in front of every flip-flop (0.18 ns a path at ss)"),
+    ("floorplan", "placement", 0.30, "placed wires against the synthesis estimate"),
+    ("placement", "clock_tree", 0.40, "skew and 5% OCV on the built tree, 0.4 ns uncertainty kept"),
+    ("clock_tree", "global_route", 0.80, "routed detours and congestion against placement estimates"),
+    ("global_route", "extracted", 0.0, "extraction reads no worse than global route on sky130hd"),
+]
+
+
+def stage_margins():
+    margins = {}
+    running = 0.0
+    for stage, following, loss, reason in reversed(STAGE_LOSS):
+        running += loss
+        margins[stage] = {"margin_ns": round(running, 2), "loss_to_next_ns": loss, "next": following, "reason": reason}
+    return dict(reversed(list(margins.items())))
+
+
+# SDC consistency
+
+def check_sdc_derates(sdc, derates):
+    text = sdc.read_text()
+    missing = []
+    for role in CORNERS:
+        for side in ("late", "early"):
+            pattern = rf"{role}\s*\{{[^}}]*{side}\s+{derates[role][side]:.2f}"
+            if not re.search(pattern, text):
+                missing.append(f"{role} {side} {derates[role][side]:.2f}")
+    return missing
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", help="constraints file whose SRAM derates must match")
+    args = parser.parse_args()
+    out = Path(args.out)
+    for sub in ("cells", "rc", "sram", "platform"):
+        (out / sub).mkdir(parents=True, exist_ok=True)
+
+    libs = {role: lib_path(corner).read_text() for role, corner in CORNERS.items()}
+    names = cell_names(libs["slow"])
+    dont_use = matching(names, DONT_USE_PATTERNS)
+    clock_tree = matching(names, CLOCK_TREE_PATTERNS)
+    hold_fix = matching(names, HOLD_FIX_PATTERNS)
+    synth_dont_use = sorted(set(dont_use) | set(matching(names, FLOW_ONLY_PATTERNS)) - {"sdlclkp_1", "sdlclkp_2", "sdlclkp_4"})
+    allowed = sorted(set(names) - set(dont_use))
+    write_list(out / "cells/allowed.txt", allowed)
+    write_list(out / "cells/dont_use.txt", dont_use)
+    write_list(out / "cells/synth_dont_use.txt", synth_dont_use)
+    write_list(out / "cells/clock_tree.txt", clock_tree)
+    write_list(out / "cells/hold_fix.txt", hold_fix)
+
+    ratios = corner_ratios(libs)
+    derates = sram_derates(ratios)
+
+    views = {}
+    for sram in SRAMS:
+        limits = sram_liberty(SRAM_DIR / f"lib/{sram}_TT_1p8V_25C.lib", out / f"sram/{sram}.lib")
+        pins = sram_lef(SRAM_DIR / f"lef/{sram}.lef", out / f"sram/{sram}.lef", 0.06)
+        views[sram] = {"slew_limits_removed": limits, "antenna_pins": pins}
+
+    pitches = tech_pitches()
+    rc = {}
+    for extraction in ("max", "nom", "min"):
+        rc[extraction] = layer_rc(Path(str(RC_RULES).format(extraction)).read_text(), pitches)
+        write_rc_tcl(out / f"rc/{extraction}.tcl", rc[extraction], extraction)
+
+    # Platform copy whose setRC.tcl is the derived slow-corner RC, since some flow steps source that file by name.
+    platform = out / "platform"
+    for entry in PLATFORM.iterdir():
+        link = platform / entry.name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        if entry.name != "setRC.tcl":
+            link.symlink_to(entry)
+    (platform / "setRC.tcl").write_text((out / "rc/max.tcl").read_text())
+
+    margins = stage_margins()
+    summary = {"generated_by": "flow/setup.py", "cells": {"allowed": len(allowed), "dont_use": len(dont_use),
+               "synth_dont_use": len(synth_dont_use), "clock_tree": clock_tree, "hold_fix": hold_fix},
+               "scan_twins": SCAN_TWINS, "corner_ratios": ratios, "sram_derates": derates, "sram_views": views,
+               "layer_rc": rc, "stage_margins": margins}
+    (out / "setup.json").write_text(json.dumps(summary, indent=2) + "\n")
+    (out / "margins.mk").write_text(
+        "# Setup margins by stage, generated by flow/setup.py\n"
+        + "".join(f"MARGIN_{stage.upper()} = {values['margin_ns']}\n" for stage, values in margins.items()))
+
+    if args.sdc:
+        missing = check_sdc_derates(Path(args.sdc), derates)
+        if missing:
+            sys.exit(f"{args.sdc}: SRAM derates differ from the kit's ratio, expected {', '.join(missing)}")
+    print(f"set-up: {len(allowed)} cells allowed, SRAM derate late {derates['slow']['late']} at ss "
+          f"(ratio {derates['slow_ratio']}), early {derates['fast']['early']} at ff (ratio {derates['fast_ratio']})")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,34 @@
+# Setup slack of one stage at the slow corner in functional mode, register paths and port paths apart
+read_db $::env(STAGE_ODB)
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+source $::env(LAYER_PARASITICS_FILE)
+if {$::env(STAGE) ne "placement"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(MODE_SDC)
+if {$::env(STAGE) ne "placement"} {
+    set_propagated_clock [all_clocks]
+}
+if {$::env(STAGE) eq "global_route"} {
+    read_guides $::env(STAGE_GUIDES)
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+proc worst {args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $paths]} { return "none" }
+    format %.3f [get_property [lindex $paths 0] slack]
+}
+
+set registers [all_registers -edge_triggered]
+foreach clock {core_clk obs_clk} {
+    set clocked [all_registers -clock $clock]
+    puts "stage $::env(STAGE) $clock registers [worst -from $registers -to $clocked] \
+          ports [worst -to [get_clocks $clock] -through [concat [all_inputs] [all_outputs]]]"
+}
+report_checks -path_delay max -group_path_count 1 -from $registers -to $registers -digits 3
+report_clock_latency -digits 3

@@ -1,0 +1,70 @@
+# Sign-off of sulafat_trk, following the implementation
+include = "signoff/sulafat_trk.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/setup/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/setup/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement and the scan outputs are tied low in the RTL"
+
+# Scan ports in functional mode, where scan_en holds them idle, timed at 40% of the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# Clock, reset and test inputs in functional mode
+[[timing.port]]
+name = ["core_clk", "obs_clk", "core_rst_n", "obs_rst_n", "scan_en", "test_mode"]
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at the slow corner; the SDC's limit holds them and their setup time does not depend on slew"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray"]
+reason = "FIFO Gray pointers, one two-stage synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write.write_up", "u_fifo.u_read.read_up", "u_fifo.u_read.read_held"]
+reason = "FIFO reset handshakes, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "obs_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "obs_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports drive the registers directly, so that scan controls the resets"
