@@ -180,62 +180,64 @@ seed, 2026, with each case's generator seeded by (seed, CRC-32 of its name).
      - responses
    * - workload
      - 16 signals with two or three rays, 10 blocks each, in a fixed
-       interleaved order with no gaps
+       interleaved order with no gaps, then a read of the claimed power of
+       every slot
      - any
-     - 5120
-     - 160 (2080)
-     - 0
+     - 5216
+     - 160 (1600)
+     - 48
    * - packets
      - setting writes and reads, track reads, bad packets of every kind,
-       stray beats and a counter clear, between rounds of 4 signals
+       stray beats and a counter clear, between rounds of 4 signals, then 26
+       rounds of 3 scripted signals with the claimed powers read after each
      - opening
-     - 1017
-     - 28 (364)
-     - 60
+     - 3983
+     - 106 (1060)
+     - 295
    * - malformed
      - short, long, repeated-first, signal-change and packet-beat blocks,
        stray beats, then good blocks of the same signals
      - opening
      - 555
-     - 19 (163)
+     - 19 (127)
      - 3
    * - onesignal
      - one signal back to back (gate 0, leak shift 1, frequency gain shift 4)
-       with 6 births, 3 merges and 2 deaths, then track reads of every slot
+       with 5 births, 2 merges and a death, then track reads of every slot
      - packet
-     - 806
-     - 24 (312)
-     - 19
+     - 798
+     - 24 (240)
+     - 15
    * - gaps
      - pauses of 60 to 200 cycles inside blocks of one signal among 5 others,
        and one signal back to back with idle cycles in every block
      - none
      - 1216
-     - 38 (494)
+     - 38 (380)
      - 0
    * - backpressure
      - 8 signals, 10 rounds, reads every second round
      - any
      - 2570
-     - 80 (1040)
+     - 80 (800)
      - 5
    * - obsfull
      - 8 signals, then reads, a setting write and a round of single tones
      - any
      - 1300
-     - 40 (520)
+     - 40 (400)
      - 10
    * - core_reset, obs_reset, both_resets, xfer_resets
      - 6 signals, 6 rounds, reads every second round
      - any
      - 1158
-     - 36 (468)
+     - 36 (360)
      - 3
    * - the ``_post`` cases
      - reads of settings and counters, 3 rounds of 4 signals, a counter read
      - opening
      - 404
-     - 12 (156)
+     - 12 (120)
      - 10
 
 The ``_post`` cases expect the state fresh from reset in both domains (cleared
@@ -247,6 +249,20 @@ born, merged away or dies every few blocks while the next two blocks of the
 signal are already in flight. Their lane write-backs to the changed slot are
 dropped, and the track reads at the end show the carrier words that remain.
 The generator tries seeds until this happens.
+
+The scripted rounds at the end of packets set up association cases that
+random rays seldom reach, with the gate at 7 and a zero leak shift so that a
+peak is gone one window after its ray. In signal 12 the ray in slot 1 is
+stronger than the one in slot 0, so slot 0 claims the second peak. Slots 1
+and 2 later die, and a new ray is born in slot 1 on the bin of dead slot 2,
+which keeps its higher lock count. In signal 13 the second peak is within the
+gate of slots 1 and 2. In signal 14 a stronger ray appears 4 bins above a weak
+one, takes over its slot, and the weak ray is born again in a free slot and
+merged away in the next block, over and over. The first beat of a round and
+the first beat after the 62 idle cycles are taken in the cycle they are
+offered, and the lane results of signal 12 arrive a few cycles before the
+peaks of signal 14. Claimed powers are exact spectral sums, so their reads
+here and at the end of workload show even a one-bit error of the FFT.
 
 Regenerating
 ------------
@@ -267,3 +283,24 @@ To add a case, write a function that returns a ``Stimulus`` and its stall
 kind, and add it to ``CASES``. ``Stimulus`` has helpers for blocks (with
 gaps, length and per-beat flag changes), packets (with changed flags or a
 single beat), stray beats and idle time.
+
+Checks beside the testbench
+---------------------------
+
+The taper, the twiddles and the rotation table are typed into the RTL as
+constants. ``model/test_tables.py`` reads them from the RTL and compares every
+entry with the formulas of the specification (Arithmetic), including every
+twiddle exponent that the index split reaches::
+
+   python3 -m pytest model/test_tables.py
+
+The four-state simulation (``make xcheck``, which runs ``scripts/xcheck``)
+starts the design with every register and RAM word unknown, asserts both
+resets before the first clock edge and releases them together, and then runs
+the traffic of ``core_reset_post`` with the beat fields unknown whenever no
+beat is offered. It fails if ``res_ready``, ``obs_valid`` or ``obs_last`` is
+unknown at any falling clock edge after the resets were asserted, if
+``obs_data`` is unknown while ``obs_valid`` is high, if an assertion fails, or
+if the number of words that arrive differs from the case. ``make xcheck-test``
+runs it on a copy of the FIFO read side whose queue flags have no reset, where
+it must fail.

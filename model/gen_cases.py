@@ -171,6 +171,13 @@ def workload(rng):
     for _ in range(WORKLOAD_ROUNDS):
         for s in order:
             stimulus.block(signals[s])
+
+    # Each claimed power is an exact spectral sum, so these reads show an
+    # FFT error that the status words and ranks would round away.
+    stimulus.idle(150)
+    for s in range(model.SIGNALS):
+        for slot in range(model.LANES):
+            stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=s)
     return stimulus, "any"
 
 
@@ -238,7 +245,57 @@ def packets(rng):
     stimulus.idle(150)
     for slot in range(model.LANES):
         stimulus.packet(model.READ_TRACK, slot << 2 | 2, signal=0)
+    scripted_tracks(stimulus)
     return stimulus, "opening"
+
+
+def scripted_tracks(stimulus):
+    """Three signals whose rays start and stop on fixed blocks, with the
+    claimed power of every slot read back after each round.
+
+    Signal 12: rays A, B and X take slots 0, 1 and 2, and B is stronger than
+    A, so slot 0 claims the second peak. B and X then end, their slots die
+    with their lock counts kept, and Y is born in slot 1 on the bin of dead
+    slot 2.
+    Signal 13: the second peak lies within the gate of slots 1 and 2, and
+    slot 1 is the nearer.
+    Signal 14: a strong ray (clipped at full scale) and a weak one in slots 0
+    and 1. A stronger ray 4 bins above the weak one then takes slot 1, so the
+    weak ray is born again in slot 2 and merged away in the next block."""
+    rebirth = Signal(12, [Ray(35, 5.1, phase=0.3),
+                          Ray(45, 50.0, phase=1.1, first_block=1, end_block=9),
+                          Ray(30, 30.1, phase=2.0, first_block=2, end_block=10),
+                          Ray(60, 30.0, phase=0.5, first_block=SCRIPTED_ROUNDS - 8)], noise=3.0, seed=5)
+    nearby = Signal(13, [Ray(60, 50.0, phase=0.2),
+                         Ray(45, 20.1, phase=1.7, first_block=1),
+                         Ray(30, 25.0, phase=2.9, first_block=2)], noise=3.0, seed=6)
+    doubled = Signal(14, [Ray(100, 9.3, phase=0.4),
+                          Ray(20, 41.0, phase=2.2),
+                          Ray(70, 45.0, phase=1.3, first_block=12)], noise=3.0, seed=7)
+
+    # A zero leak shift lets a peak vanish one window after its ray.
+    stimulus.packet(model.WRITE_SETTING, 0x00, 0)
+    stimulus.packet(model.WRITE_SETTING, 0x01, 0x0040)
+    stimulus.packet(model.WRITE_SETTING, 0x03, 7)
+    stimulus.packet(model.WRITE_SETTING, 0x04, 4)
+    stimulus.packet(model.WRITE_SETTING, 0x05, 0)
+    stimulus.packet(model.WRITE_SETTING, 0x06, 6)
+
+    # After the idle cycles res_ready is already high when a block's first
+    # beat is offered, so that beat is taken at once after a beat of another
+    # signal. The 62 idle cycles also bring the lane results of signal 12 in a
+    # few cycles before the peaks of signal 14, while the association of 14 is
+    # about to start on its prefetched status.
+    for _ in range(SCRIPTED_ROUNDS):
+        stimulus.idle(40)
+        stimulus.block(doubled)
+        stimulus.idle(62)
+        stimulus.block(rebirth)
+        stimulus.block(nearby)
+        stimulus.idle(150)
+        for signal in (doubled, rebirth, nearby):
+            for slot in range(model.LANES):
+                stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=signal.number)
 
 
 def malformed(rng):
@@ -381,6 +438,7 @@ def reset_post(rng):
 
 
 WORKLOAD_ROUNDS = 10
+SCRIPTED_ROUNDS = 26
 ONESIGNAL_BLOCKS = 24
 
 CASES = {
