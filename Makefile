@@ -31,9 +31,18 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all setup synth floorplan place cts global-route flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks setup synth floorplan place cts global-route flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
 
 all: place
+
+# The checks that CI runs on every landing
+test: model-test function-checks ci-flow
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+function-checks:
+	signoff run signoff/sulafat_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Set-up over the kit
 setup: $(SETUP)/setup.json
