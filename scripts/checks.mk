@@ -1,0 +1,155 @@
+# The project's own checks of the finished layout, for the targets that sign-off does not measure
+#
+# The Makefile includes this file ahead of its own settings, so everything here is expanded late,
+# and the Makefile's first target stays the default one.
+CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# Layout under check; each can be given on the command line (make layer-rc CHECK_ODB=...).
+# CHECK_GUIDES names the route guides of a layout that is globally routed only.
+CHECKS_BUILD  ?= build/checks
+CHECK_ODB     ?= $(RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_CHAINS  ?= $(ORFS_WORK)/reports/sky130hd/sulafat_trk/base/scan_chains.txt
+CHECK_GUIDES  ?=
+GRT_ODB       ?= $(RESULTS)/5_1_grt.odb
+GRT_GUIDES    ?= $(RESULTS)/route.guide
+STAGE_REPORTS ?= $(REPORTS)
+CHECK_DEF      = $(CHECKS_BUILD)/layout.def
+RCX_DIR        = $(CHECKS_BUILD)/rcx
+RC_RULES       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+CHECK_THREADS ?= 4
+CHECK_PNR      = $(PNR_CMD) -threads $(CHECK_THREADS)
+SRAM_LIB_ARGS  = $(foreach lib,$(SRAM_LIBS),--sram-lib $(lib))
+SRAM_LEF_ARGS  = $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+CLOCK_ARGS     = --odb $(CHECK_ODB) $(if $(CHECK_GUIDES),--guides $(CHECK_GUIDES)) --setup $(SETUP) $(SRAM_LIB_ARGS) \
+                 --pnr "$(CHECK_PNR)"
+ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHECK_ODB) --spef $(RCX_DIR)/max.spef \
+                 --layer-rc $(SETUP)/rc/max.tcl $(SRAM_LIB_ARGS) --pnr "$(CHECK_PNR)"
+STAGE_ARGS     = --margins $(SETUP)/margins.mk --synthesis-log $(SYNTH_DIR)/synth.log \
+                 --floorplan-log $(ORFS_WORK)/logs/sky130hd/sulafat_trk/base/2_1_floorplan.log
+STAGE_CASES    = tests/cases/stage_margins
+
+PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins
+
+.PHONY: project-checks layout-def rcx-extract $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
+
+# Every check and its test, each run to its end, then one line of totals
+project-checks:
+	@passed=0; failed=0; failures=""; \
+	for target in $(foreach check,$(PROJECT_CHECKS),$(check) $(check)-test); do \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# DEF of the layout under check, written again whenever the database changes
+layout-def:
+	@test -f $(CHECK_ODB) || { echo "layout-def: $(CHECK_ODB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	@origin="$$(realpath $(CHECK_ODB)) $$(stat -c %Y $(CHECK_ODB))"; \
+	if [ "$$origin" != "$$(cat $(CHECK_DEF).source 2>/dev/null)" ]; then \
+	    rm -f $(CHECK_DEF) $(CHECK_DEF).source; \
+	    timeout 1800 env PLACED_ODB=$(CHECK_ODB) PLACED_DEF=$(CHECK_DEF) $(PNR_CMD) flow/write_def.tcl > $(CHECK_DEF).log 2>&1 \
+	        || { tail -5 $(CHECK_DEF).log; exit 1; }; \
+	    echo "$$origin" > $(CHECK_DEF).source; \
+	fi
+
+# OpenRCX, the extractor that sign-off uses, on the routed DEF at the three corners of the kit's rules
+rcx-extract: layout-def
+	@mkdir -p $(RCX_DIR)
+	@origin="$$(cat $(CHECK_DEF).source)"; \
+	if [ "$$origin" != "$$(cat $(RCX_DIR)/source 2>/dev/null)" ]; then \
+	    rm -f $(RCX_DIR)/source $(RCX_DIR)/*.spef; \
+	    for corner in min nom max; do \
+	        timeout 3600 env LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" ROUTED_DEF=$(CHECK_DEF) \
+	            RC_RULES=$(RC_RULES).$$corner.calibre SPEF=$(RCX_DIR)/$$corner.spef \
+	            openroad -exit -no_splash -threads 1 scripts/rcx_extract.tcl > $(RCX_DIR)/$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for corner in min nom max; do \
+	        grep -q "^\*D_NET" $(RCX_DIR)/$$corner.spef 2>/dev/null || { tail -5 $(RCX_DIR)/$$corner.log; exit 1; }; \
+	    done; \
+	    echo "$$origin" > $(RCX_DIR)/source; \
+	fi
+
+# Scan shift through every chain of the layout's netlist
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
+	    --threads $(CHECK_THREADS) --build $(CHECKS_BUILD)/scan_shift
+
+# It must fail with the scan enable of one flip-flop tied low.
+scan-shift-test:
+	$(PYTHON) scripts/scan_shift.py --self-test --netlist $(CHECK_NETLIST) --threads $(CHECK_THREADS) \
+	    --build $(CHECKS_BUILD)/scan_shift_test
+
+# core_clk insertion delay at ss_100C_1v60, and the spread at the residual port's registers
+clock-insertion:
+	$(PYTHON) scripts/clock_checks.py insertion $(CLOCK_ARGS) --build $(CHECKS_BUILD)/clock
+
+# It must fail when core_clk arrives 1 ns late.
+clock-insertion-test:
+	$(PYTHON) scripts/clock_checks.py insertion --self-test --sdc tests/cases/late_clock.sdc $(CLOCK_ARGS) \
+	    --build $(CHECKS_BUILD)/clock_test
+
+# Clock-path slew at every corner and mode, where the constraints limit it
+clock-slew:
+	$(PYTHON) scripts/clock_checks.py slew $(CLOCK_ARGS) --build $(CHECKS_BUILD)/clock
+
+# It must fail under a clock-path limit of 50 ps.
+clock-slew-test:
+	$(PYTHON) scripts/clock_checks.py slew --self-test --sdc tests/cases/clock_slew_limit.sdc $(CLOCK_ARGS) \
+	    --build $(CHECKS_BUILD)/clock_test
+
+# Outline and utilization
+outline: layout-def
+	$(PYTHON) scripts/layout_figures.py outline --def $(CHECK_DEF) --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS)
+
+# It must fail when a tenth of the rows is taken away.
+outline-test: layout-def
+	$(PYTHON) scripts/layout_figures.py outline --self-test $(CHECKS_BUILD)/outline_test --def $(CHECK_DEF) \
+	    --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS)
+
+# Pin sides
+pin-sides: layout-def
+	$(PYTHON) scripts/layout_figures.py pins --def $(CHECK_DEF)
+
+# It must fail with res_ready on the north edge.
+pin-sides-test: layout-def
+	$(PYTHON) scripts/layout_figures.py pins --self-test $(CHECKS_BUILD)/pin_sides_test --def $(CHECK_DEF)
+
+# Layer RC of the set-up against OpenRCX
+LAYER_RC_ARGS = --def $(CHECK_DEF) --tech-lef $(TECH_LEF) $(foreach corner,min nom max,--compare $(corner) \
+                $(SETUP)/rc/$(corner).tcl $(RCX_DIR)/$(corner).spef)
+
+layer-rc: rcx-extract
+	$(PYTHON) scripts/layer_rc.py $(LAYER_RC_ARGS)
+
+# It must fail with the set-up's met2 capacitance 10% low.
+layer-rc-test: rcx-extract
+	$(PYTHON) scripts/layer_rc.py --self-test $(LAYER_RC_ARGS)
+
+# Global-route delay against extracted delay on the 200 worst endpoints
+route-correlation: rcx-extract
+	$(PYTHON) scripts/route_correlation.py $(ROUTE_ARGS) --json $(CHECKS_BUILD)/route_correlation.json \
+	    --build $(CHECKS_BUILD)/route_correlation
+
+# It must fail when global route is estimated at three times the capacitance.
+route-correlation-test: rcx-extract
+	$(PYTHON) scripts/route_correlation.py --self-test $(ROUTE_ARGS) --build $(CHECKS_BUILD)/route_correlation_test
+
+# Stage margins of the last run, written to runs/
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
+	    --routed $(CHECKS_BUILD)/route_correlation.json --out runs/stage_margins.rst
+
+# A run that holds must pass, and fail once its clock-tree figures are 1 ns lower.
+STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --synthesis-log $(STAGE_CASES)/synth.log \
+                  --floorplan-log $(STAGE_CASES)/floorplan.log --reports $(STAGE_CASES) --routed $(STAGE_CASES)/routed.json
+
+stage-margins-test:
+	$(PYTHON) scripts/stage_margins.py $(STAGE_CASE_ARGS) > /dev/null
+	$(PYTHON) scripts/stage_margins.py --self-test $(STAGE_CASE_ARGS)
+
+.DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
