@@ -10,7 +10,10 @@ SYNTH_REF    = $(SYNTH_TOOL) ref
 
 # Place and route: the stock flow driven by laypnr, and laypnr sessions of our own
 PNR_CMD      = $(PNR_TOOL) -exit -no_splash
-FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_TOOL))
+# laypnr's own tree options: a bound on skew, and clock gates copied down to their registers'
+# clusters so that one balanced tree serves gated and free registers.
+PNR_CTS_ARGS = -max_skew 0.3 -clone_clock_gates
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(shell command -v $(PNR_TOOL)) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)"
 
 # Equivalence
 EQUIV_CMD    = $(EQUIV_TOOL) --config
