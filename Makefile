@@ -1,5 +1,7 @@
-# sulafat_trk: set-up, synthesis, floorplan and placement on sky130hd
+# sulafat_trk: set-up, synthesis, layout and sign-off on sky130hd
 include tools/tools.mk
+-include scripts/checks.mk
+-include flow/handoff.mk
 
 LANES     ?= 3
 NUM_CORES ?= 8
@@ -17,6 +19,7 @@ REPORTS   = $(BUILD)/reports
 PLACED_DEF = $(BUILD)/placed.def
 
 SLOW_LIB  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAMS     = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lef)
@@ -26,12 +29,13 @@ CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
        FLOW_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" \
+       SLOW_LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" FAST_LIB_FILES="$(FAST_LIB) $(abspath $(SRAM_LIBS))" \
        $(FLOW_TOOL_ARGS)
 # The flow would otherwise redo synthesis at every call. Since make then takes the netlist as old,
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks setup synth floorplan place cts global-route flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
 
 all: place
 
@@ -87,12 +91,24 @@ $(RESULTS)/1_2_yosys.sdc: $(BUILD)/flow.sdc
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
 	cp $< $@
 
-# A change of the flow's settings or scripts restarts the flow at the floorplan.
-FLOW_HOOKS = flow/dont_use.tcl flow/post_cts.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl flow/pdn.tcl flow/padding.tcl flow/global_route.tcl
+# A change of the flow's settings or of a placement script restarts the flow at the floorplan, and
+# a later stage's script restarts it at that stage.
+PLACE_HOOKS = flow/dont_use.tcl flow/port_region.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl \
+              flow/pdn.tcl flow/padding.tcl
+CTS_HOOKS   = flow/post_cts.tcl
+GRT_HOOKS   = flow/global_route.tcl flow/post_global_route.tcl
 
-$(RESULTS)/flow_inputs: flow/config.mk $(FLOW_HOOKS) $(PLAN_DIR)/floorplan.json
+$(RESULTS)/flow_inputs: flow/config.mk $(PLACE_HOOKS) $(PLAN_DIR)/floorplan.json
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/[2-6]_*
+	touch $@
+
+$(RESULTS)/cts_inputs: $(CTS_HOOKS) $(RESULTS)/flow_inputs
+	rm -f $(RESULTS)/[4-6]_*
+	touch $@
+
+$(RESULTS)/grt_inputs: $(GRT_HOOKS) $(RESULTS)/cts_inputs
+	rm -f $(RESULTS)/[5-6]_*
 	touch $@
 
 floorplan: $(PLAN_DIR)/floorplan.json $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/flow_inputs
@@ -108,12 +124,36 @@ place: floorplan
 	    $(PNR_CMD) flow/placed_checks.tcl > $(REPORTS)/placed_checks.log 2>&1
 	$(PYTHON) tools/flow_log.py $(REPORTS)/placed_checks.log
 
-# Clock tree and global routing, to measure the later stage margins
-cts: place
+# Clock tree, routing and the finished layout
+cts: place $(RESULTS)/cts_inputs
 	$(FLOW) $(FLOW_KEEP) cts
 
-global-route: cts
+global-route: cts $(RESULTS)/grt_inputs
 	$(FLOW) $(FLOW_KEEP) grt
+
+route: global-route
+	$(FLOW) $(FLOW_KEEP) route
+
+# The finished layout for sign-off: DEF, netlist, and the GDS with its pin shapes drawn as metal
+FINAL = $(BUILD)/final
+
+finish: route
+	$(FLOW) $(FLOW_KEEP) finish
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/sulafat_trk.def
+	cp $(RESULTS)/6_final.v $(FINAL)/sulafat_trk.v
+	$(PYTHON) flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/sulafat_trk.gds
+
+# Whole sign-off of the finished layout, then the project's own layout checks
+SIGNOFF_OUT ?= build/signoff/sulafat_trk
+
+# The project's checks run whatever the verdict, and make fails if either does.
+signoff: finish
+	status=0; \
+	signoff run signoff/sulafat_trk.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) project-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # The placed checks must fail on constraints with an exception that matches nothing.
 flow-checks-test:
@@ -123,11 +163,14 @@ flow-checks-test:
 	    $(PNR_CMD) flow/placed_checks.tcl > $(REPORTS)/placed_checks_test.log 2>&1
 	! $(PYTHON) tools/flow_log.py $(REPORTS)/placed_checks_test.log
 
-# Picture of the placed layout, for runs/
+# Picture of a layout for runs/, by default the placed one
+PICTURE_DEF ?= $(PLACED_DEF)
+PICTURE     ?= $(REPORTS)/placed.png
+
 picture:
-	mkdir -p $(REPORTS)
+	mkdir -p $(dir $(PICTURE))
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
-	    PLACED_DEF=$(PLACED_DEF) PICTURE=$(REPORTS)/placed.png openroad -exit -no_splash flow/picture.tcl
+	    PLACED_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) openroad -exit -no_splash flow/picture.tcl
 
 check-placed:
 	$(PYTHON) scripts/check_placed.py --def $(PLACED_DEF) --floorplan $(PLAN_DIR)/floorplan.json \

@@ -24,7 +24,7 @@ are counted at the area of their scan twins, because the scan step swaps them
 in after the floorplan. The outline is fixed only at RTL freeze; until then it
 follows each new netlist.
 
-.. list-table:: Outline from the netlist at LANES = 3 (run r06)
+.. list-table:: Outline from the netlist at LANES = 3 (runs r06 to r15)
    :header-rows: 1
 
    * - Item
@@ -41,6 +41,8 @@ follows each new netlist.
      - 2500.0 x 1673.8 um (core plus 10 um)
    * - utilization after placement (taps, buffers and repair included)
      - 48.0%
+   * - utilization after routing (sign-off's figure, run r15)
+     - 48.6%
 
 If the rows of SRAMs with their channels were wider than the core, the script
 would widen the core at 3:2 and say so (``widened`` in ``floorplan.json``);
@@ -156,6 +158,11 @@ met4 inside the macro) are tied to VDD and VSS, and a macro grid joins the
 ring's met4 sides to the met5 straps that cross each SRAM. Signals stay on met1
 to met4.
 
+Sign-off feeds each rail over its met5 pins and analyzes the drop at the power
+of the testbench's workload, at ss with the SRAMs at 3 mW (256x32) and 4 mW
+(512x32). The routed layout (run r15) draws 79.7 mW and drops 0.8 mV (0.05%),
+against the 2% that the specification allows.
+
 Clocking
 --------
 
@@ -168,10 +175,54 @@ clocks. After the tree, the constraints are read again (``flow/post_cts.tcl``),
 so that the observable port counts from the mean clock arrival, and the timing
 is repaired once more.
 
-The tree built so far (run r06) gives core_clk an insertion delay of 2.83 to
-3.26 ns and obs_clk 1.28 to 1.42 ns. core_clk is over the 3.0 ns that the
-specification allows and over the mean of about 2.6 ns that ``res_ready``
-needs, so the tree is not final.
+The residual port is timed from the clock at the pin, so every nanosecond of
+core_clk's insertion delay comes off the 4.2 ns that ``res_ready`` has after
+the 8.7 ns output delay and the 0.4 ns uncertainty. Three choices in the flow
+serve that path.
+
+* The ready flip-flop ``u_input.ready_q`` is held in a region of 40 x 60 um at
+  the west edge, level with the ``res_ready`` pin (``flow/port_region.tcl``,
+  before global placement). Its data path to the pin is then about 1.1 ns at
+  ss, one output buffer included.
+* Each clock gate is copied down to the clusters of its registers, so that
+  gated and free registers and the SRAMs' clock pins hang on one balanced
+  tree. With one gate for each unit the tree
+  was built from the pin to the gate and again behind it, ten stages deep.
+* The trunk is built of inverters (``clkinv`` and ``inv``, 2 to 16), with
+  ``buf_6`` to ``buf_12`` for the rest. An inverter stage costs about 0.2 ns at
+  ss against 0.4 ns for a buffer stage.
+
+Skew is bounded at 0.3 ns. The residual port's registers are
+not treated apart: they sit on the tree like any other and arrive within
+120 ps of the mean.
+
+.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r15)
+   :header-rows: 1
+
+   * - Figure
+     - core_clk
+     - obs_clk
+   * - sinks
+     - 7,791
+     - 238
+   * - insertion delay (ns)
+     - 2.32 to 2.60, extracted
+     - 0.78 to 0.90, on placement parasitics
+   * - mean arrival at the registers, extracted (ns)
+     - 2.38
+     - 0.88
+   * - residual port registers (ns)
+     - 2.40 to 2.52
+     -
+   * - skew, derates included (ns)
+     - 0.23
+     -
+   * - largest slew at a clock pin, typical corner (ps)
+     - 112
+     -
+
+The specification allows core_clk 3.0 ns of insertion delay, and
+``res_ready`` then meets its output delay by 0.52 ns.
 
 Scan chains
 -----------
@@ -199,11 +250,50 @@ with a buffer from the chain's last flip-flop.
      - obs_clk
      - 237
 
-``scan_en`` drives about 8,100 scan inputs and clock-gate test enables. The
-stitch step gives it a buffer tree by location: loads are split at the median
-of the wider side into groups of at most 16, each group gets a ``buf_4`` at its
-centre, and the buffers are grouped again until the port drives 16 or fewer.
-At LANES = 3 the tree has three levels.
+``scan_en`` drives about 8,100 scan inputs and the clock gates' test enables.
+The stitch step gives it a buffer tree by location: loads are split at the
+median of the wider side into groups of at most 16 under a ``buf_4``, then into
+groups of at most six under a ``buf_16``, until one root is left, which stands
+on the south edge where the pin is placed next. At LANES = 3 the tree has six
+levels. Both modes hold ``scan_en`` constant, so the repair steps neither see
+the slew of its nets nor keep its buffers. The tree is therefore marked
+dont_touch, and the logic behind the two test pins is repaired once more after
+global routing with their case analysis lifted
+(``flow/post_global_route.tcl``).
+
+Routing
+-------
+
+Signals and clocks are routed on met1 to met4 (``MAX_ROUTING_LAYER``), clocks
+on met3 and met4 where they can, and met5 carries the power grid alone.
+Global routing leaves 45% of the tracks on met1, 35% on met2 and 10% on met3
+and met4 out of its capacity, which steers long wires to the upper layers and
+keeps room for the detailed router. These adjustments are set just before global routing, so that the
+placer does not inflate cells by them. Antennas are repaired after global
+routing with a 30% margin on the ratio, and again after detailed routing.
+The set-up's copy of the SRAM LEF gives every SRAM input a gate area, so that
+nets into the SRAMs are protected too. ``conb_1`` gets one site of padding on
+each side before each legalization, since it breaks the kit's npc.2 rule
+beside some cells.
+
+.. list-table:: Routed layout (run r15)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - wire length (signal nets)
+     - 2.79 m, of which 0.86 on met1, 0.95 on met2, 0.64 on met3 and 0.34 on met4
+   * - global-route overflow over the adjusted capacity
+     - 195 tracks
+   * - router violations
+     - 0
+   * - antenna violations after repair
+     - 0
+
+The GDS is the flow's merge of the DEF with the kit's cells and SRAMs. A copy
+of it with the top cell's pin shapes drawn as metal as well (datatype 16 copied
+to 20, ``flow/gds_pins.py``) is the one that sign-off reads, since
+the drawn metal of a port can otherwise stop short of its pin shape.
 
 Checks
 ------

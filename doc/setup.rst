@@ -229,6 +229,103 @@ repair after global routing none.
 
 Ports that are timed from the clock at the pin (the residual port) are not
 covered by these margins. Before the clock tree they see ideal clocks, and the
-tree then adds the whole insertion delay of core_clk to ``res_ready`` (about
-3 ns at ss). That path has to be closed by building the tree for latency, to
-the mean of about 2.6 ns that the architecture allows for it.
+tree then adds the whole insertion delay of core_clk to ``res_ready``. That
+path is closed by the floorplan and the tree (the floorplan document has the
+clock tree), not by margin.
+
+Margins through routing
+-----------------------
+
+On the routed layout of run r15 every stage met its margin on register paths,
+and the next stage stayed positive. The stages are read as for the runs
+through global routing. The routed figure is sign-off's, on extracted wires.
+
+.. list-table:: Worst core_clk setup slack at ss_100C_1v60 (ns), run r15
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Register paths
+     - Port paths
+   * - placement (ideal clocks)
+     - 1.20
+     - +1.208
+     - +0.815
+   * - clock tree
+     - 0.80
+     - +1.338
+     - +0.952
+   * - global route
+     - 0
+     - +1.179
+     - +0.906
+   * - routed and extracted
+     - sign-off
+     - +0.910
+     - +0.521 (``res_ready``)
+
+The loss from global routing to the extracted layout was 0.27 ns on register
+paths, where the table allows none. Extracted wire capacitance is 20 to 30%
+over the set-up's estimate (see below), and global routing does not show it.
+This layout still passed with 0.91 ns in hand, but a design that only met the
+global-route margin would fail by 0.27 ns, so that loss must enter the table
+(0.30 ns after global routing, which moves every earlier margin up by as much)
+before the outline is frozen. obs_clk kept over 6.7 ns at every stage.
+
+Layer RC against OpenRCX
+------------------------
+
+The requirement is that each layer's R and C in the set-up lie within 5% of
+what OpenRCX, the extractor that sign-off uses, finds on this block. OpenRCX
+gives R and C per net, not per layer, so we recover the per-layer figures from
+the routed block by a fit. ``make layer-rc`` does it on the finished layout,
+or on any routed database given as ``CHECK_ODB``.
+
+The routed database is written as DEF and extracted by OpenRCX three times,
+with the kit's ``min``, ``nom`` and ``max`` calibre rules, into one SPEF each.
+From the DEF's routes we take, for every signal net, the wire length on each of
+met1 to met4 and the number of vias on each cut layer (mcon, via, via2, via3).
+Clock nets and nets with a non-default rule are left out, because their wires
+are wider, and so are nets shorter than 50 um, where pins and vias outweigh
+the wire. That leaves about 15,000 nets on this block.
+
+For each corner we then fit, by least squares over those nets, the net's total
+capacitance in the SPEF (ground and coupling) as a sum of a capacitance per
+micron of each layer times its length, plus a term per via. The sum of the
+net's resistors is fitted in the same way. The fitted per-micron figures are
+compared with the set-up's table of the same corner (``rc/min.tcl``,
+``rc/nom.tcl``, ``rc/max.tcl``), and the check fails where R or C of a layer
+differs by more than 5%. li1 and met5 carry no signal wires and are not
+compared. The via terms are printed for information only.
+
+On the finished layouts of runs r07 and r08 the resistance agrees within 1% on
+every layer and corner, but the set-up's capacitance is 18 to 34% below
+OpenRCX, and the check fails. The set-up assumes one free track on each side
+of a wire, while the routed block is denser than that and its met1 also runs
+beside the cells' own metal, which is the most likely cause. Long nets
+(500 um or more) show the same, since their extracted capacitance is a median
+1.39 times the set-up's estimate in r07.
+
+.. list-table:: Capacitance (fF/um) at the max corner, run r07
+   :header-rows: 1
+
+   * - Layer
+     - Set-up
+     - OpenRCX fit
+     - Difference
+   * - met1
+     - 0.129
+     - 0.169
+     - -24%
+   * - met2
+     - 0.113
+     - 0.146
+     - -22%
+   * - met3
+     - 0.137
+     - 0.174
+     - -21%
+   * - met4
+     - 0.120
+     - 0.173
+     - -31%

@@ -407,3 +407,31 @@ behind a wrapper), enabled while the unit has work. The gate's test enable is
 ``scan_en``. The design has full scan, in eight chains: chains 0 to 6 on
 core_clk and chain 7 on obs_clk. The scan ports are declared in the RTL with
 their outputs tied low, and the chains are stitched after placement.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 276fcf6, the last change to rtl/. The first
+routed runs called for no further RTL change: the residual port and the scan
+enable nets were closed in the clock tree and repair steps, not in the logic.
+From the frozen netlist the outline is fixed at 45% utilization (standard
+cells, taps and macros over the core), 3:2 and wider than tall:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - width x height (um)
+     - area (um2)
+   * - die
+     - 2499.98 x 1673.76
+     - 4,184,367
+   * - core
+     - 2479.86 x 1651.04
+     - 4,094,348
+
+The sign-off configuration holds the die and core sizes as goals, so a change
+of outline fails sign-off. After routing, with the tree, repair and fill
+cells, utilization is 48.6% (run r15).
+

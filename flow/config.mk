@@ -38,6 +38,7 @@ export IO_PLACER_V           = met2
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_region.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 export PLACE_DENSITY         = 0.50
 export GPL_TIMING_DRIVEN     = 1
@@ -45,14 +46,37 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
 export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
 export TNS_END_PERCENT       = 100
+# Extracted wire capacitance came out 20 to 30% over the estimates, so repair keeps 40% in hand on
+# slew and load.
+export SLEW_MARGIN           = 40
+export CAP_MARGIN            = 40
 
-# Clock tree and routing
+# Corners: repair works on the slow corner for setup and the fast one for hold. SLOW_LIB_FILES and
+# FAST_LIB_FILES come from the make command line, with the SRAMs' typical view in both.
+export CORNERS               = slow fast
+export HOLD_SLACK_MARGIN     = 0.15
+
+# Clock tree
+# The trunk is built of inverters, whose stage delay is about half a buffer's at the slow corner.
+# With buffers alone core_clk arrived 2.9 to 3.4 ns after its pin. CTS_TOOL_ARGS comes from the
+# make command line with the tool's own options: a bound on skew, and the clock gates copied down
+# to their registers' clusters.
+CLOCK_INVERTERS = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkinv_$(size)) \
+                  $(foreach size,4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
+CLOCK_BUFFERS   = $(foreach size,6 8 12,sky130_fd_sc_hd__buf_$(size))
+export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS) $(CLOCK_BUFFERS)}
 export PRE_CTS_TCL           = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC              = $(FLOW_BUILD)/flow.sdc
+
+# Global route
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
-export HOLD_SLACK_MARGIN     = 0.15
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Detailed route and finish
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS   = 1
 
 include $(SETUP_DIR)/margins.mk

@@ -1,4 +1,4 @@
-# Picture of the placed layout: SRAMs, pins and outline, without the supply nets
+# Picture of a layout: SRAMs, cells, signal wires, pins and outline, without the supply nets
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {

@@ -1,11 +1,13 @@
 # Scan chains stitched by location after the first global placement, and a buffer tree for scan_en
 set db [ord::get_db]
 set block [ord::get_db_block]
-set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set leaf_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set trunk_master [$db findMaster sky130_fd_sc_hd__buf_16]
 set output_master [$db findMaster sky130_fd_sc_hd__buf_2]
 set core_chains 7
 set column_width 50000
-set tree_fanout 16
+set leaf_fanout 16
+set trunk_fanout 6
 
 # The clock port behind a clock pin, through clock gates and buffers
 proc clock_port {net} {
@@ -112,7 +114,9 @@ foreach {clock flops} $chains {
 }
 close $report
 
-# scan_en buffer tree: groups of at most tree_fanout loads, split at the median of the wider side
+# scan_en buffer tree: groups of at most leaf_fanout flip-flops under a buf_4, then of trunk_fanout
+# buffers under a buf_16, each split at the median of the wider side. The root stands on the south
+# edge, where the pin is placed next.
 proc groups {loads fanout} {
     if {[llength $loads] <= $fanout} { return [list $loads] }
     set xs [lmap load $loads { lindex $load 1 }]
@@ -124,16 +128,21 @@ proc groups {loads fanout} {
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
 }
 
+# scan_en is held constant in both modes, where repair neither sees its slew nor keeps its
+# buffers, so the tree is marked dont_touch until the repair after global routing.
 set enable_net [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$enable_net getITerms] { list $iterm {*}[centre [$iterm getInst]] }]
 set level 0
-while {[llength $loads] > $tree_fanout} {
+set tree_cells {}
+set tree_nets {}
+while {[llength $loads] > 1 || $level == 0} {
     set next {}
     set index 0
-    foreach group [groups $loads $tree_fanout] {
-        set name "scan_en_tree_${level}_$index"
-        set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+    set fanout [expr {$level == 0 ? $leaf_fanout : $trunk_fanout}]
+    set master [expr {$level == 0 ? $leaf_master : $trunk_master}]
+    foreach group [groups $loads $fanout] {
+        set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+        set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
         [$buffer findITerm X] connect $net
         set x 0
         set y 0
@@ -149,10 +158,15 @@ while {[llength $loads] > $tree_fanout} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $enable_net
+        lappend tree_cells $buffer
+        lappend tree_nets $net
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
     }
     set loads $next
     incr level
 }
+$buffer setLocation $x [[$block getCoreArea] yMin]
+foreach cell $tree_cells { $cell setDoNotTouch 1 }
+foreach net $tree_nets { $net setDoNotTouch 1 }
 puts "scan: [expr {[llength $chains] / 2}] chains stitched, scan_en tree of $level levels"

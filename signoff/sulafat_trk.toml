@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/placed.def"
+def = "build/flow/final/sulafat_trk.def"
+gds = "build/flow/final/sulafat_trk.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +69,24 @@ scheme = "other"
 from = ["core_rst_n", "obs_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset ports drive the registers directly, so that scan controls the resets"
+
+# Outline, fixed at RTL freeze from the frozen netlist (45% utilization, 3:2, wider than tall)
+[[goal]]
+figure = "die_width_um"
+min = 2499.97
+max = 2499.99
+
+[[goal]]
+figure = "die_height_um"
+min = 1673.75
+max = 1673.77
+
+[[goal]]
+figure = "core_width_um"
+min = 2479.85
+max = 2479.87
+
+[[goal]]
+figure = "core_height_um"
+min = 1651.03
+max = 1651.05
