@@ -6,3 +6,11 @@ r03-place-stale,uncommitted,4,placement,1.660,6.102,0.000,0.311,0.100,,2046558,p
 r04-grt,uncommitted,3,global route,-0.760,6.919,-0.760,0.349,390,,1963061,grt_lanes3.rst
 r05-grt,uncommitted,3,global route,-0.204,6.509,-0.204,0.277,170,,1967159,grt_lanes3.rst
 r06-grt,uncommitted,3,global route,-0.538,7.228,-0.538,0.382,134,,1968620,grt_lanes3.rst
+r07-route,uncommitted,3,signoff,-1.012,7.014,-1.012,0.135,66,0,1983412,route_lanes3.rst
+r08-route,uncommitted,3,routed,0.309,6.862,0.000,0.148,56,0,1976254,route_lanes3.rst
+r09-grt,uncommitted,3,clock tree,-6.573,,,0.154,,,,route_lanes3.rst
+r10-route,uncommitted,3,routed,-0.561,6.904,-0.561,0.137,120,0,1982919,route_lanes3.rst
+r11-route,uncommitted,3,routed,0.310,6.705,0.000,0.136,170,0,1981568,route_lanes3.rst
+r12-route,uncommitted,3,routed,0.513,6.768,0.000,0.151,195,0,1985763,route_lanes3.rst
+r13-signoff,uncommitted,3,signoff stopped,,,,,195,0,1985763,route_lanes3.rst
+r15-signoff,uncommitted,3,signoff,0.521,6.769,0.000,0.147,195,0,1989404,route_lanes3.rst
