@@ -80,4 +80,5 @@ its state in the run named in the README's results table.
      - Pin sides taken from the LEFs; the bottom edge faces the band; rows on
        every side with pins; the address and mask pins listed as macro pins.
      - the placed-design check in CI (macro orientation, channels), and the
-       slew figures of the first routed run
+       electrical check of the routed run r15, which holds the 124 listed
+       address and mask pins to the SDC's limit with none over
