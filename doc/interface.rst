@@ -372,7 +372,9 @@ each slot r = 0 to L-1, then one status word for each slot.
      - {NCO phase [31:16], NCO frequency [15:0]} of slot r after this block's
        loop update
    * - 1 + 2L + r
-     - status word 0 of slot r after this block's association
+     - status word 0 of slot r after this block's association; its replaced
+       bit [22] is set when the lane words of slot r in this record were
+       measured on a track that the slot no longer holds
 
 Status word 0 and the carrier words are given in the specification (Track
 table). Every slot appears, active or not.
@@ -423,7 +425,8 @@ Where requests meet
        before the packet's last beat; for a later block the order is free
    * - a track read while the association changes the slot
      - as above; a slot is never seen half written, because each word is
-       written in one cycle
+       written in one cycle, and a read of a word that is being written
+       waits one cycle and returns the new word
    * - records and responses meet at the FIFO
      - the FIFO's write port takes one record or response at a time, whole;
        if both are ready in the same cycle the record goes first
@@ -433,7 +436,9 @@ Where requests meet
      - the change applies from the first block of s whose first beat is taken
        after the association's write, which is at most 126 cycles after the
        last beat of the block that caused it; blocks of s taken earlier keep
-       the old slot and their lane write to that slot is dropped
+       the old slot, their lane write to that slot is dropped, and their
+       records mark the slot's lane words with the replaced bit of status
+       word 0
 
 Resets
 ------

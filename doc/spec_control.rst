@@ -83,7 +83,9 @@ or counter zero-extended. A track read of carrier word 0 or 1 takes port 1 of
 the carrier RAM in a cycle where the lanes do not read, and words 2 and 3 take
 port 1 of the status RAM. The read is made 4 edges after the packet's last
 beat, so it sees every lane write-back of earlier blocks and every status
-write finished by then.
+write finished by then. A status read waits one edge when port 0 writes the
+same word in that cycle, because the macro gives no defined read of a word
+that is written in the same cycle.
 
 Exactly one response is pending at a time. It stays with the configuration
 unit until the output unit has written both words, and the input unit holds
@@ -159,8 +161,9 @@ The association handles one block at a time, in acceptance order. When the
 lane results of a block are in and the previous association has written its
 words back, it reads status word 0 of every slot on port 0 (L edges) and fixes
 each slot's bin: the lane's bin if the lane's snapshot still equals the slot's
-generation, the birth bin otherwise. At full rate this happens around +66,
-long before the peaks.
+generation, the birth bin otherwise. In the second case the slot's replaced
+bit is set for this block's status word 0. At full rate this happens around
++66, long before the peaks.
 
 When ``pk_valid`` arrives (edge P, which is T+115), the distances from each
 peak to each slot, the gate test and the pairwise order of the slots are
@@ -215,7 +218,7 @@ an inactive slot keeps its old word 1.
      - sweep; L reads before the peaks; 2L writes from P+L+3, never in the
        same cycle
    * - 1
-     - track reads only
+     - track reads only, never of the word that port 0 writes in that cycle
 
 Record assembly
 ---------------

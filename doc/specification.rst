@@ -220,6 +220,10 @@ the generation counters and nothing else. Both RAMs are addressed by
      - [27:24]
      - misses in a row, stops at 15
    * - status 0
+     - [22]
+     - replaced: this block's lane words of the slot were measured on the
+       track that the slot held before its last birth, merge or death
+   * - status 0
      - [21:16]
      - birth bin
    * - status 0
@@ -245,6 +249,18 @@ equals g. Blocks already in flight when the association changes a slot
 therefore never undo the change. The change applies from the first block of
 the signal whose first sample is taken after the association's write (its
 exact cycle is given in the control section).
+
+A block already in flight still sends its lane words for the changed slot,
+and they describe the old track. Its association therefore sets the replaced
+bit of the slot's status word 0 wherever the lane's snapshot g differs from the
+slot's generation when the association reads the slot. For example, with one
+signal back to back and block A's last beat at 0, A's association gives slot 2
+a new track at about +120. Blocks B and C were taken at +33 and +97 and
+measured the old track, so their records carry slot 2 with the new track's
+status and the replaced bit set. The first block taken after +118 measures the
+new track and clears the bit. The bit is written into the status RAM with the
+rest of the word, so a track read returns it too, and the association never
+reads it back.
 
 At most two associations of the same signal can fall between a lane's
 snapshot and its write-back, each advancing a slot's generation by at most two

@@ -213,9 +213,10 @@ class Status:
     lock: int = 0
     age: int = 0
     power: int = 0
+    replaced: bool = False
 
     def words(self):
-        word = (int(self.active) << 31) | (self.rank << 28) | (self.miss << 24)
+        word = (int(self.active) << 31) | (self.rank << 28) | (self.miss << 24) | (int(self.replaced) << 22)
         word |= (self.birth_bin << 16) | (self.lock << 8) | self.age
         return [word, self.power]
 
@@ -602,6 +603,9 @@ class Tracker:
         ]
         status, generation, events = associate(self.status[signal], self.generation[signal], track_bins,
                                                block.peaks, block.settings)
+        # lane words measured on a track that an earlier association has since replaced
+        for r, slot in enumerate(status):
+            slot.replaced = block.snapshot[r] != self.generation[signal][r]
         self.status[signal] = status
         self.generation[signal] = generation
         block.events = events

@@ -139,6 +139,7 @@ module sulafat_trk #(
   logic [31:0] carrier_rd_data;
   logic        status_rd_en;
   logic [7:0]  status_rd_addr;
+  logic        status_rd_grant;
   logic [31:0] status_rd_data;
   logic        resp_valid;
   logic [31:0] resp_header;
@@ -168,6 +169,7 @@ module sulafat_trk #(
     .carrier_rd_data    (carrier_rd_data),
     .status_rd_en       (status_rd_en),
     .status_rd_addr     (status_rd_addr),
+    .status_rd_grant    (status_rd_grant),
     .status_rd_data     (status_rd_data),
     .resp_valid         (resp_valid),
     .resp_header        (resp_header),
@@ -286,28 +288,29 @@ module sulafat_trk #(
   trk_assoc #(
     .LANES (LANES)
   ) u_assoc (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .scan_en        (scan_en),
-    .sweep_active   (sweep_active),
-    .sweep_addr     (sweep_addr),
-    .lane_valid     (lane_valid),
-    .lane_signal    (lane_signal),
-    .lane_bin       (lane_bin),
-    .lane_gen       (lane_gen),
-    .pk_valid       (pk_valid),
-    .pk_ctx         (pk_ctx),
-    .pk_count       (pk_count),
-    .pk_bin         (pk_bin),
-    .pk_power       (pk_power),
-    .gen_table      (gen_table),
-    .birth_table    (birth_table),
-    .status_rd_en   (status_rd_en),
-    .status_rd_addr (status_rd_addr),
-    .status_rd_data (status_rd_data),
-    .rec_start      (rec_start),
-    .rec_ctx        (rec_ctx),
-    .rec_status     (rec_status)
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .sweep_active    (sweep_active),
+    .sweep_addr      (sweep_addr),
+    .lane_valid      (lane_valid),
+    .lane_signal     (lane_signal),
+    .lane_bin        (lane_bin),
+    .lane_gen        (lane_gen),
+    .pk_valid        (pk_valid),
+    .pk_ctx          (pk_ctx),
+    .pk_count        (pk_count),
+    .pk_bin          (pk_bin),
+    .pk_power        (pk_power),
+    .gen_table       (gen_table),
+    .birth_table     (birth_table),
+    .status_rd_en    (status_rd_en),
+    .status_rd_addr  (status_rd_addr),
+    .status_rd_grant (status_rd_grant),
+    .status_rd_data  (status_rd_data),
+    .rec_start       (rec_start),
+    .rec_ctx         (rec_ctx),
+    .rec_status      (rec_status)
   );
 
   // output

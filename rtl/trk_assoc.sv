@@ -38,6 +38,7 @@ module trk_assoc
   // track reads on port 1
   input  logic                        status_rd_en,
   input  logic [7:0]                  status_rd_addr,
+  output logic                        status_rd_grant,
   output logic [31:0]                 status_rd_data,
 
   // record
@@ -133,6 +134,7 @@ module trk_assoc
   logic [SLOT_W-1:0]      tag_slot_2;
   logic [LANES-1:0][31:0] old_status;
   logic [LANES-1:0][5:0]  track_bin;
+  logic [LANES-1:0]       replaced;
   logic [31:0]            port0_rdata;
 
   // The association of the previous block must have written its words back
@@ -152,6 +154,7 @@ module trk_assoc
       prefetched   <= 1'b0;
       old_status   <= '0;
       track_bin    <= '0;
+      replaced     <= '0;
     end else begin
       if (fetch_start) begin
         fetch_active <= 1'b1;
@@ -179,8 +182,10 @@ module trk_assoc
         for (int r = 0; r < LANES; r++) begin
           if (queue_gen[queue_head][r] == gen[fetch_signal][r]) begin
             track_bin[r] <= queue_bin[queue_head][r];
+            replaced[r]  <= 1'b0;
           end else begin
             track_bin[r] <= birth_bin[fetch_signal][r];
+            replaced[r]  <= 1'b1;
           end
         end
       end else if (queue_pop) begin
@@ -540,11 +545,11 @@ module trk_assoc
       for (int r = 0; r < LANES; r++) begin
         power_write[r] <= old_active[r] | born[r];
         if (born[r]) begin
-          new_status[r]            <= {1'b1, rank[r], 4'h0, 2'b00, born_bin[r], 8'h00, 8'h00};
+          new_status[r]            <= {1'b1, rank[r], 4'h0, 1'b0, replaced[r], born_bin[r], 8'h00, 8'h00};
           new_power[r]             <= born_power[r];
           birth_bin[ctx.signal][r] <= born_bin[r];
         end else begin
-          new_status[r] <= {survivor[r], rank[r], survivor_miss[r], 2'b00, birth_bin[ctx.signal][r], survivor_lock[r], survivor_age[r]};
+          new_status[r] <= {survivor[r], rank[r], survivor_miss[r], 1'b0, replaced[r], birth_bin[ctx.signal][r], survivor_lock[r], survivor_age[r]};
           new_power[r]  <= claim_power[r];
         end
         gen[ctx.signal][r] <= gen[ctx.signal][r] + 3'(ended[r]) + 3'(born[r]);
@@ -604,6 +609,10 @@ module trk_assoc
     end
   end
 
+  // A track read waits one cycle while port 0 writes the same word, since the
+  // macro gives no defined read of a word written in the same cycle.
+  assign status_rd_grant = ~(port0_en & port0_we & (port0_addr == status_rd_addr));
+
   trk_sram256 u_ram (
     .clk_a   (clk),
     .en_a    (port0_en),
@@ -618,6 +627,16 @@ module trk_assoc
     .rdata_b (status_rd_data),
     .scan_en (scan_en)
   );
+
+  // Port 0 has one user a cycle, and the macro gives no defined read of a word
+  // written in the same cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(fetch_active && writing) && !(sweep_active && (fetch_active || writing)))
+    else $error("status RAM port 0 asked for twice in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(port0_en && port0_we && status_rd_en && (port0_addr == status_rd_addr)))
+    else $error("status RAM word read and written in one cycle");
 
   // The spectral unit answers long after the lanes, so the prefetch is done.
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -39,6 +39,7 @@ module trk_config
   // status RAM read port
   output logic        status_rd_en,
   output logic [7:0]  status_rd_addr,
+  input  logic        status_rd_grant,
   input  logic [31:0] status_rd_data,
 
   // response
@@ -233,7 +234,7 @@ module trk_config
 
         TRACK_REQUEST: begin
           wait_count <= '0;
-          if (status_word || carrier_rd_grant) begin
+          if (status_word ? status_rd_grant : carrier_rd_grant) begin
             state <= TRACK_WAIT;
           end
         end
@@ -268,7 +269,7 @@ module trk_config
   assign track_addr         = {signal, index[4:2], index[0]};
   assign carrier_rd_request = (state == TRACK_REQUEST) & ~status_word;
   assign carrier_rd_addr    = track_addr;
-  assign status_rd_en       = (state == TRACK_REQUEST) & status_word;
+  assign status_rd_en       = (state == TRACK_REQUEST) & status_word & status_rd_grant;
   assign status_rd_addr     = track_addr;
 
   // settings

@@ -281,4 +281,13 @@ module trk_lanes
     .scan_en (scan_en)
   );
 
+  // The macro gives no defined read of a word written in the same cycle.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(port0_en && port1_en && (port0_addr == port1_addr)))
+    else $error("carrier RAM word read and written in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(write_active && sweep_active))
+    else $error("lane write-back during the RAM sweep");
+
 endmodule

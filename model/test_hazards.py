@@ -1,0 +1,77 @@
+"""Model tests of the hazards where a block meets the one before it."""
+
+import trk_model as model
+from gen_cases import Ray, Signal, Stimulus
+
+
+def tone_blocks(blocks, signal=2):
+    source = Signal(signal, [Ray(60, 12.0, phase=0.2)], noise=1.0, seed=4)
+    stimulus = Stimulus()
+    for _ in range(blocks):
+        stimulus.block(source)
+    return stimulus, source
+
+
+def replaced_bits(block):
+    return [word >> 22 & 1 for word in block.status_words]
+
+
+# Records of blocks in flight across a birth
+
+def test_records_mark_lane_words_of_a_replaced_track():
+    stimulus, _ = tone_blocks(5)
+    records, _, tracker = model.run(stimulus.beats)
+    blocks = tracker.blocks
+    assert blocks[0].events == [("birth", 0)]
+    assert [block.snapshot[0] for block in blocks] == [0, 0, 0, 1, 1]
+    assert [replaced_bits(block)[0] for block in blocks] == [0, 1, 1, 0, 0]
+    assert all(replaced_bits(block)[1:] == [0] * (model.LANES - 1) for block in blocks)
+
+    # the bit reaches the record's status word of slot 0
+    status_word = 1 + 2 * model.LANES
+    assert records[model.RECORD_WORDS + status_word] >> 22 & 1 == 1
+    assert records[3 * model.RECORD_WORDS + status_word] >> 22 & 1 == 0
+
+
+def test_replaced_bit_is_not_read_back():
+    stimulus, _ = tone_blocks(6)
+    _, _, marked = model.run(stimulus.beats)
+    words = [[word & ~(1 << 22) for word in block.status_words] for block in marked.blocks]
+
+    # the same blocks with every block far apart never see a replaced track
+    spaced = Stimulus()
+    source = Signal(2, [Ray(60, 12.0, phase=0.2)], noise=1.0, seed=4)
+    for _ in range(6):
+        spaced.block(source)
+        spaced.idle(200)
+    _, _, far = model.run(spaced.beats)
+    assert all(replaced_bits(block) == [0] * model.LANES for block in far.blocks)
+    assert [block.status_words[0] & 0x80000000 for block in far.blocks] == [word[0] & 0x80000000 for word in words]
+
+
+# A malformed block and the signal's next window
+
+def test_good_block_after_a_short_block_starts_from_a_zero_old_half():
+    stimulus, source = tone_blocks(3, signal=5)
+    stimulus.block(source, length=20)
+    stimulus.block(source)
+    stimulus.idle(200)
+    for slot in range(model.LANES):
+        stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=5)
+    records, responses, tracker = model.run(stimulus.beats)
+    blocks = tracker.blocks
+    assert blocks[3].short and not blocks[4].flagged
+
+    # A damaged or kept old half leaves the record alone here, since the peak
+    # stays in its bin, but the claimed peak's sum in status word 1 shows it.
+    class KeepHalf(model.Tracker):
+        def close_block(self, block, cycle):
+            kept = self.old_half[block.signal]
+            super().close_block(block, cycle)
+            if block.flagged:
+                self.old_half[block.signal] = kept
+
+    kept_tracker = KeepHalf()
+    kept_records, kept_responses = kept_tracker.run(stimulus.beats)
+    assert kept_records == records
+    assert kept_responses[1] != responses[1]
