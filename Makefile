@@ -131,7 +131,25 @@ cts: place $(RESULTS)/cts_inputs
 global-route: cts $(RESULTS)/grt_inputs
 	$(FLOW) $(FLOW_KEEP) grt
 
+# Detailed routing, the slew ECO on the routed database, then fill. The ECO starts again from the
+# router's database whenever that or the ECO script changes.
+ECO_DIR   = $(BUILD)/eco
+ECO_STAMP = $(RESULTS)/5_2_route.eco
+RC_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 route: global-route
+	$(FLOW) $(FLOW_KEEP) 5_2_route
+	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
+	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi
+	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route_pre_eco.odb -nt $(ECO_STAMP) ] || [ flow/eco.tcl -nt $(ECO_STAMP) ]; then \
+	    mkdir -p $(ECO_DIR) && \
+	    env ROUTED_ODB=$(RESULTS)/5_2_route_pre_eco.odb ECO_ODB=$(RESULTS)/5_2_route.odb ECO_DIR=$(abspath $(ECO_DIR)) \
+	        ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_SDC=$(BUILD)/flow.sdc LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl \
+	        RC_RULES=$(RC_RULES_MAX) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	        MARGIN_GLOBAL_ROUTE=$$(sed -n 's/^MARGIN_GLOBAL_ROUTE = //p' $(SETUP)/margins.mk) \
+	        $(PNR_CMD) -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
+	    touch $(ECO_STAMP); fi
 	$(FLOW) $(FLOW_KEEP) route
 
 # The finished layout for sign-off: DEF, netlist, and the GDS with its pin shapes drawn as metal
