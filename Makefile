@@ -35,18 +35,38 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks bench-bad-inputs setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: model-test function-checks ci-flow
+test: model-test function-checks bench-bad-inputs ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 function-checks:
 	signoff run signoff/sulafat_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The bench must fail on a copy of the RTL that keeps a signal's old half after a flagged block, and
+# on one whose track reads of a status word ignore a write of that word in the same cycle.
+BENCH_BAD = build/bench_bad
+
+bench-bad-inputs:
+	rm -rf $(BENCH_BAD)
+	for copy in keep_half read_during_write; do \
+	    mkdir -p $(BENCH_BAD)/$$copy && cp -r rtl $(BENCH_BAD)/$$copy/ && \
+	    for folder in tb tests tools; do ln -s $(abspath $$folder) $(BENCH_BAD)/$$copy/$$folder; done; \
+	done
+	sed -i 's/stored_valid\[smp_signal\] <= !smp_ctx.flagged;/stored_valid[smp_signal] <= 1'"'"'b1;/' \
+	    $(BENCH_BAD)/keep_half/rtl/trk_window.sv
+	sed -i "s/^  assign status_rd_grant = .*/  assign status_rd_grant = 1'b1;/" $(BENCH_BAD)/read_during_write/rtl/trk_assoc.sv
+	! cmp -s rtl/trk_window.sv $(BENCH_BAD)/keep_half/rtl/trk_window.sv
+	! cmp -s rtl/trk_assoc.sv $(BENCH_BAD)/read_during_write/rtl/trk_assoc.sv
+	! $(MAKE) -C $(BENCH_BAD)/keep_half -f tools/sim.mk bench-verilator TB_BUILD=out TB_RUNS=malformed
+	grep -q "^BENCH FAIL" $(BENCH_BAD)/keep_half/out/logs/malformed.verilator.log
+	! $(MAKE) -C $(BENCH_BAD)/read_during_write -f tools/sim.mk bench-verilator TB_BUILD=out TB_RUNS=gaps
+	grep -q "status RAM word read and written in one cycle" $(BENCH_BAD)/read_during_write/out/logs/gaps.verilator.log
 
 # Set-up over the kit
 setup: $(SETUP)/setup.json

@@ -98,8 +98,9 @@ generation. The design's exact cycles may differ from these constants, so the
 generator runs every case again with ``ASSOC_WRITE`` at 104 and 134,
 ``LANE_WRITE`` at 1 and 32, and with random extra stalls where the testbench
 or the design may add them. It stops with an error if any record or response
-changes. Every case is therefore valid for any design whose association
-writes between +104 and +134 and whose lanes write back within 32 cycles.
+changes. Every case except collide is therefore valid for any design whose
+association writes between +104 and +134 and whose lanes write back within 32
+cycles. Collide is valid only for an association write at exactly +118.
 
 The stalls tried depend on the case.
 
@@ -196,11 +197,12 @@ seed, 2026, with each case's generator seeded by (seed, CRC-32 of its name).
      - 295
    * - malformed
      - short, long, repeated-first, signal-change and packet-beat blocks,
-       stray beats, then good blocks of the same signals
+       stray beats, then good blocks of the same signals with their claimed
+       sums read after the first
      - opening
-     - 555
+     - 571
      - 19 (127)
-     - 3
+     - 11
    * - onesignal
      - one signal back to back (gate 0, leak shift 1, frequency gain shift 4)
        with 5 births, 2 merges and a death, then track reads of every slot
@@ -210,11 +212,19 @@ seed, 2026, with each case's generator seeded by (seed, CRC-32 of its name).
      - 15
    * - gaps
      - pauses of 60 to 200 cycles inside blocks of one signal among 5 others,
-       and one signal back to back with idle cycles in every block
+       one signal back to back with idle cycles in every block, and 13 track
+       reads of an idle slot's status word around its rewrite
      - none
-     - 1216
-     - 38 (380)
-     - 0
+     - 1658
+     - 51 (510)
+     - 13
+   * - collide
+     - 91 points of three blocks of one signal (settings as in onesignal)
+       placed around the association's write, track reads after every tenth
+     - packet
+     - 8958
+     - 273 (2730)
+     - 111
    * - backpressure
      - 8 signals, 10 rounds, reads every second round
      - any
@@ -249,6 +259,29 @@ born, merged away or dies every few blocks while the next two blocks of the
 signal are already in flight. Their lane write-backs to the changed slot are
 dropped, and the track reads at the end show the carrier words that remain.
 The generator tries seeds until this happens.
+
+A damaged old half seldom shows in the records, because the peaks keep their
+bins, so malformed reads back the claimed sums (status word 1) of each signal
+right after its first good block. At the end of gaps a signal with one ray
+sends 13 blocks, each followed by a track read of slot 1's status word 0 whose
+read cycle moves from +116 to +128 after the block's last beat, across the
+association's write of that word at +122. The slot stays idle and its word
+zero, so the answer does not depend on which comes first, while the design
+must still hold the read off the written word.
+
+In collide each point has blocks A, B and C of one signal. B is taken 33
+cycles after A's last beat and stretched by idle cycles so that its own last
+beat comes x cycles before A's generation write at A's last beat + 120, for
+every x from 12 to 33. B's lane write-back (+19 to +24 after its own last
+beat) therefore falls before, during or after A's status writes (+121 to
++126). For x up to 18 it also comes after the generation write, so B's
+writes to the slots that A changed are dropped. C is first taken 110 to 126
+cycles after A's last beat. The points with x from 12 to 23 are repeated three
+times and those with C at 118 and 119 eight times, and the generator tries
+seeds until at least four of each kind follow a change at A. The
+case sits on the association's write on purpose, so its records change when
+``ASSOC_WRITE`` moves by one cycle, and only ``LANE_WRITE`` and the stalls
+after packets are varied for it.
 
 The scripted rounds at the end of packets set up association cases that
 random rays seldom reach, with the gate at 7 and a zero leak shift so that a

@@ -135,12 +135,14 @@ def stall_pattern(beats, seed, probability, largest, where):
     return stall
 
 
-def timing_variants(beats, stalls):
+def timing_variants(beats, stalls, exact_association=False):
     """The design's cycle constants may differ from the model's within these
     bounds, and the testbench or the design may add stalls."""
-    variants = [
+    variants = [] if exact_association else [
         model.Timing(assoc_write=104),
         model.Timing(assoc_write=134),
+    ]
+    variants += [
         model.Timing(lane_write=1),
         model.Timing(lane_write=32),
     ]
@@ -155,7 +157,7 @@ def timing_variants(beats, stalls):
 
 def expected(name, beats, stalls):
     records, responses, tracker = model.run(beats)
-    for timing in timing_variants(beats, stalls):
+    for timing in timing_variants(beats, stalls, name in EXACT_ASSOCIATION):
         other_records, other_responses, _ = model.run(beats, timing)
         if other_records != records or other_responses != responses:
             raise SystemExit(f"{name}: result depends on timing ({timing})")
@@ -315,9 +317,17 @@ def malformed(rng):
     stimulus.stray(signal=2, count=3)
     stimulus.stray(signal=5, count=1, packet=True)
 
-    for _ in range(2):
+    # The first good window after a flagged block starts from a zero old half.
+    # Records alone seldom show a damaged old half, since the peaks keep their
+    # bins, so the claimed sums in status word 1 are read back as well.
+    for round_number in range(2):
         for signal in signals:
             stimulus.block(signal)
+        if round_number == 0:
+            stimulus.idle(150)
+            for signal in signals:
+                for slot in range(2):
+                    stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=signal.number)
     stimulus.packet(model.READ, 0x09)
     stimulus.packet(model.READ, 0x0A)
     stimulus.packet(model.READ, 0x08)
@@ -388,7 +398,90 @@ def gaps(rng):
         stimulus.block(steady, gaps={4: 12, 15: 7 + n, 27: 20})
     for signal in signals:
         stimulus.block(signal)
+
+    # Track reads of an idle slot's status word 0 around the cycle in which the
+    # association rewrites it (slot 1 word 0 at +122, read 4 cycles after the
+    # packet's last beat). The word stays zero, so the answer is the same
+    # whichever comes first.
+    lone = Signal(9, [Ray(60, 12.0, phase=0.4)], noise=1.0, seed=9)
+    for offset in STATUS_READ_OFFSETS:
+        stimulus.block(lone)
+        stimulus.idle(STATUS_READ_GAP + offset)
+        stimulus.packet(model.READ_TRACK, 1 << 2 | 2, signal=9)
+        stimulus.idle(150)
     return stimulus, "none"
+
+
+def collide(rng):
+    """Blocks A, B and C of one signal at each point. B is stretched by idle
+    cycles so that its last beat falls x cycles before A's generation write,
+    and C starts close to that write. Each point settles before the next."""
+    # C cannot start before B's last beat + BLOCK_PAUSE, so C moves with x.
+    earliest = GENERATION_WRITE + model.BLOCK_PAUSE
+    points = [(x, max(earliest - x, COLLIDE_C[0])) for x in COLLIDE_X]
+    points += [(x, earliest - x) for x in COLLIDE_OVERLAP] * COLLIDE_OVERLAP_REPEATS
+    points += [(earliest - c, c) for c in COLLIDE_C]
+    points += [(earliest - c, c) for c in (118, 119)] * COLLIDE_BOUNDARY_REPEATS
+    for _ in range(50):
+        rays = [
+            Ray(amplitude=50, bin=20.3, phase=1.0),
+            Ray(amplitude=35, bin=40.1, phase=3.0, first_block=2, end_block=10),
+        ]
+        signal = Signal(11, rays, noise=3.0, seed=int(rng.integers(1 << 30)))
+        order = [points[k] for k in rng.permutation(len(points))]
+        stimulus = Stimulus()
+        stimulus.packet(model.WRITE_SETTING, 0x03, 0)
+        stimulus.packet(model.WRITE_SETTING, 0x00, 1)
+        stimulus.packet(model.WRITE_SETTING, 0x06, 4)
+        stimulus.idle(40)
+        for count, (x, c) in enumerate(order):
+            b_last = GENERATION_WRITE - x
+            stimulus.block(signal)
+            stimulus.block(signal, gaps={16: b_last - 64})
+            stimulus.block(signal, gaps={0: c - b_last - 1})
+            stimulus.idle(150)
+            if count % 10 == 9:
+                for slot in range(model.LANES):
+                    for word in range(4):
+                        stimulus.packet(model.READ_TRACK, slot << 2 | word, signal=11)
+
+        _, _, tracker = model.run(stimulus.beats)
+        reached = collide_points(tracker)
+        if [(x, c) for x, c, _ in reached] != order:
+            raise SystemExit("collide: the model took the blocks at other offsets than intended")
+        kinds = {kind for _, _, kind, _ in tracker.events}
+        boundary = [c for _, c, changed in reached if changed and c in (118, 119)]
+        overlap = sum(1 for x, _, changed in reached if changed and x in COLLIDE_OVERLAP)
+        if ({"birth", "merge", "death"} <= kinds and min(boundary.count(118), boundary.count(119)) >= 4
+                and overlap >= 4):
+            return stimulus, "packet"
+    raise SystemExit("collide: no seed found with four changes at A on each side of the boundary "
+                     "and four while B writes back")
+
+
+def collide_points(tracker):
+    """(x, C offset, A changed a slot) of each point, from the cycles in which
+    the model took the beats."""
+    blocks = tracker.blocks
+    points = []
+    for k in range(0, len(blocks) - 2, 3):
+        a, b, c = blocks[k:k + 3]
+        points.append((a.last_cycle + GENERATION_WRITE - b.last_cycle, c.first_cycle - a.last_cycle,
+                       bool(a.events)))
+    return points
+
+
+def collide_summary(tracker):
+    points = collide_points(tracker)
+    x_hit = {x for x, _, _ in points} & set(COLLIDE_X)
+    c_hit = {c for _, c, _ in points} & set(COLLIDE_C)
+    boundary = {c: sum(1 for _, offset, changed in points if changed and offset == c) for c in (118, 119)}
+    overlap = sum(1 for x, _, changed in points if changed and x in COLLIDE_OVERLAP)
+    return (f"collide: {len(points)} points, {sum(changed for _, _, changed in points)} with a change at A, "
+            f"x {COLLIDE_X[0]} to {COLLIDE_X[-1]} hit {len(x_hit)} of {len(COLLIDE_X)}, "
+            f"a change at A with x {COLLIDE_OVERLAP[0]} to {COLLIDE_OVERLAP[-1]} in {overlap} points, "
+            f"C offsets {COLLIDE_C[0]} to {COLLIDE_C[-1]} hit {len(c_hit)} of {len(COLLIDE_C)}, "
+            f"a change at A with C at 118 in {boundary[118]} points and at 119 in {boundary[119]}")
 
 
 def mixed(rng, signal_count, rounds):
@@ -440,6 +533,24 @@ def reset_post(rng):
 WORKLOAD_ROUNDS = 10
 SCRIPTED_ROUNDS = 26
 ONESIGNAL_BLOCKS = 24
+COLLIDE_X = range(12, 34)
+
+# A packet offered this many idle cycles after a block's last beat ends 118
+# cycles after it, so that its status read meets the write of slot 1 word 0.
+STATUS_READ_GAP = 116
+STATUS_READ_OFFSETS = range(-6, 7)
+COLLIDE_C = range(110, 127)
+COLLIDE_BOUNDARY_REPEATS = 8
+
+# For x up to 23 B's lane write-back comes during or after A's status writes,
+# and for x up to 18 after the generation write, which drops B's writes to the
+# slots that A changed.
+COLLIDE_OVERLAP = range(12, 24)
+COLLIDE_OVERLAP_REPEATS = 3
+
+# The design writes the generation flip-flops at the edge 120 cycles after a
+# block's last beat, so a block first taken 119 cycles after it sees the change.
+GENERATION_WRITE = 120
 
 CASES = {
     "workload": workload,
@@ -447,6 +558,7 @@ CASES = {
     "malformed": malformed,
     "onesignal": onesignal,
     "gaps": gaps,
+    "collide": collide,
     "backpressure": backpressure,
     "obsfull": obsfull,
     "core_reset": reset_pre,
@@ -458,6 +570,11 @@ CASES = {
     "xfer_resets": reset_pre,
     "xfer_resets_post": reset_post,
 }
+
+# The collide case puts blocks on both sides of the association's write on
+# purpose, so moving that write changes its records. Only the lane write and
+# the stalls after packets are varied for it.
+EXACT_ASSOCIATION = {"collide"}
 
 
 def write_words(path, words, digits):
@@ -489,6 +606,8 @@ def main():
         print(f"{name:18s} beats {len(beats):5d}  cycles {tracker.cycles[-1] + 1:6d}  "
               f"records {len(tracker.blocks):4d} ({len(records)} words)  responses {len(tracker.packets):3d}  "
               f"events {events}")
+        if name == "collide":
+            print(collide_summary(tracker))
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 """Model tests of the hazards where a block meets the one before it."""
 
+import gen_cases
 import trk_model as model
 from gen_cases import Ray, Signal, Stimulus
 
@@ -75,3 +76,30 @@ def test_good_block_after_a_short_block_starts_from_a_zero_old_half():
     kept_records, kept_responses = kept_tracker.run(stimulus.beats)
     assert kept_records == records
     assert kept_responses[1] != responses[1]
+
+
+def test_malformed_case_sees_a_kept_old_half():
+    beats, records, responses, _ = gen_cases.generate("malformed", 2026)
+
+    class KeepHalf(model.Tracker):
+        def close_block(self, block, cycle):
+            kept = self.old_half[block.signal]
+            super().close_block(block, cycle)
+            if block.flagged:
+                self.old_half[block.signal] = kept
+
+    kept_records, kept_responses = KeepHalf().run(beats)
+    assert (kept_records, kept_responses) != (records, responses)
+
+
+def test_gaps_case_reads_a_status_word_while_it_is_written():
+    _, _, responses, tracker = gen_cases.generate("gaps", 2026)
+    lone = [block for block in tracker.blocks if block.signal == 9]
+    reads = [packet for packet in tracker.packets if packet.signal == 9]
+    assert len(lone) == len(reads) == len(gen_cases.STATUS_READ_OFFSETS)
+
+    # the design reads 4 cycles after the packet's last beat and writes slot 1 word 0 at +122
+    offsets = [packet.last_cycle + 4 - block.last_cycle for block, packet in zip(lone, reads)]
+    assert 122 in offsets and min(offsets) < 122 < max(offsets)
+    assert all(block.status_words[1] == 0 for block in lone)
+    assert all(packet.data == 0 for packet in reads)

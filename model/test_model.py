@@ -290,3 +290,86 @@ def test_stimulus_encoding_round_trip():
     beat = model.Beat(gap=300, signal=9, i=-128, q=127, first=True, last=False, packet=True)
     assert model.Beat.decode(beat.encode()) == beat
     assert beat.encode() == 0x012CA9807F
+
+
+# Lanes and association near the generation write
+
+# Edges after a block's last beat at L = 3: lane write-back of slot r word w
+# at +19 + 2r + w, status writes from P + L + 3 to P + 3L + 2 with P = +115.
+LANE_WRITE_EDGES = range(19, 19 + 2 * model.LANES)
+STATUS_WRITE_EDGES = range(115 + model.LANES + 3, 115 + 3 * model.LANES + 3)
+
+
+@pytest.fixture(scope="module")
+def collide():
+    beats, records, responses, tracker = gen_cases.generate("collide", 2026)
+    return beats, records, responses, tracker
+
+
+def collide_triples(tracker):
+    blocks = tracker.blocks
+    assert len(blocks) % 3 == 0
+    return [blocks[k:k + 3] for k in range(0, len(blocks), 3)]
+
+
+def test_collide_reaches_every_offset(collide):
+    _, _, _, tracker = collide
+    x_hit = set()
+    c_hit = set()
+    for a, b, c in collide_triples(tracker):
+        assert a.signal == b.signal == c.signal and not (a.flagged or b.flagged or c.flagged)
+        assert a.last_cycle - a.first_cycle == 31
+        assert b.first_cycle == a.last_cycle + model.BLOCK_PAUSE
+        assert c.first_cycle >= b.last_cycle + model.BLOCK_PAUSE
+        x_hit.add(a.last_cycle + gen_cases.GENERATION_WRITE - b.last_cycle)
+        c_hit.add(c.first_cycle - a.last_cycle)
+    assert set(gen_cases.COLLIDE_X) <= x_hit
+    assert set(gen_cases.COLLIDE_C) <= c_hit
+
+    # the next point starts after C's association has landed
+    triples = collide_triples(tracker)
+    for (_, _, c), (a, _, _) in zip(triples, triples[1:]):
+        assert a.first_cycle > c.last_cycle + max(STATUS_WRITE_EDGES)
+
+
+def test_collide_crosses_the_generation_boundary(collide):
+    _, _, _, tracker = collide
+    crossed = {118: 0, 119: 0}
+    for a, b, c in collide_triples(tracker):
+        offset = c.first_cycle - a.last_cycle
+        if offset not in crossed or not a.events:
+            continue
+        crossed[offset] += 1
+
+        # B was taken before A's write, and A's is the only association between the two snapshots.
+        new_generation = list(b.snapshot)
+        for _, slot in a.events:
+            new_generation[slot] = (new_generation[slot] + 1) % 8
+        assert c.snapshot == (b.snapshot if offset == 118 else new_generation)
+    assert min(crossed.values()) >= 4
+
+
+def test_collide_records_depend_on_the_association_write(collide):
+    beats, records, responses, _ = collide
+    for assoc_write in (model.ASSOC_WRITE - 1, model.ASSOC_WRITE + 1):
+        other_records, _, _ = model.run(beats, model.Timing(assoc_write=assoc_write))
+        assert other_records != records
+
+
+def test_collide_lane_writes_meet_status_writes(collide):
+    _, _, _, tracker = collide
+    placements = set()
+    for a, b, _ in collide_triples(tracker):
+        lane_edges = {b.last_cycle + edge for edge in LANE_WRITE_EDGES}
+        status_edges = {a.last_cycle + edge for edge in STATUS_WRITE_EDGES}
+        if max(lane_edges) < min(status_edges):
+            placements.add("before")
+        elif min(lane_edges) > max(status_edges):
+            placements.add("after")
+        else:
+            placements.add("overlapping")
+            if a.events:
+                placements.add("overlapping with a change")
+        if a.events and min(lane_edges) > a.last_cycle + gen_cases.GENERATION_WRITE:
+            placements.add("after a change")
+    assert placements == {"before", "after", "overlapping", "overlapping with a change", "after a change"}

@@ -180,6 +180,9 @@ module sulafat_trk_tb;
   longint block_first_cycle [BLOCK_DEPTH];
   bit     block_gap_free [BLOCK_DEPTH];
   longint first_beat_after_release = -1;
+  bit     show_cycles = 1'b0;
+  longint case_start_cycle = -1;
+  longint packet_first_cycle = 0;
 
   // observable side state
   int          obs_mode = OBS_HIGH;
@@ -288,6 +291,9 @@ module sulafat_trk_tb;
   // Framing as the input unit sees it, for pacing and block timing
   function automatic void take_beat();
     last_progress_cycle = core_cycle;
+    if (case_start_cycle < 0) begin
+      case_start_cycle = core_cycle;
+    end
     if (first_beat_after_release < 0) begin
       first_beat_after_release = core_cycle - release_cycle;
     end
@@ -302,6 +308,10 @@ module sulafat_trk_tb;
       end
     end else if (packet_open) begin
       packet_open = 1'b0;
+      if (show_cycles) begin
+        $display("packet %0d taken from cycle %0d to %0d", packets_taken, packet_first_cycle - case_start_cycle,
+                 core_cycle - case_start_cycle);
+      end
       packets_taken++;
     end else if (res_first && !res_packet) begin
       block_open = 1'b1;
@@ -315,6 +325,7 @@ module sulafat_trk_tb;
         close_block();
       end
     end else if (res_first) begin
+      packet_first_cycle = core_cycle;
       if (res_last) begin
         packets_taken++;
       end else begin
@@ -330,6 +341,10 @@ module sulafat_trk_tb;
     block_end_cycle = core_cycle;
     if (blocks_taken < BLOCK_DEPTH) begin
       block_end_time[blocks_taken] = $realtime;
+      if (show_cycles) begin
+        $display("block %0d taken from cycle %0d to %0d", blocks_taken,
+                 block_first_cycle[blocks_taken] - case_start_cycle, core_cycle - case_start_cycle);
+      end
     end
     blocks_taken++;
   endfunction
@@ -580,6 +595,7 @@ module sulafat_trk_tb;
     packets_taken = 0;
     strays_taken = 0;
     first_offer_delay = -1.0;
+    case_start_cycle = -1;
   endtask
 
   // residual stimulus
@@ -966,6 +982,7 @@ module sulafat_trk_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    show_cycles = $test$plusargs("show_cycles");
     stim_random = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     for (int i = 0; i < test_name.len(); i++) begin
       stim_random = stim_random * 31 + test_name[i];
@@ -996,7 +1013,11 @@ module sulafat_trk_tb;
       "packets": run_packets();
       "malformed": run_latency_case("malformed");
       "onesignal": run_latency_case("onesignal");
-      "gaps": run_latency_case("gaps");
+      "gaps": begin
+        run_latency_case("gaps");
+        run_latency_case("collide");
+      end
+      "collide": run_latency_case("collide");
       "obsfull": run_obsfull();
       "core_reset": run_core_reset();
       "obs_reset": run_obs_reset();
