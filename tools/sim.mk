@@ -10,6 +10,7 @@ KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 TB_CELLS    := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 
 # One entry per run; the same plusargs stand in the sign-off design file.
+# The gaps run also takes the collide case, since sign-off allows twelve runs.
 TB_RUNS := workload backpressure backpressure2 packets malformed onesignal gaps obsfull core_reset obs_reset \
            both_resets xfer_resets
 TB_ARGS_workload     := +test=workload +seed=1
@@ -42,7 +43,7 @@ VERILATOR_BIN := $(VERILATOR_DIR)/V$(TB_TOP)
 
 $(VERILATOR_BIN): $(TB_SOURCES)
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-assign unique --x-initial unique -j $(TB_THREADS) --Mdir $(VERILATOR_DIR) --top-module $(TB_TOP) \
 	    -f $(TB_FILES) $(TB_CELLS) > $(TB_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
 
@@ -84,3 +85,85 @@ xcheck:
 	status=$$?; \
 	$(TB_QUIET) $(XCHECK_LOG).all > $(XCHECK_LOG); \
 	test $$status -eq 0 && grep -v -e "^- " -e "^poppy: " $(XCHECK_LOG) | tail -n 1 | grep -qx "XCHECK PASS"
+
+# FIFO crossing testbench, with the settling synchronizer model in place of trk_sync
+FIFO_TOP    := trk_fifo_tb
+FIFO_FILES  := tb/fifo_files.f
+FIFO_BUILD  ?= build/fifo_xing
+FIFO_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --x-assign unique --x-initial unique -j $(TB_THREADS) --top-module $(FIFO_TOP)
+
+FIFO_RUNS := random late_flag short_window
+FIFO_ARGS_random       := +seed=1 +settle=random +verilator+rand+reset+2 +verilator+seed+1
+FIFO_ARGS_late_flag    := +seed=2 +settle=late_flag +obs_phase_ns=7.45 +verilator+rand+reset+2 +verilator+seed+2
+FIFO_ARGS_short_window := +seed=3 +settle=random +settle_ns=5 +obs_phase_ns=11.7 +verilator+rand+reset+2 +verilator+seed+3
+
+FIFO_SOURCES := $(FIFO_FILES) $(shell sed -n '/^\(rtl\|tb\)\//p' $(FIFO_FILES))
+FIFO_BIN     := $(FIFO_BUILD)/verilator/V$(FIFO_TOP)
+
+.PHONY: fifo-bench fifo-bench-test
+
+$(FIFO_BIN): $(FIFO_SOURCES)
+	@mkdir -p $(FIFO_BUILD)
+	$(FIFO_VERILATOR) --Mdir $(FIFO_BUILD)/verilator -f $(FIFO_FILES) > $(FIFO_BUILD)/verilator.log 2>&1 \
+	    || { tail -30 $(FIFO_BUILD)/verilator.log; exit 1; }
+
+fifo-bench: $(FIFO_BIN)
+	@mkdir -p $(FIFO_BUILD)/logs
+	@failed=0; \
+	$(foreach run,$(FIFO_RUNS),start=$$(date +%s.%N); \
+	    $(FIFO_BIN) $(FIFO_ARGS_$(run)) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).log; \
+	    verdict=$$($(TB_VERDICT) $(FIFO_BUILD)/logs/$(run).log); \
+	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    test "$$verdict" = "BENCH PASS" || failed=1;) \
+	exit $$failed
+
+# Each broken copy of the RTL must fail the bench, and on the check named here.
+FIFO_BROKEN := pointer_early no_flag_gate publish_each_word short_queue pop_without_ready no_drop_pulse
+
+FIFO_EDIT_pointer_early      := trk_gray_sync.sv
+FIFO_SED_pointer_early       := '/^  always_ff/,/^  end$$/c\  assign gray_out = synced;'
+FIFO_CHECK_pointer_early     := ram_read_unpublished
+
+FIFO_EDIT_no_flag_gate       := trk_fifo_read.sv
+FIFO_SED_no_flag_gate        := 's/run & write_up & (fetch_gray/run \& (fetch_gray/'
+FIFO_CHECK_no_flag_gate      := ram_read_unpublished
+
+FIFO_EDIT_publish_each_word  := trk_fifo_write.sv
+FIFO_SED_publish_each_word   := "s/if (wr_last) begin/if (1'b1) begin/"
+FIFO_CHECK_publish_each_word := ram_read_incomplete
+
+FIFO_EDIT_short_queue        := trk_fifo_read.sv
+FIFO_SED_short_queue         := "s/in_flight\[3:0\]) < 4'd4;/in_flight[3:0]) < 4'd3;/"
+FIFO_CHECK_short_queue       := throughput
+
+FIFO_EDIT_pop_without_ready  := trk_fifo_read.sv
+FIFO_SED_pop_without_ready   := 's/assign pop = entry_valid\[0\] & obs_ready;/assign pop = entry_valid[0];/'
+FIFO_CHECK_pop_without_ready := valid_ready
+
+FIFO_EDIT_no_drop_pulse      := trk_fifo_write.sv
+FIFO_SED_no_drop_pulse       := 's/assign word_lost = .*;/assign word_lost = 1'"'"'b0;/'
+FIFO_CHECK_no_drop_pulse     := wr_dropped
+
+fifo-bench-test:
+	@failed=0; \
+	$(foreach copy,$(FIFO_BROKEN),dir=$(FIFO_BUILD)/$(copy); start=$$(date +%s.%N); \
+	    rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.sv $$dir/rtl/; \
+	    sed -e $(FIFO_SED_$(copy)) rtl/$(FIFO_EDIT_$(copy)) > $$dir/rtl/$(FIFO_EDIT_$(copy)); \
+	    sed 's#^rtl/#'$$dir'/rtl/#' $(FIFO_FILES) > $$dir/files.f; \
+	    if cmp -s rtl/$(FIFO_EDIT_$(copy)) $$dir/rtl/$(FIFO_EDIT_$(copy)); then \
+	        verdict="edit matched nothing"; failed=1; \
+	    elif ! $(FIFO_VERILATOR) --Mdir $$dir/verilator -f $$dir/files.f > $$dir/verilator.log 2>&1; then \
+	        verdict="build failed"; failed=1; \
+	    else \
+	        $$dir/verilator/V$(FIFO_TOP) $(FIFO_ARGS_random) 2>&1 | $(TB_QUIET) > $$dir/bench.log; \
+	        if test "$$($(TB_VERDICT) $$dir/bench.log)" = "BENCH PASS"; then \
+	            verdict="NOT CAUGHT"; failed=1; \
+	        elif grep -q 'ERROR \[$(FIFO_CHECK_$(copy))\]' $$dir/bench.log; then \
+	            verdict="caught by $(FIFO_CHECK_$(copy)), first $$(grep -m 1 -o 'ERROR \[[a-z_]*\]' $$dir/bench.log)"; \
+	        else \
+	            verdict="failed without $(FIFO_CHECK_$(copy))"; failed=1; \
+	        fi; \
+	    fi; \
+	    printf "%-18s %6.1f s  %s\n" $(copy) $$(awk "BEGIN { print $$(date +%s.%N) - $$start }") "$$verdict";) \
+	exit $$failed
