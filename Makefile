@@ -35,18 +35,23 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks bench-bad-inputs setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: model-test function-checks bench-bad-inputs ci-flow
+test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 function-checks:
 	signoff run signoff/sulafat_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The observable FIFO alone, with a synchronizer model whose first stage settles late or early, and the
+# same testbench on broken copies of the RTL, each of which must fail it
+fifo-bench fifo-bench-test:
+	$(MAKE) -f tools/sim.mk $@
 
 # The bench must fail on a copy of the RTL that keeps a signal's old half after a flagged block, and
 # on one whose track reads of a status word ignore a write of that word in the same cycle.

@@ -505,3 +505,73 @@ the old or the new value, when its input changed less than one ``core_clk``
 cycle before the edge, brings out the mixed samples that a plain simulation
 never shows. With ``obs_ready`` held high and a backlog in the FIFO, the port
 must take a word on every ``obs_clk`` edge.
+
+Crossing testbench
+~~~~~~~~~~~~~~~~~~
+
+The crossing testbench drives ``trk_fifo`` alone, with records of 1 to 16
+words written as the core writes them, and is built with a model of
+``trk_sync`` in place of the RTL synchronizer. When the model's input changed
+less than a settle window before the clock edge (one ``core_clk`` period unless
+set otherwise), its first stage takes the old or the new value, each bit on its
+own, so a sample of ``write_gray`` can hold bits of two codes. The model decides
+at random from a seed, or it lets the ``up`` and ``held`` flags settle late
+while the pointer bits settle early, which is the worst order for a core reset.
+Besides the port checks above, every fetch from RAM port 1 must lie inside the
+region published by ``write_gray`` and must read a word of a record whose last
+word has been written, and ``write_gray`` may change only after a record's last
+word. In one directed part, 13-word records run back to back while the port is
+stalled at each word of the first record in turn, over random ``obs_clk``
+phases and with random settling. In the other, a core reset falls with both
+pointers at 48 and the read side idle, at 240 offsets across O1 to O3, once
+with late flags and once with random settling, and ``obs_valid`` must then stay
+low until a record written after the restart leaves. A run fails if a directed part saw no mixed sample or no late flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 12 20 20
+
+   * - run
+     - settling in the other parts
+     - window
+     - mixed samples, stalled records
+     - resets with the flag late and the pointer early at O1
+   * - ``random``, seed 1
+     - random
+     - 13.333 ns
+     - 451
+     - 159 of 240
+   * - ``late_flag``, seed 2
+     - late flags
+     - 13.333 ns
+     - 445
+     - 159 of 240
+   * - ``short_window``, seed 3
+     - random
+     - 5 ns
+     - 167
+     - 57 of 240
+
+All three runs pass on the RTL, and each broken copy below must fail the
+testbench on the check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change to the RTL
+     - check that fails
+   * - ``trk_gray_sync`` without its register stage
+     - fetch outside the published region, at word 48 after the idle core reset
+   * - fetch compare without the ``write_up`` gate
+     - fetch outside the published region, at word 48 after the idle core reset
+   * - ``write_gray`` loaded at every word
+     - publication at a record's last word, and fetch of a word of an
+       unfinished record
+   * - fetch limit of three words instead of four
+     - one word on every ``obs_clk`` edge with a backlog
+   * - queue popped without ``obs_ready``
+     - word held until ``obs_ready``
+   * - no ``wr_dropped`` pulse
+     - drop pulse after each record that starts or ends while the write side
+       is not running
