@@ -32,6 +32,7 @@ set_clock_uncertainty -setup [expr {0.4 + $::env(SYNTH_MARGIN)}] [all_clocks]
 synthesize -effort medium -stages $out_dir/stages
 
 report_results
+report_estimate -path_count 1
 report_design_area
 report_cell_usage
 write_netlist $out_dir/synth.v
