@@ -76,7 +76,7 @@ bench-bad-inputs:
 # Set-up over the kit
 setup: $(SETUP)/setup.json
 
-$(SETUP)/setup.json: flow/setup.py constraints/common.sdc
+$(SETUP)/setup.json: flow/setup.py flow/layer_capacitance.json constraints/common.sdc
 	$(PYTHON) flow/setup.py --out $(SETUP) --sdc constraints/common.sdc
 
 # Synthesis
@@ -118,7 +118,7 @@ $(RESULTS)/1_2_yosys.sdc: $(BUILD)/flow.sdc
 
 # A change of the flow's settings or of a placement script restarts the flow at the floorplan, and
 # a later stage's script restarts it at that stage.
-PLACE_HOOKS = flow/dont_use.tcl flow/port_region.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl \
+PLACE_HOOKS = flow/dont_use.tcl flow/post_detail_place.tcl flow/port_region.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl \
               flow/pdn.tcl flow/padding.tcl
 CTS_HOOKS   = flow/post_cts.tcl
 GRT_HOOKS   = flow/global_route.tcl flow/post_global_route.tcl

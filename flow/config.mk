@@ -44,10 +44,11 @@ export PLACE_DENSITY         = 0.50
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
 export TNS_END_PERCENT       = 100
-# Extracted wire capacitance came out 20 to 30% over the estimates, so repair keeps 40% in hand on
-# slew and load.
+# Repair keeps 40% in hand on slew and load. It was set when the estimates' wire capacitance was 20 to
+# 30% low; with the calibrated capacitance the ECO after routing still finds a net or two.
 export SLEW_MARGIN           = 40
 export CAP_MARGIN            = 40
 

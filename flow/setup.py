@@ -15,6 +15,8 @@ KIT = PDK_ROOT / "sky130A"
 CELL_LIB_DIR = KIT / "libs.ref/sky130_fd_sc_hd/lib"
 SRAM_DIR = KIT / "libs.ref/sky130_sram_macros"
 RC_RULES = KIT / "libs.tech/openlane/rules.openrcx.sky130A.{}.calibre"
+# Signal-layer capacitance that OpenRCX gives on a routed layout of this block, written by scripts/layer_rc.py
+CAPACITANCE_CALIBRATION = Path(__file__).resolve().parent / "layer_capacitance.json"
 PLATFORM = FLOW_HOME / "platforms/sky130hd"
 PREFIX = "sky130_fd_sc_hd__"
 
@@ -216,16 +218,20 @@ def row_at(rows, distance):
     return rows[-1]
 
 
-def layer_rc(rules_text, pitches):
-    """Per-um R (kohm) and C (pF) of each routing layer, at minimum width with a neighbour on each side one
-    free track away, over the layer below it."""
+def layer_rc(rules_text, pitches, calibration):
+    """Per-um R (kohm) and C (pF) of each routing layer. R is the rule's own at minimum width. C of a signal
+    layer is OpenRCX's on a routed layout of this block, where the calibration has it; otherwise, and for
+    reference, the rule's at minimum width with a neighbour on each side one free track away, over the layer
+    below it."""
     tables = rule_tables(rules_text)
     result = {}
     for number, layer in enumerate(ROUTING_LAYERS, start=1):
         pitch, width = pitches[layer]
         distance, coupling, fringe, _ = row_at(tables[(number, f"OVER {number - 1}")], 2 * pitch - width)
         resistance = tables[(number, "RESOVER 0")][0][3]
-        result[layer] = {"capacitance_pf_per_um": 2 * coupling + fringe,
+        context = 2 * coupling + fringe
+        capacitance = calibration[layer] / 1000 if layer in calibration else context
+        result[layer] = {"capacitance_pf_per_um": capacitance, "context_capacitance_pf_per_um": context,
                          "resistance_kohm_per_um": resistance, "spacing_um": distance}
     return result
 
@@ -247,23 +253,35 @@ def write_rc_tcl(path, rc, corner):
 
 # Stage margins
 
-# Setup loss from each stage to the next, in ns at the slow corner, and where each comes from.
-STAGE_LOSS = [
-    ("synthesis", "floorplan", 0.18, "scan mux in front of every flip-flop (0.18 ns a path at ss)"),
-    ("floorplan", "placement", 0.30, "placed wires against the synthesis estimate"),
-    ("placement", "clock_tree", 0.40, "skew and 5% OCV on the built tree, 0.4 ns uncertainty kept"),
-    ("clock_tree", "global_route", 0.80, "routed detours and congestion against placement estimates"),
-    ("global_route", "extracted", 0.0, "extraction reads no worse than global route on sky130hd"),
+# Largest setup loss of any path group (core_clk and obs_clk, registers and ports) from each stage to the
+# next, in ns at the slow corner, measured on this block in run r18 (runs/r18_margins.rst), and where it
+# comes from. A gain counts as no loss.
+LOSS_TO_NEXT = [
+    ("synthesis", 0.0, "none: the floorplan's zero-wire timing is better than the synthesis estimate"),
+    ("floorplan", 0.997, "placed wires, on obs_clk register paths"),
+    ("placement", 1.109, "the built tree ahead of res_ready's flip-flop, ideal before it"),
+    ("clock_tree", 0.087, "routed detours on obs_clk port paths"),
+    ("global_route", 0.038, "extracted wires on res_ready's path"),
 ]
+MARGIN_HEADROOM = 0.10
+
+# The synthesis margin is also the synthesis tool's aim. At 1.10 ns its estimate meets the aim; above about
+# 1.15 ns it misses on res_ready's output path and then eases the whole clock.
+SYNTHESIS_AIM = 1.10
 
 
 def stage_margins():
+    """Each margin covers the stage's loss to the next stage with some headroom, rounded up to 0.05 ns, so
+    a design that meets it stays positive at the next stage."""
     margins = {}
-    running = 0.0
-    for stage, following, loss, reason in reversed(STAGE_LOSS):
-        running += loss
-        margins[stage] = {"margin_ns": round(running, 2), "loss_to_next_ns": loss, "next": following, "reason": reason}
-    return dict(reversed(list(margins.items())))
+    for index, (stage, loss, reason) in enumerate(LOSS_TO_NEXT):
+        following = LOSS_TO_NEXT[index + 1][0] if index + 1 < len(LOSS_TO_NEXT) else "extracted"
+        margin = math.ceil(round((loss + MARGIN_HEADROOM) * 20, 6)) / 20
+        if stage == "synthesis":
+            margin = max(margin, SYNTHESIS_AIM)
+        margins[stage] = {"margin_ns": round(margin, 2), "loss_to_next_ns": loss, "next": following,
+                          "reason": reason}
+    return margins
 
 
 # SDC consistency
@@ -311,9 +329,11 @@ def main():
         views[sram] = {"slew_limits_removed": limits, "antenna_pins": pins}
 
     pitches = tech_pitches()
+    calibration = json.loads(CAPACITANCE_CALIBRATION.read_text())["capacitance_ff_per_um"]
     rc = {}
     for extraction in ("max", "nom", "min"):
-        rc[extraction] = layer_rc(Path(str(RC_RULES).format(extraction)).read_text(), pitches)
+        rc[extraction] = layer_rc(Path(str(RC_RULES).format(extraction)).read_text(), pitches,
+                                  calibration[extraction])
         write_rc_tcl(out / f"rc/{extraction}.tcl", rc[extraction], extraction)
 
     # Platform copy whose setRC.tcl is the derived slow-corner RC, since some flow steps source that file by name.

@@ -4,11 +4,14 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 source $::env(LAYER_PARASITICS_FILE)
-if {$::env(STAGE) ne "placement"} {
+# Clocks are ideal until the tree is built. At the floorplan the cells are not placed yet, so the
+# placement estimate sees no wires.
+set ideal_clocks [expr {$::env(STAGE) in {floorplan placement}}]
+if {!$ideal_clocks} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(MODE_SDC)
-if {$::env(STAGE) ne "placement"} {
+if {!$ideal_clocks} {
     set_propagated_clock [all_clocks]
 }
 if {$::env(STAGE) eq "global_route"} {
@@ -16,6 +19,13 @@ if {$::env(STAGE) eq "global_route"} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
+}
+
+# Synthesis leaves the widest nets (the reset synchronizers' outputs) to the flow, which buffers them at
+# placement. They are buffered here too, in this session only, so that the floorplan's figure is that of
+# the logic and not of one unbuffered net.
+if {$::env(STAGE) eq "floorplan"} {
+    repair_design -pre_placement
 }
 
 proc worst {args} {

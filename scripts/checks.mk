@@ -25,13 +25,12 @@ CLOCK_ARGS     = --odb $(CHECK_ODB) $(if $(CHECK_GUIDES),--guides $(CHECK_GUIDES
                  --pnr "$(CHECK_PNR)"
 ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHECK_ODB) --spef $(RCX_DIR)/max.spef \
                  --layer-rc $(SETUP)/rc/max.tcl $(SRAM_LIB_ARGS) --pnr "$(CHECK_PNR)"
-STAGE_ARGS     = --margins $(SETUP)/margins.mk --synthesis-log $(SYNTH_DIR)/synth.log \
-                 --floorplan-log $(ORFS_WORK)/logs/sky130hd/sulafat_trk/base/2_1_floorplan.log
+STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
 
 PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins
 
-.PHONY: project-checks layout-def rcx-extract $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
+.PHONY: project-checks layout-def rcx-extract stage-reports $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
 
 # Every check and its test, each run to its end, then one line of totals
 project-checks:
@@ -139,14 +138,31 @@ route-correlation: rcx-extract
 route-correlation-test: rcx-extract
 	$(PYTHON) scripts/route_correlation.py --self-test $(ROUTE_ARGS) --build $(CHECKS_BUILD)/route_correlation_test
 
+# Setup slack of each stage of the last run, at the slow corner in functional mode
+STAGE_LIBS   = $(SLOW_LIB) $(SRAM_LIBS)
+STAGE_TIMING = env LIB_FILES="$(STAGE_LIBS)" LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl MODE_SDC=$(BUILD)/flow.sdc \
+               $(CHECK_PNR) flow/stage_timing.tcl
+
+stage-reports:
+	mkdir -p $(STAGE_REPORTS)
+	$(PYTHON) tools/synth_stage.py --log $(SYNTH_DIR)/synth.log \
+	    --margin $$(sed -n 's/^MARGIN_SYNTHESIS = //p' $(SETUP)/margins.mk) > $(STAGE_REPORTS)/stage_synthesis.log
+	env STAGE=floorplan STAGE_ODB=$(RESULTS)/2_floorplan.odb $(STAGE_TIMING) \
+	    > $(STAGE_REPORTS)/stage_floorplan.log 2>&1
+	env STAGE=placement STAGE_ODB=$(RESULTS)/3_place.odb $(STAGE_TIMING) \
+	    > $(STAGE_REPORTS)/stage_placement.log 2>&1
+	env STAGE=clock_tree STAGE_ODB=$(RESULTS)/4_cts.odb $(STAGE_TIMING) \
+	    > $(STAGE_REPORTS)/stage_clock_tree.log 2>&1
+	env STAGE=global_route STAGE_ODB=$(GRT_ODB) STAGE_GUIDES=$(GRT_GUIDES) $(STAGE_TIMING) \
+	    > $(STAGE_REPORTS)/stage_global_route.log 2>&1
+
 # Stage margins of the last run, written to runs/
-stage-margins:
+stage-margins: stage-reports
 	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
 	    --routed $(CHECKS_BUILD)/route_correlation.json --out runs/stage_margins.rst
 
 # A run that holds must pass, and fail once its clock-tree figures are 1 ns lower.
-STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --synthesis-log $(STAGE_CASES)/synth.log \
-                  --floorplan-log $(STAGE_CASES)/floorplan.log --reports $(STAGE_CASES) --routed $(STAGE_CASES)/routed.json
+STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --reports $(STAGE_CASES) --routed $(STAGE_CASES)/routed.json
 
 stage-margins-test:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_CASE_ARGS) > /dev/null

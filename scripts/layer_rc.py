@@ -2,6 +2,7 @@
 """The set-up's layer R and C against OpenRCX on the routed block, fitted per layer over the signal nets."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -144,7 +145,7 @@ def compare(spef, table, cuts, def_path, label):
             if abs(difference) > TOLERANCE:
                 failures.append(f"{label} {layer} {quantity}: set-up {100 * difference:+.1f}% from OpenRCX")
     print("  vias (ohm a cut, OpenRCX): " + ", ".join(f"{cut} {resistance[f'cut {cut}']:.2f}" for cut in CUTS))
-    return failures
+    return failures, {layer: round(capacitance[layer], 5) for layer in LAYERS}
 
 
 def main():
@@ -155,6 +156,9 @@ def main():
                         help="a corner: its name, the set-up's RC script and the OpenRCX SPEF")
     parser.add_argument("--self-test", action="store_true",
                         help="expect a failure with the set-up's met2 capacitance taken 10%% lower")
+    parser.add_argument("--calibration-out", metavar="JSON",
+                        help="also write the fitted capacitance of each corner and layer, for the set-up")
+    parser.add_argument("--run", default="", help="run name to record in the calibration file")
     args = parser.parse_args()
 
     for path in [args.def_file, args.tech_lef] + [p for _, setup, spef in args.compare for p in (setup, spef)]:
@@ -162,12 +166,22 @@ def main():
             sys.exit(f"layer_rc: {path} is missing")
     cuts = via_cuts(args.tech_lef)
     failures = []
+    fitted = {}
     for label, setup, spef in args.compare:
         table = setup_table(setup)
         if args.self_test:
             resistance, capacitance = table["met2"]
             table["met2"] = (resistance, capacitance * 0.9)
-        failures += compare(spef, table, cuts, args.def_file, label)
+        corner_failures, fitted[label] = compare(spef, table, cuts, args.def_file, label)
+        failures += corner_failures
+
+    if args.calibration_out:
+        calibration = {
+            "generated": "by scripts/layer_rc.py --calibration-out; do not edit",
+            "run": args.run,
+            "capacitance_ff_per_um": fitted,
+        }
+        Path(args.calibration_out).write_text(json.dumps(calibration, indent=2) + "\n")
 
     if args.self_test:
         if not any("met2 C" in failure for failure in failures):

@@ -29,22 +29,6 @@ def margins(path):
     return found
 
 
-def synthesis(path, margin):
-    """Worst slack of the synthesis log, which counts the margin as setup uncertainty."""
-    match = re.search(r"^worst slack (-?[\d.]+)$", Path(path).read_text(), re.M)
-    if not match:
-        sys.exit(f"stage_margins: no worst slack in {path}")
-    return {"all paths": float(match.group(1)) + margin}, "synthesis estimate, ideal clocks"
-
-
-def floorplan(path):
-    """Last row of the floorplan step's timing repair."""
-    rows = re.findall(r"^\s*final\s*\|.*?\|\s*[+-][\d.]+%\s*\|\s*(-?[\d.]+)\s*\|", Path(path).read_text(), re.M)
-    if not rows:
-        sys.exit(f"stage_margins: no final repair row in {path}")
-    return {"all paths": float(rows[-1])}, "last row of the floorplan step's timing repair, by wire-load models before any buffering, ideal clocks"
-
-
 def stage_report(path, stage):
     """Lines such as 'stage placement core_clk registers 1.478 ports 1.214'."""
     figures = {}
@@ -70,11 +54,12 @@ def table(rows, stage_margins):
     lines = [".. list-table:: Worst setup slack (ns) at ss_100C_1v60, functional mode",
              "   :header-rows: 1", "",
              "   * - Stage", "     - Margin", *[f"     - {group}" for group in GROUPS],
-             "     - Worst", "     - Margin met", "     - Next stage positive"]
-    for stage, figures, worst, met, positive in rows:
+             "     - Worst", "     - Loss to next", "     - Margin met", "     - Next stage positive"]
+    for stage, figures, worst, loss, met, positive in rows:
         cells = [TITLES[stage], f"{stage_margins[stage]:.2f}" if stage in stage_margins else ""]
         cells += [f"{figures[group]:+.3f}" if group in figures else "" for group in GROUPS]
-        cells += [f"{worst:+.3f}" if worst is not None else "not measured", met, positive]
+        cells += [f"{worst:+.3f}" if worst is not None else "not measured", f"{loss:.3f}" if loss is not None else "",
+                  met, positive]
         lines.append(f"   * - {cells[0]}")
         lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
     return lines
@@ -83,9 +68,7 @@ def table(rows, stage_margins):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--margins", required=True, help="the set-up's margins.mk")
-    parser.add_argument("--synthesis-log", required=True)
-    parser.add_argument("--floorplan-log", required=True)
-    parser.add_argument("--reports", required=True, help="folder of stage_placement.log and the later stages")
+    parser.add_argument("--reports", required=True, help="folder of stage_synthesis.log and the later stages")
     parser.add_argument("--routed", help="extracted figures of the routed layout (JSON of the route correlation)")
     parser.add_argument("--out", help="reStructuredText table to write")
     parser.add_argument("--self-test", action="store_true",
@@ -93,10 +76,8 @@ def main():
     args = parser.parse_args()
 
     stage_margins = margins(args.margins)
-    figures, notes = {}, {}
-    figures["synthesis"], notes["synthesis"] = synthesis(args.synthesis_log, stage_margins["synthesis"])
-    figures["floorplan"], notes["floorplan"] = floorplan(args.floorplan_log)
-    for stage in ("placement", "clock_tree", "global_route"):
+    figures = {}
+    for stage in STAGES[:-1]:
         path = Path(args.reports) / f"stage_{stage}.log"
         if not path.exists():
             sys.exit(f"stage_margins: {path} is missing")
@@ -107,14 +88,21 @@ def main():
         figures["clock_tree"] = {group: value - 1.0 for group, value in figures["clock_tree"].items()}
 
     worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
+
+    # Largest drop of any path group from the stage to the next, which the margins are chosen from
+    loss = {}
+    for stage, following in zip(STAGES, STAGES[1:]):
+        shared = [group for group in figures.get(stage, {}) if group in figures.get(following, {})]
+        loss[stage] = max(figures[stage][group] - figures[following][group] for group in shared) if shared else None
+
     rows, failures = [], []
     for index, stage in enumerate(STAGES):
         following = STAGES[index + 1] if index + 1 < len(STAGES) else None
         if worst[stage] is None:
-            rows.append((stage, {}, None, "", ""))
+            rows.append((stage, {}, None, None, "", ""))
             continue
         if following is None:
-            rows.append((stage, figures[stage], worst[stage], "", ""))
+            rows.append((stage, figures[stage], worst[stage], None, "", ""))
             continue
         met = worst[stage] >= stage_margins[stage]
         if not met:
@@ -127,7 +115,7 @@ def main():
             if worst[following] < 0:
                 failures.append(f"{TITLES[stage]} to {TITLES[following]}: {worst[following]:+.3f} ns at "
                                 f"{TITLES[following]}")
-        rows.append((stage, figures[stage], worst[stage], "yes" if met else "no", positive))
+        rows.append((stage, figures[stage], worst[stage], loss[stage], "yes" if met else "no", positive))
 
     lines = table(rows, stage_margins)
     print("\n".join(lines))
@@ -149,19 +137,16 @@ def main():
             "stay positive. Slack is the worst of the groups that the stage reports, at",
             "ss_100C_1v60 in functional mode.", "",
             *lines, "",
-            "Synthesis counts its margin as setup uncertainty, so its figure here has the",
-            "margin added back. The sources of each row are these:", "",
-            f"- synthesis: {notes['synthesis']}",
-            f"- floorplan: {notes['floorplan']}",
+            "The sources of each row are these:", "",
+            "- synthesis: the synthesis tool's estimate of the layout (wires, clock tree, buffers at the",
+            "  ports), with the synthesis margin that it counts as setup uncertainty added back",
+            "- floorplan: the netlist with its scan flip-flops, no wires, ideal clocks",
             "- placement: placement parasitics, ideal clocks",
             "- clock tree: placement parasitics, propagated clocks",
             "- global route: global-route parasitics, propagated clocks",
             "- routed: OpenRCX parasitics of the finished layout, propagated clocks", "",
             "The reports read were these:", "",
-            f"- ``{shown(args.synthesis_log)}``",
-            f"- ``{shown(args.floorplan_log)}``",
-            *[f"- ``{shown(Path(args.reports) / f'stage_{stage}.log')}``"
-              for stage in ("placement", "clock_tree", "global_route")],
+            *[f"- ``{shown(Path(args.reports) / f'stage_{stage}.log')}``" for stage in STAGES[:-1]],
             *([f"- ``{shown(args.routed)}``"] if "routed" in figures else []), "",
         ]
         document += ["Result", "------", ""]
