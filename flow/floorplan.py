@@ -10,6 +10,9 @@ from pathlib import Path
 
 UTILIZATION = 0.45
 ASPECT = 1.5
+# Core size fixed at RTL freeze (commit 276fcf6), where the netlist filled 45% of it. Later netlists are
+# placed in the same outline, so that sign-off's outline goals hold, and their utilization is reported.
+FROZEN_CORE = (2479.98, 1653.76)
 CHANNEL = 60.0
 CORE_MARGIN = 10.0
 SITE_WIDTH = 0.46
@@ -105,6 +108,11 @@ def plan(netlist, lefs, scan_twins):
     width = max(width, south_width, north_width)
     width = snap(width, SITE_WIDTH, up=True)
     height = snap(width / ASPECT, ROW_HEIGHT, up=True)
+    sized = (width, height)
+    if FROZEN_CORE:
+        if FROZEN_CORE[0] < max(south_width, north_width):
+            sys.exit(f"floorplan: the SRAM rows need {max(south_width, north_width):.2f} um, more than the frozen core")
+        width, height = FROZEN_CORE
     core = (CORE_MARGIN, CORE_MARGIN, snap(CORE_MARGIN + width, SITE_WIDTH), snap(CORE_MARGIN + height, 0.01))
     die = (0.0, 0.0, round(core[2] + CORE_MARGIN, 2), round(core[3] + CORE_MARGIN, 2))
 
@@ -155,7 +163,8 @@ def plan(netlist, lefs, scan_twins):
 
     return {"generated_by": "flow/floorplan.py", "die": die, "core": core, "band": band,
             "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
-            "utilization_target": UTILIZATION, "widened": widened, "lefs": [str(p) for p in lefs[1:]],
+            "utilization_target": UTILIZATION, "widened": widened, "sized_core": sized,
+            "frozen_core": FROZEN_CORE, "lefs": [str(p) for p in lefs[1:]],
             "utilization_planned": round((cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])), 4),
             "channel_um": CHANNEL, "halo_um": HALO, "macros": macros, "mouths": mouths, "narrow_strips": strips,
             "pins": {"west": WEST_PORTS + ["core_clk"], "east": EAST_PORTS + ["obs_clk"], "south": SOUTH_PORTS},
