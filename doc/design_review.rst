@@ -3,7 +3,10 @@ Sulafat-TRK design review
 
 The plan was reviewed before design work by reviewers who took no part in it
 and had only the requirements and the plan. Each finding below came with a
-failing case worked through the plan, and the plan was fixed. The last column
+failing case worked through the plan, and the plan was fixed. A second review
+of the plan (R9 to R13) came after the first layout. Each of its cases was
+worked through the design as built and given a test, and the design was
+changed only where the test failed or the behaviour was left open. The last column
 names the testbench run, assertion or flow check that covers the finding, and
 its state in the run named in the README's results table.
 
@@ -82,3 +85,64 @@ its state in the run named in the README's results table.
      - the placed-design check in CI (macro orientation, channels), and the
        electrical check of the routed run r15, which holds the 124 listed
        address and mask pins to the SDC's limit with none over
+   * - R9
+     - The published Gray write pointer jumps by a whole record, so several
+       bits change in one step; a mixed sample (13 to 26 read as 5 or 29)
+       could show an empty FIFO in mid-record or let the read side fetch
+       words that were never published.
+     - high
+     - None needed. The read side fetches the rest of a record by the count
+       in its header, uses the synchronized pointer only to ask whether it
+       differs from its fetch pointer, and never passes a published
+       boundary, so a mixed sample costs at most a cycle.
+     - ``make fifo-bench``: settling synchronizer model, 13-word records
+       with the port stalled at each word; every fetch must lie in the
+       published region of a completed record. ``make fifo-bench-test``:
+       fails when write_gray moves at every word
+   * - R10
+     - With gaps, block B's lane write-back and block A's status writes
+       could need one RAM port in the same cycle, and a block taken near
+       +115 could read a mixture of old and new tracks.
+     - high
+     - None needed for the case itself: lanes write only the carrier RAM,
+       the association only the status RAM and the generation flip-flops,
+       and a block's snapshot of all slots is one register load. Working the
+       case showed that a track read of a status word could meet the
+       association's write of the same word, which the macro leaves
+       undefined; such a read now waits one cycle.
+     - run ``test=gaps`` (the collide case: B's write-back before, during
+       and after A's status writes, C taken 110 to 126 cycles after A, and
+       status reads swept across their word's rewrite), assertions on the
+       track RAMs' ports, ``make bench-bad-inputs``
+   * - R11
+     - A core reset with the read side idle clears the write pointer, which
+       could reach the read side one obs_clk cycle before the reset notice,
+       so a stale record would be sent from word 48.
+     - high
+     - None needed. The pointer passes one register more than the flag,
+       and the flag gates the compare in the cycle it falls.
+     - ``make fifo-bench``: core reset at 240 offsets across the transfer
+       with the flag settling late and the pointer early; nothing may leave.
+       ``make fifo-bench-test``: fails without the extra register or the
+       flag gate
+   * - R12
+     - A malformed block overwrites the stored half-window as it arrives,
+       so the signal's next good block would be windowed with a damaged old
+       half, and a test that checks only the flagged block passes.
+     - high
+     - None needed. A valid flag per signal is cleared by a flagged block,
+       and the next window starts from a zero old half.
+     - run ``test=malformed``, which now reads back the claimed sums after
+       the first good block of each signal; model tests;
+       ``make bench-bad-inputs`` fails on a copy that keeps the old half
+   * - R13
+     - After a birth, the records of blocks already in flight paired the old
+       track's lane observables with the new track's status, and a model
+       written from the plan did the same.
+     - medium
+     - Fixed. Status word 0 bit 22 (replaced) is set where the lane's
+       snapshot generation differs from the slot's at the association, in
+       the record and the status RAM.
+     - runs ``test=onesignal`` and ``test=gaps`` compare records bit for
+       bit; model tests of the bit. Against the records of the model
+       without the bit, the onesignal run failed with 10 errors

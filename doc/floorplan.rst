@@ -21,8 +21,10 @@ Outline
 The core is sized at 45% utilization, counting standard cells and SRAMs over
 the core area as sign-off does, at an aspect of 3:2, wider than tall. Flip-flops
 are counted at the area of their scan twins, because the scan step swaps them
-in after the floorplan. The outline is fixed only at RTL freeze; until then it
-follows each new netlist.
+in after the floorplan. Until RTL freeze the outline followed each new
+netlist. Since then the script holds the frozen core (``FROZEN_CORE``, 2479.98 x
+1653.76 um inside a 10 um margin) and reports the utilization of each netlist
+in it, 44.9% to 45.0% for the netlists after the freeze.
 
 .. list-table:: Outline from the netlist at LANES = 3 (runs r06 to r15)
    :header-rows: 1

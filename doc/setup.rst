@@ -2,7 +2,8 @@ Sulafat-TRK set-up
 ==================
 
 The set-up is the layer between the installed sky130A kit and our flow. It is
-one script, ``flow/setup.py``, which reads the kit where it is installed and
+one script, ``flow/setup.py``, which reads the kit where it is installed, and
+the capacitance fit of a routed layout in ``flow/layer_capacitance.json``, and
 writes run-time copies and lists under ``build/flow/setup``. It only tightens
 or removes: no cell, limit or view of the kit is made looser, and nothing of
 the kit is copied into the repository. ``make setup`` runs it, and it fails
@@ -60,38 +61,54 @@ list.
 Layer RC
 --------
 
-The layer RC comes from the kit's OpenRCX rules,
-``rules.openrcx.sky130A.{min,nom,max}.calibre``, which sign-off also
-extracts with. For each routing layer we take a wire of minimum width over
-the layer below it, with a neighbour on each side one free track away (a
-spacing of two pitches less one width, that is 0.56 um on met1). The
-capacitance per micron is the ground term of that table row plus twice its
-coupling term, and the resistance is the rule's own figure at minimum width.
-Via resistance per cut is the kit's (mcon 9.3 ohm, via 4.5, via2 and via3 3.41,
-via4 0.38).
+Resistance comes from the kit's OpenRCX rules,
+``rules.openrcx.sky130A.{min,nom,max}.calibre``, which sign-off also extracts
+with: the rule's own figure for a wire of minimum width. Via resistance per
+cut is the kit's (mcon 9.3 ohm, via 4.5, via2 and via3 3.41, via4 0.38).
+
+Capacitance is harder, because a wire's capacitance depends on its
+neighbours, and the rules give it for one context at a time. Our first
+set-up took each layer over the layer below, with a neighbour on each side one
+free track away. On the routed block OpenRCX found 19 to 33% more on every
+layer, and a neighbour at minimum pitch gave -6% to +20%, so no single context
+of the rules fits all four layers. The set-up therefore takes the signal
+layers' capacitance from OpenRCX on a routed layout of this block. ``make
+layer-rc`` fits it per layer and corner (see Layer RC against OpenRCX below),
+and with ``--calibration-out`` writes the fit to ``flow/layer_capacitance.json``,
+which the set-up reads. The file in the repository comes from run r17, the
+first run with this scheme, and the check then held on the next layouts
+without a new fit. li1 and met5 carry no signal wires and keep the context
+figure.
 
 .. list-table:: Layer RC at the max corner, used by the flow at ss
    :header-rows: 1
 
    * - Layer
      - C (fF/um)
+     - C, one free track (fF/um)
      - R (ohm/um)
    * - li1
      - 0.078
+     - 0.078
      - 91.0
    * - met1
+     - 0.167
      - 0.129
      - 1.665
    * - met2
+     - 0.147
      - 0.113
      - 1.665
    * - met3
+     - 0.182
      - 0.137
      - 0.232
    * - met4
+     - 0.171
      - 0.120
      - 0.232
    * - met5
+     - 0.170
      - 0.170
      - 0.024
 
@@ -99,8 +116,11 @@ The nominal and minimum tables are written beside it (``rc/nom.tcl``,
 ``rc/min.tcl``). The flow uses the max table at the slow corner. The set-up
 also writes a copy of the platform folder whose ``setRC.tcl`` is this table,
 because some steps of the flow source that file by name. Signal wires are
-estimated on met1 to met4 and clock wires on met3 and met4. The comparison
-with OpenRCX (within 5%) needs routed wires and is made at the routed stage.
+estimated on met1 to met4 and clock wires on met3 and met4.
+
+A calibration of this kind follows the block's wiring density. A block that
+inherits the set-up should run ``make layer-rc`` on its first routed layout
+and write its own file if the check fails.
 
 SRAM views
 ----------
@@ -182,95 +202,68 @@ Stage margins
 -------------
 
 Each stage of the flow sees less than the next one will, so each stage must
-leave room for what is still to come. We estimate the setup loss from one
-stage to the next at the slow corner and give every stage a margin that is the
-sum of the losses after it. A design that meets one stage's margin then stays
-positive at the next stage, as long as that stage loses no more than its
-estimate.
+leave room for what is still to come. A stage's margin is the largest setup
+loss of any path group (core_clk and obs_clk, registers and ports) from that
+stage to the next, measured at the slow corner on this block, plus 0.10 ns,
+rounded up to 0.05 ns. A design that meets a stage's margin therefore stays
+positive at the next stage. The losses below are those of run r18 (the runs
+record ``runs/closure_r16_r19.rst``), and a gain counts as no loss.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Loss to the next stage (ns)
-     - Cause
+     - Where it comes from
      - Margin (ns)
    * - synthesis
-     - 0.18
-     - scan mux in front of every flip-flop
-     - 1.68
+     - none
+     - the floorplan's zero-wire timing is better than the synthesis estimate
+     - 1.10
    * - floorplan
-     - 0.30
-     - placed wires against the synthesis estimate
-     - 1.50
+     - 0.997
+     - placed wires, on obs_clk register paths
+     - 1.10
    * - placement
-     - 0.40
-     - clock skew and 5% OCV on the built tree
-     - 1.20
+     - 1.109
+     - the built tree ahead of ``res_ready``'s flip-flop, ideal before it
+     - 1.25
    * - clock tree
-     - 0.80
-     - routed detours and congestion
-     - 0.80
+     - 0.087
+     - routed detours on obs_clk port paths
+     - 0.20
    * - global route
-     - 0
-     - extraction reads no worse than global route on sky130hd
-     - 0
+     - 0.038
+     - extracted wires on ``res_ready``'s path
+     - 0.15
 
-The losses were first guessed (0.18, 0.50, 0.35 and 0.30 ns) and then set
-from two runs at LANES = 3 (r04 and r05 in the runs table), which lost up to
-0.02 ns from the synthesis estimate to placement, up to 0.37 ns from placement
-to the clock tree and up to 0.75 ns from the clock tree to global routing, on
-register paths. Each loss in the table covers the worst one seen.
+Synthesis gets its margin as extra setup uncertainty (0.4 ns plus 1.10 ns),
+so the margin is also the synthesis tool's aim. Its own loss would allow
+0.10 ns, but a netlist built for so little leaves placement too much to
+repair. The tool meets an aim of up to about 1.15 ns, and above that misses it
+on ``res_ready``'s output path and then eases the whole clock, so 1.10 ns is
+the largest aim that the synthesis stage can itself meet.
 
-Synthesis gets its margin as extra setup uncertainty (0.4 ns plus 1.68 ns).
-The flow's own repair uses the margin of its stage: the floorplan and
-placement steps 1.20 ns, the repair after the clock tree 0.80 ns, and the
-repair after global routing none.
+The flow's own repair uses the margin of its stage: the floorplan step and the
+setup repair after detailed placement 1.25 ns (the placement margin), the
+repair after the clock tree 0.20 ns and the repair after global routing
+0.15 ns.
 
-Ports that are timed from the clock at the pin (the residual port) are not
-covered by these margins. Before the clock tree they see ideal clocks, and the
-tree then adds the whole insertion delay of core_clk to ``res_ready``. That
-path is closed by the floorplan and the tree (the floorplan document has the
-clock tree), not by margin.
+Each stage is read by ``make stage-reports`` as follows. Synthesis is the
+synthesis tool's estimate of the layout (wires, clock tree, buffers at the
+ports), with its margin added back. The floorplan is the netlist with its scan
+flip-flops and no wires; the widest nets, which synthesis leaves to the flow,
+are buffered first in the measuring session, since a reset net of several
+thousand sinks otherwise reads -9 ns. Placement is read with placement
+parasitics and ideal clocks, the clock tree with placement parasitics and
+propagated clocks, global routing with its own parasitics, and the routed
+layout with OpenRCX's. ``make stage-margins`` writes the table of the last run
+to ``runs/stage_margins.rst`` and fails where a stage misses its margin or the
+next stage is negative.
 
-Margins through routing
------------------------
-
-On the routed layout of run r15 every stage met its margin on register paths,
-and the next stage stayed positive. The stages are read as for the runs
-through global routing. The routed figure is sign-off's, on extracted wires.
-
-.. list-table:: Worst core_clk setup slack at ss_100C_1v60 (ns), run r15
-   :header-rows: 1
-
-   * - Stage
-     - Margin
-     - Register paths
-     - Port paths
-   * - placement (ideal clocks)
-     - 1.20
-     - +1.208
-     - +0.815
-   * - clock tree
-     - 0.80
-     - +1.338
-     - +0.952
-   * - global route
-     - 0
-     - +1.179
-     - +0.906
-   * - routed and extracted
-     - sign-off
-     - +0.910
-     - +0.521 (``res_ready``)
-
-The loss from global routing to the extracted layout was 0.27 ns on register
-paths, where the table allows none. Extracted wire capacitance is 20 to 30%
-over the set-up's estimate (see below), and global routing does not show it.
-This layout still passed with 0.91 ns in hand, but a design that only met the
-global-route margin would fail by 0.27 ns, so that loss must enter the table
-(0.30 ns after global routing, which moves every earlier margin up by as much)
-before the outline is frozen. obs_clk kept over 6.7 ns at every stage.
+The residual port is timed from the clock at its pin. Before the clock tree
+it sees ideal clocks, and the tree then adds its insertion delay in front of
+``res_ready``'s flip-flop, which is the placement stage's loss above.
 
 Layer RC against OpenRCX
 ------------------------
@@ -298,34 +291,41 @@ compared with the set-up's table of the same corner (``rc/min.tcl``,
 differs by more than 5%. li1 and met5 carry no signal wires and are not
 compared. The via terms are printed for information only.
 
-On the finished layouts of runs r07 and r08 the resistance agrees within 1% on
-every layer and corner, but the set-up's capacitance is 18 to 34% below
-OpenRCX, and the check fails. The set-up assumes one free track on each side
-of a wire, while the routed block is denser than that and its met1 also runs
-beside the cells' own metal, which is the most likely cause. Long nets
-(500 um or more) show the same, since their extracted capacitance is a median
-1.39 times the set-up's estimate in r07.
+With one free track on each side of a wire the set-up's capacitance was 18 to
+35% below OpenRCX on the finished layouts of runs r07 to r16, on every layer
+and corner, while the resistance agreed within 1%. Since then the
+capacitance comes from a fit of a routed layout of this block (see Layer RC
+above). A fit changes the estimates and so the next layout, which is why the
+check is only counted on a layout that its own fit did not come from.
 
-.. list-table:: Capacitance (fF/um) at the max corner, run r07
+.. list-table:: Largest capacitance difference from OpenRCX over the three corners
    :header-rows: 1
 
-   * - Layer
-     - Set-up
-     - OpenRCX fit
-     - Difference
-   * - met1
-     - 0.129
-     - 0.169
-     - -24%
-   * - met2
-     - 0.113
-     - 0.146
-     - -22%
-   * - met3
-     - 0.137
-     - 0.174
-     - -21%
-   * - met4
-     - 0.120
-     - 0.173
-     - -31%
+   * - Run
+     - Set-up capacitance
+     - met1
+     - met2
+     - met3
+     - met4
+   * - r16
+     - one free track
+     - -25%
+     - -26%
+     - -27%
+     - -35%
+   * - r17
+     - fit of r15
+     - +0.8%
+     - -4.8%
+     - -6.1%
+     - -2.6%
+   * - r18
+     - fit of r17
+     - -3.2%
+     - +1.7%
+     - +1.6%
+     - -3.8%
+
+The file in the repository holds the fit of r17. The routed run that the
+README's results come from is checked in the same way by ``make
+project-checks``.

@@ -427,8 +427,8 @@ their outputs tied low, and the chains are stitched after placement.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 276fcf6, the last change to rtl/. The first
-routed runs called for no further RTL change: the residual port and the scan
+The RTL was frozen at commit 276fcf6. The first routed runs called for no
+further RTL change: the residual port and the scan
 enable nets were closed in the clock tree and repair steps, not in the logic.
 From the frozen netlist the outline is fixed at 45% utilization (standard
 cells, taps and macros over the core), 3:2 and wider than tall:
@@ -448,6 +448,12 @@ cells, taps and macros over the core), 3:2 and wider than tall:
      - 4,094,348
 
 The sign-off configuration holds the die and core sizes as goals, so a change
-of outline fails sign-off. After routing, with the tree, repair and fill
+of outline fails sign-off.
+
+After the freeze the RTL changed once (commit 72bc80e), for two cases of the
+plan's second review: the replaced bit of status word 0 (design review R13)
+and the track read of a status word that waits while the association writes
+that word (R10). The outline stayed as it was fixed, and the floorplan script
+holds it for every later netlist. After routing, with the tree, repair and fill
 cells, utilization is 48.6% (run r15).
 
