@@ -25,9 +25,19 @@ between detailed routing and fill. It extracts the routed layout, repairs slew
 and load with a 20% margin, legalizes only new and resized cells and routes
 the changed nets again. On r16 it inserted 38 buffers and resized 2 cells,
 routed 73 nets again and left 0 router violations. The whole sign-off of r16
-then passed every check that had finished when this record was written, and
-its electrical check failed only because the two pending slew rows no longer
-matched anything, which is how sign-off asks for a fixed row to be removed.
+passed 27 checks, DRC (0 markers) and LVS among them, with setup +0.475 ns at
+ss (``res_ready``) and hold +0.138 ns at ff. It failed two. The electrical
+check failed only because the two pending slew rows no longer matched
+anything, which is how sign-off asks for a fixed row to be removed. The goals
+failed because the floorplan script had sized the outline from the new
+netlist (die 2498.60 um wide against the 2499.98 um fixed at RTL freeze), so
+the script now holds the frozen outline.
+
+.. code-block:: text
+
+   FAIL  goals        8 of 10 items passed, 0 s
+           fail die_width_um/min: 2498.6 (at least 2500)
+           fail core_width_um/min: 2478.5 (at least 2479.8)
 
 r17: layer capacitance from OpenRCX
 -----------------------------------
