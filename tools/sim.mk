@@ -101,7 +101,7 @@ FIFO_ARGS_short_window := +seed=3 +settle=random +settle_ns=5 +obs_phase_ns=11.7
 FIFO_SOURCES := $(FIFO_FILES) $(shell sed -n '/^\(rtl\|tb\)\//p' $(FIFO_FILES))
 FIFO_BIN     := $(FIFO_BUILD)/verilator/V$(FIFO_TOP)
 
-.PHONY: fifo-bench fifo-bench-test
+.PHONY: fifo-bench fifo-bench-test fifo-bench-poppy
 
 $(FIFO_BIN): $(FIFO_SOURCES)
 	@mkdir -p $(FIFO_BUILD)
@@ -166,4 +166,19 @@ fifo-bench-test:
 	        fi; \
 	    fi; \
 	    printf "%-18s %6.1f s  %s\n" $(copy) $$(awk "BEGIN { print $$(date +%s.%N) - $$start }") "$$verdict";) \
+	exit $$failed
+
+# The same runs in poppy, from a random start state of the FIFO in place of Verilator's
+FIFO_POPPY_ARGS = $(filter-out +verilator%,$(FIFO_ARGS_$(1))) --two-state-module trk_fifo \
+                  --two-state=random:$(patsubst +seed=%,%,$(filter +seed=%,$(FIFO_ARGS_$(1))))
+
+fifo-bench-poppy:
+	@mkdir -p $(FIFO_BUILD)/logs
+	@failed=0; \
+	$(foreach run,$(FIFO_RUNS),start=$$(date +%s.%N); \
+	    poppy sim -f $(FIFO_FILES) --top $(FIFO_TOP) --seed 1 --threads $(TB_THREADS) --build-threads $(TB_THREADS) \
+	        $(call FIFO_POPPY_ARGS,$(run)) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).poppy.log; \
+	    verdict=$$($(TB_VERDICT) $(FIFO_BUILD)/logs/$(run).poppy.log); \
+	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	    test "$$verdict" = "BENCH PASS" || failed=1;) \
 	exit $$failed
