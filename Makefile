@@ -35,12 +35,12 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-poppy fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
+test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-poppy fifo-bench-test ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -50,7 +50,7 @@ function-checks:
 
 # The observable FIFO alone, with a synchronizer model whose first stage settles late or early, and the
 # same testbench on broken copies of the RTL, each of which must fail it
-fifo-bench fifo-bench-test:
+fifo-bench fifo-bench-poppy fifo-bench-test:
 	$(MAKE) -f tools/sim.mk $@
 
 # The bench must fail on a copy of the RTL that keeps a signal's old half after a flagged block, and
@@ -209,11 +209,12 @@ flow-checks-test:
 # Picture of a layout for runs/, by default the placed one
 PICTURE_DEF ?= $(PLACED_DEF)
 PICTURE     ?= $(REPORTS)/placed.png
+PICTURE_WIDTH ?= 1200
 
 picture:
 	mkdir -p $(dir $(PICTURE))
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
-	    PLACED_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) openroad -exit -no_splash flow/picture.tcl
+	    PLACED_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_splash flow/picture.tcl
 
 check-placed:
 	$(PYTHON) scripts/check_placed.py --def $(PLACED_DEF) --floorplan $(PLAN_DIR)/floorplan.json \

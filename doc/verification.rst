@@ -1,0 +1,131 @@
+Sulafat-TRK verification record
+===============================
+
+The block is verified at its ports against the reference model, which was
+written from the specification before the RTL. The top-level testbench
+(``tb/sulafat_trk_tb.sv``) was written from the interface by an engineer who
+did not write the RTL. It replays the generated cases in ``tests/cases``,
+compares every record and response bit for bit, and checks the port rules,
+pacing and latency itself. The RTL's own assertions (SRAM port use, the
+spectral unit's bookings, the association's order) are on in every run.
+
+Top-level testbench runs
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it drives
+   * - workload
+     - 16 signals at full rate, 160 blocks; measures the block interval and
+       latency and gives the activity for power
+   * - backpressure (seeds 2 and 12)
+     - random gaps in the input and ``obs_ready`` at 45%
+   * - packets
+     - every packet kind, good and bad, between blocks, with an uneven port
+   * - malformed
+     - short, long and framing faults, stray beats, then good blocks of the
+       same signals with their claimed sums read back
+   * - onesignal
+     - one signal back to back through births, merges and deaths
+   * - gaps
+     - pauses inside blocks, then the collide case (lane write-backs,
+       status writes and first beats on top of each other around the
+       generation write) and status reads swept across their word's rewrite
+   * - obsfull
+     - the observable port held until the core refuses more
+   * - core_reset, obs_reset, both_resets
+     - each reset alone and together in mid-record, ``obs_ready`` low and
+       high, and an access in the first cycle after each reset
+   * - xfer_resets
+     - resets at every cycle of a transfer between the clocks from a random
+       start state, at the minimum reset length
+
+The FIFO's crossings are checked by a testbench of their own (``make
+fifo-bench``, see Sulafat-TRK observable FIFO, Crossing testbench), because
+the top-level runs give each synchronizer one fixed delay. The four-state run
+(``make xcheck``) shows that no control output is unknown after reset, and
+``make scan-shift`` flushes a pattern through every chain of the routed
+netlist.
+
+Checks seen to fail
+-------------------
+
+Each check that the project wrote is run on a bad input as well, and must
+fail there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - target
+     - bad input
+   * - ``bench-bad-inputs``
+     - an RTL copy that keeps a signal's old half after a flagged block (the
+       malformed run fails on a claimed sum), and one whose status reads
+       ignore a write of the same word (the gaps run stops on the status
+       RAM's assertion)
+   * - ``fifo-bench-test``
+     - six broken copies of the FIFO RTL, each failing on its own check
+   * - ``xcheck-test``
+     - a copy with one reset of the output queue removed
+   * - ``check-placed-test``, ``flow-checks-test``
+     - a placed DEF with one SRAM turned, and constraints with an exception
+       that matches nothing
+   * - the ``-test`` target of each project check
+     - one flip-flop's scan enable tied off, constraints with a late clock
+       pin or a clock slew limit, a tenth of the rows removed, ``res_ready``
+       moved to the north edge, a set-up capacitance 10% low, a global-route
+       estimate at three times the capacitance, and a clock-tree stage 1 ns
+       worse
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. On run
+r16 the testbench caught 27 of 30 and 19 of 20 (bars 26 and 14), with 99.5% of
+lines and 98.9% of branches covered. The survivors change nothing that any
+port shows, for the reasons below, so no test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - why no output changes
+   * - ``u_spectral.u_ram_even.read_a_q`` stuck at 1
+     - the wrapper's read-data register also loads while port 0 writes,
+       and the spectral unit takes read data only two cycles after a read
+   * - ``~we_a`` stuck at 1 in ``u_assoc.u_ram.read_a_q``
+     - the same for the status RAM, whose read data the association takes
+       only two cycles after a read
+   * - ``u_lanes.g_lane[2].u_lane.valid_a`` never reset
+     - a pipeline valid that every cycle overwrites, and whose results wait
+       for the block's first sample
+   * - ``u_fifo.u_read_up_sync.stage1`` never reset
+     - the synchronizer's second stage is reset, and its first stage is
+       overwritten on the first clock edge
+
+The uncovered lines are ``default`` arms of complete case statements, the
+saturation of a lock and a miss count at their maximum, the dropped-record
+counter at 0xFFFF, a record start in the cycle that one begins, and the reset
+synchronizer's test-mode bypass.
+
+Known weaknesses
+----------------
+
+- The SRAM models read 3 ns after the falling edge and give no defined value
+  for a word written and read in the same cycle. The design never does that
+  (an assertion on each track RAM says so), but nothing in simulation would
+  show what the macro returns if it did.
+- The top-level testbench gives each synchronizer one fixed delay. Mixed
+  samples of the Gray pointers are shown only by the FIFO's own testbench
+  (Verilator and poppy, ``make fifo-bench`` and ``make fifo-bench-poppy``).
+- Sign-off's RTL-to-netlist check leaves 774 of 24,443 compare points (SRAM
+  selects and a few multiplier bits) to 20,000 random cycles rather than a
+  proof. The equivalence checker proves the placed netlist equal to the RTL in
+  CI.
+- Figures through an SRAM rest on its typical-only view with the set-up's
+  derate, so they are estimates.
