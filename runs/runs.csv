@@ -18,3 +18,4 @@ r16-signoff,72bc80e,3,signoff,0.475,6.906,0.000,0.138,61,0,1986925,closure_r16_r
 r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r19.rst
 r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r19.rst
 r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r19.rst
+r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r19.rst

@@ -1,16 +1,16 @@
 name,figure,value
 sulafat_trk,bench_block_interval_cycles,64
 sulafat_trk,bench_block_latency_cycles,151
-sulafat_trk,cell_area_um2,612146
+sulafat_trk,cell_area_um2,636980
 sulafat_trk,core_area_um2,4.09435e+06
 sulafat_trk,die_area_um2,4.18437e+06
-sulafat_trk,excepted_endpoints,8478
+sulafat_trk,excepted_endpoints,8484
 sulafat_trk,exceptions,8
-sulafat_trk,hold_slack_ns,0.146653
+sulafat_trk,hold_slack_ns,0.118425
 sulafat_trk,max_delays_ns,13.333
 sulafat_trk,period_ns,13.333
-sulafat_trk,power_mw,79.7168
-sulafat_trk,setup_slack_ns,0.521279
-sulafat_trk,synth_cells,45724
-sulafat_trk,timed_endpoints,41138
-sulafat_trk,wire_length_um,2.79201e+06
+sulafat_trk,power_mw,81.2923
+sulafat_trk,setup_slack_ns,0.264484
+sulafat_trk,synth_cells,45846
+sulafat_trk,timed_endpoints,41156
+sulafat_trk,wire_length_um,2.83467e+06
