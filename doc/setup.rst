@@ -207,7 +207,7 @@ loss of any path group (core_clk and obs_clk, registers and ports) from that
 stage to the next, measured at the slow corner on this block, plus 0.10 ns,
 rounded up to 0.05 ns. A design that meets a stage's margin therefore stays
 positive at the next stage. The losses below are those of run r18 (the runs
-record ``runs/closure_r16_r19.rst``), and a gain counts as no loss.
+record ``runs/closure_r16_r20.rst``), and a gain counts as no loss.
 
 .. list-table::
    :header-rows: 1

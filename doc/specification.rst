@@ -455,5 +455,5 @@ plan's second review: the replaced bit of status word 0 (design review R13)
 and the track read of a status word that waits while the association writes
 that word (R10). The outline stayed as it was fixed, and the floorplan script
 holds it for every later netlist. After routing, with the tree, repair and fill
-cells, utilization is 48.6% (run r15).
+cells, utilization is 49.2% (run r20).
 

@@ -84,8 +84,8 @@ fail there:
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On run
-r16 the testbench caught 27 of 30 and 19 of 20 (bars 26 and 14), with 99.5% of
+Sign-off draws 30 mutants over all modules and 20 in control logic. On the
+release run r20 the testbench caught 27 of 30 and 19 of 20 (bars 26 and 14), with 99.5% of
 lines and 98.9% of branches covered. The survivors change nothing that any
 port shows, for the reasons below, so no test can catch them:
 

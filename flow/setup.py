@@ -254,7 +254,7 @@ def write_rc_tcl(path, rc, corner):
 # Stage margins
 
 # Largest setup loss of any path group (core_clk and obs_clk, registers and ports) from each stage to the
-# next, in ns at the slow corner, measured on this block in run r18 (runs/r18_margins.rst), and where it
+# next, in ns at the slow corner, measured on this block in run r18 (runs/closure_r16_r20.rst), and where it
 # comes from. A gain counts as no loss.
 LOSS_TO_NEXT = [
     ("synthesis", 0.0, "none: the floorplan's zero-wire timing is better than the synthesis estimate"),

@@ -14,8 +14,8 @@ r11-route,uncommitted,3,routed,0.310,6.705,0.000,0.136,170,0,1981568,route_lanes
 r12-route,uncommitted,3,routed,0.513,6.768,0.000,0.151,195,0,1985763,route_lanes3.rst
 r13-signoff,uncommitted,3,signoff stopped,,,,,195,0,1985763,route_lanes3.rst
 r15-signoff,uncommitted,3,signoff,0.521,6.769,0.000,0.147,195,0,1989404,route_lanes3.rst
-r16-signoff,72bc80e,3,signoff,0.475,6.906,0.000,0.138,61,0,1986925,closure_r16_r19.rst
-r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r19.rst
-r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r19.rst
-r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r19.rst
-r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r19.rst
+r16-signoff,72bc80e,3,signoff,0.475,6.906,0.000,0.138,61,0,1986925,closure_r16_r20.rst
+r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r20.rst
+r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r20.rst
+r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r20.rst
+r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r20.rst

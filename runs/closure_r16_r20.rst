@@ -1,5 +1,5 @@
-Runs r16 to r19: slew ECO, layer capacitance and stage margins
-==============================================================
+Runs r16 to r20: slew ECO, layer capacitance, stage margins and release
+=======================================================================
 
 These runs took the layout of r15 to a state that could pass sign-off. The
 RTL changed once, ahead of r16 (the replaced bit of status word 0 and the
@@ -180,3 +180,49 @@ OpenRCX's max corner. r17 to r19 were not run through sign-off. The residual
 port's path closes with less slack than in r15 (+0.521 ns), because both the
 calibrated capacitance and the smaller clock-tree margin leave the tree's repair
 less to do on it. It stays positive at every stage.
+
+r20: release run
+----------------
+
+r20 is ``make signoff`` in a clean clone of commit a1a88bc, with an empty
+build folder, which adds the frozen outline to r19's settings. The netlist of
+r19 already filled the frozen outline, so the layout came out the same as
+r19's (the same stage figures to the last digit). The whole sign-off ended
+with SIGNOFF PASS, 29 checks passed and none pending (runs/signoff_r20.txt),
+and the project checks passed 16 of 16.
+
+.. list-table:: r15 against r20, whole sign-off
+   :header-rows: 1
+
+   * - figure
+     - r15
+     - r20
+   * - verdict
+     - FAIL (electrical)
+     - PASS
+   * - setup slack, ss (res_ready)
+     - +0.521 ns
+     - +0.264 ns
+   * - hold slack, ff
+     - +0.147 ns
+     - +0.118 ns
+   * - slew pins over the limit
+     - 3
+     - 0
+   * - core_clk insertion at ss (project check)
+     - 2.32 to 2.60 ns
+     - 2.686 to 2.986 ns
+   * - layer C against OpenRCX
+     - 19 to 33% low
+     - within 2.6%
+   * - global route against extracted
+     - mean -2.2%
+     - mean +1.0%
+   * - utilization after routing
+     - 48.6%
+     - 49.2%
+
+The calibrated capacitance makes the tree's estimate longer, and its
+insertion delay now comes within 14 ps of the 3.0 ns limit at its latest
+clock pin. That is the figure to watch in any change that adds load to the
+clock nets.
