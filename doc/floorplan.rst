@@ -162,7 +162,7 @@ to met4.
 
 Sign-off feeds each rail over its met5 pins and analyzes the drop at the power
 of the testbench's workload, at ss with the SRAMs at 3 mW (256x32) and 4 mW
-(512x32). The routed layout (run r15) draws 79.7 mW and drops 0.8 mV (0.05%),
+(512x32). The routed layout (run r20) draws 81.3 mW and drops 0.80 mV (0.05%),
 against the 2% that the specification allows.
 
 Clocking
@@ -195,36 +195,38 @@ serve that path.
   ss against 0.4 ns for a buffer stage.
 
 Skew is bounded at 0.3 ns. The residual port's registers are
-not treated apart: they sit on the tree like any other and arrive within
-120 ps of the mean.
+not treated apart: they sit on the tree like any other and arrive within a
+spread of 165 ps (run r20).
 
-.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r15)
+.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r20)
    :header-rows: 1
 
    * - Figure
      - core_clk
      - obs_clk
    * - sinks
-     - 7,791
+     - 7,794
      - 238
-   * - insertion delay (ns)
-     - 2.32 to 2.60, extracted
-     - 0.78 to 0.90, on placement parasitics
-   * - mean arrival at the registers, extracted (ns)
-     - 2.38
-     - 0.88
+   * - insertion delay, extracted (ns)
+     - 2.686 to 2.986
+     -
+   * - mean arrival, extracted (ns)
+     - 2.855 at the registers, 2.774 at the port registers
+     - 0.914 at the port registers
    * - residual port registers (ns)
-     - 2.40 to 2.52
+     - 2.776 to 2.941
      -
    * - skew, derates included (ns)
-     - 0.23
+     - 0.25
      -
    * - largest slew at a clock pin, typical corner (ps)
-     - 112
+     - 129
      -
 
 The specification allows core_clk 3.0 ns of insertion delay, and
-``res_ready`` then meets its output delay by 0.52 ns.
+``res_ready`` then meets its output delay by 0.264 ns. With the capacitance
+fitted to OpenRCX the tree came out about 0.3 ns longer than in r15 (2.32 to
+2.60 ns), 14 ps inside the limit at its latest pin.
 
 Scan chains
 -----------
@@ -278,15 +280,15 @@ nets into the SRAMs are protected too. ``conb_1`` gets one site of padding on
 each side before each legalization, since it breaks the kit's npc.2 rule
 beside some cells.
 
-.. list-table:: Routed layout (run r15)
+.. list-table:: Routed layout (run r20)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - wire length (signal nets)
-     - 2.79 m, of which 0.86 on met1, 0.95 on met2, 0.64 on met3 and 0.34 on met4
+   * - wire length
+     - 2.83 m, of which 0.97 on met1, 0.95 on met2, 0.62 on met3 and 0.29 on met4
    * - global-route overflow over the adjusted capacity
-     - 195 tracks
+     - 34 tracks
    * - router violations
      - 0
    * - antenna violations after repair
