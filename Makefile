@@ -35,12 +35,12 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-poppy fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early eqcheck ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-poppy fifo-bench-test ci-flow
+test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -48,10 +48,13 @@ model-test:
 function-checks:
 	signoff run signoff/sulafat_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The observable FIFO alone, with a synchronizer model whose first stage settles late or early, and the
-# same testbench on broken copies of the RTL, each of which must fail it
-fifo-bench fifo-bench-poppy fifo-bench-test:
-	$(MAKE) -f tools/sim.mk $@
+# The observable FIFO alone, with a synchronizer model whose first stage settles late or early, in both
+# simulators, and the same testbench on broken copies of the RTL, each of which must fail it
+fifo-bench:
+	$(MAKE) -f tools/sim.mk fifo-bench fifo-bench-poppy
+
+fifo-bench-test:
+	$(MAKE) -f tools/sim.mk fifo-bench-test
 
 # The bench must fail on a copy of the RTL that keeps a signal's old half after a flagged block, and
 # on one whose track reads of a status word ignore a write of that word in the same cycle.
@@ -238,11 +241,11 @@ xcheck-test:
 early:
 	signoff run signoff/sulafat_trk.toml --early $(PLACED_DEF)
 
-eqcheck:
-	$(MAKE) -f tools/eqcheck.mk PLACED_ODB=$(RESULTS)/3_place.odb RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
+equivalence:
+	$(MAKE) -f tools/equivalence.mk PLACED_ODB=$(RESULTS)/3_place.odb RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
 	    SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" BUILD=$(BUILD)
 
-ci-flow: place flow-checks-test eqcheck early check-placed check-placed-test
+ci-flow: place flow-checks-test equivalence early check-placed check-placed-test
 
 clean-flow:
 	rm -rf $(BUILD)

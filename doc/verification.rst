@@ -122,7 +122,7 @@ Known weaknesses
   show what the macro returns if it did.
 - The top-level testbench gives each synchronizer one fixed delay. Mixed
   samples of the Gray pointers are shown only by the FIFO's own testbench
-  (Verilator and poppy, ``make fifo-bench`` and ``make fifo-bench-poppy``).
+  (``make fifo-bench``, in both simulators).
 - Sign-off's RTL-to-netlist check leaves 774 of 24,443 compare points (SRAM
   selects and a few multiplier bits) to 20,000 random cycles rather than a
   proof. The equivalence checker proves the placed netlist equal to the RTL in
