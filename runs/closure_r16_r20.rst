@@ -189,7 +189,9 @@ build folder, which adds the frozen outline to r19's settings. The netlist of
 r19 already filled the frozen outline, so the layout came out the same as
 r19's (the same stage figures to the last digit). The whole sign-off ended
 with SIGNOFF PASS, 29 checks passed and none pending (runs/signoff_r20.txt),
-and the project checks passed 16 of 16.
+and the project checks passed 16 of 16. A second run of the command on the
+same layout at the release bars (``--release``) passed all 30 checks, the
+recorded figures among them.
 
 .. list-table:: r15 against r20, whole sign-off
    :header-rows: 1
