@@ -74,3 +74,16 @@ max = 64
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 180
+
+# outline fixed at RTL freeze: 45% utilization, 3:2, wider than tall
+# (die 2499.98 x 1673.76 um from the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+min = 4.180e6
+max = 4.189e6
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
