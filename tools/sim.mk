@@ -101,7 +101,10 @@ FIFO_ARGS_short_window := +seed=3 +settle=random +settle_ns=5 +obs_phase_ns=11.7
 FIFO_SOURCES := $(FIFO_FILES) $(shell sed -n '/^\(rtl\|tb\)\//p' $(FIFO_FILES))
 FIFO_BIN     := $(FIFO_BUILD)/verilator/V$(FIFO_TOP)
 
-.PHONY: fifo-bench fifo-bench-test fifo-bench-poppy
+.PHONY: fifo-bench fifo-bench-test fifo-bench-poppy fifo-bench-all
+
+# Both simulators, one after the other
+fifo-bench-all: fifo-bench fifo-bench-poppy
 
 $(FIFO_BIN): $(FIFO_SOURCES)
 	@mkdir -p $(FIFO_BUILD)
