@@ -51,7 +51,7 @@ function-checks:
 # The observable FIFO alone, with a synchronizer model whose first stage settles late or early, in both
 # simulators, and the same testbench on broken copies of the RTL, each of which must fail it
 fifo-bench:
-	$(MAKE) -f tools/sim.mk fifo-bench fifo-bench-poppy
+	$(MAKE) -f tools/sim.mk fifo-bench-all
 
 fifo-bench-test:
 	$(MAKE) -f tools/sim.mk fifo-bench-test
