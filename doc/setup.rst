@@ -6,13 +6,66 @@ one script, ``flow/setup.py``, which reads the kit where it is installed, and
 the capacitance fit of a routed layout in ``flow/layer_capacitance.json``, and
 writes run-time copies and lists under ``build/flow/setup``. It only tightens
 or removes: no cell, limit or view of the kit is made looser, and nothing of
-the kit is copied into the repository. ``make setup`` runs it, and it fails
-when the SRAM derates typed into the constraints differ from what the kit
-gives.
+the kit is copied into the repository. It fails when the SRAM derates typed
+into the constraints differ from what the kit gives.
 
 The set-up holds four things, each derived below: the cell lists, the layer
 RC, the SRAM views with their derate, and a setup margin for each stage of the
 flow.
+
+Running the set-up
+------------------
+
+``make setup`` runs it whenever the script, the capacitance fit or
+``constraints/common.sdc`` changes. By hand it is::
+
+    python3 flow/setup.py --out build/flow/setup --sdc constraints/common.sdc
+
+``--out`` is the folder to write. ``--sdc`` names the constraints whose SRAM
+derate table must match the kit, and can be left out to skip that check. The
+kit is found through ``PDK_ROOT`` (default ``/opt/pdk``) and the flow through
+``FLOW_HOME`` (default ``/opt/orfs/flow``).
+
+.. list-table:: What the set-up reads
+   :header-rows: 1
+
+   * - Input
+     - Used for
+   * - ``sky130_fd_sc_hd`` Liberty at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95, from ``$PDK_ROOT/sky130A/libs.ref``
+     - the cell lists (from the slow view) and the corner ratios of the
+       SRAM derate
+   * - the SRAMs' typical Liberty and their LEF, from
+       ``libs.ref/sky130_sram_macros``
+     - the run-time SRAM views
+   * - the kit's OpenRCX rules ``rules.openrcx.sky130A.{min,nom,max}.calibre``
+     - layer resistance, and the context capacitance of li1 and met5
+   * - the platform's technology LEF, ``$FLOW_HOME/platforms/sky130hd``
+     - track pitch and minimum width of each layer
+   * - ``flow/layer_capacitance.json``, beside the script
+     - the signal layers' capacitance
+   * - the ``--sdc`` file
+     - the check of the SRAM derate
+
+.. list-table:: What the set-up writes
+   :header-rows: 1
+
+   * - Output
+     - Contents
+   * - ``cells/``
+     - the five cell lists, one cell a line
+   * - ``rc/min.tcl``, ``rc/nom.tcl``, ``rc/max.tcl``
+     - ``set_layer_rc`` commands for each extraction corner
+   * - ``sram/``
+     - the SRAMs' run-time Liberty and LEF
+   * - ``platform/``
+     - links into the flow's sky130hd platform, with ``setRC.tcl`` replaced
+       by ``rc/max.tcl``
+   * - ``margins.mk``
+     - the setup margin of each stage, as make variables
+   * - ``setup.json``
+     - all of the above in figures, with the corner ratios and the losses
+       behind the margins
 
 Cell lists
 ----------
@@ -329,3 +382,55 @@ check is only counted on a layout that its own fit did not come from.
 The file in the repository holds the fit of r17. The routed run that the
 README's results come from is checked in the same way by ``make
 project-checks``.
+
+Using the set-up on a new block
+-------------------------------
+
+Most of the set-up holds for any block on this kit: the cell lists, the
+resistance, the SRAM views and the derate follow from the kit alone. Two parts
+were measured on Sulafat-TRK and hold only as far as the next block resembles
+it.
+
+The capacitance per micron is what OpenRCX found on this block's routed wiring
+(run r17). It depends on how densely the router packs neighbouring wires, so a
+block with much more or less congestion will see a different figure. The stage
+margins cover this block's own losses from one stage to the next (run r18),
+which come from its critical paths: the clock tree ahead of ``res_ready``'s
+flip-flop and the routed detours on the obs_clk ports. A block with other
+critical paths loses other amounts.
+
+A new block therefore starts from this set-up and checks both parts on its
+first layouts:
+
+1. Take ``flow/setup.py`` and ``flow/layer_capacitance.json`` into the new
+   repository, with the SRAM derate table of ``constraints/common.sdc`` in its
+   own constraints, and run ``make setup``.
+2. Route a first layout and run ``make layer-rc``. If it fails, some layer
+   differs from OpenRCX by more than 5%. Run ``scripts/layer_rc.py`` with the
+   arguments that ``make layer-rc`` prints and ``--calibration-out
+   flow/layer_capacitance.json --run NAME`` added, then run the set-up and the
+   flow again. The check counts only on a layout that its own fit did not come
+   from.
+3. Run ``make route-correlation`` and ``make stage-margins`` on the same
+   layout. The second fails where a stage misses its margin or the next stage
+   goes negative. Then put the losses of its table (the "Loss to next" column)
+   into ``LOSS_TO_NEXT`` in ``flow/setup.py`` and run the flow again from
+   synthesis. For example, a placement stage that loses 1.30 ns to the clock
+   tree gets a margin of 1.40 ns.
+
+Both checks also run in ``make project-checks``, so a later layout that
+drifts away from the fit or the margins shows there.
+
+Hand-off
+--------
+
+``make handoff`` puts the set-up of the layout it hands off into the folder
+``setup/`` of the hand-off, with an index (``README.rst``) that says what each
+file is. It holds the script, the capacitance fit and ``common.sdc`` (the SRAM
+derate), the outputs of the set-up that the layout was built with (cell lists,
+RC tables, SRAM views, ``margins.mk`` and ``setup.json``), and the record
+``runs/stage_margins.rst`` of the margins on this block. ``platform/`` is left
+out, since its links name the installation. The script runs from that folder
+as it is::
+
+    python3 setup.py --out OUTPUT --sdc common.sdc

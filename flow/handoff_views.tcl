@@ -1,0 +1,35 @@
+# Port setup slack of the hand-off netlist, from the hand-off files and the kit alone
+set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set handoff $::env(HANDOFF_DIR)
+
+# Cells and SRAMs
+read_lef $kit/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/lef/sky130_fd_sc_hd.lef
+foreach lef [glob $handoff/setup/sram/*.lef] {
+  read_lef $lef
+}
+read_liberty $::env(CELL_LIB)
+foreach lib [glob $handoff/setup/sram/*.lib] {
+  read_liberty $lib
+}
+
+# Block
+read_verilog $handoff/sulafat_trk.v
+link_design sulafat_trk
+read_spef $::env(VIEW_SPEF)
+read_sdc $::env(VIEW_SDC)
+
+# Worst path from each input and to each output
+set table [open $::env(VIEW_SLACKS) w]
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay max]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max]
+  }
+  foreach end $ends {
+    puts $table "[get_full_name $port]\t$direction\t[format %.4f [get_property $end slack]]"
+  }
+}
+close $table

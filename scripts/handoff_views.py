@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+"""Port slacks of the hand-off views against the block's own sign-off figures."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+RESIDUAL_INPUTS = (["res_valid", "res_first", "res_last", "res_packet"]
+                   + [f"res_i[{bit}]" for bit in range(8)] + [f"res_q[{bit}]" for bit in range(8)]
+                   + [f"res_signal[{bit}]" for bit in range(4)])
+OBSERVABLE_OUTPUTS = ["obs_valid", "obs_last"] + [f"obs_data[{bit}]" for bit in range(32)]
+FIGURES = {
+    "res_ready": ["res_ready"],
+    "worst residual input": RESIDUAL_INPUTS,
+    "obs_ready": ["obs_ready"],
+    "worst observable output": OBSERVABLE_OUTPUTS,
+}
+OUTPUTS = {"res_ready"} | set(OBSERVABLE_OUTPUTS)
+
+# The hand-off session times the netlist where sign-off times the database, with the same SPEF. On run
+# r20 the figures agreed within 1 ps in both modes, and the flow's own SPEF moved them by 16 to 178 ps.
+SIGNOFF_TOLERANCE_NS = 0.005
+# The Liberty view tables each arc against slew and load. On r20 its figures lay within 2 ps of the flat
+# netlist's under the same constraints, and those of the fast view 2.4 to 2.6 ns away.
+MODEL_TOLERANCE_NS = 0.005
+
+
+class Unreadable(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise Unreadable(f"{where}: '{text}' is no number") from None
+
+
+def worst(slacks, ports, source):
+    missing = [port for port in ports if port not in slacks]
+    if missing:
+        raise Unreadable(f"{source}: no setup slack for {', '.join(missing[:4])}")
+    return min(slacks[port] for port in ports)
+
+
+# Sign-off lists only the worst setup path of each endpoint. An input's figure there is the worst of the
+# endpoints whose worst path starts at it. The session takes the input's own worst path, which on this
+# block ends at such an endpoint.
+def signoff_slacks(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise Unreadable(f"{path}: the table does not end, so sign-off's timing run did not finish")
+    slacks = {}
+    for line_number, line in enumerate(lines, start=1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7 or fields[1] not in ("max", "min"):
+            raise Unreadable(f"{path}:{line_number}: unexpected slack line")
+        side, role, _, value, endpoint, startpoint = fields[1:]
+        if side != "max":
+            continue
+        slack = number(value, f"{path}:{line_number}")
+        port = endpoint if role == "output setup" else startpoint
+        if role in ("setup", "output setup") and (port in OUTPUTS) == (role == "output setup"):
+            slacks[port] = min(slack, slacks.get(port, slack))
+    return slacks
+
+
+def session_slacks(path):
+    slacks = {}
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[1] not in ("input", "output"):
+            raise Unreadable(f"{path}:{line_number}: unexpected line '{line}'")
+        slacks[fields[0]] = number(fields[2], f"{path}:{line_number}")
+    return slacks
+
+
+# Budgets of the residual port in the constraints that the model was written with
+
+def sdc_budgets(path):
+    text = Path(path).read_text()
+
+    def one(pattern, what):
+        found = re.findall(pattern, text, re.M)
+        if len(found) != 1:
+            raise Unreadable(f"{path}: {len(found)} lines give {what}")
+        return float(found[0])
+
+    budgets = {
+        "period": one(r"^create_clock -name core_clk -period ([\d.]+) ", "the period of core_clk"),
+        "uncertainty": one(r"^set_clock_uncertainty -setup ([\d.]+) core_clk$", "the setup uncertainty of core_clk"),
+        "late derate": one(r"^set_timing_derate -late ([\d.]+)$", "the late derate"),
+        "load": one(r"^set_load -pin_load ([\d.]+) \[get_ports \{res_ready\}\]$", "the load on res_ready"),
+        "res_ready": one(r"^set_output_delay ([\d.]+) -clock \[get_clocks \{core_clk\}\] -max -add_delay "
+                         r"\[get_ports \{res_ready\}\]$", "the output delay of res_ready"),
+    }
+    for port in RESIDUAL_INPUTS:
+        budgets[port] = one(r"^set_input_delay ([\d.]+) -clock \[get_clocks \{core_clk\}\] -max -add_delay "
+                            rf"\[get_ports \{{{re.escape(port)}\}}\]$", f"the input delay of {port}")
+    return budgets
+
+
+# Liberty tables of the model
+
+def group(text, start):
+    opened = text.index("{", start)
+    depth = 0
+    for index in range(opened, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[opened + 1:index]
+    raise Unreadable("unbalanced Liberty group")
+
+
+def floats(text):
+    return [float(value) for value in text.replace("\\", " ").replace('"', " ").replace(",", " ").split()]
+
+
+def table_value(library, body, name, point):
+    """The table's value at point ({template variable: value}), interpolated linearly on each index."""
+    match = re.search(rf"\b{name}\s*\((\w+)\)\s*\{{", body)
+    if not match:
+        raise Unreadable(f"no {name} table")
+    table = group(body, match.start())
+    template = re.search(rf"lu_table_template\s*\({match.group(1)}\)\s*\{{", library)
+    if not template:
+        raise Unreadable(f"no template {match.group(1)}")
+    template = group(library, template.start())
+    axes = []
+    for variable, axis in re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", template):
+        index = (re.search(rf'index_{variable}\s*\("([^"]*)"\)', table)
+                 or re.search(rf'index_{variable}\s*\("([^"]*)"\)', template))
+        if not index or axis not in point:
+            raise Unreadable(f"{name}: no index or no value for {axis}")
+        axes.append((floats(index.group(1)), point[axis]))
+    values = [floats(row) for row in re.findall(r'"([^"]*)"', re.search(r"values\s*\((.*?)\)\s*;", table, re.S).group(1))]
+    if len(axes) == 1:
+        axes.insert(0, ([0.0], 0.0))
+        values = [sum(values, [])]
+    if len(axes) != 2 or len(values) != len(axes[0][0]) or any(len(row) != len(axes[1][0]) for row in values):
+        raise Unreadable(f"{name}: table does not match its template")
+
+    def bracket(axis, x):
+        if len(axis) == 1:
+            return 0, 0.0
+        low = max(0, min(len(axis) - 2, sum(1 for value in axis[1:-1] if value <= x)))
+        return low, (x - axis[low]) / (axis[low + 1] - axis[low])
+
+    (i, di), (j, dj) = bracket(*axes[0]), bracket(*axes[1])
+    rows = values[i:i + 2] if len(axes[0][0]) > 1 else values[i:i + 1] * 2
+    row = [r[j] + (r[j + 1] - r[j]) * dj if len(axes[1][0]) > 1 else r[j] for r in rows]
+    return row[0] + (row[1] - row[0]) * di
+
+
+def pin_arc(library, pin, kind):
+    match = re.search(rf'pin\s*\("{re.escape(pin)}"\)\s*\{{', library)
+    if not match:
+        raise Unreadable(f"the model has no pin {pin}")
+    body = group(library, match.start())
+    for arc in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
+        timing = group(body, arc.start())
+        # The groups with an sdf_cond hold the early times.
+        if "sdf_cond" in timing:
+            continue
+        if 'related_pin : "core_clk"' in timing and f"timing_type : {kind};" in timing:
+            return timing
+    raise Unreadable(f"the model has no {kind} arc of {pin} from core_clk")
+
+
+# A timer counts the pin's own capacitance into the load of the model's output, and applies the late
+# derate to the model's delay arcs, which the view holds without it. The setup arcs hold it already.
+def model_slacks(liberty_path, budgets):
+    """Setup slack of the residual port in the model, with ideal slews at the block's pins as in the
+    constraints it was written with."""
+    library = Path(liberty_path).read_text()
+    available = budgets["period"] - budgets["uncertainty"]
+    pin = group(library, re.search(r'pin\s*\("res_ready"\)\s*\{', library).start())
+    capacitance = re.search(r"^\s*capacitance\s*:\s*([\d.]+)\s*;", pin, re.M)
+    if not capacitance:
+        raise Unreadable("the model gives res_ready no capacitance")
+    arc = pin_arc(library, "res_ready", "rising_edge")
+    point = {"input_net_transition": 0.0,
+             "total_output_net_capacitance": budgets["load"] + float(capacitance.group(1))}
+    delay = max(table_value(library, arc, name, point) for name in ("cell_rise", "cell_fall"))
+    slacks = {"res_ready": available - budgets["res_ready"] - delay * budgets["late derate"]}
+    for port in RESIDUAL_INPUTS:
+        arc = pin_arc(library, port, "setup_rising")
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+        check = max(table_value(library, arc, name, point) for name in ("rise_constraint", "fall_constraint"))
+        slacks[port] = available - budgets[port] - check
+    return slacks
+
+
+def compare(title, reference_name, reference, measured_name, measured, tolerance, figures):
+    print(f"{title} (ns), tolerance {tolerance * 1000:.0f} ps")
+    print(f"  {'figure':26s} {measured_name:>10s} {reference_name:>10s} {'difference':>11s}")
+    failed = 0
+    for figure, ports in figures.items():
+        value = worst(measured, ports, measured_name)
+        expected = worst(reference, ports, reference_name)
+        difference = value - expected
+        verdict = "" if abs(difference) <= tolerance else f"  over the tolerance against {reference_name}"
+        failed += bool(verdict)
+        print(f"  {figure:26s} {value:+10.4f} {expected:+10.4f} {difference * 1000:+9.1f} ps{verdict}")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--slacks", required=True, help="hand-off session under the stand-alone SDC")
+    parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same mode and corner")
+    parser.add_argument("--model-slacks", help="hand-off session under the constraints of the Liberty view")
+    parser.add_argument("--model-sdc", help="those constraints")
+    parser.add_argument("--liberty", help="the Liberty view of the same corner")
+    args = parser.parse_args()
+
+    try:
+        failed = compare("Port setup slack, hand-off views against sign-off", "sign-off", signoff_slacks(args.signoff),
+                         "hand-off", session_slacks(args.slacks), SIGNOFF_TOLERANCE_NS, FIGURES)
+        if args.liberty:
+            residual = {figure: ports for figure, ports in FIGURES.items() if ports[0].startswith("res_")}
+            failed += compare("Residual port setup slack, Liberty view against the flat netlist", "flat",
+                              session_slacks(args.model_slacks), "Liberty",
+                              model_slacks(args.liberty, sdc_budgets(args.model_sdc)), MODEL_TOLERANCE_NS, residual)
+    except (Unreadable, OSError, AttributeError) as error:
+        print(f"handoff views: cannot compare: {error}")
+        sys.exit(1)
+    if failed:
+        print(f"handoff views: FAIL, {failed} figures over the tolerance")
+        sys.exit(1)
+    print("handoff views: PASS")
+
+
+if __name__ == "__main__":
+    main()
