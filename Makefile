@@ -35,7 +35,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
+.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
@@ -199,6 +199,7 @@ signoff: finish
 	signoff run signoff/sulafat_trk.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-views-test || status=1; \
 	exit $$status
 
 # The placed checks must fail on constraints with an exception that matches nothing.
@@ -218,6 +219,28 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	    PLACED_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_splash flow/picture.tcl
+
+# Gcell edges over the global router's adjusted capacity at its first route, over the floorplan
+CONGESTION_REPORT ?= $(ORFS_WORK)/reports/sky130hd/sulafat_trk/base/congestion.rpt
+CONGESTION_MAP    ?= $(REPORTS)/congestion.png
+
+congestion-map:
+	mkdir -p $(dir $(CONGESTION_MAP))
+	$(PYTHON) scripts/congestion_map.py --floorplan $(PLAN_DIR)/floorplan.json --report $(CONGESTION_REPORT) \
+	    --out $(CONGESTION_MAP)
+
+# Stage table of the core_clk tree at ss on the extraction of the insertion check, for the latest and
+# earliest pins and the ready flip-flop of the residual port, and the clock gates with their registers
+CLOCK_STAGES ?= $(REPORTS)/clock_stages.txt
+
+clock-stages:
+	test -f $(CHECKS_BUILD)/clock/ss_100C_1v60.spef
+	mkdir -p $(dir $(CLOCK_STAGES))
+	env CHECK_ODB=$(CHECK_ODB) LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)" MODE_SDC=constraints/func.sdc \
+	    SPEF=$(CHECKS_BUILD)/clock/ss_100C_1v60.spef CLOCK_SINKS='u_input.ready_q$$_DFF_PP0_/CLK' \
+	    $(PNR_CMD) -threads 4 scripts/clock_stages.tcl > $(CLOCK_STAGES).log 2>&1
+	sed -n '/^core_clk sinks/,/^clock stages done/p' $(CLOCK_STAGES).log > $(CLOCK_STAGES)
+	grep -q "^clock stages done" $(CLOCK_STAGES)
 
 check-placed:
 	$(PYTHON) scripts/check_placed.py --def $(PLACED_DEF) --floorplan $(PLAN_DIR)/floorplan.json \

@@ -40,7 +40,12 @@ export IO_PLACER_V           = met2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_region.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
-export PLACE_DENSITY         = 0.50
+# At a target density of 0.50 the logic filled the west two thirds of the band, and global routing
+# overflowed below the track RAMs and where the channels between the SRAMs open into the band (117
+# tracks at the first route of r20). At 0.42 the cells reach the east third, and with the placer's
+# final density overflow held to 5% no bin is left packed above the target.
+export PLACE_DENSITY         = 0.42
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
@@ -59,12 +64,15 @@ export HOLD_SLACK_MARGIN     = 0.15
 
 # Clock tree
 # The trunk is built of inverters, whose stage delay is about half a buffer's at the slow corner.
-# With buffers alone core_clk arrived 2.9 to 3.4 ns after its pin. CTS_TOOL_ARGS comes from the
-# make command line with the tool's own options: a bound on skew, and the clock gates copied down
-# to their registers' clusters.
-CLOCK_INVERTERS = $(foreach size,2 4 8 16,sky130_fd_sc_hd__clkinv_$(size)) \
-                  $(foreach size,4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
-CLOCK_BUFFERS   = $(foreach size,6 8 12,sky130_fd_sc_hd__buf_$(size))
+# Only the strong sizes are offered: with the small ones as well, the builder padded the branches
+# with weak stages to a path ten levels deep behind the FFT's clock gate, and core_clk arrived up
+# to 2.99 ns after its pin. The builder's own rule for the upper levels (double spacing, standard
+# width) is kept, since a trunk of twice the width was 0.16 ns slower: its capacitance cost the
+# driving inverter more than the lower resistance saved. CTS_TOOL_ARGS comes from the make command
+# line with the tool's own options: a bound on skew, and the clock gates copied down to their
+# registers' clusters.
+CLOCK_INVERTERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
+CLOCK_BUFFERS   = sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS) $(CLOCK_BUFFERS)}
 export PRE_CTS_TCL           = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

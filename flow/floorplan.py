@@ -23,6 +23,11 @@ TOP_EDGE_GRID = 6.9
 TOP_EDGE_OFFSET = 0.8
 HALO = 4.0
 MOUTH_DEPTH = 120.0
+# The wires that leave a channel turn along the band right at its mouth, and with cells packed up to
+# the SRAM edges they overflowed there. The blockage therefore reaches into the band and flares past
+# the channel on both sides.
+MOUTH_BAND_DEPTH = 100.0
+MOUTH_FLARE = 60.0
 PIN_LAYER_SIDE = "met3"
 PIN_LAYER_BOTTOM = "met2"
 
@@ -140,7 +145,7 @@ def plan(netlist, lefs, scan_twins):
     north_bottom_edge = min(m["y"] for m in macros if m["orient"] == "R0")
     band = (core[0], south_top + CHANNEL, core[2], north_bottom_edge - CHANNEL)
 
-    # Soft blockages where the channels between neighbouring SRAMs open into the band
+    # Soft blockages in the channels between neighbouring SRAMs and where they open into the band
     mouths = []
     for row, edge in ((sorted((m for m in macros if m["orient"] == "MX"), key=lambda m: m["x"]), "south"),
                       (sorted((m for m in macros if m["orient"] == "R0"), key=lambda m: m["x"]), "north")):
@@ -150,9 +155,13 @@ def plan(netlist, lefs, scan_twins):
             if edge == "south":
                 y1 = min(left["y"] + left["height"], right["y"] + right["height"])
                 mouths.append((round(x0, 2), round(y1 - MOUTH_DEPTH, 2), round(x1, 2), round(y1, 2)))
+                mouths.append((round(x0 - MOUTH_FLARE, 2), round(y1 + HALO, 2), round(x1 + MOUTH_FLARE, 2),
+                               round(y1 + MOUTH_BAND_DEPTH, 2)))
             else:
                 y0 = max(left["y"], right["y"])
                 mouths.append((round(x0, 2), round(y0, 2), round(x1, 2), round(y0 + MOUTH_DEPTH, 2)))
+                mouths.append((round(x0 - MOUTH_FLARE, 2), round(y0 - MOUTH_BAND_DEPTH, 2), round(x1 + MOUTH_FLARE, 2),
+                               round(y0 - HALO, 2)))
 
     # Narrow strips between a macro and the core edge get no tap: report them for the check
     strips = []
