@@ -169,11 +169,12 @@ route: global-route
 	$(FLOW) $(FLOW_KEEP) 5_2_route
 	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route.odb -nt $(ECO_STAMP) ]; then \
 	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb; fi
-	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route_pre_eco.odb -nt $(ECO_STAMP) ] || [ flow/eco.tcl -nt $(ECO_STAMP) ]; then \
+	if [ ! -f $(ECO_STAMP) ] || [ $(RESULTS)/5_2_route_pre_eco.odb -nt $(ECO_STAMP) ] || [ flow/eco.tcl -nt $(ECO_STAMP) ] || \
+	   [ flow/antenna_check.tcl -nt $(ECO_STAMP) ]; then \
 	    mkdir -p $(ECO_DIR) && \
 	    env ROUTED_ODB=$(RESULTS)/5_2_route_pre_eco.odb ECO_ODB=$(RESULTS)/5_2_route.odb ECO_DIR=$(abspath $(ECO_DIR)) \
 	        ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_SDC=$(BUILD)/flow.sdc LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl \
-	        RC_RULES=$(RC_RULES_MAX) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	        RC_RULES=$(RC_RULES_MAX) ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	        MARGIN_GLOBAL_ROUTE=$$(sed -n 's/^MARGIN_GLOBAL_ROUTE = //p' $(SETUP)/margins.mk) \
 	        $(PNR_CMD) -threads $(NUM_CORES) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	        || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \

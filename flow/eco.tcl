@@ -101,4 +101,54 @@ set_case_analysis 0 $test_pins
 report_worst_slack -max
 report_worst_slack -min
 
+# Antennas as sign-off judges them
+# The router's checker credits a net's driver also where only a higher metal joins it to the wire at
+# the gate, and so passed a clock net into an SRAM's met3 pin at a side-area ratio of 408 against 400
+# (r21). OpenROAD's checker is run on a DEF of the layout, and each net over its rule is routed again
+# on met4, which reaches the pin through a via of its own and leaves no met3 beside it.
+set flow_dir [file dirname [info script]]
+proc antenna_nets {name} {
+    set def $::env(ECO_DIR)/$name.def
+    set report $::env(ECO_DIR)/$name.antenna.rpt
+    set log $::env(ECO_DIR)/$name.antenna.log
+    write_def $def
+    file delete $report
+    exec env ANTENNA_DEF=$def ANTENNA_REPORT=$report ANTENNA_LEFS=$::env(ECO_LEFS) \
+        openroad -exit -no_splash -threads 4 [file join $::flow_dir antenna_check.tcl] > $log 2>@1
+    set summary [open $log]
+    set found [regexp {Found (\d+) net violations} [read $summary] -> net_count]
+    close $summary
+    if {!$found || ![file exists $report]} { error "antenna check on $def gave no result, see $log" }
+    set nets {}
+    set net ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} continue
+        if {[string match *VIOLATED* $line] && [lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    close $file
+    if {[llength $nets] != $net_count} { error "antenna report $report lists [llength $nets] nets, its log $net_count" }
+    puts "ECO antennas ($name): $net_count nets [join $nets]"
+    return $nets
+}
+
+for {set round 1} {1} {incr round} {
+    set nets [antenna_nets round_$round]
+    if {![llength $nets]} break
+    if {$round > 3} { error "antenna violations remain after three rounds" }
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "antenna report names net $name, which the layout lacks" }
+        set_net_routing -layers met4 [get_nets $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DIR)/antenna_route_drc.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met4 -verbose 1
+}
+
 write_db $::env(ECO_ODB)
