@@ -119,9 +119,16 @@ Keep-outs
 
 Each SRAM has a halo of 4 um in which no row is kept. Soft blockages cover the
 last 120 um of each channel between two SRAMs where it opens into the band, so
-that global placement does not pack logic into the channel mouths, which the
-global router has to cross. With 30 um the placer packed logic just below them
-and global routing was tightest there (run r04). The detailed placer may still use those rows.
+that global placement does not pack logic into the channels, which the global
+router has to cross. With 30 um the placer packed logic just below them and
+global routing was tightest there (run r04). A second soft blockage covers the
+mouth itself, 100 um into the band and 60 um past each side of the channel,
+since the wires that leave a channel turn along the band right there. Without
+it, and with the logic packed up to the SRAM edges at a placement density of
+0.50, global routing of r20 overflowed at those mouths and below the track
+RAMs' pin edges (runs/closure_r21_r22.rst). Placement now aims at a density of
+0.42 and ends at 5% density overflow, which spreads the logic into the east
+third of the band. The detailed placer may still use the blocked rows.
 
 Pins
 ----
@@ -146,8 +153,12 @@ Pins
      - met2
 
 The clock pins are placed by hand. The others are placed by the flow within
-their edge and range, after the scan chains are stitched, so that the scan
-ports land near the ends of their chains.
+their edge and range, after the scan chains are stitched. The scan inputs land
+near the starts of their chains, from x = 56 to 1,922 um in r22. The scan
+outputs do not follow their chains' ends: all eight stand together at the
+middle of the south edge (x = 1,247 to 1,253 um in r20 and r22), so the last
+stage of each chain has a long wire to its pin. Shift timing still passes
+with room (setup +2.9 ns at ss in r22).
 
 Power grid
 ----------
@@ -162,7 +173,7 @@ to met4.
 
 Sign-off feeds each rail over its met5 pins and analyzes the drop at the power
 of the testbench's workload, at ss with the SRAMs at 3 mW (256x32) and 4 mW
-(512x32). The routed layout (run r20) draws 81.3 mW and drops 0.80 mV (0.05%),
+(512x32). The routed layout (run r22) draws 83.6 mW and drops 0.80 mV (0.05%),
 against the 2% that the specification allows.
 
 Clocking
@@ -190,15 +201,26 @@ serve that path.
   gated and free registers and the SRAMs' clock pins hang on one balanced
   tree. With one gate for each unit the tree
   was built from the pin to the gate and again behind it, ten stages deep.
-* The trunk is built of inverters (``clkinv`` and ``inv``, 2 to 16), with
-  ``buf_6`` to ``buf_12`` for the rest. An inverter stage costs about 0.2 ns at
-  ss against 0.4 ns for a buffer stage.
+* The tree is built of strong cells only: ``clkinv_8``, ``clkinv_16``,
+  ``inv_12`` and ``inv_16`` for the trunk, whose stage costs about 0.25 ns at
+  ss against 0.35 ns for a buffer, and ``buf_12`` and ``clkbuf_16``. With the
+  small sizes offered as well, the builder padded the branches with weak
+  stages, and the latest pin of r20 arrived at 2.986 ns.
+
+The tree is balanced to its deepest branch, which is the FFT's clock gate: its
+3,108 registers span the band from x = 41 to 2,161 um, and the builder hangs
+the gate on the trunk's first branch net (0.78 ns) and builds four stages
+behind it. Copies of the gates by location, an own trunk with taps at the
+middles of eight register clusters, a trunk at twice the wire width and a
+slower leaf slew all made the tree later (runs/closure_r21_r22.rst). The trunk
+keeps the builder's own rule for its upper levels, double spacing at standard
+width.
 
 Skew is bounded at 0.3 ns. The residual port's registers are
 not treated apart: they sit on the tree like any other and arrive within a
-spread of 165 ps (run r20).
+spread of 72 ps (run r22).
 
-.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r20)
+.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r22)
    :header-rows: 1
 
    * - Figure
@@ -208,25 +230,24 @@ spread of 165 ps (run r20).
      - 7,794
      - 238
    * - insertion delay, extracted (ns)
-     - 2.686 to 2.986
+     - 2.528 to 2.788
      -
    * - mean arrival, extracted (ns)
-     - 2.855 at the registers, 2.774 at the port registers
-     - 0.914 at the port registers
+     - 2.725 at the registers, 2.637 at the port registers
+     - 0.923 at the port registers
    * - residual port registers (ns)
-     - 2.776 to 2.941
+     - 2.677 to 2.748
      -
    * - skew, derates included (ns)
-     - 0.25
+     - 0.19
      -
    * - largest slew at a clock pin, typical corner (ps)
-     - 129
+     - 109
      -
 
-The specification allows core_clk 3.0 ns of insertion delay, and
-``res_ready`` then meets its output delay by 0.264 ns. With the capacitance
-fitted to OpenRCX the tree came out about 0.3 ns longer than in r15 (2.32 to
-2.60 ns), 14 ps inside the limit at its latest pin.
+The specification allows core_clk 3.0 ns of insertion delay, and the latest
+pin is 212 ps inside it. ``res_ready`` meets its output delay by 0.435 ns.
+``make clock-stages`` prints the stage table of the tree (runs/clock_stages_r22.txt).
 
 Scan chains
 -----------
@@ -272,27 +293,30 @@ Signals and clocks are routed on met1 to met4 (``MAX_ROUTING_LAYER``), clocks
 on met3 and met4 where they can, and met5 carries the power grid alone.
 Global routing leaves 45% of the tracks on met1, 35% on met2 and 10% on met3
 and met4 out of its capacity, which steers long wires to the upper layers and
-keeps room for the detailed router. These adjustments are set just before global routing, so that the
-placer does not inflate cells by them. Antennas are repaired after global
-routing with a 30% margin on the ratio, and again after detailed routing.
+keeps room for the detailed router. These adjustments are set just before global routing. The
+placer does not read them. Antennas are repaired after global
+routing with a 30% margin on the ratio, and again after detailed routing. The
+ECO stage then runs OpenROAD's antenna checker, which sign-off runs, and
+routes each net that fails it again on met4, since the router's own checker
+credits a driver that only a higher metal joins to the wire at a gate.
 The set-up's copy of the SRAM LEF gives every SRAM input a gate area, so that
 nets into the SRAMs are protected too. ``conb_1`` gets one site of padding on
 each side before each legalization, since it breaks the kit's npc.2 rule
 beside some cells.
 
-.. list-table:: Routed layout (run r20)
+.. list-table:: Routed layout (run r22)
    :header-rows: 1
 
    * - Figure
      - Value
    * - wire length
-     - 2.83 m, of which 0.97 on met1, 0.95 on met2, 0.62 on met3 and 0.29 on met4
+     - 3.14 m, of which 1.07 on met1, 1.07 on met2, 0.65 on met3 and 0.36 on met4
    * - global-route overflow over the adjusted capacity
-     - 34 tracks
+     - 5 tracks at the first route, 0 into detailed routing
    * - router violations
      - 0
    * - antenna violations after repair
-     - 0
+     - 0, after one net was routed again on met4 by the ECO stage
 
 The GDS is the flow's merge of the DEF with the kit's cells and SRAMs. A copy
 of it with the top cell's pin shapes drawn as metal as well (datatype 16 copied

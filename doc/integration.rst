@@ -8,9 +8,9 @@ and test pins on the south edge. Power comes in on met5 straps across the
 whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
-Every figure here comes from release run r20 (commit a1a88bc), which signed
-off. A later layout changes pin positions and figures, so each one names its
-run, and the pin tables are generated from the run's LEF.
+Every figure here comes from release run r22 (commit fb231e1, release 1.0),
+which signed off. A later layout changes pin positions and figures, so each
+one names its run, and the pin tables are generated from the run's LEF.
 
 Hand-off views
 --------------
@@ -37,7 +37,7 @@ sign-off.
      - Timing models of the functional mode, one per corner, for the
        chip's synthesis and timing (see Timing model below).
    * - ``sulafat_trk.v``
-     - The routed netlist, without fill, tap and supply
+     - The routed netlist, without fill and tap cells and without supply
        ports, for flat timing and gate-level simulation.
    * - ``sulafat_trk_ss_100C_1v60.spef``, ``sulafat_trk_tt_025C_1v80.spef``,
        ``sulafat_trk_ff_n40C_1v95.spef``
@@ -53,10 +53,6 @@ sign-off.
        script, the cell lists, the layer RC tables with their OpenRCX fit,
        the SRAM views and derate, and the stage margins with the record of
        the run that measured them (Sulafat-TRK set-up).
-
-The views that r20 handed off were written before these changes. Their mode
-files sourced a helper of the sign-off installation, and the set-up folder
-was not part of them.
 
 Pins
 ----
@@ -94,7 +90,7 @@ block at ss (1.60 V) with the workload's activity and the SRAMs at 3 mW
 (256x32) and 4 mW (512x32), with every met5 pin held at the supply along its
 whole length.
 
-.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r20)
+.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r22)
    :header-rows: 1
    :widths: 12 28 30 30
 
@@ -111,7 +107,7 @@ whole length.
      - ``u_spectral.u_ram_even.u_macro``
      - 1.950% (31.2 mV)
 
-The block draws 81.3 mW at ss in the workload, about 51 mA. The block's
+The block draws 83.6 mW at ss in the workload, about 52 mA. The block's
 figure holds only where the chip ties every strap along its length. A strap
 fed from one end adds its own drop, and that drop counts to the chip's share.
 
@@ -123,7 +119,7 @@ The LEF's obstructions are these:
 .. include:: integration_pins.rst
    :start-after: .. obstructions
 
-In r20 they cover the whole outline on every layer, so the chip may route
+In r22 they cover the whole outline on every layer, so the chip may route
 nothing over the block, met5 included. Its wires reach the signal pins from
 outside the outline, on the pin's layer. On met5 the block's own metal is
 exactly the 121 supply straps, so a chip strap may lie over a block strap of
@@ -180,7 +176,7 @@ minimum delay of 0 ns.
 
 Because the observable port counts from the mean arrival inside the block,
 the chip's registers on that port should see obs_clk when the block's port
-registers do (0.914 ns after the pin at ss, run r20). A difference comes out
+registers do (0.923 ns after the pin at ss, run r22). A difference comes out
 of the 9 ns.
 
 Clock insertion delay
@@ -190,7 +186,7 @@ The specification limits core_clk's insertion delay to 3.0 ns at ss, so that
 the correlator bank can balance against it. The figures below are arrivals of
 the rising edge after the clock pin, on the extracted layout.
 
-.. list-table:: Clock arrival in the func mode (run r20, ns)
+.. list-table:: Clock arrival in the func mode (run r22, ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -201,33 +197,33 @@ the rising edge after the clock pin, on the extracted layout.
      - 7,794
      - 238
    * - earliest, ss
-     - 2.686
-     - 0.872
+     - 2.528
+     - 0.852
    * - latest, ss (core_clk limit 3.0)
-     - 2.986
-     - 0.945
+     - 2.788
+     - 0.962
    * - mean over every sink, ss
-     - 2.855
-     - 0.937
+     - 2.725
+     - 0.955
    * - latest without the OCV derate, ss
-     - 2.844
-     - 0.900
+     - 2.655
+     - 0.916
    * - mean at the port registers, ss
-     - 2.774
-     - 0.914
+     - 2.637
+     - 0.923
    * - mean at the port registers, tt
-     - 1.537
-     - 0.524
+     - 1.480
+     - 0.531
    * - mean at the port registers, ff
-     - 1.029
-     - 0.353
+     - 1.004
+     - 0.364
 
-The first five rows come from the project's insertion check on the r20
+The first five rows come from the project's insertion check on the r22
 layout (``make project-checks``), with the 5% late OCV derate except in the
 row that leaves it out. The port-register means are sign-off's own figures of
-r20, over 39 residual-port registers on core_clk and 138 observable-port
-registers on obs_clk. The latest arrival at tt and ff was not measured. The
-residual port's registers lie within 2.776 to 2.941 ns at ss.
+r22, over the registers of the residual port on core_clk and of the
+observable port on obs_clk. The latest arrival at tt and ff was not measured. The
+residual port's registers lie within 2.677 to 2.748 ns at ss.
 
 Timing model
 ------------
@@ -236,7 +232,7 @@ The Liberty views model the functional mode at the three sign-off corners.
 Sign-off timed both modes at each corner with extracted parasitics of the
 same corner.
 
-.. list-table:: Corners (sign-off, run r20, func mode)
+.. list-table:: Corners (sign-off, run r22, func mode)
    :header-rows: 1
    :widths: 22 18 30 15 15
 
@@ -248,21 +244,21 @@ same corner.
    * - ss_100C_1v60
      - max
      - setup, IR drop, power
-     - +0.264
-     - +0.441
+     - +0.430
+     - +0.616
    * - tt_025C_1v80
      - nom
      - clock slew
-     - +2.110
-     - +0.207
+     - +2.171
+     - +0.279
    * - ff_n40C_1v95
      - min
      - hold
-     - +2.839
-     - +0.118
+     - +2.857
+     - +0.160
 
-The shift mode has no view. It signed off with setup +3.51 ns at ss and hold
-+0.118 ns at ff, and the chip times it on the netlist with the shift mode's
+The shift mode has no view. It signed off with setup +2.946 ns at ss and hold
++0.160 ns at ff, and the chip times it on the netlist with the shift mode's
 stand-alone SDC.
 
 Each view is written from its corner's stand-alone SDC and sign-off's own
@@ -272,9 +268,9 @@ hand-off files alone (netlist, SPEF and SDC of ss, with the kit's cell views)
 and compares the slacks of ``res_ready``, the residual inputs and the
 observable port with sign-off's, within 5 ps, and the ss view's ``res_ready``
 and residual-input arcs with the flat figures under the view's own
-constraints, also within 5 ps. On the layout of r20 the flat figures agreed
-within 1 ps and the view within 2 ps. The views that r20 itself handed off
-were older: they had ideal clocks and the flow's own single-corner SPEF, and
+constraints, also within 5 ps. On the layout of r22 the flat figures agreed
+within 0.2 ps in both modes and the view within 0.8 ps. The views that r20
+handed off were older: they had ideal clocks and the flow's own single-corner SPEF, and
 put ``res_ready`` 0.97 ns after core_clk where sign-off times it at 3.97 ns.
 
 The kit's SRAMs have a typical view only, which the set-up scales to each
@@ -285,7 +281,7 @@ port path passes through an SRAM. The residual inputs end at flip-flops of
 the input unit, ``res_ready`` leaves from one, and the observable port is
 served by the FIFO's four output registers. The estimates are the block's
 internal paths through its six SRAMs, among them the worst obs_clk path (the
-FIFO RAM read into its wrapper register, +7.27 ns at ss in sign-off r20), a
+FIFO RAM read into its wrapper register, +7.28 ns at ss in sign-off r22), a
 view's minimum period wherever such a path sets it, and the power and IR
 drop, for which the SRAMs are counted at the 3 mW and 4 mW of the
 specification.

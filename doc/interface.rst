@@ -8,7 +8,7 @@ and are answered on the observable port. This page defines everything that can
 be seen at the ports. The processing behind it is in the specification
 (Sulafat-TRK specification).
 
-``LANES`` is the number of tracks per signal (3 to 5, 4 in this release). It
+``LANES`` is the number of tracks per signal (3 to 5, 3 in this release). It
 sets the record length, so it appears below as L.
 
 Ports

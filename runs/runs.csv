@@ -19,3 +19,12 @@ r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r20.
 r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r20.rst
 r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r20.rst
 r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r20.rst
+r21-A,uncommitted,3,global route,0.496,,0.000,,63,,,closure_r21_r22.rst
+r21-B,uncommitted,3,global route,0.462,,0.000,,61,,,closure_r21_r22.rst
+r21-C,uncommitted,3,global route,0.062,,0.000,,26,,,closure_r21_r22.rst
+r21-D1,uncommitted,3,global route,0.070,,0.000,,20,,,closure_r21_r22.rst
+r21-D2,uncommitted,3,global route,0.360,,0.000,,1,,,closure_r21_r22.rst
+r21-F1,uncommitted,3,routed,0.275,7.331,0.000,0.134,0,0,,closure_r21_r22.rst
+r21-F2,uncommitted,3,routed,0.430,7.285,0.000,0.160,0,0,,closure_r21_r22.rst
+r21-signoff,6bedb26,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst
+r22-release,fb231e1,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst
