@@ -214,7 +214,11 @@ r22: release run
 ----------------
 
 r22 is ``make signoff`` in a clean clone of commit fb231e1 with an empty build
-folder, then ``signoff run --release`` on the same layout. The ECO stage
+folder, then ``signoff run --release`` on the same layout. The first ended
+with SIGNOFF PASS (29 checks), the project checks passed 16 of 16 and the
+hand-off views matched sign-off within 0.2 ps. The release bars passed all 30
+checks, the comparison of the figures with runs/signoff.csv among them
+(runs/signoff_r22.txt). The ECO stage
 rerouted the one net on met4 and the second antenna round found nothing.
 Everything else matched r21, but for that RAM's clock pin, now 6 ps later.
 Layer capacitance still passed, though met4 now reads 4.8% below OpenRCX at
