@@ -1,13 +1,13 @@
 Sulafat-TRK design review
 =========================
 
-The plan was reviewed before design work by reviewers who took no part in it
-and had only the requirements and the plan. Each finding below came with a
-failing case worked through the plan, and the plan was fixed. A second review
-of the plan (R9 to R13) came after the first layout. Each of its cases was
-worked through the design as built and given a test, and the design was
-changed only where the test failed or the behaviour was left open. The last column
-names the testbench run, assertion or flow check that covers the finding, and
+The plan was reviewed before design work, with only the requirements and the
+plan to go on. Each finding below came with a failing case worked through the plan, and the
+plan was fixed. A second review of the plan (R9 to R13) came after the first
+layout. Each of its cases was worked through the design as built and given a
+test, and the design was changed only where the test failed or the behaviour
+was left open. A third review (R14 to R18) took the order for spare cells and
+the findings on release 1.0. The last column names the testbench run, assertion or flow check that covers the finding, and
 its state in the run named in the README's results table.
 
 .. list-table::
@@ -146,3 +146,53 @@ its state in the run named in the README's results table.
      - runs ``test=onesignal`` and ``test=gaps`` compare records bit for
        bit; model tests of the bit. Against the records of the model
        without the bit, the onesignal run failed with 10 errors
+   * - R14
+     - Spares created after global placement, or scan-out pins moved before
+       it, change the placement and so the core_clk tree, whose latest pin
+       ranged from 2.60 to 3.02 ns over release 1.0's trial placements
+       against the 3.0 ns limit. Spare flip-flops on the clock net would be
+       new sinks.
+     - high
+     - Spares inserted after the tree and its repair, with every other cell
+       locked and the flip-flops' clocks tied. The pin move was tried: it met
+       the insertion aim (2.826 ns) but broke the shift mode's reset bound
+       by 1.16 ns, so it was not taken.
+     - ``make clock-insertion`` and the clock-tree stage table of release
+       run r23 against r22's (runs/closure_r23.rst)
+   * - R15
+     - A grid over the band alone leaves the registers of the SRAMs'
+       outer-edge outputs, in the channels between each SRAM and the core
+       edge, about 800 um by route from a spare.
+     - medium
+     - Clusters in every channel that holds logic as well as on the band's
+       grid; the reach is measured as the route runs round the SRAMs.
+     - ``make spare-reach`` on run r23; ``make spare-reach-test`` fails
+       without one channel cluster
+   * - R16
+     - A mix without scan flip-flops loses full scan on a change that adds
+       state, and one without delay cells cannot mend hold near the residual
+       inputs, where buffers give tens of ps.
+     - medium
+     - Spare ``sdfrtp_2`` and ``sdfxtp_2`` with their scan pins tied, and
+       two ``dlygate4sd3_1`` in each cluster.
+     - the Spare cells section of the floorplan document; the reach check
+       by kind, delay and flip-flops included, on run r23
+   * - R17
+     - A figure that moved against r22 but still meets its limit cannot
+       stand in the pending list, and a real miss ends in SIGNOFF OPEN,
+       which the release bars fail.
+     - low
+     - Every limit is met again, the figures that moved are given before and
+       after in the run record, and a miss would leave 1.1 unsigned with 1.0
+       as the release.
+     - release run r23 and its record (runs/closure_r23.rst); the README
+   * - R18
+     - Both modes hold ``scan_en`` by case analysis, so its six-level tree is
+       timed in neither, and a change at a clock edge can reach some
+       scan-enable pins before their own edge.
+     - medium
+     - The integration notes give its latest arrival at ss and earliest at
+       ff against the clock at the same pins, and what each asks of the
+       tester.
+     - ``make port-figures`` on run r23 (Sulafat-TRK integration notes,
+       scan_en timing)

@@ -156,9 +156,16 @@ The clock pins are placed by hand. The others are placed by the flow within
 their edge and range, after the scan chains are stitched. The scan inputs land
 near the starts of their chains, from x = 56 to 1,922 um in r22. The scan
 outputs do not follow their chains' ends: all eight stand together at the
-middle of the south edge (x = 1,247 to 1,253 um in r20 and r22), so the last
-stage of each chain has a long wire to its pin. Shift timing still passes
-with room (setup +2.9 ns at ss in r22).
+middle of the south edge (x = 1,247 to 1,253 um in r20 and r22), because the
+stitch step creates each chain's output buffer without a place, so the pin
+placer sees no pull towards the chain's end. The last stage of each chain
+therefore has a long wire to its pin, and shift timing still passes with room.
+Placing each buffer at its chain's last flip-flop brings the pins to the ends
+(x = 529 to 2,316 um in a trial), but it changes the global placement, and in
+that trial the reset path of the shift mode (``core_rst_n`` to the window
+RAM's clock gate, bounded at 13.3 ns) missed by 1.16 ns, where r22 met it by
++2.95 ns. The flow repairs the functional mode only and never sees that path,
+so the pins stay where they are (runs/closure_r23.rst).
 
 Power grid
 ----------
@@ -322,6 +329,124 @@ The GDS is the flow's merge of the DEF with the kit's cells and SRAMs. A copy
 of it with the top cell's pin shapes drawn as metal as well (datatype 16 copied
 to 20, ``flow/gds_pins.py``) is the one that sign-off reads, since
 the drawn metal of a port can otherwise stop short of its pin shape.
+
+Spare cells
+-----------
+
+Once the base masks of the chip are made, a late change can only be made in
+metal, so the base carries spare cells for it. They stand in clusters, each
+cluster with the mix below and one ``conb_1`` whose outputs tie every spare
+input: the logic kinds on its low output, the buffers, delay cells and
+flip-flops on its high output, 15 loads on each. Outputs are left open. The
+flip-flops are the design's own scan types with their scan pins (SCD, SCE) and
+clocks tied, so a change that adds state connects the clock to the nearest
+leaf of the tree and splices the flip-flop into the nearest chain, and full
+scan is kept.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``inv_4``
+     - 2
+   * - NAND, NOR
+     - ``nand2_4``, ``nor2_4``
+     - 1 each
+   * - AOI, OAI
+     - ``a21oi_4``, ``o21ai_4``
+     - 1 each
+   * - XOR, mux
+     - ``xor2_4``, ``mux2_4``
+     - 1 each
+   * - buffer
+     - ``buf_4``, ``buf_8``
+     - 1 each
+   * - delay cell for hold
+     - ``dlygate4sd3_1`` (1.5 ns at ss)
+     - 2
+   * - scan flip-flop
+     - ``sdfrtp_2``, ``sdfxtp_2``
+     - 1 each
+   * - tie
+     - ``conb_1``
+     - 1
+
+Reach
+~~~~~
+
+The plan's reach is 200 um of route from any logic cell to a free spare of
+every kind. The route is measured as it runs, round the SRAMs, which block
+met1 to met4, so a register in the channel under a SRAM is as far from the
+band as the way out of the channel. ``make spare-drive`` times each kind at ss
+into a wire of the set-up's largest capacitance per micron on met1 to met4
+(0.182 fF/um, met3 at the max corner) and one 4 fF load, with 0.2 ns at its
+input. At 200 um (40 fF) the inverter, ``nand2_4``, ``mux2_4``, the buffers and
+the flip-flops reach 0.12 to 0.33 ns of output slew, against the 0.5 ns that
+the constraints allow, and the wire's own delay is about 6 ps. The gates with
+series pull-ups are weaker: ``nor2_4`` reaches 0.44 ns, and ``a21oi_4``,
+``o21ai_4`` and ``xor2_4`` 0.50 to 0.51 ns, and the delay cell 0.63 ns.
+These drive a load within 100 um (0.27 to 0.37 ns) or a spare buffer of their
+own cluster, which then drives the reach, so a change that needs one of them
+far away uses a pair. A hold fix is a delay cell followed by a buffer.
+
+Sites
+~~~~~
+
+The clusters of the band stand on a staggered grid over the band between the
+SRAM rows, with the channels along the rows included (x from 10 to 2,490 um,
+y from 490.7 to 1,204.1 um). Rows and columns are at most 180 um apart and
+every other node is taken, so no point of the band is more than 180 um from
+a node, and a node is used only if logic lies within 180 um of it. The 20 um
+left of the reach covers the spread of a cluster's cells around its point
+(up to 24 um).
+
+Logic outside the band (in the channels between the SRAMs and the core edge,
+where the SRAMs' outer-edge outputs are registered, between neighbouring
+SRAMs and in the open corners) gets clusters of its own. While a logic cell
+lies farther than 180 um by route from every cluster, a cluster is added at
+the middle of the uncovered cells within 180 um of the farthest of them
+(``scripts/spares.py plan``). On the layout of release 1.1 this gave 37
+clusters on the band grid and 29 outside it: 11 in the channel under the
+south row, 5 in the channel above the north row, 4 in the north-west corner,
+2 between the track RAMs, one each between the other neighbours, west of the
+window RAM, east of the FIFO and in the south-east corner, and one on the
+band's edge.
+
+Size
+~~~~
+
+The size follows from the reach and the spread of the logic. The 66 clusters
+hold 990 cells, 1.5% of the 64,308 logic cells at insertion (clock tree and
+repair buffers included), inside the 1 to 2% that late changes usually take.
+They add 14,286 um2 of cells, 0.35% of the core area, so utilization rises by
+about a third of a point. The outline fixed at RTL freeze is kept, since the
+spares only take free sites.
+
+Insertion
+~~~~~~~~~
+
+The spares are inserted at the end of the clock tree step, after the tree and
+its repair (``flow/spares.tcl``), so the placement and the core_clk tree are
+those of a layout without them. Every placed cell is locked, the detailed
+placer puts the spares into the nearest free sites, and the spares are then
+fixed. Every spare except the flip-flops is dont_touch, and so are the tie
+nets, so that no repair or hold-fix step sizes, moves, removes or uses them.
+The flip-flops are fixed but not dont_touch, because a dont_touch flip-flop
+stops the tree builder, which a change that clocks one may run. Nothing else
+drives or loads them, so repair has no reason to touch them. The spares are
+stitched into no chain and their clocks are on the tie, so they add no sink
+to the tree.
+
+``make spare-reach`` checks the routed layout: every spare is where it was
+inserted, as the same cell and orientation and still fixed, every input is
+on a tie, and every logic cell has a free spare of each kind within 200 um of
+route. ``make spare-reach-test`` takes away the channel cluster whose loss
+leaves a logic cell farthest from the rest and passes only if the check then
+fails. The hand-off carries the map of the spares (``sulafat_trk_spares.csv``:
+instance, cell, kind, cluster and location).
 
 Checks
 ------

@@ -3,8 +3,8 @@ Sulafat-TRK verification record
 
 The block is verified at its ports against the reference model, which was
 written from the specification before the RTL. The top-level testbench
-(``tb/sulafat_trk_tb.sv``) was written from the interface by an engineer who
-did not write the RTL. It replays the generated cases in ``tests/cases``,
+(``tb/sulafat_trk_tb.sv``) was written from the interface and the
+specification without reading the RTL. It replays the generated cases in ``tests/cases``,
 compares every record and response bit for bit, and checks the port rules,
 pacing and latency itself. The RTL's own assertions (SRAM port use, the
 spectral unit's bookings, the association's order) are on in every run.

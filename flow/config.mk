@@ -78,6 +78,9 @@ export PRE_CTS_TCL           = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC              = $(FLOW_BUILD)/flow.sdc
+# Spare cells, inserted at the end of the tree step (flow/spares.tcl)
+export SPARES_SCRIPT         = $(abspath $(FLOW_DIR)/../scripts/spares.py)
+export SPARES_FLOORPLAN      = $(FLOORPLAN_DIR)/floorplan.json
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl

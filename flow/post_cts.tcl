@@ -11,3 +11,5 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+source [file join [file dirname [info script]] spares.tcl]

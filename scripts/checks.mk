@@ -28,9 +28,9 @@ ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHEC
 STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
 
-PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins
+PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach
 
-.PHONY: project-checks layout-def rcx-extract stage-reports $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
+.PHONY: project-checks layout-def rcx-extract stage-reports spare-drive $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
 
 # Every check and its test, each run to its end, then one line of totals
 project-checks:
@@ -138,6 +138,32 @@ route-correlation: rcx-extract
 route-correlation-test: rcx-extract
 	$(PYTHON) scripts/route_correlation.py --self-test $(ROUTE_ARGS) --build $(CHECKS_BUILD)/route_correlation_test
 
+# Spare cells as inserted, free, and of every kind within reach of every logic cell by route
+SPARES_INSERTED ?= $(RESULTS)/spares_inserted.csv
+SPARES_PLAN     ?= $(RESULTS)/spares_plan.csv
+SPARE_ARGS       = --def $(CHECK_DEF) --lef $(CELL_LEF) $(SRAM_LEF_ARGS) --inserted $(SPARES_INSERTED) --plan $(SPARES_PLAN)
+
+spare-reach: layout-def
+	$(PYTHON) scripts/spares.py reach $(SPARE_ARGS)
+
+# It must fail without the channel cluster whose loss leaves a logic cell farthest from the rest.
+spare-reach-test: layout-def
+	$(PYTHON) scripts/spares.py reach --self-test $(SPARE_ARGS)
+
+# Drive of each spare kind at ss into a wire of 100 to 300 um, at the largest capacitance per um of the
+# signal layers in the set-up's max corner; the figures behind the reach of the floorplan's spare plan
+SPARE_DRIVE   = $(CHECKS_BUILD)/spare_drive
+WIRE_FF_PER_UM = $(shell awk '/-layer met[1-4] /{ if ($$5 > c) c = $$5 } END { printf "%.5f", c * 1000 }' $(SETUP)/rc/max.tcl)
+
+spare-drive:
+	mkdir -p $(SPARE_DRIVE)
+	$(PYTHON) scripts/spares.py drive-netlist --lef $(CELL_LEF) --out $(SPARE_DRIVE)/spare_drive.v
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SLOW_LIB=$(SLOW_LIB) DRIVE_NETLIST=$(SPARE_DRIVE)/spare_drive.v \
+	    WIRE_FF_PER_UM=$(WIRE_FF_PER_UM) openroad -exit -no_splash -threads 1 scripts/spare_drive.tcl \
+	    > $(SPARE_DRIVE)/spare_drive.log 2>&1 || { tail -5 $(SPARE_DRIVE)/spare_drive.log; exit 1; }
+	grep -q "^spare drive done" $(SPARE_DRIVE)/spare_drive.log
+	grep -E "^(spare drive|drive) " $(SPARE_DRIVE)/spare_drive.log
+
 # Setup slack of each stage of the last run, at the slow corner in functional mode
 STAGE_LIBS   = $(SLOW_LIB) $(SRAM_LIBS)
 STAGE_TIMING = env LIB_FILES="$(STAGE_LIBS)" LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl MODE_SDC=$(BUILD)/flow.sdc \
@@ -167,5 +193,40 @@ STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --reports $(STAGE_CASES) -
 stage-margins-test:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_CASE_ARGS) > /dev/null
 	$(PYTHON) scripts/stage_margins.py --self-test $(STAGE_CASE_ARGS)
+
+# Delay cells on the residual inputs and scan_en timing, at ff and then at ss, for the integration
+# notes. It is a figure report, not a check, and fails only when a session fails or a figure is missing.
+# The ss session reads the ff figures for its estimate of a larger minimum input delay.
+PORT_FIGURES      = $(CHECKS_BUILD)/port_figures
+PORT_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
+PORT_CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PORT_SRAM_LIBS   ?= $(SRAM_LIBS)
+PORT_HOLD_MARGIN  = $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+
+.PHONY: port-figures
+
+port-figures:
+	@test -f $(CHECK_ODB) || { echo "port-figures: $(CHECK_ODB) is missing"; exit 1; }
+	@mkdir -p $(PORT_FIGURES)
+	@rm -f $(PORT_FIGURES)/*.log $(CHECKS_BUILD)/port_figures.txt
+	@for corner in ff_n40C_1v95 ss_100C_1v60; do \
+	    case $$corner in ss_*) role=slow ;; ff_*) role=fast ;; esac; \
+	    log=$(PORT_FIGURES)/$$corner.log; \
+	    timeout 1800 env PORT_DESIGN=$(CHECK_ODB) CORNER=$$corner SIGNOFF_ROLE=$$role MODE_SDC=constraints/func.sdc \
+	        LIB_FILES="$(PORT_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(PORT_SRAM_LIBS)" \
+	        SPEF=$(PORT_SPEF_DIR)/$$corner.spef FAST_FIGURES=$(PORT_FIGURES)/ff_n40C_1v95.log \
+	        HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(CHECK_PNR) scripts/port_figures.tcl > $$log 2>&1 \
+	        || { tail -5 $$log; exit 1; }; \
+	    inputs=$$(awk '$$1 == "table" && $$2 ~ /^res_/ { print $$2 }' $$log | sort -u | wc -l); \
+	    scan_rows=$$(grep -c '^table \(core\|obs\)_clk ' $$log); \
+	    if ! grep -q '^port figures done' $$log || [ $$inputs -ne 24 ] || [ $$scan_rows -lt 3 ]; then \
+	        echo "port-figures: $$corner has $$inputs of 24 residual inputs and $$scan_rows scan_en rows"; exit 1; \
+	    fi; \
+	done
+	@estimates=$$(grep -c '^table [0-9]\.[0-9] ' $(PORT_FIGURES)/ss_100C_1v60.log); \
+	test $$estimates -eq 4 || { echo "port-figures: $$estimates of 4 estimate rows"; exit 1; }
+	@sed -n 's/^table *//p' $(PORT_FIGURES)/ff_n40C_1v95.log $(PORT_FIGURES)/ss_100C_1v60.log \
+	    > $(CHECKS_BUILD)/port_figures.txt
+	@echo "port-figures: $(CHECKS_BUILD)/port_figures.txt"
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)

@@ -148,9 +148,17 @@ def main():
         reported = chain_report(args.chains)
         if reported != {index: len(flops) for index, flops in enumerate(chains)}:
             faults.append(f"the flow's chain report gives {[reported.get(i) for i in range(CHAINS)]}")
-    flops = sum(1 for master, _ in cells.values() if re.match(r"sky130_fd_sc_hd__sdf", master))
-    if flops != sum(len(chain) for chain in chains):
-        faults.append(f"{sum(len(chain) for chain in chains)} of {flops} scan flip-flops are on a chain")
+    # Spare flip-flops stay out of the chains until a change splices one in.
+    on_chain = {flop for chain in chains for flop in chain}
+    spares = {name for name, (master, _) in cells.items() if name.startswith("spare_")}
+    flops = sum(1 for name, (master, _) in cells.items()
+                if re.match(r"sky130_fd_sc_hd__sdf", master) and name not in spares)
+    if flops != len(on_chain - spares):
+        faults.append(f"{len(on_chain - spares)} of {flops} scan flip-flops are on a chain")
+    if on_chain & spares:
+        faults.append(f"{len(on_chain & spares)} spare flip-flops are on a chain")
+    print(f"scan_shift: {sum(1 for name in spares if re.match(r'sky130_fd_sc_hd__sdf', cells[name][0]))} "
+          "spare flip-flops off the chains")
     for fault in faults:
         print("FAIL", fault)
     if faults:
