@@ -48,6 +48,10 @@ sign-off.
        SRAM derate and the reference pins of the port budgets differ by
        corner. Each stands alone, so a timer reads it with the hand-off files
        and the kit alone.
+   * - ``sulafat_trk_spares.csv``
+     - The spare cells for metal-only changes: instance, cell, kind,
+       cluster, origin of the cluster and location (see Metal-only changes
+       below). It is generated from the routed layout.
    * - ``setup/``
      - The set-up that the receiver's next blocks inherit: the set-up
        script, the cell lists, the layer RC tables with their OpenRCX fit,
@@ -225,6 +229,255 @@ r22, over the registers of the residual port on core_clk and of the
 observable port on obs_clk. The latest arrival at tt and ff was not measured. The
 residual port's registers lie within 2.677 to 2.748 ns at ss.
 
+Residual inputs and hold
+------------------------
+
+The residual inputs are timed against core_clk at the block's pin with a
+minimum input delay of 0 ns. The correlator bank may therefore change them
+right at the clock edge at the pin, while the input unit's port registers see
+that edge about 1.0 ns later at ff. Hold repair made up the difference with
+delay cells between each pin and its register, in most cases four
+``dlygate4sd3_1``. They add about 4.8 ns to most paths at ss and set the
+block's worst setup slack (+0.430 ns on ``res_i[6]`` at ss, sign-off of run
+r22).
+
+The table gives the cells on the worst path into each port register, timed on
+the database of run r22 with sign-off's extraction of each corner. The last
+column is the hold slack that the path would have without the cells, taken as
+its slack less the cells' delay at ff. The 24 inputs have 103 delay cells
+between them. ``res_valid`` and ``res_last`` share the three in front of
+``u_input.ready_q``, and the two paths of ``res_valid`` share two more.
+
+.. list-table:: Delay cells on the residual inputs (func mode, run r22, ns)
+   :header-rows: 1
+   :widths: 20 26 9 10 9 9 17
+
+   * - inputs and register
+     - delay cells on each path
+     - delay at ss
+     - setup slack at ss
+     - delay at ff
+     - hold slack at ff
+     - hold slack at ff without the cells
+   * - ``res_i``, ``res_q`` (16 inputs)
+     - 4 ``dlygate4sd3_1``
+     - 4.75 to 4.87
+     - +0.429 to +0.890
+     - 1.38 to 1.44
+     - +0.517 to +0.645
+     - -0.910 to -0.731
+   * - ``res_signal`` (4 inputs)
+     - 3 ``dlygate4sd3_1`` with 1 or 2 smaller cells
+     - 4.06 to 4.26
+     - +0.900 to +1.063
+     - 1.24 to 1.28
+     - +0.480 to +0.503
+     - -0.779 to -0.749
+   * - ``res_valid`` into ``port_valid``
+     - 3 ``dlygate4sd3_1``, 3 ``clkbuf_1``, 1 ``clkbuf_2``
+     - 4.394
+     - +0.997
+     - 1.332
+     - +0.500
+     - -0.831
+   * - ``res_valid`` into ``ready_q``
+     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkbuf_1``, 1 ``clkbuf_2``
+     - 3.372
+     - +0.572
+     - 0.987
+     - +0.519
+     - -0.468
+   * - ``res_first``
+     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
+     - 3.050
+     - +1.620
+     - 0.901
+     - +0.313
+     - -0.588
+   * - ``res_last`` into ``port_last``
+     - 2 ``clkdlybuf4s50_1``, 1 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
+     - 3.207
+     - +1.267
+     - 1.075
+     - +0.509
+     - -0.566
+   * - ``res_last`` into ``ready_q``
+     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
+     - 2.862
+     - +0.721
+     - 0.817
+     - +0.587
+     - -0.230
+   * - ``res_packet``
+     - 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s50_1``
+     - 4.366
+     - +0.776
+     - 1.302
+     - +0.601
+     - -0.701
+
+The 0 ns minimum asks nothing of the bank's hold timing. Its outputs may
+change at the very edge at the pin, and the block absorbs its own clock
+insertion at ff (1.004 ns on average at the port registers), its hold time
+and the 0.05 ns uncertainty. Without the cells the inputs would miss hold at
+ff by up to 0.910 ns (``res_q[2]``).
+
+A larger minimum input delay, agreed with the bank, means that the bank's
+outputs keep their old value for at least that long after the clock edge at
+the block's pin, and that time no longer has to come from delay cells. The
+next table estimates how many cells could go, longest first, while every hold
+path at ff keeps the hold repair's margin of 0.15 ns, and what the residual
+inputs would gain in setup slack at ss. These are estimates derived from the
+timing of r22, not a re-run. Each path's slack is moved by the delay of the
+cells taken out, whereas a new hold repair would place and size its cells
+anew, and removing a cell also changes the load and slew of its neighbours.
+
+.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r22, ns)
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - minimum input delay
+     - delay cells that can go (of 103)
+     - worst setup slack of the residual inputs at ss
+     - gain at ss
+   * - 0 (as constrained)
+     - 26
+     - +1.330
+     - +0.901
+   * - 0.5
+     - 56
+     - +2.852
+     - +2.423
+   * - 1.0
+     - 88
+     - +3.562
+     - +3.133
+   * - 1.5
+     - 103
+     - +3.562
+     - +3.133
+
+Even at 0 ns about a quarter of the cells are more than the margin needs,
+because the routed paths keep +0.31 to +0.65 ns of hold slack at ff. From
+1.06 ns on (0.910 ns and the margin) every cell can go, and the worst residual
+path is then ``res_last`` into ``u_input.ready_q`` at +3.56 ns, through the
+gates in front of the ready flip-flop. The block's worst setup slack would
+gain only 5 ps, however. Without the residual inputs it is +0.435 ns on
+``res_ready`` (run r22), whose budget the minimum input delay does not touch.
+
+``make port-figures`` writes these figures and those of the next section to
+``port_figures.txt`` in the checks' build folder, with one timing session for
+each corner (``CHECK_ODB`` and ``PORT_SPEF_DIR`` name the layout and its
+extraction). On r22 its slacks agree with sign-off's for the same paths
+within 3 ps, and OpenROAD on the routed netlist gave the same figures within
+3 ps.
+
+scan_en timing
+--------------
+
+Both modes hold ``scan_en`` constant by case analysis, so sign-off times it
+in neither. Its buffer tree, six levels from the south pin with the repair's
+slew buffers on the long nets, drives the SCE pin of every scan flip-flop and
+the test enable (SCE) of every clock gate (``sdlclkp``). We timed it on the
+database of run r22 with the case analysis lifted and an input delay of 0 ns
+against the clock edge at the clock pin, core_clk's for its own pins and
+obs_clk's for the FIFO's read side. The 5% OCV derates are kept and the clock
+uncertainty is left out, so the figures are the tester's own. Each arrival is
+compared with the clock at the same pin's flip-flop or clock gate, at the same
+corner and with that pin's setup or hold time.
+
+.. list-table:: scan_en against the clock at its pins, setup at ss_100C_1v60 (run r22, ns)
+   :header-rows: 1
+   :widths: 17 8 10 27 10 9 9 10
+
+   * - pins
+     - count
+     - latest scan_en
+     - worst pin
+     - scan_en there
+     - clock there
+     - setup time
+     - settle before the edge
+   * - core_clk flip-flops
+     - 7,783
+     - 7.327
+     - ``u_input.ready_q``
+     - 7.327
+     - 2.461
+     - 0.546
+     - 5.411
+   * - core_clk clock gates
+     - 11
+     - 9.353
+     - ``u_fft.u_clock_gate.u_icg``
+     - 9.337
+     - 0.712
+     - 0.330
+     - 8.956
+   * - obs_clk flip-flops
+     - 237
+     - 5.825
+     - ``u_fifo.u_read.entry_data[0][26]``
+     - 5.825
+     - 0.873
+     - 0.327
+     - 5.278
+
+.. list-table:: scan_en against the clock at its pins, hold at ff_n40C_1v95 (run r22, ns)
+   :header-rows: 1
+   :widths: 17 8 10 27 10 9 9 10
+
+   * - pins
+     - count
+     - earliest scan_en
+     - worst pin
+     - scan_en there
+     - clock there
+     - hold time
+     - hold after the edge
+   * - core_clk flip-flops
+     - 7,783
+     - 1.273
+     - ``u_fft.u_multiply1.re_sin_high[9]``
+     - 1.273
+     - 1.051
+     - -0.094
+     - -0.316
+   * - core_clk clock gates
+     - 11
+     - 2.508
+     - ``u_assoc.u_clock_gate.u_icg``
+     - 2.551
+     - 0.586
+     - -0.050
+     - -2.015
+   * - obs_clk flip-flops
+     - 237
+     - 1.449
+     - ``u_fifo.u_read.entry_data[3][14]``
+     - 1.454
+     - 0.383
+     - -0.098
+     - -1.169
+
+Before a clock edge, ``scan_en`` must settle at least 8.96 ns ahead of the
+core_clk edge at the core_clk pin, so that every pin sees it in time at ss.
+The FFT's clock gate sets this figure, because its enable runs on from a leaf
+of the tree through 15 more cells and its clock arrives early (0.71 ns). On
+obs_clk it must settle 5.28 ns ahead. In shift at 20 MHz that leaves most of
+the 50 ns period. A capture at the functional core_clk period, however, leaves
+``scan_en`` only 4.38 ns after the previous edge at the pin to change.
+
+After the edge at which ``scan_en`` changes it need not be held at all, as the
+negative figures in the last column show. At ff the tree delays the change
+past every pin's own edge, by at least 0.316 ns at
+a flip-flop of the FFT's first multiplier, and the constraints' 0.05 ns hold
+uncertainty would leave 0.27 ns. Note that the scan ports' 0 ns minimum input
+delay does not cover this. ``scan_en`` has no input delay in either mode, so
+no sign-off check sees the margin, and a change of its tree or of the clock
+trees can remove it unseen. The chip's test logic has to be timed to these
+figures, which ``make port-figures`` measures again on each layout.
+
 Timing model
 ------------
 
@@ -264,14 +517,44 @@ stand-alone SDC.
 Each view is written from its corner's stand-alone SDC and sign-off's own
 extraction of that corner, with the clocks propagated, so its arcs include
 the block's clock tree. ``make handoff`` then times the ports from the
-hand-off files alone (netlist, SPEF and SDC of ss, with the kit's cell views)
-and compares the slacks of ``res_ready``, the residual inputs and the
-observable port with sign-off's, within 5 ps, and the ss view's ``res_ready``
-and residual-input arcs with the flat figures under the view's own
-constraints, also within 5 ps. On the layout of r22 the flat figures agreed
-within 0.2 ps in both modes and the view within 0.8 ps. The views that r20
-handed off were older: they had ideal clocks and the flow's own single-corner SPEF, and
-put ``res_ready`` 0.97 ns after core_clk where sign-off times it at 3.97 ns.
+hand-off files alone, setup at ss and hold at ff in both modes, each from the
+netlist with that corner's SPEF and stand-alone SDC and the kit's cell views
+of that corner. Every session loads one corner only, because a session with
+several corners loaded mixes their delays. Four figures are compared with
+sign-off's timing of the same mode and corner: ``res_ready``, the worst
+residual input, ``obs_ready`` and the worst observable output. The
+``res_ready`` and residual-input arcs of the ss view (setup) and of the ff
+view (hold, with the early delay of ``res_ready``) are compared with the flat
+figures under the view's own constraints. Every figure must agree within
+5 ps. ``make handoff-views-test`` shows that the check fails with the ff cell
+views for setup, the ss cell views for hold, the flow's SPEF, the ff view for
+setup and the ss view for hold. On the layout of r22 the flat figures agreed
+with sign-off within 0.2 ps for setup and 0.1 ps for hold, in both modes, and
+the views with the flat figures within 0.8 ps (ss) and 0.6 ps (ff).
+
+.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r22)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - func
+     - shift
+   * - ``res_ready``
+     - +1.1773
+     - +0.2235
+   * - worst residual input
+     - +0.3127
+     - +1.2665
+   * - ``obs_ready``
+     - +0.2098
+     - +0.2098
+   * - worst observable output
+     - +0.2502
+     - +0.2502
+
+The views that r20 handed off were older: they had ideal clocks and the
+flow's own single-corner SPEF, and put ``res_ready`` 0.97 ns after core_clk
+where sign-off times it at 3.97 ns.
 
 The kit's SRAMs have a typical view only, which the set-up scales to each
 corner with a derate (late 2.00 at ss, early 0.59 at ff, Sulafat-TRK set-up,
@@ -295,3 +578,67 @@ and the matching outputs on core_clk, ``scan_in[7]`` and ``scan_out[7]`` on
 obs_clk. The SRAMs are deselected while ``scan_en`` is high, so shifting never
 writes them, and every clock gate is open. With ``test_mode`` high the reset
 synchronizers pass the port resets straight through.
+
+Metal-only changes
+------------------
+
+From release 1.1 the base carries 990 spare cells in 66 clusters, so that a
+late change can be made in metal alone once the chip's base masks are made.
+Every logic cell has a free spare of each kind within 200 um of route (the
+floorplan document's Spare cells section gives the mix and the reasons), and
+``sulafat_trk_spares.csv`` lists them. No such change has been made on the
+block yet; the steps below are the plan for the first one.
+
+The released design stays as it is, so that ``make`` still rebuilds its
+routed database from the release commit. A change lives in ``eco/NAME/``:
+
+* the change to the RTL, and to the testbench or cases if the function
+  changes, as patches that make applies to a copy of the tree, where the
+  testbench and sign-off's function checks then run on the patched RTL;
+* a script on the released routed database that connects spares and frees
+  the nets that it touches, and nothing else;
+* the change's own sign-off configuration, ``signoff/sulafat_trk_NAME.toml``,
+  which includes the same limits file and adds a ``[frozen]`` table against
+  the released layout.
+
+The frozen table holds what a metal-only change must keep::
+
+    [frozen]
+    start = "build/flow/final/sulafat_trk.def"
+    keep = ["ports", "pins", "outline", "placement", "base_layers"]
+    layers = ["met5", "via4"]
+    reason = "a metal-only change on spare cells of release 1.1"
+
+``base_layers`` holds every cell, fill included, in its place, which is the
+metal-only rule itself. ``placement`` fails on a moved or removed cell, and
+the met5 grid stays as released. ``logic`` is not kept, since the function
+changes; sign-off's equivalence check then compares the changed layout with
+the patched RTL's synthesis, named under ``[files]`` as ``synth``.
+
+The steps on the routed database are:
+
+#. Synthesize the patched RTL on the copy and find the registers whose
+   fan-in changed. Synthesis does not compute a patch, so the changed cones
+   are written by hand onto spares, each gate on the nearest free spare of
+   its kind in the map, a new register on a spare flip-flop whose clock goes
+   to the nearest leaf buffer of its clock and whose scan pins join the
+   nearest chain between two of its flip-flops.
+#. Read the released database and sign-off's SPEF of each corner, and start
+   an incremental global route.
+#. Disconnect each used spare's inputs from its tie and connect them, and its
+   output, to the nets of the change. Destroy the wires of every net whose
+   pins changed. No cell is created, sized or moved, so no legalization runs.
+#. End the incremental global route and route the freed nets in detail on
+   met1 to met4.
+#. Run OpenROAD's antenna check on a DEF of the result, as the ECO stage of
+   the flow does, and route any failing net again on met4.
+#. Write the DEF, the netlist and the GDS of the change, run its sign-off
+   configuration (which must give SIGNOFF PASS against the same limits with
+   the frozen table), the project's checks (``make spare-reach`` then counts
+   the used spares and checks the reach of the rest) and ``make handoff``.
+
+A change that needs more than the nearby spares, or any new cell, is not a
+metal-only change and takes a new placement, which moves the clock tree
+(core_clk's latest pin moved by up to 0.4 ns between placements of release
+1.0's netlist).
+

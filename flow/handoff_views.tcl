@@ -1,4 +1,4 @@
-# Port setup slack of the hand-off netlist, from the hand-off files and the kit alone
+# Port slack of the hand-off netlist at one corner, from the hand-off files and the kit alone
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set handoff $::env(HANDOFF_DIR)
 
@@ -19,14 +19,18 @@ link_design sulafat_trk
 read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 
-# Worst path from each input and to each output
+# Worst setup (max) or hold (min) path from each input and to each output
+set delay $::env(VIEW_DELAY)
+if {$delay ni {max min}} {
+  error "VIEW_DELAY is '$delay', not max or min"
+}
 set table [open $::env(VIEW_SLACKS) w]
 foreach port [get_ports *] {
   set direction [get_property $port direction]
   if {$direction eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay max]
+    set ends [find_timing_paths -from $port -path_delay $delay]
   } else {
-    set ends [find_timing_paths -to $port -path_delay max]
+    set ends [find_timing_paths -to $port -path_delay $delay]
   }
   foreach end $ends {
     puts $table "[get_full_name $port]\t$direction\t[format %.4f [get_property $end slack]]"

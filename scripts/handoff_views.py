@@ -19,10 +19,13 @@ FIGURES = {
 OUTPUTS = {"res_ready"} | set(OBSERVABLE_OUTPUTS)
 
 # The hand-off session times the netlist where sign-off times the database, with the same SPEF. On run
-# r20 the figures agreed within 1 ps in both modes, and the flow's own SPEF moved them by 16 to 178 ps.
+# r20 the setup figures agreed within 1 ps in both modes, and the flow's own SPEF moved them by 16 to
+# 178 ps. On r22 the hold figures at ff agreed within 0.1 ps, and the slow cells moved them by 0.55 to
+# 1.98 ns.
 SIGNOFF_TOLERANCE_NS = 0.005
 # The Liberty view tables each arc against slew and load. On r20 its figures lay within 2 ps of the flat
-# netlist's under the same constraints, and those of the fast view 2.4 to 2.6 ns away.
+# netlist's under the same constraints, and those of the fast view 2.4 to 2.6 ns away. On r22 the fast
+# view's hold figures lay within 0.6 ps, and those of the slow view 1.0 to 1.9 ns away.
 MODEL_TOLERANCE_NS = 0.005
 
 
@@ -40,14 +43,15 @@ def number(text, where):
 def worst(slacks, ports, source):
     missing = [port for port in ports if port not in slacks]
     if missing:
-        raise Unreadable(f"{source}: no setup slack for {', '.join(missing[:4])}")
+        raise Unreadable(f"{source}: no slack for {', '.join(missing[:4])}")
     return min(slacks[port] for port in ports)
 
 
-# Sign-off lists only the worst setup path of each endpoint. An input's figure there is the worst of the
-# endpoints whose worst path starts at it. The session takes the input's own worst path, which on this
-# block ends at such an endpoint.
-def signoff_slacks(path):
+# Sign-off lists only the worst setup and the worst hold path of each endpoint. An input's figure there
+# is the worst of the endpoints whose worst path starts at it. The session takes the input's own worst
+# path, which on this block ends at such an endpoint.
+def signoff_slacks(path, check):
+    side = {"setup": "max", "hold": "min"}[check]
     lines = Path(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise Unreadable(f"{path}: the table does not end, so sign-off's timing run did not finish")
@@ -58,12 +62,12 @@ def signoff_slacks(path):
             continue
         if len(fields) != 7 or fields[1] not in ("max", "min"):
             raise Unreadable(f"{path}:{line_number}: unexpected slack line")
-        side, role, _, value, endpoint, startpoint = fields[1:]
-        if side != "max":
+        delay, role, _, value, endpoint, startpoint = fields[1:]
+        if delay != side:
             continue
         slack = number(value, f"{path}:{line_number}")
-        port = endpoint if role == "output setup" else startpoint
-        if role in ("setup", "output setup") and (port in OUTPUTS) == (role == "output setup"):
+        port = endpoint if role == f"output {check}" else startpoint
+        if role in (check, f"output {check}") and (port in OUTPUTS) == (role == f"output {check}"):
             slacks[port] = min(slack, slacks.get(port, slack))
     return slacks
 
@@ -80,8 +84,9 @@ def session_slacks(path):
 
 # Budgets of the residual port in the constraints that the model was written with
 
-def sdc_budgets(path):
+def sdc_budgets(path, check):
     text = Path(path).read_text()
+    delay, derate = {"setup": ("max", "late"), "hold": ("min", "early")}[check]
 
     def one(pattern, what):
         found = re.findall(pattern, text, re.M)
@@ -91,15 +96,16 @@ def sdc_budgets(path):
 
     budgets = {
         "period": one(r"^create_clock -name core_clk -period ([\d.]+) ", "the period of core_clk"),
-        "uncertainty": one(r"^set_clock_uncertainty -setup ([\d.]+) core_clk$", "the setup uncertainty of core_clk"),
-        "late derate": one(r"^set_timing_derate -late ([\d.]+)$", "the late derate"),
+        "uncertainty": one(rf"^set_clock_uncertainty -{check} ([\d.]+) core_clk$",
+                           f"the {check} uncertainty of core_clk"),
+        "derate": one(rf"^set_timing_derate -{derate} ([\d.]+)$", f"the {derate} derate"),
         "load": one(r"^set_load -pin_load ([\d.]+) \[get_ports \{res_ready\}\]$", "the load on res_ready"),
-        "res_ready": one(r"^set_output_delay ([\d.]+) -clock \[get_clocks \{core_clk\}\] -max -add_delay "
-                         r"\[get_ports \{res_ready\}\]$", "the output delay of res_ready"),
+        "res_ready": one(rf"^set_output_delay ([\d.]+) -clock \[get_clocks \{{core_clk\}}\] -{delay} -add_delay "
+                         r"\[get_ports \{res_ready\}\]$", f"the {delay} output delay of res_ready"),
     }
     for port in RESIDUAL_INPUTS:
-        budgets[port] = one(r"^set_input_delay ([\d.]+) -clock \[get_clocks \{core_clk\}\] -max -add_delay "
-                            rf"\[get_ports \{{{re.escape(port)}\}}\]$", f"the input delay of {port}")
+        budgets[port] = one(rf"^set_input_delay ([\d.]+) -clock \[get_clocks \{{core_clk\}}\] -{delay} -add_delay "
+                            rf"\[get_ports \{{{re.escape(port)}\}}\]$", f"the {delay} input delay of {port}")
     return budgets
 
 
@@ -155,7 +161,7 @@ def table_value(library, body, name, point):
     return row[0] + (row[1] - row[0]) * di
 
 
-def pin_arc(library, pin, kind):
+def pin_arc(library, pin, kind, early=False):
     match = re.search(rf'pin\s*\("{re.escape(pin)}"\)\s*\{{', library)
     if not match:
         raise Unreadable(f"the model has no pin {pin}")
@@ -163,34 +169,45 @@ def pin_arc(library, pin, kind):
     for arc in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
         timing = group(body, arc.start())
         # The groups with an sdf_cond hold the early times.
-        if "sdf_cond" in timing:
+        if ("sdf_cond" in timing) != early:
             continue
         if 'related_pin : "core_clk"' in timing and f"timing_type : {kind};" in timing:
             return timing
     raise Unreadable(f"the model has no {kind} arc of {pin} from core_clk")
 
 
-# A timer counts the pin's own capacitance into the load of the model's output, and applies the late
-# derate to the model's delay arcs, which the view holds without it. The setup arcs hold it already.
-def model_slacks(liberty_path, budgets):
-    """Setup slack of the residual port in the model, with ideal slews at the block's pins as in the
-    constraints it was written with."""
+# A timer counts the pin's own capacitance into the load of the model's output, and applies the derate
+# to the model's delay arcs, which the view holds without it. The setup and hold arcs hold it already.
+def model_slacks(liberty_path, budgets, check):
+    """Setup or hold slack of the residual port in the model, with ideal slews at the block's pins as in
+    the constraints it was written with."""
     library = Path(liberty_path).read_text()
-    available = budgets["period"] - budgets["uncertainty"]
     pin = group(library, re.search(r'pin\s*\("res_ready"\)\s*\{', library).start())
     capacitance = re.search(r"^\s*capacitance\s*:\s*([\d.]+)\s*;", pin, re.M)
     if not capacitance:
         raise Unreadable("the model gives res_ready no capacitance")
-    arc = pin_arc(library, "res_ready", "rising_edge")
+    arc = pin_arc(library, "res_ready", "rising_edge", early=check == "hold")
     point = {"input_net_transition": 0.0,
              "total_output_net_capacitance": budgets["load"] + float(capacitance.group(1))}
-    delay = max(table_value(library, arc, name, point) for name in ("cell_rise", "cell_fall"))
-    slacks = {"res_ready": available - budgets["res_ready"] - delay * budgets["late derate"]}
+    delays = [table_value(library, arc, name, point) * budgets["derate"] for name in ("cell_rise", "cell_fall")]
+    constraint_point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    constraints = {}
     for port in RESIDUAL_INPUTS:
-        arc = pin_arc(library, port, "setup_rising")
-        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
-        check = max(table_value(library, arc, name, point) for name in ("rise_constraint", "fall_constraint"))
-        slacks[port] = available - budgets[port] - check
+        arc = pin_arc(library, port, f"{check}_rising")
+        constraints[port] = max(table_value(library, arc, name, constraint_point)
+                                for name in ("rise_constraint", "fall_constraint"))
+
+    if check == "setup":
+        available = budgets["period"] - budgets["uncertainty"]
+        slacks = {"res_ready": available - budgets["res_ready"] - max(delays)}
+        for port in RESIDUAL_INPUTS:
+            slacks[port] = available - budgets[port] - constraints[port]
+        return slacks
+
+    # Hold against the same clock edge
+    slacks = {"res_ready": min(delays) + budgets["res_ready"] - budgets["uncertainty"]}
+    for port in RESIDUAL_INPUTS:
+        slacks[port] = budgets[port] - budgets["uncertainty"] - constraints[port]
     return slacks
 
 
@@ -210,6 +227,7 @@ def compare(title, reference_name, reference, measured_name, measured, tolerance
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup")
     parser.add_argument("--slacks", required=True, help="hand-off session under the stand-alone SDC")
     parser.add_argument("--signoff", required=True, help="sign-off's sta.tsv of the same mode and corner")
     parser.add_argument("--model-slacks", help="hand-off session under the constraints of the Liberty view")
@@ -217,21 +235,24 @@ def main():
     parser.add_argument("--liberty", help="the Liberty view of the same corner")
     args = parser.parse_args()
 
+    check = args.check
     try:
-        failed = compare("Port setup slack, hand-off views against sign-off", "sign-off", signoff_slacks(args.signoff),
-                         "hand-off", session_slacks(args.slacks), SIGNOFF_TOLERANCE_NS, FIGURES)
+        failed = compare(f"Port {check} slack, hand-off views against sign-off", "sign-off",
+                         signoff_slacks(args.signoff, check), "hand-off", session_slacks(args.slacks),
+                         SIGNOFF_TOLERANCE_NS, FIGURES)
         if args.liberty:
             residual = {figure: ports for figure, ports in FIGURES.items() if ports[0].startswith("res_")}
-            failed += compare("Residual port setup slack, Liberty view against the flat netlist", "flat",
+            failed += compare(f"Residual port {check} slack, Liberty view against the flat netlist", "flat",
                               session_slacks(args.model_slacks), "Liberty",
-                              model_slacks(args.liberty, sdc_budgets(args.model_sdc)), MODEL_TOLERANCE_NS, residual)
+                              model_slacks(args.liberty, sdc_budgets(args.model_sdc, check), check),
+                              MODEL_TOLERANCE_NS, residual)
     except (Unreadable, OSError, AttributeError) as error:
-        print(f"handoff views: cannot compare: {error}")
+        print(f"handoff views, {check}: cannot compare: {error}")
         sys.exit(1)
     if failed:
-        print(f"handoff views: FAIL, {failed} figures over the tolerance")
+        print(f"handoff views, {check}: FAIL, {failed} figures over the tolerance")
         sys.exit(1)
-    print("handoff views: PASS")
+    print(f"handoff views, {check}: PASS")
 
 
 if __name__ == "__main__":
