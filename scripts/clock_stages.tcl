@@ -102,8 +102,9 @@ proc stage_table {sink_name} {
 # Sinks: the latest, the earliest and the named ones
 set sinks {}
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+    # Spare flip-flops have their clocks tied and no clock at all
     set clocks [get_property $pin clocks]
-    if {[lsearch [get_full_name $clocks] core_clk] < 0} continue
+    if {![llength $clocks] || [lsearch [get_full_name $clocks] core_clk] < 0} continue
     lappend sinks [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
 }
 set sinks [lsort -real -index 0 $sinks]
