@@ -180,7 +180,7 @@ to met4.
 
 Sign-off feeds each rail over its met5 pins and analyzes the drop at the power
 of the testbench's workload, at ss with the SRAMs at 3 mW (256x32) and 4 mW
-(512x32). The routed layout (run r22) draws 83.6 mW and drops 0.80 mV (0.05%),
+(512x32). The routed layout (run r23) draws 83.6 mW and drops 0.80 mV (0.05%),
 against the 2% that the specification allows.
 
 Clocking
@@ -225,9 +225,9 @@ width.
 
 Skew is bounded at 0.3 ns. The residual port's registers are
 not treated apart: they sit on the tree like any other and arrive within a
-spread of 72 ps (run r22).
+spread of 46 ps (run r23).
 
-.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r22)
+.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r23)
    :header-rows: 1
 
    * - Figure
@@ -237,13 +237,13 @@ spread of 72 ps (run r22).
      - 7,794
      - 238
    * - insertion delay, extracted (ns)
-     - 2.528 to 2.788
+     - 2.530 to 2.785
      -
    * - mean arrival, extracted (ns)
-     - 2.725 at the registers, 2.637 at the port registers
-     - 0.923 at the port registers
+     - 2.723 at the registers, 2.632 at the port registers
+     - 0.931 at the port registers
    * - residual port registers (ns)
-     - 2.677 to 2.748
+     - 2.675 to 2.721
      -
    * - skew, derates included (ns)
      - 0.19
@@ -253,8 +253,10 @@ spread of 72 ps (run r22).
      -
 
 The specification allows core_clk 3.0 ns of insertion delay, and the latest
-pin is 212 ps inside it. ``res_ready`` meets its output delay by 0.435 ns.
-``make clock-stages`` prints the stage table of the tree (runs/clock_stages_r22.txt).
+pin is 215 ps inside it. ``res_ready`` meets its output delay by 0.432 ns.
+The spare cells come after the tree, so its cells and places are those of
+release 1.0 (run r22, latest pin 2.788 ns). ``make clock-stages`` prints the
+stage table of the tree (runs/clock_stages_r23.txt).
 
 Scan chains
 -----------
@@ -311,15 +313,15 @@ nets into the SRAMs are protected too. ``conb_1`` gets one site of padding on
 each side before each legalization, since it breaks the kit's npc.2 rule
 beside some cells.
 
-.. list-table:: Routed layout (run r22)
+.. list-table:: Routed layout (run r23)
    :header-rows: 1
 
    * - Figure
      - Value
    * - wire length
-     - 3.14 m, of which 1.07 on met1, 1.07 on met2, 0.65 on met3 and 0.36 on met4
+     - 3.15 m, of which 1.07 on met1, 1.07 on met2, 0.65 on met3 and 0.35 on met4
    * - global-route overflow over the adjusted capacity
-     - 5 tracks at the first route, 0 into detailed routing
+     - 4 tracks at the first route, 0 into detailed routing
    * - router violations
      - 0
    * - antenna violations after repair

@@ -8,7 +8,7 @@ and test pins on the south edge. Power comes in on met5 straps across the
 whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
-Every figure here comes from release run r22 (commit fb231e1, release 1.0),
+Every figure here comes from release run r23 (commit 46b8ad0, release 1.1),
 which signed off. A later layout changes pin positions and figures, so each
 one names its run, and the pin tables are generated from the run's LEF.
 
@@ -94,7 +94,7 @@ block at ss (1.60 V) with the workload's activity and the SRAMs at 3 mW
 (256x32) and 4 mW (512x32), with every met5 pin held at the supply along its
 whole length.
 
-.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r22)
+.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r23)
    :header-rows: 1
    :widths: 12 28 30 30
 
@@ -123,7 +123,7 @@ The LEF's obstructions are these:
 .. include:: integration_pins.rst
    :start-after: .. obstructions
 
-In r22 they cover the whole outline on every layer, so the chip may route
+In r23 they cover the whole outline on every layer, so the chip may route
 nothing over the block, met5 included. Its wires reach the signal pins from
 outside the outline, on the pin's layer. On met5 the block's own metal is
 exactly the 121 supply straps, so a chip strap may lie over a block strap of
@@ -180,7 +180,7 @@ minimum delay of 0 ns.
 
 Because the observable port counts from the mean arrival inside the block,
 the chip's registers on that port should see obs_clk when the block's port
-registers do (0.923 ns after the pin at ss, run r22). A difference comes out
+registers do (0.931 ns after the pin at ss, run r23). A difference comes out
 of the 9 ns.
 
 Clock insertion delay
@@ -190,7 +190,7 @@ The specification limits core_clk's insertion delay to 3.0 ns at ss, so that
 the correlator bank can balance against it. The figures below are arrivals of
 the rising edge after the clock pin, on the extracted layout.
 
-.. list-table:: Clock arrival in the func mode (run r22, ns)
+.. list-table:: Clock arrival in the func mode (run r23, ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -201,33 +201,33 @@ the rising edge after the clock pin, on the extracted layout.
      - 7,794
      - 238
    * - earliest, ss
-     - 2.528
-     - 0.852
+     - 2.530
+     - 0.855
    * - latest, ss (core_clk limit 3.0)
-     - 2.788
-     - 0.962
+     - 2.785
+     - 0.967
    * - mean over every sink, ss
-     - 2.725
-     - 0.955
+     - 2.723
+     - 0.960
    * - latest without the OCV derate, ss
-     - 2.655
-     - 0.916
+     - 2.653
+     - 0.921
    * - mean at the port registers, ss
-     - 2.637
-     - 0.923
+     - 2.632
+     - 0.931
    * - mean at the port registers, tt
      - 1.480
-     - 0.531
+     - 0.536
    * - mean at the port registers, ff
      - 1.004
-     - 0.364
+     - 0.368
 
-The first five rows come from the project's insertion check on the r22
+The first five rows come from the project's insertion check on the r23
 layout (``make project-checks``), with the 5% late OCV derate except in the
 row that leaves it out. The port-register means are sign-off's own figures of
-r22, over the registers of the residual port on core_clk and of the
+r23, over the registers of the residual port on core_clk and of the
 observable port on obs_clk. The latest arrival at tt and ff was not measured. The
-residual port's registers lie within 2.677 to 2.748 ns at ss.
+residual port's registers lie within 2.675 to 2.721 ns at ss.
 
 Residual inputs and hold
 ------------------------
@@ -237,18 +237,18 @@ minimum input delay of 0 ns. The correlator bank may therefore change them
 right at the clock edge at the pin, while the input unit's port registers see
 that edge about 1.0 ns later at ff. Hold repair made up the difference with
 delay cells between each pin and its register, in most cases four
-``dlygate4sd3_1``. They add about 4.8 ns to most paths at ss and set the
-block's worst setup slack (+0.430 ns on ``res_i[6]`` at ss, sign-off of run
-r22).
+``dlygate4sd3_1``. They add about 4.8 ns to most paths at ss, and the worst
+keeps +0.482 ns (``res_q[3]``, sign-off of run r23), just above the block's
+worst setup slack (+0.432 ns on ``res_ready``).
 
 The table gives the cells on the worst path into each port register, timed on
-the database of run r22 with sign-off's extraction of each corner. The last
+the database of run r23 with sign-off's extraction of each corner. The last
 column is the hold slack that the path would have without the cells, taken as
 its slack less the cells' delay at ff. The 24 inputs have 103 delay cells
 between them. ``res_valid`` and ``res_last`` share the three in front of
-``u_input.ready_q``, and the two paths of ``res_valid`` share two more.
+``u_input.ready_q``, and the two paths of ``res_valid`` share one more.
 
-.. list-table:: Delay cells on the residual inputs (func mode, run r22, ns)
+.. list-table:: Delay cells on the residual inputs (func mode, run r23, ns)
    :header-rows: 1
    :widths: 20 26 9 10 9 9 17
 
@@ -262,65 +262,65 @@ between them. ``res_valid`` and ``res_last`` share the three in front of
    * - ``res_i``, ``res_q`` (16 inputs)
      - 4 ``dlygate4sd3_1``
      - 4.75 to 4.87
-     - +0.429 to +0.890
-     - 1.38 to 1.44
-     - +0.517 to +0.645
-     - -0.910 to -0.731
+     - +0.481 to +0.899
+     - 1.41 to 1.44
+     - +0.510 to +0.631
+     - -0.909 to -0.792
    * - ``res_signal`` (4 inputs)
-     - 3 ``dlygate4sd3_1`` with 1 or 2 smaller cells
-     - 4.06 to 4.26
-     - +0.900 to +1.063
-     - 1.24 to 1.28
-     - +0.480 to +0.503
-     - -0.779 to -0.749
+     - 3 ``dlygate4sd3_1`` with 2 ``buf_1`` or 1 ``clkdlybuf4s50_1``
+     - 4.22 to 4.38
+     - +0.692 to +0.914
+     - 1.28 to 1.31
+     - +0.513 to +0.627
+     - -0.769 to -0.680
    * - ``res_valid`` into ``port_valid``
-     - 3 ``dlygate4sd3_1``, 3 ``clkbuf_1``, 1 ``clkbuf_2``
-     - 4.394
-     - +0.997
-     - 1.332
-     - +0.500
-     - -0.831
+     - 3 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 2 ``clkbuf_1``
+     - 4.440
+     - +0.882
+     - 1.309
+     - +0.499
+     - -0.810
    * - ``res_valid`` into ``ready_q``
-     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkbuf_1``, 1 ``clkbuf_2``
-     - 3.372
-     - +0.572
-     - 0.987
-     - +0.519
-     - -0.468
+     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkbuf_1``
+     - 3.126
+     - +0.682
+     - 0.892
+     - +0.392
+     - -0.500
    * - ``res_first``
      - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
-     - 3.050
-     - +1.620
-     - 0.901
-     - +0.313
-     - -0.588
+     - 3.055
+     - +1.597
+     - 0.902
+     - +0.320
+     - -0.582
    * - ``res_last`` into ``port_last``
-     - 2 ``clkdlybuf4s50_1``, 1 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
-     - 3.207
-     - +1.267
-     - 1.075
-     - +0.509
-     - -0.566
+     - 2 ``clkdlybuf4s50_1``, 2 ``dlygate4sd3_1``
+     - 3.891
+     - +0.860
+     - 1.211
+     - +0.635
+     - -0.576
    * - ``res_last`` into ``ready_q``
      - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
-     - 2.862
-     - +0.721
-     - 0.817
-     - +0.587
-     - -0.230
+     - 2.876
+     - +0.996
+     - 0.824
+     - +0.453
+     - -0.371
    * - ``res_packet``
-     - 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s50_1``
-     - 4.366
-     - +0.776
-     - 1.302
-     - +0.601
-     - -0.701
+     - 3 ``dlygate4sd3_1``, 2 ``buf_1``
+     - 4.224
+     - +0.887
+     - 1.276
+     - +0.512
+     - -0.764
 
 The 0 ns minimum asks nothing of the bank's hold timing. Its outputs may
 change at the very edge at the pin, and the block absorbs its own clock
 insertion at ff (1.004 ns on average at the port registers), its hold time
 and the 0.05 ns uncertainty. Without the cells the inputs would miss hold at
-ff by up to 0.910 ns (``res_q[2]``).
+ff by up to 0.909 ns (``res_q[7]``).
 
 A larger minimum input delay, agreed with the bank, means that the bank's
 outputs keep their old value for at least that long after the clock edge at
@@ -328,11 +328,11 @@ the block's pin, and that time no longer has to come from delay cells. The
 next table estimates how many cells could go, longest first, while every hold
 path at ff keeps the hold repair's margin of 0.15 ns, and what the residual
 inputs would gain in setup slack at ss. These are estimates derived from the
-timing of r22, not a re-run. Each path's slack is moved by the delay of the
+timing of r23, not a re-run. Each path's slack is moved by the delay of the
 cells taken out, whereas a new hold repair would place and size its cells
 anew, and removing a cell also changes the load and slew of its neighbours.
 
-.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r22, ns)
+.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r23, ns)
    :header-rows: 1
    :widths: 22 26 30 22
 
@@ -342,35 +342,35 @@ anew, and removing a cell also changes the load and slew of its neighbours.
      - gain at ss
    * - 0 (as constrained)
      - 26
-     - +1.330
-     - +0.901
+     - +1.437
+     - +0.955
    * - 0.5
-     - 56
-     - +2.852
-     - +2.423
+     - 54
+     - +2.911
+     - +2.430
    * - 1.0
      - 88
-     - +3.562
-     - +3.133
+     - +3.808
+     - +3.326
    * - 1.5
      - 103
-     - +3.562
-     - +3.133
+     - +3.808
+     - +3.326
 
 Even at 0 ns about a quarter of the cells are more than the margin needs,
-because the routed paths keep +0.31 to +0.65 ns of hold slack at ff. From
-1.06 ns on (0.910 ns and the margin) every cell can go, and the worst residual
-path is then ``res_last`` into ``u_input.ready_q`` at +3.56 ns, through the
-gates in front of the ready flip-flop. The block's worst setup slack would
-gain only 5 ps, however. Without the residual inputs it is +0.435 ns on
-``res_ready`` (run r22), whose budget the minimum input delay does not touch.
+because the routed paths keep +0.320 to +0.635 ns of hold slack at ff. From
+1.06 ns on (0.909 ns and the margin) every cell can go, and the worst residual
+path is then ``res_valid`` into ``u_input.ready_q`` at +3.81 ns, through the
+gates in front of the ready flip-flop. The block's worst setup slack would not
+gain at all, however. It is set by ``res_ready`` (+0.432 ns, run r23), whose
+budget the minimum input delay does not touch.
 
 ``make port-figures`` writes these figures and those of the next section to
 ``port_figures.txt`` in the checks' build folder, with one timing session for
 each corner (``CHECK_ODB`` and ``PORT_SPEF_DIR`` name the layout and its
-extraction). On r22 its slacks agree with sign-off's for the same paths
-within 3 ps, and OpenROAD on the routed netlist gave the same figures within
-3 ps.
+extraction). On r23 its slacks agree with sign-off's for the same paths
+within 3 ps. OpenROAD on the routed netlist of r22 gave the same figures
+within 3 ps.
 
 scan_en timing
 --------------
@@ -379,14 +379,14 @@ Both modes hold ``scan_en`` constant by case analysis, so sign-off times it
 in neither. Its buffer tree, six levels from the south pin with the repair's
 slew buffers on the long nets, drives the SCE pin of every scan flip-flop and
 the test enable (SCE) of every clock gate (``sdlclkp``). We timed it on the
-database of run r22 with the case analysis lifted and an input delay of 0 ns
+database of run r23 with the case analysis lifted and an input delay of 0 ns
 against the clock edge at the clock pin, core_clk's for its own pins and
 obs_clk's for the FIFO's read side. The 5% OCV derates are kept and the clock
 uncertainty is left out, so the figures are the tester's own. Each arrival is
 compared with the clock at the same pin's flip-flop or clock gate, at the same
 corner and with that pin's setup or hold time.
 
-.. list-table:: scan_en against the clock at its pins, setup at ss_100C_1v60 (run r22, ns)
+.. list-table:: scan_en against the clock at its pins, setup at ss_100C_1v60 (run r23, ns)
    :header-rows: 1
    :widths: 17 8 10 27 10 9 9 10
 
@@ -400,30 +400,30 @@ corner and with that pin's setup or hold time.
      - settle before the edge
    * - core_clk flip-flops
      - 7,783
-     - 7.327
+     - 7.059
      - ``u_input.ready_q``
-     - 7.327
-     - 2.461
-     - 0.546
-     - 5.411
+     - 7.059
+     - 2.463
+     - 0.543
+     - 5.139
    * - core_clk clock gates
      - 11
-     - 9.353
-     - ``u_fft.u_clock_gate.u_icg``
-     - 9.337
-     - 0.712
-     - 0.330
-     - 8.956
+     - 8.674
+     - ``u_window.u_clock_gate.u_icg``
+     - 8.674
+     - 0.995
+     - 0.286
+     - 7.965
    * - obs_clk flip-flops
      - 237
-     - 5.825
+     - 5.579
      - ``u_fifo.u_read.entry_data[0][26]``
-     - 5.825
-     - 0.873
-     - 0.327
-     - 5.278
+     - 5.579
+     - 0.881
+     - 0.326
+     - 5.025
 
-.. list-table:: scan_en against the clock at its pins, hold at ff_n40C_1v95 (run r22, ns)
+.. list-table:: scan_en against the clock at its pins, hold at ff_n40C_1v95 (run r23, ns)
    :header-rows: 1
    :widths: 17 8 10 27 10 9 9 10
 
@@ -437,46 +437,47 @@ corner and with that pin's setup or hold time.
      - hold after the edge
    * - core_clk flip-flops
      - 7,783
-     - 1.273
+     - 0.999
      - ``u_fft.u_multiply1.re_sin_high[9]``
-     - 1.273
+     - 0.999
      - 1.051
-     - -0.094
-     - -0.316
+     - -0.095
+     - -0.042
    * - core_clk clock gates
      - 11
-     - 2.508
+     - 1.983
      - ``u_assoc.u_clock_gate.u_icg``
-     - 2.551
-     - 0.586
-     - -0.050
-     - -2.015
+     - 1.983
+     - 0.585
+     - -0.107
+     - -1.505
    * - obs_clk flip-flops
      - 237
-     - 1.449
+     - 1.376
      - ``u_fifo.u_read.entry_data[3][14]``
-     - 1.454
-     - 0.383
+     - 1.380
+     - 0.388
      - -0.098
-     - -1.169
+     - -1.091
 
-Before a clock edge, ``scan_en`` must settle at least 8.96 ns ahead of the
+Before a clock edge, ``scan_en`` must settle at least 7.965 ns ahead of the
 core_clk edge at the core_clk pin, so that every pin sees it in time at ss.
-The FFT's clock gate sets this figure, because its enable runs on from a leaf
-of the tree through 15 more cells and its clock arrives early (0.71 ns). On
-obs_clk it must settle 5.28 ns ahead. In shift at 20 MHz that leaves most of
-the 50 ns period. A capture at the functional core_clk period, however, leaves
-``scan_en`` only 4.38 ns after the previous edge at the pin to change.
+The window unit's clock gate sets this figure, because its enable runs on from
+a leaf of the tree through 15 more cells and its clock arrives early
+(0.995 ns). On obs_clk it must settle 5.025 ns ahead. In shift at 20 MHz that
+leaves most of the 50 ns period, but a capture at the functional core_clk
+period leaves ``scan_en`` only 5.37 ns after the previous edge to change.
 
-After the edge at which ``scan_en`` changes it need not be held at all, as the
-negative figures in the last column show. At ff the tree delays the change
-past every pin's own edge, by at least 0.316 ns at
-a flip-flop of the FFT's first multiplier, and the constraints' 0.05 ns hold
-uncertainty would leave 0.27 ns. Note that the scan ports' 0 ns minimum input
-delay does not cover this. ``scan_en`` has no input delay in either mode, so
-no sign-off check sees the margin, and a change of its tree or of the clock
-trees can remove it unseen. The chip's test logic has to be timed to these
-figures, which ``make port-figures`` measures again on each layout.
+At ff the tree delays the change past every pin's own edge, but only by
+0.042 ns at ``u_fft.u_multiply1.re_sin_high[9]``, 8 ps short of the
+constraints' 0.05 ns hold uncertainty. The tester must therefore not change
+``scan_en`` before the clock edge of the change, and should hold the old value
+a little after that edge, for at least the 0.05 ns uncertainty plus its own
+skew. The scan ports' 0 ns minimum input delay does not cover this.
+``scan_en`` has no input delay in either mode, so no sign-off check sees the
+margin, and a change of its tree or of the clock trees can remove it unseen.
+The chip's test logic has to be timed to these figures, which
+``make port-figures`` measures again on each layout.
 
 Timing model
 ------------
@@ -485,7 +486,7 @@ The Liberty views model the functional mode at the three sign-off corners.
 Sign-off timed both modes at each corner with extracted parasitics of the
 same corner.
 
-.. list-table:: Corners (sign-off, run r22, func mode)
+.. list-table:: Corners (sign-off, run r23, func mode)
    :header-rows: 1
    :widths: 22 18 30 15 15
 
@@ -497,21 +498,21 @@ same corner.
    * - ss_100C_1v60
      - max
      - setup, IR drop, power
-     - +0.430
-     - +0.616
+     - +0.432
+     - +0.178
    * - tt_025C_1v80
      - nom
      - clock slew
-     - +2.171
-     - +0.279
+     - +2.165
+     - +0.057
    * - ff_n40C_1v95
      - min
      - hold
-     - +2.857
-     - +0.160
+     - +2.854
+     - +0.034
 
-The shift mode has no view. It signed off with setup +2.946 ns at ss and hold
-+0.160 ns at ff, and the chip times it on the netlist with the shift mode's
+The shift mode has no view. It signed off with setup +2.928 ns at ss and hold
++0.034 ns at ff, and the chip times it on the netlist with the shift mode's
 stand-alone SDC.
 
 Each view is written from its corner's stand-alone SDC and sign-off's own
@@ -528,11 +529,11 @@ view (hold, with the early delay of ``res_ready``) are compared with the flat
 figures under the view's own constraints. Every figure must agree within
 5 ps. ``make handoff-views-test`` shows that the check fails with the ff cell
 views for setup, the ss cell views for hold, the flow's SPEF, the ff view for
-setup and the ss view for hold. On the layout of r22 the flat figures agreed
+setup and the ss view for hold. On the layout of r23 the flat figures agreed
 with sign-off within 0.2 ps for setup and 0.1 ps for hold, in both modes, and
-the views with the flat figures within 0.8 ps (ss) and 0.6 ps (ff).
+the views with the flat figures within 1.2 ps (ss) and 0.5 ps (ff).
 
-.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r22)
+.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r23)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -540,17 +541,17 @@ the views with the flat figures within 0.8 ps (ss) and 0.6 ps (ff).
      - func
      - shift
    * - ``res_ready``
-     - +1.1773
-     - +0.2235
+     - +1.1798
+     - +0.2257
    * - worst residual input
-     - +0.3127
-     - +1.2665
+     - +0.3195
+     - +1.2736
    * - ``obs_ready``
-     - +0.2098
-     - +0.2098
+     - +0.2100
+     - +0.2100
    * - worst observable output
-     - +0.2502
-     - +0.2502
+     - +0.2505
+     - +0.2505
 
 The views that r20 handed off were older: they had ideal clocks and the
 flow's own single-corner SPEF, and put ``res_ready`` 0.97 ns after core_clk
@@ -564,7 +565,7 @@ port path passes through an SRAM. The residual inputs end at flip-flops of
 the input unit, ``res_ready`` leaves from one, and the observable port is
 served by the FIFO's four output registers. The estimates are the block's
 internal paths through its six SRAMs, among them the worst obs_clk path (the
-FIFO RAM read into its wrapper register, +7.28 ns at ss in sign-off r22), a
+FIFO RAM read into its wrapper register, +7.29 ns at ss in sign-off r23), a
 view's minimum period wherever such a path sets it, and the power and IR
 drop, for which the SRAMs are counted at the 3 mW and 4 mW of the
 specification.

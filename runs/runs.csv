@@ -28,3 +28,8 @@ r21-F1,uncommitted,3,routed,0.275,7.331,0.000,0.134,0,0,,closure_r21_r22.rst
 r21-F2,uncommitted,3,routed,0.430,7.285,0.000,0.160,0,0,,closure_r21_r22.rst
 r21-signoff,6bedb26,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst
 r22-release,fb231e1,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst
+r23-S1,uncommitted,3,signoff,0.430,,0.000,0.032,0,0,2034453,closure_r23.rst
+r23-S2,uncommitted,3,routed,-1.319,,,0.098,0,,,closure_r23.rst
+r23-S3,uncommitted,3,routed,-1.161,,,0.100,0,,,closure_r23.rst
+r23-S4,uncommitted,3,routed,0.432,,,0.034,0,,,closure_r23.rst
+r23-release,46b8ad0,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,closure_r23.rst
