@@ -35,12 +35,12 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a new netlist removes the flow's database of it by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
+.PHONY: FORCE all test layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
-# The checks that CI runs on every landing
-test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
+# The checks that CI runs on every landing, release 1.1's and then each metal-only change's function
+test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow eco-model-test eco-function-checks
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -191,17 +191,26 @@ finish: route
 	cp $(RESULTS)/6_final.v $(FINAL)/sulafat_trk.v
 	$(PYTHON) flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/sulafat_trk.gds
 
-# Whole sign-off of the finished layout, then the project's own layout checks
+# Whole sign-off of the finished layout, then the project's own layout checks, the hand-off, and
+# every metal-only change on that layout (eco/eco.mk)
 SIGNOFF_OUT ?= build/signoff/sulafat_trk
 
 # The project's checks run whatever the verdict, and make fails if either does.
 signoff: finish
+	$(MAKE) layout-digest
 	status=0; \
 	signoff run signoff/sulafat_trk.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-views-test || status=1; \
+	$(MAKE) eco-all || status=1; \
 	exit $$status
+
+# Checksums of the finished layout, for the run table: the DEF and netlist as written, the GDS
+# with its dates zeroed
+layout-digest:
+	$(PYTHON) scripts/layout_digest.py --def $(FINAL)/sulafat_trk.def --netlist $(FINAL)/sulafat_trk.v \
+	    --gds $(FINAL)/sulafat_trk.gds | tee $(FINAL)/digest.txt
 
 # The placed checks must fail on constraints with an exception that matches nothing.
 flow-checks-test:
@@ -273,3 +282,6 @@ ci-flow: place flow-checks-test equivalence early check-placed check-placed-test
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Metal-only changes on the finished layout
+include eco/eco.mk

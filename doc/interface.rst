@@ -239,7 +239,8 @@ A packet is two beats with ``res_packet`` high. The first beat has
        2 status word 0, 3 status word 1
    * - 0x04
      - clear counters
-     - counters 0x08 to 0x0C return to zero; the response data is zero
+     - counters 0x08 to 0x0C return to zero, and from release 1.2 the
+       settings-changed flag (0x07) too; the response data is zero
 
 A packet whose first beat has ``res_last`` high, whose second beat lacks
 ``res_last`` or ``res_packet`` or has ``res_first``, or whose opcode or index
@@ -295,6 +296,13 @@ Settings and counters
      - 4
      - 6
      - integral gain of the carrier loop, K2
+   * - 0x07
+     - settings changed
+     - 1
+     - 0
+     - from release 1.2: set by every write setting that is not a bad packet,
+       a write of the value already stored included; cleared by clear
+       counters (read only)
    * - 0x08
      - blocks
      - 16
@@ -322,8 +330,15 @@ Settings and counters
      - records and responses dropped while the observable side was in reset
        (read only)
 
-Counters stop at 0xFFFF. A write to a counter or to an unlisted index is a bad
-packet. Settings and counters return to their reset values on ``core_rst_n``.
+Counters stop at 0xFFFF. A write to a counter, to the settings-changed flag or
+to an unlisted index is a bad packet. Settings, the flag and the counters
+return to their reset values on ``core_rst_n``.
+
+The settings-changed flag tells the control software whether any setting was
+written since it last cleared the counters. A read of 0x07 returns the flag in
+bit 0 of the response data, with the bits above it zero. A bad packet leaves
+the flag as it is. Release 1.1 has no index 0x07, so there a read of 0x07 is a
+bad packet: it is counted in 0x0B and answered with an error response.
 
 Records
 -------
