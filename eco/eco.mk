@@ -5,8 +5,9 @@
 # against the patched RTL, makes the connections on release 1.1's database and routes only the
 # change's nets, then signs the change off under signoff/sulafat_trk_NAME.toml.
 ECO            ?= settings_changed
-ECO_DIR         = eco/$(ECO)
-include $(ECO_DIR)/change.mk
+# The change's own folder is CHANGE_DIR, since the Makefile's slew ECO stage already has ECO_DIR.
+CHANGE_DIR      = eco/$(ECO)
+include $(CHANGE_DIR)/change.mk
 
 ECO_BUILD       = $(abspath build/eco/$(ECO))
 ECO_COPY        = $(ECO_BUILD)/project
@@ -17,7 +18,7 @@ ECO_SIGNOFF_OUT = $(abspath build/signoff/sulafat_trk_$(ECO))
 ECO_CHECKS      = $(ECO_BUILD)/checks
 ECO_LEFS        = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 ECO_SOURCES     = $(shell git ls-files rtl model tb tests design.json 2>/dev/null || find rtl model tb tests design.json -type f)
-ECO_PATCHES     = $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_PATCHES     = $(sort $(wildcard $(CHANGE_DIR)/*.patch))
 BASE_ODB        = $(RESULTS)/6_final.odb
 
 .PHONY: eco-function-checks eco-source eco-model-test eco-bench eco-synth eco-transplant eco-equivalence eco-layout \
@@ -76,26 +77,26 @@ eco-equivalence: eco-transplant
 # router leaves it as it lies; then the change's nets alone are routed and spliced into the DEF.
 eco-layout: $(ECO_FINAL)/sulafat_trk.gds
 
-ECO_LAYOUT_SCRIPTS = $(addprefix $(ECO_DIR)/,connect.tcl hold_nets.py route.tcl splice.py database.tcl)
+ECO_LAYOUT_SCRIPTS = $(addprefix $(CHANGE_DIR)/,connect.tcl hold_nets.py route.tcl splice.py database.tcl)
 
-$(ECO_FINAL)/sulafat_trk.gds: $(BASE_ODB) $(ECO_DIR)/connections.csv $(ECO_DIR)/change.mk $(ECO_LAYOUT_SCRIPTS)
+$(ECO_FINAL)/sulafat_trk.gds: $(BASE_ODB) $(CHANGE_DIR)/connections.csv $(CHANGE_DIR)/change.mk $(ECO_LAYOUT_SCRIPTS)
 	rm -rf $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_FINAL)
 	mkdir -p $(ECO_LAYOUT) $(ECO_RESULTS) $(ECO_FINAL)
-	env BASE_ODB=$(BASE_ODB) CONNECTIONS=$(ECO_DIR)/connections.csv CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt \
+	env BASE_ODB=$(BASE_ODB) CONNECTIONS=$(CHANGE_DIR)/connections.csv CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt \
 	    PATCHED_ODB=$(ECO_LAYOUT)/patched.odb PATCHED_DEF=$(ECO_LAYOUT)/patched.def \
-	    $(PNR_CMD) $(ECO_DIR)/connect.tcl > $(ECO_LAYOUT)/connect.log 2>&1 || { tail -5 $(ECO_LAYOUT)/connect.log; exit 1; }
-	env TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEF) $(SRAM_LEFS)" CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt CONNECTIONS=$(ECO_DIR)/connections.csv \
+	    $(PNR_CMD) $(CHANGE_DIR)/connect.tcl > $(ECO_LAYOUT)/connect.log 2>&1 || { tail -5 $(ECO_LAYOUT)/connect.log; exit 1; }
+	env TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEF) $(SRAM_LEFS)" CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt CONNECTIONS=$(CHANGE_DIR)/connections.csv \
 	    PATCHED_DEF=$(ECO_LAYOUT)/patched.def HELD_DEF=$(ECO_LAYOUT)/held.def \
-	    openroad -python -exit $(ECO_DIR)/hold_nets.py > $(ECO_LAYOUT)/hold_nets.log 2>&1 \
+	    openroad -python -exit $(CHANGE_DIR)/hold_nets.py > $(ECO_LAYOUT)/hold_nets.log 2>&1 \
 	    || { tail -5 $(ECO_LAYOUT)/hold_nets.log; exit 1; }
 	env LEFS="$(ECO_LEFS)" HELD_DEF=$(ECO_LAYOUT)/held.def ECO_LAYERS="$(firstword $(subst $(comma), ,$(ECO_WIRE_LAYERS))) \
 	    $(lastword $(subst $(comma), ,$(ECO_WIRE_LAYERS)))" ECO_DIR=$(ECO_LAYOUT) ROUTED_DEF=$(ECO_LAYOUT)/routed.def \
-	    $(PNR_CMD) -threads $(NUM_CORES) $(ECO_DIR)/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 \
+	    $(PNR_CMD) -threads $(NUM_CORES) $(CHANGE_DIR)/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 \
 	    || { tail -5 $(ECO_LAYOUT)/route.log; exit 1; }
-	$(PYTHON) $(ECO_DIR)/splice.py --patched $(ECO_LAYOUT)/patched.def --routed $(ECO_LAYOUT)/routed.def \
+	$(PYTHON) $(CHANGE_DIR)/splice.py --patched $(ECO_LAYOUT)/patched.def --routed $(ECO_LAYOUT)/routed.def \
 	    --nets $(ECO_LAYOUT)/changed_nets.txt --layers $(ECO_WIRE_LAYERS) --vias "$(ECO_VIAS)" --out $(ECO_LAYOUT)/spliced.def
 	env LEFS="$(ECO_LEFS)" SPLICED_DEF=$(ECO_LAYOUT)/spliced.def FILLED_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	    $(PNR_CMD) $(ECO_DIR)/database.tcl > $(ECO_LAYOUT)/database.log 2>&1 || { tail -5 $(ECO_LAYOUT)/database.log; exit 1; }
+	    $(PNR_CMD) $(CHANGE_DIR)/database.tcl > $(ECO_LAYOUT)/database.log 2>&1 || { tail -5 $(ECO_LAYOUT)/database.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/spares_plan.csv $(RESULTS)/spares_inserted.csv $(ECO_RESULTS)/
 	$(FLOW) FLOW_VARIANT=$(ECO) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || { tail -5 $(ECO_LAYOUT)/final.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/sulafat_trk.def
@@ -106,7 +107,7 @@ $(ECO_FINAL)/sulafat_trk.gds: $(BASE_ODB) $(ECO_DIR)/connections.csv $(ECO_DIR)/
 # The change's chain report: release 1.1's, with the spliced chain one flip-flop longer
 ECO_CHAINS = $(ECO_BUILD)/scan_chains.txt
 
-$(ECO_CHAINS): $(CHECK_CHAINS) $(ECO_DIR)/change.mk
+$(ECO_CHAINS): $(CHECK_CHAINS) $(CHANGE_DIR)/change.mk
 	awk '$$1 == "chain" && $$2 == $(ECO_SPLICED_CHAIN) { $$4 = $$4 + 1 } { print }' $< > $@
 
 comma := ,
@@ -127,8 +128,8 @@ eco-function-checks: eco-source
 # a full run, which a metal-only change does not repeat.
 ECO_CHECK_VARS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_BUILD=$(ECO_CHECKS)
 ECO_SPARE_ARGS = --def $(ECO_CHECKS)/layout.def --lef $(CELL_LEF) $(SRAM_LEF_ARGS) --inserted $(RESULTS)/spares_inserted.csv \
-                 --plan $(RESULTS)/spares_plan.csv --used $(ECO_DIR)/spares.csv
-ECO_SCAN_ARGS  = --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_CHAINS) --used-spares $(ECO_DIR)/spares.csv \
+                 --plan $(RESULTS)/spares_plan.csv --used $(CHANGE_DIR)/spares.csv
+ECO_SCAN_ARGS  = --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_CHAINS) --used-spares $(CHANGE_DIR)/spares.csv \
                  --threads $(CHECK_THREADS)
 ECO_BASE_CHECKS = clock-insertion clock-slew outline pin-sides layer-rc
 
@@ -172,7 +173,7 @@ eco-paths: eco-layout
 	    log=$(ECO_PATHS)/$${mode}_$$corner.log; \
 	    env CHANGED_ODB=$(ECO_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner MODE_SDC=constraints/$$mode.sdc \
 	        LIB_FILES="$(PORT_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	        SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef $(CHECK_PNR) $(ECO_DIR)/paths.tcl > $$log 2>&1 \
+	        SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef $(CHECK_PNR) $(CHANGE_DIR)/paths.tcl > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	    grep -q '^paths done' $$log && ! grep -q '^path .* none$$' $$log || { echo "eco-paths: $$log is incomplete"; exit 1; }; \
 	    grep '^path ' $$log >> $(ECO_CHECKS)/paths.txt; \
@@ -190,7 +191,7 @@ eco-picture: eco-layout
 	mkdir -p $(dir $(ECO_PICTURE))
 	env QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	    CHANGED_DEF=$(ECO_FINAL)/sulafat_trk.def CHANGED_NETS=$(ECO_LAYOUT)/changed_nets.txt \
-	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE=$(ECO_PICTURE) openroad -no_splash -gui $(ECO_DIR)/picture.tcl
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE=$(ECO_PICTURE) openroad -no_splash -gui $(CHANGE_DIR)/picture.tcl
 
 # Hand-off of the changed layout, checked against its sign-off, with the used spares marked
 ECO_HANDOFF_VARS = RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_BUILD)/handoff FINAL_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -198,7 +199,7 @@ ECO_HANDOFF_VARS = RESULTS=$(ECO_RESULTS) HANDOFF=$(ECO_BUILD)/handoff FINAL_ODB
 
 eco-handoff: eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
-	$(PYTHON) scripts/spare_map_used.py --map $(ECO_BUILD)/handoff/sulafat_trk_spares.csv --used $(ECO_DIR)/spares.csv \
+	$(PYTHON) scripts/spare_map_used.py --map $(ECO_BUILD)/handoff/sulafat_trk_spares.csv --used $(CHANGE_DIR)/spares.csv \
 	    --change $(ECO)
 	$(MAKE) --no-print-directory handoff-views-test $(ECO_HANDOFF_VARS)
 

@@ -16,7 +16,7 @@ foreach line [split [string trim [read [open $::env(CHANGED_NETS)]]] "\n"] {
 foreach name $nets {
     select -type Net -name $name -highlight 0
 }
-save_image -area $::env(PICTURE_AREA) -width 900 -display_option {Nets/Power false} \
+save_image -area $::env(PICTURE_AREA) -width 640 -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE)
 puts "picture: [llength $nets] nets drawn"
