@@ -7,7 +7,8 @@ plan was fixed. A second review of the plan (R9 to R13) came after the first
 layout. Each of its cases was worked through the design as built and given a
 test, and the design was changed only where the test failed or the behaviour
 was left open. A third review (R14 to R18) took the order for spare cells and
-the findings on release 1.0. The last column names the testbench run, assertion or flow check that covers the finding, and
+the findings on release 1.0, and a fourth (R19 to R23) the order for the first
+metal-only change, the settings-changed flag of release 1.2. The last column names the testbench run, assertion or flow check that covers the finding, and
 its state in the run named in the README's results table.
 
 .. list-table::
@@ -196,3 +197,61 @@ its state in the run named in the README's results table.
        tester.
      - ``make port-figures`` on run r23 (Sulafat-TRK integration notes,
        scan_en timing)
+   * - R19
+     - Each cluster has one spare of most kinds, so using the flag's
+       flip-flop or any single-copy kind leaves the cells round its cluster
+       about 355 um by route from the next spare of that kind. A reach check
+       that still demands 200 um fails every metal-only change.
+     - medium
+     - The 200 um reach is the base's target. On a changed layout the check
+       fails on a spare that is touched but not in the change's list, or an
+       unused spare off its tie, and it reports the reach of the free spares
+       by kind as a figure.
+     - ``make eco-spare-reach`` on run r24; ``make eco-spare-reach-test``
+       fails on an unlisted spare moved onto a net of the change
+   * - R20
+     - A flag register on the configuration unit's gated clock net is clocked
+       about 0.69 ns before the gate's other sinks, which eats the hold of its
+       scan hop at ff, and new wire on that net delays the block's latest pin.
+     - medium
+     - The flag is on the ungated core_clk in the patched RTL and takes its
+       clock from the leaf net ``clknet_leaf_62_core_clk`` beside its
+       cluster, not from a clock gate's output and not from the latest pin's
+       leaf (``clknet_leaf_2__000386_``).
+     - ``make clock-insertion`` and ``make eco-paths`` on the changed layout
+       of run r24, and hold at ff in its sign-off
+   * - R21
+     - Sign-off compares scan only with ``scan_en`` low, and release 1.1's
+       scan-shift check fails on any spare flip-flop on a chain and compares
+       with the flow's chain report, so a spliced layout fails it, and a check
+       loosened by hand could pass a broken splice.
+     - medium
+     - ``scripts/scan_shift_change.py`` takes the change's list of used
+       spares and its own chain report, fails on any other spare on a chain,
+       and shifts through every chain, the spliced one included.
+     - ``make eco-scan-shift`` on run r24; ``make eco-scan-shift-test``
+       fails with the spliced link bypassed
+   * - R22
+     - A fresh synthesis of the patched RTL differs from release 1.1's
+       throughout (45,473 cells against 45,846), so sign-off's equivalence
+       would compare release 1.1's gates with new ones, where an undecided
+       point fails.
+     - medium
+     - The change's synthesized netlist is release 1.1's with the
+       configuration unit's changed cones taken whole from the patched
+       synthesis (``scripts/cone_transplant.py``). Outside the unit no
+       endpoint differs. The equivalence checker proves that netlist equal
+       to the patched RTL.
+     - ``make eco-equivalence`` and sign-off's ``equiv`` and ``rtl`` on run
+       r24
+   * - R23
+     - Nothing tied the rebuilt base to the released masks, so a drifted
+       base would pass the frozen check, and editing the spare script for the
+       change would rerun release 1.1 from the tree.
+     - medium
+     - The rebuilt base was compared with r23's build: the DEF and netlist are
+       the same byte for byte and the GDS is the same once its dates are
+       zeroed. ``make layout-digest`` writes the checksums, and the run table
+       records them for every release. No file that release 1.1's layout is
+       built from changed.
+     - the checksums of runs r23 and r24 in runs/runs.csv

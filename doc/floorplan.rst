@@ -284,6 +284,9 @@ with a buffer from the chain's last flip-flop.
      - obs_clk
      - 237
 
+In release 1.2 chain 3 holds 1,113 flip-flops, because the flag register joins
+it between ``u_config.resp_data[12]`` and ``u_output.record_ctx[58]``.
+
 ``scan_en`` drives about 8,100 scan inputs and the clock gates' test enables.
 The stitch step gives it a buffer tree by location: loads are split at the
 median of the wider side into groups of at most 16 under a ``buf_4``, then into
@@ -449,6 +452,20 @@ route. ``make spare-reach-test`` takes away the channel cluster whose loss
 leaves a logic cell farthest from the rest and passes only if the check then
 fails. The hand-off carries the map of the spares (``sulafat_trk_spares.csv``:
 instance, cell, kind, cluster and location).
+
+Used by release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The settings-changed flag of release 1.2 took eleven spares of cluster c17, the
+cluster beside the configuration unit's packet decode (Sulafat-TRK
+integration notes, Metal-only changes): both inverters, the NAND, NOR, AOI,
+OAI, XOR and MUX gates, ``buf_4``, one delay cell and ``sdfrtp_2``, which is
+now the flag register. A cluster has one spare of most kinds, so the cells
+round c17 are now up to 350 um by route from a free spare of those kinds. The
+200 um reach above is the base's target, and on a changed layout ``make
+eco-spare-reach`` reports the reach that is left by kind as a figure instead
+(run r24: 335 to 350 um for the kinds that c17 no longer has, 185 to 190 um
+for the buffers, the delay cell and ``sdfxtp_2``).
 
 Checks
 ------

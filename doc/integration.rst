@@ -9,15 +9,22 @@ whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
 Every figure here comes from release run r23 (commit 46b8ad0, release 1.1),
-which signed off. A later layout changes pin positions and figures, so each
-one names its run, and the pin tables are generated from the run's LEF.
+which signed off, unless it names run r24. Release 1.2 (commit 72d270c, run
+r24) is release 1.1 with a metal-only change inside the configuration unit
+(Metal-only changes, below), so its pins, outline, power grid and port timing
+are release 1.1's, and the figures that it moved are given with r24's values.
+A later layout changes pin positions and figures, so each one names its run,
+and the pin tables are generated from the run's LEF.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout to
 ``build/flow/handoff/``. ``make signoff`` writes them as well, after the
-sign-off.
+sign-off. Release 1.2's views, from the changed layout and its own sign-off,
+are written the same way by ``make eco-handoff`` to
+``build/eco/settings_changed/handoff/``, and its spare map has a column that
+marks the spares that the change used.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +235,11 @@ row that leaves it out. The port-register means are sign-off's own figures of
 r23, over the registers of the residual port on core_clk and of the
 observable port on obs_clk. The latest arrival at tt and ff was not measured. The
 residual port's registers lie within 2.675 to 2.721 ns at ss.
+
+In release 1.2 (run r24, ``make eco-checks``) the flag register is one more
+core_clk sink (7,795), and the latest pin is at 2.786 ns, 214 ps inside the
+limit. The earliest pin, the means and the port registers' spread are as in
+r23.
 
 Residual inputs and hold
 ------------------------
@@ -460,6 +472,11 @@ corner and with that pin's setup or hold time.
      - -0.098
      - -1.091
 
+In release 1.2 (run r24, ``make eco-port-figures``) the flag register adds
+one core_clk flip-flop to ``scan_en``'s loads (7,784). Its worst pins and every
+other figure of both tables are the same, and the residual inputs' figures
+above move by 1 ps at most.
+
 Before a clock edge, ``scan_en`` must settle at least 7.965 ns ahead of the
 core_clk edge at the core_clk pin, so that every pin sees it in time at ss.
 The window unit's clock gate sets this figure, because its enable runs on from
@@ -584,59 +601,90 @@ Metal-only changes
 ------------------
 
 From release 1.1 the base carries 990 spare cells in 66 clusters, so that a
-late change can be made in metal alone once the chip's base masks are made.
-Every logic cell has a free spare of each kind within 200 um of route (the
-floorplan document's Spare cells section gives the mix and the reasons), and
-``sulafat_trk_spares.csv`` lists them. No such change has been made on the
-block yet; the steps below are the plan for the first one.
+late change can be made in metal alone once the chip's base masks are made
+(the floorplan document's Spare cells section gives the mix and the reasons,
+and ``sulafat_trk_spares.csv`` lists them). Release 1.2 is the first such
+change: the settings-changed flag, index 0x07 of the interface's settings
+table. This section is its record, with the steps as they ran in release run
+r24. runs/eco_settings_changed_r24.rst has the figures.
 
-The released design stays as it is, so that ``make`` still rebuilds its
-routed database from the release commit. A change lives in ``eco/NAME/``:
+The released design stays as it is, so ``make`` at any later commit still
+rebuilds release 1.1's routed database. A change lives in ``eco/NAME/`` and
+is built by ``eco/eco.mk``:
 
-* the change to the RTL, and to the testbench or cases if the function
-  changes, as patches that make applies to a copy of the tree, where the
-  testbench and sign-off's function checks then run on the patched RTL;
-* a script on the released routed database that connects spares and frees
-  the nets that it touches, and nothing else;
-* the change's own sign-off configuration, ``signoff/sulafat_trk_NAME.toml``,
-  which includes the same limits file and adds a ``[frozen]`` table against
-  the released layout.
+* patches of the RTL, the model and its case generator, and the testbench
+  (``rtl.patch``, ``model.patch``, ``tb.patch``), which make applies to a copy
+  of the project in ``build/eco/NAME/project``, where it also writes the
+  cases again;
+* the spares that the change uses (``spares.csv``: spare, kind, cluster, cone
+  and function) and every connection it makes (``connections.csv``:
+  instance, pin and net), the scripts that make them on the routed database,
+  and the change's settings (``change.mk``);
+* its own sign-off configuration, ``signoff/sulafat_trk_NAME.toml``, which
+  includes the same limits file and adds a ``[frozen]`` table against
+  release 1.1's layout and the change's own goals.
 
-The frozen table holds what a metal-only change must keep::
+For the flag the frozen table is::
 
     [frozen]
     start = "build/flow/final/sulafat_trk.def"
-    keep = ["ports", "pins", "outline", "placement", "base_layers"]
-    layers = ["met5", "via4"]
-    reason = "a metal-only change on spare cells of release 1.1"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+    layers = ["via3", "met4", "via4", "met5"]
+    except = ["spare_c17_sdfrtp_0"]
 
 ``base_layers`` holds every cell, fill included, in its place, which is the
-metal-only rule itself. ``placement`` fails on a moved or removed cell, and
-the met5 grid stays as released. ``logic`` is not kept, since the function
-changes; sign-off's equivalence check then compares the changed layout with
-the patched RTL's synthesis, named under ``[files]`` as ``synth``.
+metal-only rule itself. ``clock_tree`` allows one new sink, the flag register.
+``layers`` lists every layer that must come out exactly as released, so the
+change costs the masks of li1 (the pads of new contacts), mcon, met1, via,
+met2, via2 and met3. The goals bound the frozen figures: no cell added,
+removed, resized or moved, and at most the change's 24 nets routed again.
 
-The steps on the routed database are:
+The steps, as ``make eco-all`` runs them after release 1.1's sign-off:
 
-#. Synthesize the patched RTL on the copy and find the registers whose
-   fan-in changed. Synthesis does not compute a patch, so the changed cones
-   are written by hand onto spares, each gate on the nearest free spare of
-   its kind in the map, a new register on a spare flip-flop whose clock goes
-   to the nearest leaf buffer of its clock and whose scan pins join the
-   nearest chain between two of its flip-flops.
-#. Read the released database and sign-off's SPEF of each corner, and start
-   an incremental global route.
-#. Disconnect each used spare's inputs from its tie and connect them, and its
-   output, to the nets of the change. Destroy the wires of every net whose
-   pins changed. No cell is created, sized or moved, so no legalization runs.
-#. End the incremental global route and route the freed nets in detail on
-   met1 to met4.
-#. Run OpenROAD's antenna check on a DEF of the result, as the ECO stage of
-   the flow does, and route any failing net again on met4.
-#. Write the DEF, the netlist and the GDS of the change, run its sign-off
-   configuration (which must give SIGNOFF PASS against the same limits with
-   the frozen table), the project's checks (``make spare-reach`` then counts
-   the used spares and checks the reach of the rest) and ``make handoff``.
+#. Apply the patches to the copy, run the model's tests and the patched
+   testbench in both simulators (``make eco-model-test``, ``make eco-bench``).
+#. Synthesize the patched RTL with release 1.1's set-up and script. It comes
+   out different throughout (45,473 cells against 45,846), so
+   ``scripts/cone_transplant.py`` compares every register, clock-gate, macro
+   and output endpoint of the two netlists by random-vector signatures, finds
+   that only the configuration unit's endpoints change, and takes their whole
+   fan-in cones from the new netlist into release 1.1's, sweeping the gates
+   left without loads. The equivalence checker proves the result equal to
+   the patched RTL (``make eco-equivalence``), and it is the change's
+   ``synth`` for sign-off.
+#. The mapping onto spares was done by hand from the nets of release 1.1's
+   routed netlist that carry the decode's terms (found by their functions),
+   each gate on a spare of cluster c17, and checked by simulation of the
+   patched netlist before routing. Taps on weak drivers (``a21oi_1``,
+   ``o21ai_0``) broke the 0.5 ns slew limit at 50 um and were replaced by
+   taps on stronger nets or behind a spare buffer or delay cell.
+#. ``eco/NAME/connect.tcl`` reads release 1.1's routed database and makes
+   every connection of the list. A net that loses a pin has its wiring
+   destroyed, since that wiring still reaches the pin; a net that only gains
+   pins keeps it. No cell is created, sized or moved.
+#. ``eco/NAME/hold_nets.py`` writes a scratch copy in which every other net's
+   wiring is special wiring, shape for shape, because the router moves
+   neighbours and clock trunks of regular nets. A net that keeps its wiring is
+   held the same way, and its new pins go to a branch net with the net's
+   driver. ``route.tcl`` routes the change's nets and branches on met1 and
+   met2 only, and ``splice.py`` puts their wiring into the patched DEF,
+   failing if a kept net lost any of its old wires or a route used another
+   layer.
+#. The spliced DEF becomes the flow's filled database of a flow variant
+   named after the change, whose final report and GDS merge run as for
+   release 1.1. ``make layout-digest`` records its checksums.
+#. Sign-off of the change (``make eco-signoff``), then the project's checks on
+   the changed layout (``make eco-checks``), the change's own path timing
+   (``make eco-paths``), the port figures (``make eco-port-figures``) and the
+   hand-off (``make eco-handoff``), whose spare map marks the used spares.
+
+The flag register is the spare ``sdfrtp_2`` of c17. It is on the ungated
+core_clk in the patched RTL and takes its clock from the leaf net
+``clknet_leaf_62_core_clk``, which already clocks the bad-packet counter's
+low bits beside it, not from a clock gate's output and not from the leaf of
+the block's latest pin. Its reset is the configuration unit's, and its scan
+pins join chain 3 between ``u_config.resp_data[12]`` and
+``u_output.record_ctx[58]``, whose scan enable it shares.
 
 A change that needs more than the nearby spares, or any new cell, is not a
 metal-only change and takes a new placement, which moves the clock tree

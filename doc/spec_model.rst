@@ -297,6 +297,37 @@ offered, and the lane results of signal 12 arrive a few cycles before the
 peaks of signal 14. Claimed powers are exact spectral sums, so their reads
 here and at the end of workload show even a one-bit error of the FFT.
 
+Release 1.2 adds two cases, in the change's copy only (``eco/settings_changed``),
+and the workload there ends with a read of the settings-changed flag (5218
+beats and 49 responses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 47 8 8 10 10
+
+   * - case
+     - traffic
+     - stalls
+     - beats
+     - records (words)
+     - responses
+   * - settings_flag
+     - reads of the settings-changed flag after writes, a write of the stored
+       value, bad packets, writes to 0x07 and to a counter, clear counters
+       and blocks, each with its expected answer typed into the generator
+     - opening
+     - 388
+     - 8 (80)
+     - 66
+   * - settings_flag_post
+     - after a core reset, reads of the flag (0), the gate and the bad-packet
+       counter at their reset values, two blocks, a write of the stored peak
+       threshold and a second read of the flag (1)
+     - opening
+     - 74
+     - 2 (20)
+     - 5
+
 Regenerating
 ------------
 
