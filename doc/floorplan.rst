@@ -465,7 +465,7 @@ round c17 are now up to 350 um by route from a free spare of those kinds. The
 200 um reach above is the base's target, and on a changed layout ``make
 eco-spare-reach`` reports the reach that is left by kind as a figure instead
 (run r24: 335 to 350 um for the kinds that c17 no longer has, 185 to 190 um
-for the buffers, the delay cell and ``sdfxtp_2``).
+for ``buf_8``, the delay cell and ``sdfxtp_2``).
 
 Checks
 ------
