@@ -81,6 +81,8 @@ def random_signal(number, rng, ray_count, noise=3.0):
 class Stimulus:
     beats: list = field(default_factory=list)
     pending_gap: int = 0
+    packet_count: int = 0
+    checks: list = field(default_factory=list)
 
     def idle(self, cycles):
         self.pending_gap += cycles
@@ -104,7 +106,11 @@ class Stimulus:
             fields.update(edits.get(n, {}))
             self.beat(gap=gaps.get(n, 0), **fields)
 
-    def packet(self, opcode, index, value=0, signal=0, first_edits=None, second_edits=None, length=2):
+    def packet(self, opcode, index, value=0, signal=0, first_edits=None, second_edits=None, length=2, expect=None):
+        """expect is an optional (response type, data) that the model's answer must match."""
+        if expect is not None:
+            self.checks.append((self.packet_count, expect))
+        self.packet_count += 1
         first = dict(signal=signal, i=model.signed8(opcode), q=model.signed8(index), first=True, last=False, packet=True)
         second = dict(signal=signal, i=model.signed8(value >> 8), q=model.signed8(value), first=False, last=True,
                       packet=True)
@@ -155,6 +161,16 @@ def timing_variants(beats, stalls, exact_association=False):
     return variants
 
 
+def check_answers(name, stimulus, tracker):
+    """Directed answers, typed in from the interface, against the model's responses."""
+    for number, (kind, data) in stimulus.checks:
+        packet = tracker.packets[number]
+        header, word = packet.response()
+        if (header >> 28, word) != (kind, data):
+            raise SystemExit(f"{name}: packet {number} ({packet.opcode:02x} {packet.index:02x}) answered with type "
+                             f"{header >> 28:x} data {word:04x}, expected type {kind:x} data {data:04x}")
+
+
 def expected(name, beats, stalls):
     records, responses, tracker = model.run(beats)
     for timing in timing_variants(beats, stalls, name in EXACT_ASSOCIATION):
@@ -180,6 +196,7 @@ def workload(rng):
     for s in range(model.SIGNALS):
         for slot in range(model.LANES):
             stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=s)
+    stimulus.packet(model.READ, model.SETTINGS_CHANGED)
     return stimulus, "any"
 
 
@@ -298,6 +315,97 @@ def scripted_tracks(stimulus):
         for signal in (doubled, rebirth, nearby):
             for slot in range(model.LANES):
                 stimulus.packet(model.READ_TRACK, slot << 2 | 3, signal=signal.number)
+
+
+# Packets that must leave the settings-changed flag as it is
+FLAG_BAD_PACKETS = [
+    dict(opcode=model.WRITE_SETTING, index=0x07, value=0x0001),
+    dict(opcode=model.WRITE_SETTING, index=0x07, value=0x0000),
+    dict(opcode=model.WRITE_SETTING, index=0x08, value=0x1234),
+    dict(opcode=model.WRITE_SETTING, index=0x0B, value=0x0000),
+    dict(opcode=model.WRITE_SETTING, index=0x0D, value=0x0001),
+    dict(opcode=model.WRITE_SETTING, index=0x00, length=1, first_edits=dict(last=True)),
+    dict(opcode=model.WRITE_SETTING, index=0x00, value=3, second_edits=dict(last=False)),
+    dict(opcode=model.WRITE_SETTING, index=0x01, value=3, second_edits=dict(packet=False)),
+    dict(opcode=model.WRITE_SETTING, index=0x02, value=3, second_edits=dict(first=True)),
+    dict(opcode=0x05, index=0x00),
+    dict(opcode=model.READ, index=0x0D),
+]
+
+
+def settings_flag(rng):
+    """Directed packets on the settings-changed flag. The case ends with the
+    flag set, so that the core reset before settings_flag_post has it to clear."""
+    signals = [random_signal(s, rng, 2) for s in (4, 9)]
+    stimulus = Stimulus()
+
+    def read(index, data):
+        stimulus.packet(model.READ, index, expect=(model.RESPONSE, data))
+
+    def write(index, value, stored):
+        stimulus.packet(model.WRITE_SETTING, index, value, expect=(model.RESPONSE, stored))
+
+    def clear():
+        stimulus.packet(model.CLEAR_COUNTERS, 0x00, expect=(model.RESPONSE, 0))
+
+    def bad_packets(flag):
+        for fields in FLAG_BAD_PACKETS:
+            stimulus.packet(**fields, expect=(model.ERROR_RESPONSE, 0))
+            read(model.SETTINGS_CHANGED, flag)
+
+    # A read of the flag is a good packet, so the bad-packet counter stays at zero.
+    read(0x0B, 0)
+    read(model.SETTINGS_CHANGED, 0)
+    read(model.SETTINGS_CHANGED, 0)
+    read(0x0B, 0)
+
+    # bad packets, blocks and strays with the flag clear
+    bad_packets(0)
+    read(0x0B, len(FLAG_BAD_PACKETS))
+    for signal in signals * 2:
+        stimulus.block(signal)
+    stimulus.stray(count=2)
+    read(model.SETTINGS_CHANGED, 0)
+
+    # set by a write, then kept through blocks and bad packets
+    write(0x03, 0x0003, 3)
+    read(model.SETTINGS_CHANGED, 1)
+    for signal in signals:
+        stimulus.block(signal)
+    read(model.SETTINGS_CHANGED, 1)
+    bad_packets(1)
+    read(0x0B, 2 * len(FLAG_BAD_PACKETS))
+
+    # cleared with the counters, then set again by writes of the stored value
+    clear()
+    read(model.SETTINGS_CHANGED, 0)
+    read(0x0B, 0)
+    read(0x03, 3)
+    write(0x03, 0x0003, 3)
+    read(model.SETTINGS_CHANGED, 1)
+    clear()
+    read(model.SETTINGS_CHANGED, 0)
+    write(0x06, 0x0106, 6)
+    read(model.SETTINGS_CHANGED, 1)
+    for signal in signals:
+        stimulus.block(signal)
+    read(model.SETTINGS_CHANGED, 1)
+    read(0x0B, 0)
+    return stimulus, "opening"
+
+
+def settings_flag_post(rng):
+    """The first case after a core reset that followed settings_flag."""
+    signals = [random_signal(s, rng, 2) for s in (4, 9)]
+    stimulus = Stimulus()
+    stimulus.packet(model.READ, model.SETTINGS_CHANGED, expect=(model.RESPONSE, 0))
+    stimulus.packet(model.READ, 0x03, expect=(model.RESPONSE, 2))
+    stimulus.packet(model.READ, 0x0B, expect=(model.RESPONSE, 0))
+    for signal in signals:
+        stimulus.block(signal)
+    stimulus.packet(model.WRITE_SETTING, 0x01, 0x0040, expect=(model.RESPONSE, 0x40))
+    stimulus.packet(model.READ, model.SETTINGS_CHANGED, expect=(model.RESPONSE, 1))
+    return stimulus, "opening"
 
 
 def malformed(rng):
@@ -569,6 +677,8 @@ CASES = {
     "both_resets_post": reset_post,
     "xfer_resets": reset_pre,
     "xfer_resets_post": reset_post,
+    "settings_flag": settings_flag,
+    "settings_flag_post": settings_flag_post,
 }
 
 # The collide case puts blocks on both sides of the association's write on
@@ -586,6 +696,7 @@ def generate(name, seed):
     rng = np.random.default_rng([seed, zlib.crc32(name.encode())])
     stimulus, stalls = CASES[name](rng)
     records, responses, tracker = expected(name, stimulus.beats, stalls)
+    check_answers(name, stimulus, tracker)
     return stimulus.beats, records, responses, tracker
 
 

@@ -257,10 +257,11 @@ def test_counters_stop_at_maximum():
 
 def test_reset_values():
     stimulus = Stimulus()
-    for index in (0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x08, 0x09, 0x0A, 0x0B, 0x0C):
+    for index in range(0x0D):
         stimulus.packet(model.READ, index)
     _, responses, _ = model.run(stimulus.beats)
-    assert responses[1::2] == [2, 0x40, 0x100, 2, 4, 0, 6, 0, 0, 0, 0, 0]
+    assert [word >> 28 for word in responses[0::2]] == [model.RESPONSE] * 0x0D
+    assert responses[1::2] == [2, 0x40, 0x100, 2, 4, 0, 6, 0, 0, 0, 0, 0, 0]
 
 
 def test_clear_counters():
@@ -271,6 +272,117 @@ def test_clear_counters():
     stimulus.packet(model.READ, 0x0A)
     _, responses, _ = model.run(stimulus.beats)
     assert responses == [0x30100400, 0, 0x30100208, 0, 0x3010020A, 0]
+
+
+# Settings-changed flag
+
+FLAG_READ = 0x30100207
+
+
+def flag_reads(responses):
+    """Data of every read of the flag, after checking that each was answered as a good read."""
+    reads = [(header, data) for header, data in zip(responses[0::2], responses[1::2]) if header & 0xFFFF == 0x0207]
+    assert all(header == FLAG_READ for header, _ in reads)
+    return [data for _, data in reads]
+
+
+def test_flag_is_set_by_every_write():
+    for index in range(7):
+        stimulus = Stimulus()
+        stimulus.packet(model.READ, 0x07)
+        stimulus.packet(model.WRITE_SETTING, index, 0xFFFF)
+        stimulus.packet(model.READ, 0x07)
+        _, responses, _ = model.run(stimulus.beats)
+        assert flag_reads(responses) == [0, 1], index
+
+
+def test_flag_is_set_by_a_write_of_the_stored_value():
+    stimulus = Stimulus()
+    for index, (_, _, reset) in model.SETTINGS.items():
+        stimulus.packet(model.WRITE_SETTING, index, reset)
+        stimulus.packet(model.READ, 0x07)
+        stimulus.packet(model.CLEAR_COUNTERS, 0x00)
+    _, responses, tracker = model.run(stimulus.beats)
+    assert flag_reads(responses) == [1] * len(model.SETTINGS)
+    assert tracker.settings == {name: reset for name, _, reset in model.SETTINGS.values()}
+
+
+@pytest.mark.parametrize("before", [False, True])
+def test_bad_packets_leave_the_flag(before):
+    stimulus = Stimulus()
+    if before:
+        stimulus.packet(model.WRITE_SETTING, 0x03, 0x0003)
+    for fields in gen_cases.FLAG_BAD_PACKETS:
+        stimulus.packet(**fields)
+        stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.READ, 0x0B)
+    _, responses, tracker = model.run(stimulus.beats)
+    assert flag_reads(responses) == [int(before)] * len(gen_cases.FLAG_BAD_PACKETS)
+    assert responses[-1] == len(gen_cases.FLAG_BAD_PACKETS)
+    assert tracker.settings_changed == before
+    assert tracker.settings["gate"] == (3 if before else 2)
+
+
+def test_write_of_the_flag_is_a_bad_packet():
+    stimulus = Stimulus()
+    stimulus.packet(model.WRITE_SETTING, 0x07, 0x0001)
+    _, responses, tracker = model.run(stimulus.beats)
+    assert responses == [0x40100107, 0]
+    assert tracker.counters["bad_packets"] == 1 and not tracker.settings_changed
+
+
+def test_flag_read_is_not_a_bad_packet():
+    stimulus = Stimulus()
+    stimulus.packet(model.READ, 0x0B)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.READ, 0x0B)
+    _, responses, _ = model.run(stimulus.beats)
+    assert responses == [0x3010020B, 0, FLAG_READ, 0, FLAG_READ, 0, 0x3010020B, 0]
+
+
+def test_flag_is_cleared_by_clear_counters_and_set_again():
+    stimulus = Stimulus()
+    stimulus.packet(model.WRITE_SETTING, 0x04, 0x0007)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.CLEAR_COUNTERS, 0x00)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.CLEAR_COUNTERS, 0x00)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.WRITE_SETTING, 0x04, 0x0007)
+    stimulus.packet(model.READ, 0x07)
+    _, responses, tracker = model.run(stimulus.beats)
+    assert flag_reads(responses) == [1, 0, 0, 1]
+    assert tracker.settings["death_limit"] == 7
+
+
+def test_blocks_strays_and_track_reads_leave_the_flag():
+    stimulus, _ = tone_stimulus(4)
+    stimulus.stray(count=2)
+    stimulus.block(Signal(6, [Ray(40, 9.0)], noise=2.0, seed=3), length=12)
+    track_reads(stimulus, 5)
+    stimulus.packet(model.READ, 0x07)
+    stimulus.packet(model.WRITE_SETTING, 0x05, 0x0001)
+    stimulus.block(Signal(6, [Ray(40, 9.0)], noise=2.0, seed=3))
+    stimulus.stray(count=1)
+    track_reads(stimulus, 5)
+    stimulus.packet(model.READ, 0x07)
+    _, responses, _ = model.run(stimulus.beats)
+    assert flag_reads(responses) == [0, 1]
+
+
+def test_core_reset_clears_the_flag():
+    """The model starts every run from a core reset, so a new tracker must begin with the flag clear."""
+    stimulus = Stimulus()
+    stimulus.packet(model.WRITE_SETTING, 0x00, 0x0001)
+    tracker = model.Tracker()
+    tracker.run(stimulus.beats)
+    assert tracker.settings_changed
+
+    stimulus = Stimulus()
+    stimulus.packet(model.READ, 0x07)
+    _, responses, _ = model.run(stimulus.beats)
+    assert flag_reads(responses) == [0]
 
 
 # Case files

@@ -42,6 +42,9 @@ SETTINGS = {
     0x06: ("frequency_shift", 4, 6),
 }
 
+# Read-only flag, from release 1.2
+SETTINGS_CHANGED = 0x07
+
 COUNTERS = {
     0x08: "blocks",
     0x09: "malformed",
@@ -419,6 +422,7 @@ class Tracker:
         self.timing = timing or Timing()
         self.settings = {name: reset for name, _, reset in SETTINGS.values()}
         self.counters = {name: 0 for name in COUNTERS.values()}
+        self.settings_changed = False
         self.block_number = 0
         self.old_half = [[(0, 0)] * BLOCK_SAMPLES for _ in range(SIGNALS)]
         self.sums = [[0] * 64 for _ in range(SIGNALS)]
@@ -532,10 +536,13 @@ class Tracker:
                 return False
             name, bits, _ = SETTINGS[index]
             self.settings[name] = packet.value & ((1 << bits) - 1)
+            self.settings_changed = True
             packet.data = self.settings[name]
         elif opcode == READ:
             if index in SETTINGS:
                 packet.data = self.settings[SETTINGS[index][0]]
+            elif index == SETTINGS_CHANGED:
+                packet.data = int(self.settings_changed)
             elif index in COUNTERS:
                 packet.data = self.counters[COUNTERS[index]]
             else:
@@ -547,6 +554,7 @@ class Tracker:
         elif opcode == CLEAR_COUNTERS:
             for name in self.counters:
                 self.counters[name] = 0
+            self.settings_changed = False
             self.block_number = 0
             packet.data = 0
         else:
