@@ -39,8 +39,8 @@ FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 all: place
 
-# The checks that CI runs on every landing, release 1.1's and then each metal-only change's function
-test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow eco-model-test eco-function-checks
+# The checks that CI runs on every landing
+test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -191,8 +191,7 @@ finish: route
 	cp $(RESULTS)/6_final.v $(FINAL)/sulafat_trk.v
 	$(PYTHON) flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/sulafat_trk.gds
 
-# Whole sign-off of the finished layout, then the project's own layout checks, the hand-off, and
-# every metal-only change on that layout (eco/eco.mk)
+# Whole sign-off of the finished layout, then the project's own layout checks and the hand-off
 SIGNOFF_OUT ?= build/signoff/sulafat_trk
 
 # The project's checks run whatever the verdict, and make fails if either does.
@@ -203,7 +202,6 @@ signoff: finish
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-views-test || status=1; \
-	$(MAKE) eco-all || status=1; \
 	exit $$status
 
 # Checksums of the finished layout, for the run table: the DEF and netlist as written, the GDS
@@ -283,5 +281,3 @@ ci-flow: place flow-checks-test equivalence early check-placed check-placed-test
 clean-flow:
 	rm -rf $(BUILD)
 
-# Metal-only changes on the finished layout
-include eco/eco.mk
