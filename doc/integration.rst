@@ -600,31 +600,36 @@ synchronizers pass the port resets straight through.
 Metal-only changes
 ------------------
 
-From release 1.1 the base carries 990 spare cells in 66 clusters, so that a
-late change can be made in metal alone once the chip's base masks are made
-(the floorplan document's Spare cells section gives the mix and the reasons,
-and ``sulafat_trk_spares.csv`` lists them). Release 1.2 is the first such
-change: the settings-changed flag, index 0x07 of the interface's settings
-table. This section is its record, with the steps as they ran in release run
-r24. runs/eco_settings_changed_r24.rst has the figures.
+The base carries 990 spare cells in 66 clusters, so that a late change can be
+made in metal alone once the chip's base masks are made (the floorplan
+document's Spare cells section gives the mix and the reasons, and
+``sulafat_trk_spares.csv`` lists them). The procedure below is the one that
+made release 1.2, the settings-changed flag (index 0x07 of the interface's
+settings table) on release 1.1's routed layout, in release run r24. Commit
+66b9caf is the worked example: it holds the change's folder
+``eco/settings_changed/``, its make targets (``eco/eco.mk``), its sign-off
+configuration and ``runs/eco_settings_changed_r24.rst`` with the figures, and
+``make finish eco-all`` at that commit rebuilds release 1.2. From release 1.3
+the flag is part of the RTL, and the change's files have left the build. The
+general scripts stay in ``scripts/`` for the next change:
+``cone_transplant.py``, ``spare_change.py`` (reach on a changed layout),
+``scan_shift_change.py``, ``spare_map_used.py`` and ``layout_digest.py``.
 
-The released design stays as it is, so ``make`` at any later commit still
-rebuilds release 1.1's routed database. A change lives in ``eco/NAME/`` and
-is built by ``eco/eco.mk``:
+A change lived in ``eco/NAME/``:
 
 * patches of the RTL, the model and its case generator, and the testbench
-  (``rtl.patch``, ``model.patch``, ``tb.patch``), which make applies to a copy
-  of the project in ``build/eco/NAME/project``, where it also writes the
+  (``rtl.patch``, ``model.patch``, ``tb.patch``), which make applied to a copy
+  of the project in ``build/eco/NAME/project``, where it also wrote the
   cases again;
-* the spares that the change uses (``spares.csv``: spare, kind, cluster, cone
-  and function) and every connection it makes (``connections.csv``:
-  instance, pin and net), the scripts that make them on the routed database,
+* the spares that the change used (``spares.csv``: spare, kind, cluster, cone
+  and function) and every connection it made (``connections.csv``:
+  instance, pin and net), the scripts that made them on the routed database,
   and the change's settings (``change.mk``);
 * its own sign-off configuration, ``signoff/sulafat_trk_NAME.toml``, which
-  includes the same limits file and adds a ``[frozen]`` table against
-  release 1.1's layout and the change's own goals.
+  included the same limits file and added a ``[frozen]`` table against
+  the base layout and the change's own goals.
 
-For the flag the frozen table is::
+For the flag the frozen table was::
 
     [frozen]
     start = "build/flow/final/sulafat_trk.def"
@@ -635,59 +640,49 @@ For the flag the frozen table is::
 ``base_layers`` holds every cell, fill included, in its place, which is the
 metal-only rule itself. ``clock_tree`` allows one new sink, the flag register.
 ``layers`` lists every layer that must come out exactly as released, so the
-change costs the masks of li1 (the pads of new contacts), mcon, met1, via,
-met2, via2 and met3. The goals bound the frozen figures: no cell added,
+change cost the masks of li1 (the pads of new contacts), mcon, met1, via,
+met2, via2 and met3. The goals bounded the frozen figures: no cell added,
 removed, resized or moved, and at most the change's 24 nets routed again.
 
-The steps, as ``make eco-all`` runs them after release 1.1's sign-off:
+The steps, as ``make eco-all`` ran them after the base's sign-off:
 
 #. Apply the patches to the copy, run the model's tests and the patched
-   testbench in both simulators (``make eco-model-test``, ``make eco-bench``).
-#. Synthesize the patched RTL with release 1.1's set-up and script. It comes
+   testbench in both simulators.
+#. Synthesize the patched RTL with the base's set-up and script. It came
    out different throughout (45,473 cells against 45,846), so
-   ``scripts/cone_transplant.py`` compares every register, clock-gate, macro
-   and output endpoint of the two netlists by random-vector signatures, finds
-   that only the configuration unit's endpoints change, and takes their whole
-   fan-in cones from the new netlist into release 1.1's, sweeping the gates
-   left without loads. The equivalence checker proves the result equal to
-   the patched RTL (``make eco-equivalence``), and it is the change's
-   ``synth`` for sign-off.
-#. The mapping onto spares was done by hand from the nets of release 1.1's
-   routed netlist that carry the decode's terms (found by their functions),
-   each gate on a spare of cluster c17, and checked by simulation of the
-   patched netlist before routing. Taps on weak drivers (``a21oi_1``,
+   ``scripts/cone_transplant.py`` compared every register, clock-gate, macro
+   and output endpoint of the two netlists by random-vector signatures, found
+   that only the configuration unit's endpoints changed, and took their whole
+   fan-in cones from the new netlist into the base's, sweeping the gates
+   left without loads. The equivalence checker proved the result equal to
+   the patched RTL, and it was the change's ``synth`` for sign-off.
+#. Map the new gates onto spares, each gate on a spare of one cluster (c17
+   for the flag), from the nets of the base's routed netlist that carry the
+   decode's terms (found by their functions), and check the patched netlist
+   by simulation before routing. Taps on weak drivers (``a21oi_1``,
    ``o21ai_0``) broke the 0.5 ns slew limit at 50 um and were replaced by
    taps on stronger nets or behind a spare buffer or delay cell.
-#. ``eco/NAME/connect.tcl`` reads release 1.1's routed database and makes
-   every connection of the list. A net that loses a pin has its wiring
-   destroyed, since that wiring still reaches the pin; a net that only gains
-   pins keeps it. No cell is created, sized or moved.
-#. ``eco/NAME/hold_nets.py`` writes a scratch copy in which every other net's
-   wiring is special wiring, shape for shape, because the router moves
-   neighbours and clock trunks of regular nets. A net that keeps its wiring is
-   held the same way, and its new pins go to a branch net with the net's
-   driver. ``route.tcl`` routes the change's nets and branches on met1 and
-   met2 only, and ``splice.py`` puts their wiring into the patched DEF,
-   failing if a kept net lost any of its old wires or a route used another
-   layer.
-#. The spliced DEF becomes the flow's filled database of a flow variant
-   named after the change, whose final report and GDS merge run as for
-   release 1.1. ``make layout-digest`` records its checksums.
-#. Sign-off of the change (``make eco-signoff``), then the project's checks on
-   the changed layout (``make eco-checks``), the change's own path timing
-   (``make eco-paths``), the port figures (``make eco-port-figures``) and the
-   hand-off (``make eco-handoff``), whose spare map marks the used spares.
+#. ``connect.tcl`` read the base's routed database and made every connection
+   of the list. A net that lost a pin had its wiring destroyed, since that
+   wiring still reached the pin; a net that only gained pins kept it. No cell
+   was created, sized or moved.
+#. ``hold_nets.py`` wrote a scratch copy in which every other net's wiring is
+   special wiring, shape for shape, because the router moves neighbours and
+   clock trunks of regular nets. A net that kept its wiring was held the same
+   way, and its new pins went to a branch net with the net's driver.
+   ``route.tcl`` routed the change's nets and branches on met1 and met2 only,
+   and ``splice.py`` put their wiring into the patched DEF, failing if a kept
+   net lost any of its old wires or a route used another layer.
+#. The spliced DEF became the flow's filled database of a flow variant named
+   after the change, whose final report and GDS merge ran as for the base.
+   ``make layout-digest`` recorded its checksums.
+#. Sign-off of the change, then the project's checks on the changed layout,
+   the change's own path timing, the port figures and the hand-off, whose
+   spare map marked the used spares.
 
-The flag register is the spare ``sdfrtp_2`` of c17. It is on the ungated
-core_clk in the patched RTL and takes its clock from the leaf net
-``clknet_leaf_62_core_clk``, which already clocks the bad-packet counter's
-low bits beside it, not from a clock gate's output and not from the leaf of
-the block's latest pin. Its reset is the configuration unit's, and its scan
-pins join chain 3 between ``u_config.resp_data[12]`` and
-``u_output.record_ctx[58]``, whose scan enable it shares.
+The flag register was the spare ``sdfrtp_2`` of c17, on the ungated core_clk,
+clocked from the leaf net ``clknet_leaf_62_core_clk`` and joined to chain 3
+between ``u_config.resp_data[12]`` and ``u_output.record_ctx[58]``.
 
 A change that needs more than the nearby spares, or any new cell, is not a
-metal-only change and takes a new placement, which moves the clock tree
-(core_clk's latest pin moved by up to 0.4 ns between placements of release
-1.0's netlist).
-
+metal-only change and takes a new placement, which moves the clock tree.

@@ -15,19 +15,3 @@ sulafat_trk,setup_slack_ns,0.431717
 sulafat_trk,synth_cells,45846
 sulafat_trk,timed_endpoints,41152
 sulafat_trk,wire_length_um,3.14579e+06
-sulafat_trk_settings_changed,bench_block_interval_cycles,64
-sulafat_trk_settings_changed,bench_block_latency_cycles,151
-sulafat_trk_settings_changed,cell_area_um2,657203
-sulafat_trk_settings_changed,core_area_um2,4.09435e+06
-sulafat_trk_settings_changed,die_area_um2,4.18437e+06
-sulafat_trk_settings_changed,die_aspect,1.49363
-sulafat_trk_settings_changed,excepted_endpoints,8484
-sulafat_trk_settings_changed,exceptions,8
-sulafat_trk_settings_changed,hold_slack_ns,0.033975
-sulafat_trk_settings_changed,max_delays_ns,13.333
-sulafat_trk_settings_changed,period_ns,13.333
-sulafat_trk_settings_changed,power_mw,83.5963
-sulafat_trk_settings_changed,setup_slack_ns,0.431649
-sulafat_trk_settings_changed,synth_cells,46099
-sulafat_trk_settings_changed,timed_endpoints,41158
-sulafat_trk_settings_changed,wire_length_um,3.14639e+06
