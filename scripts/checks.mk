@@ -229,4 +229,49 @@ port-figures:
 	    > $(CHECKS_BUILD)/port_figures.txt
 	@echo "port-figures: $(CHECKS_BUILD)/port_figures.txt"
 
+# Workload power at the limits' corner by group and by unit, and clock-gating coverage. The activity is
+# the one that sign-off's gate-level workload run leaves, and the SRAMs count at the limits' fixed figures.
+POWER_LIMITS   ?= signoff/sulafat_trk.limits.toml
+POWER_CORNER    = $(shell sed -n 's/^corner *= *"\(.*\)"/\1/p' $(POWER_LIMITS))
+POWER_LOAD_PF   = $(shell awk '/^load_ff *=/ { print $$3 / 1000; exit }' $(POWER_LIMITS))
+POWER_ODB      ?= $(CHECK_ODB)
+POWER_SPEF     ?= $(SIGNOFF_OUT)/parasitics/$(POWER_CORNER).spef
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_LIBS     ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(POWER_CORNER).lib $(SRAM_LIBS)
+POWER_RUN      ?= local
+POWER_DUMPS    ?= $(CHECKS_BUILD)/power_groups
+POWER_TABLE    ?= $(CHECKS_BUILD)/power_groups.txt
+POWER_TEST      = $(CHECKS_BUILD)/power_groups_test
+
+.PHONY: power-groups power-groups-test
+
+power-groups:
+	@test -n "$(POWER_CORNER)" || { echo "power-groups: no power corner in $(POWER_LIMITS)"; exit 1; }
+	@for input in $(POWER_ODB) $(POWER_SPEF) $(POWER_ACTIVITY) $(POWER_LIBS); do \
+	    test -f $$input || { echo "power-groups: $$input is missing"; exit 1; }; \
+	done
+	@rm -rf $(POWER_DUMPS) $(POWER_TABLE)
+	@mkdir -p $(POWER_DUMPS)
+	@timeout 1800 env POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	    POWER_LIBS="$(POWER_LIBS)" POWER_LOAD_PF=$(POWER_LOAD_PF) POWER_OUT=$(POWER_DUMPS) \
+	    $(CHECK_PNR) scripts/power_groups.tcl > $(POWER_DUMPS)/power.log 2>&1 \
+	    || { tail -5 $(POWER_DUMPS)/power.log; exit 1; }
+	@grep -q '^power groups done' $(POWER_DUMPS)/power.log || { tail -5 $(POWER_DUMPS)/power.log; exit 1; }
+	$(PYTHON) scripts/power_groups.py --dumps $(POWER_DUMPS) --limits $(POWER_LIMITS) --run $(POWER_RUN) \
+	    --out $(POWER_TABLE)
+
+# It must fail without an extraction, and with half of the activity file, and the table must fail with the
+# registers taken for logic or with the 200 largest logic cells lost from the sum.
+power-groups-test: power-groups
+	@rm -rf $(POWER_TEST)
+	@mkdir -p $(POWER_TEST)
+	! $(MAKE) --no-print-directory power-groups POWER_SPEF=$(POWER_TEST)/none.spef POWER_DUMPS=$(POWER_TEST)/none \
+	    POWER_TABLE=$(POWER_TEST)/none.txt > $(POWER_TEST)/none.log 2>&1
+	grep -q "none.spef is missing" $(POWER_TEST)/none.log
+	head -n $$(( $$(wc -l < $(POWER_ACTIVITY)) / 2 )) $(POWER_ACTIVITY) > $(POWER_TEST)/half_activity.tcl
+	! $(MAKE) --no-print-directory power-groups POWER_ACTIVITY=$(POWER_TEST)/half_activity.tcl \
+	    POWER_DUMPS=$(POWER_TEST)/half POWER_TABLE=$(POWER_TEST)/half.txt > $(POWER_TEST)/half.log 2>&1
+	grep "pins have no workload activity" $(POWER_TEST)/half.log
+	$(PYTHON) scripts/power_groups.py --self-test --dumps $(POWER_DUMPS) --limits $(POWER_LIMITS)
+
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
