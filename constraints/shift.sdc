@@ -4,8 +4,9 @@
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name obs_clk -period 50.0 [get_ports obs_clk]
 
-# Scan and test on
-set_case_analysis 1 [get_ports scan_en]
+# Test mode on
+# scan_en is left free and timed as a port below, so that its change reaches the scan-enable and
+# clock-gate test pins under a check. Only test_mode stays constant.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
@@ -27,3 +28,9 @@ set_input_delay {*}$observable_side -max 20.0 $observable_inputs
 set_input_delay {*}$observable_side -min 0.0 $observable_inputs
 set_output_delay {*}$observable_side -max 20.0 $observable_outputs
 set_output_delay {*}$observable_side -min 0.0 $observable_outputs
+
+# scan_en, against each clock whose registers it reaches
+set_input_delay {*}$core_side -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
+set_input_delay {*}$observable_side -max 20.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$observable_side -min 0.0 -add_delay [get_ports scan_en]

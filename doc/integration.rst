@@ -80,7 +80,11 @@ at the position to bit 9 at the range end, one bit each pitch.
    :end-before: .. supply pins
 
 core_clk and obs_clk are placed by hand at the middle of their edges. The
-others are placed by the flow and will move with the next layout.
+others are placed by the flow and will move with the next layout. From the
+next layout on, the scan outputs are placed by hand as well, each on the
+south edge below the last flip-flop of its chain, where r23 has all eight
+together near the middle of the edge. In trial run r25-T1 they stand at
+x = 209 to 2,426 um.
 
 Power
 -----
@@ -176,7 +180,8 @@ Port timing
      - the mean arrival of obs_clk at the block's port registers
    * - scan and test pins, shift mode
      - 20 ns in and out
-     - the mean arrival of the chain's clock
+     - the mean arrival of the chain's clock, and for ``scan_en`` of each
+       clock
    * - scan pins, functional mode
      - 5.333 ns (core_clk), 8.0 ns (obs_clk)
      - as in shift mode, at 40% of the functional period
@@ -387,114 +392,137 @@ within 3 ps.
 scan_en timing
 --------------
 
-Both modes hold ``scan_en`` constant by case analysis, so sign-off times it
-in neither. Its buffer tree, six levels from the south pin with the repair's
-slew buffers on the long nets, drives the SCE pin of every scan flip-flop and
-the test enable (SCE) of every clock gate (``sdlclkp``). We timed it on the
-database of run r23 with the case analysis lifted and an input delay of 0 ns
-against the clock edge at the clock pin, core_clk's for its own pins and
-obs_clk's for the FIFO's read side. The 5% OCV derates are kept and the clock
-uncertainty is left out, so the figures are the tester's own. Each arrival is
-compared with the clock at the same pin's flip-flop or clock gate, at the same
-corner and with that pin's setup or hold time.
+``scan_en`` drives the SCE pin of every scan flip-flop and the test enable
+(SCE) of every clock gate (``sdlclkp``). Its tree starts at the south pin with
+a delay cell (``scan_en_delay``, a ``dlygate4sd3_1``), followed by six levels
+of buffers from a ``buf_16`` root down to ``buf_4`` leaves, with the repair's
+slew buffers on the long nets.
 
-.. list-table:: scan_en against the clock at its pins, setup at ss_100C_1v60 (run r23, ns)
+The functional mode holds ``scan_en`` at 0. The shift mode times it as a port,
+like the other test pins: it may change up to 20 ns after a clock edge and at
+the earliest right at it, counted from the mean arrival of the clock at its
+registers. It is timed against core_clk and against obs_clk, since it reaches
+registers of both. The figures below come from trial run r25-T1, a layout of
+this flow that precedes the next release, and will be replaced by that
+release's own.
+
+.. list-table:: scan_en in the shift mode, sign-off slack (trial run r25-T1, ns)
    :header-rows: 1
-   :widths: 17 8 10 27 10 9 9 10
+   :widths: 20 9 12 12 47
 
    * - pins
      - count
-     - latest scan_en
+     - setup at ss
+     - hold at ff
+     - worst hold pin
+   * - core_clk flip-flops
+     - 7,784
+     - +21.946
+     - +0.692
+     - ``u_spectral.u_ram_even.rdata_b[25]``
+   * - core_clk clock gates
+     - 12
+     - +19.808
+     - +1.664
+     - ``u_window.u_clock_gate.u_icg``
+   * - obs_clk flip-flops
+     - 237
+     - +21.135
+     - +1.540
+     - ``u_fifo.u_read.entry_data[3][4]``
+
+Because these budgets count from the mean clock arrival, they do not describe
+a tester that changes ``scan_en`` at the clock edge at the block's pin. For
+that case ``make port-figures`` times ``scan_en`` from the clock edge at the
+clock pin (input delay 0), with the 5% OCV derates and without the clock
+uncertainty, and compares each arrival with the clock at the same pin's
+flip-flop or clock gate, at the same corner and with that pin's setup or hold
+time. The check fails when the hold margin at ff is below 0.05 ns at any
+pin. The hold margin is the earliest arrival of ``scan_en`` at the SCE pin,
+less the latest arrival of the clock at the same cell's clock pin, less the
+cell's hold time. Release 1.1's tree, which started at its root buffer, kept
+only 0.042 ns (run r23), and the check fails on release 1.2's layout and
+extraction with that figure (run r24). The delay cell at the root of the tree
+was added for this.
+
+.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (trial run r25-T1, ns)
+   :header-rows: 1
+   :widths: 17 8 29 10 9 9 10
+
+   * - pins
+     - count
      - worst pin
      - scan_en there
      - clock there
      - setup time
      - settle before the edge
    * - core_clk flip-flops
-     - 7,783
-     - 7.059
+     - 7,784
      - ``u_input.ready_q``
-     - 7.059
-     - 2.463
-     - 0.543
-     - 5.139
+     - 6.782
+     - 2.648
+     - 0.550
+     - 4.684
    * - core_clk clock gates
-     - 11
-     - 8.674
-     - ``u_window.u_clock_gate.u_icg``
-     - 8.674
-     - 0.995
-     - 0.286
-     - 7.965
+     - 12
+     - ``u_lanes.g_lane[2].u_lane.u_clock_gate.u_icg``
+     - 8.076
+     - 1.569
+     - 0.314
+     - 6.821
    * - obs_clk flip-flops
      - 237
-     - 5.579
-     - ``u_fifo.u_read.entry_data[0][26]``
-     - 5.579
-     - 0.881
-     - 0.326
-     - 5.025
+     - ``u_obs_reset_sync.stage2``
+     - 5.815
+     - 0.865
+     - 0.543
+     - 5.494
 
-.. list-table:: scan_en against the clock at its pins, hold at ff_n40C_1v95 (run r23, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (trial run r25-T1, ns)
    :header-rows: 1
-   :widths: 17 8 10 27 10 9 9 10
+   :widths: 17 8 29 10 9 9 10
 
    * - pins
      - count
-     - earliest scan_en
      - worst pin
      - scan_en there
      - clock there
      - hold time
-     - hold after the edge
+     - hold margin
    * - core_clk flip-flops
-     - 7,783
-     - 0.999
-     - ``u_fft.u_multiply1.re_sin_high[9]``
-     - 0.999
-     - 1.051
-     - -0.095
-     - -0.042
+     - 7,784
+     - ``u_spectral.u_ram_even.rdata_b[25]``
+     - 1.438
+     - 1.131
+     - -0.091
+     - +0.398
    * - core_clk clock gates
-     - 11
-     - 1.983
-     - ``u_assoc.u_clock_gate.u_icg``
-     - 1.983
-     - 0.585
-     - -0.107
-     - -1.505
+     - 12
+     - ``u_window.u_clock_gate.u_icg``
+     - 1.912
+     - 0.641
+     - -0.100
+     - +1.371
    * - obs_clk flip-flops
      - 237
-     - 1.376
-     - ``u_fifo.u_read.entry_data[3][14]``
-     - 1.380
-     - 0.388
+     - ``u_fifo.u_read.entry_data[3][4]``
+     - 1.528
+     - 0.379
      - -0.098
-     - -1.091
+     - +1.247
 
-In release 1.2 (run r24, ``make eco-port-figures``) the flag register adds
-one core_clk flip-flop to ``scan_en``'s loads (7,784). Its worst pins and every
-other figure of both tables are the same, and the residual inputs' figures
-above move by 1 ps at most.
+So ``scan_en`` must settle 6.821 ns before the core_clk edge at the core_clk
+pin, and 5.494 ns before the obs_clk edge at the obs_clk pin. It may change
+at the edge itself, and then reaches every pin at least 0.398 ns after that
+pin's own edge at ff. A capture at the functional period is not timed in either
+mode: the functional mode holds ``scan_en`` at 0, and the shift mode runs both
+clocks at 50 ns. At the functional core_clk period of 13.333 ns the figures
+above leave ``scan_en`` 6.512 ns after an edge to change, and the chip's test
+logic has to be timed to them by hand.
 
-Before a clock edge, ``scan_en`` must settle at least 7.965 ns ahead of the
-core_clk edge at the core_clk pin, so that every pin sees it in time at ss.
-The window unit's clock gate sets this figure, because its enable runs on from
-a leaf of the tree through 15 more cells and its clock arrives early
-(0.995 ns). On obs_clk it must settle 5.025 ns ahead. In shift at 20 MHz that
-leaves most of the 50 ns period, but a capture at the functional core_clk
-period leaves ``scan_en`` only 5.37 ns after the previous edge to change.
-
-At ff the tree delays the change past every pin's own edge, but only by
-0.042 ns at ``u_fft.u_multiply1.re_sin_high[9]``, 8 ps short of the
-constraints' 0.05 ns hold uncertainty. The tester must therefore not change
-``scan_en`` before the clock edge of the change, and should hold the old value
-a little after that edge, for at least the 0.05 ns uncertainty plus its own
-skew. The scan ports' 0 ns minimum input delay does not cover this.
-``scan_en`` has no input delay in either mode, so no sign-off check sees the
-margin, and a change of its tree or of the clock trees can remove it unseen.
-The chip's test logic has to be timed to these figures, which
-``make port-figures`` measures again on each layout.
+The hand-off's Liberty views model the functional mode only, so they give no
+arc for ``scan_en``. The chip times it from the figures here, or on the
+netlist with the shift mode's stand-alone SDC.
 
 Timing model
 ------------

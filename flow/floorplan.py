@@ -46,6 +46,8 @@ WEST_PORTS = ["core_rst_n", "res_valid", "res_ready", "res_i[*]", "res_q[*]", "r
               "res_first", "res_last", "res_packet"]
 EAST_PORTS = ["obs_rst_n", "obs_valid", "obs_data[*]", "obs_last", "obs_ready"]
 SOUTH_PORTS = ["scan_en", "test_mode", "scan_in[*]", "scan_out[*]"]
+# The scan outputs are placed by hand below their chains' ends, the other south pins by the flow.
+FLOW_SOUTH_PORTS = ["scan_en", "test_mode", "scan_in[*]"]
 
 
 def lef_sizes(paths):
@@ -226,7 +228,23 @@ def pins_tcl(floorplan):
     lines.append(f"set_io_pin_constraint -pin_names {{{' '.join(EAST_PORTS)}}} -region right:{band[1]:.1f}-{band[3]:.1f}")
     lines.append("")
     lines.append("# Test pins on the south edge")
-    lines.append(f"set_io_pin_constraint -pin_names {{{' '.join(SOUTH_PORTS)}}} -region bottom:{core[0]:.1f}-{core[2]:.1f}")
+    lines.append(f"set_io_pin_constraint -pin_names {{{' '.join(FLOW_SOUTH_PORTS)}}} -region bottom:{core[0]:.1f}-{core[2]:.1f}")
+    lines.append("")
+    lines.append("# Each scan output below its chain's last flip-flop, found through the output buffer that the")
+    lines.append("# stitch step puts between them. The pin then draws that buffer to the chain's end.")
+    lines += [
+        "set block [ord::get_db_block]",
+        "set microns [expr {double([$block getDbUnitsPerMicron])}]",
+        "foreach bterm [$block getBTerms] {",
+        "    if {![string match {scan_out*} [$bterm getName]]} continue",
+        "    set buffer [[[$bterm getNet] getFirstOutput] getInst]",
+        "    set last [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]",
+        "    set box [$last getBBox]",
+        "    set x [expr {([$box xMin] + [$box xMax]) / 2 / $microns}]",
+        f"    set x [expr {{min(max($x, {core[0]:.1f}), {core[2]:.1f})}}]",
+        f"    place_pin -pin_name [$bterm getName] -layer {layers['south']} -location [list $x {die[1]}] -force_to_die_boundary",
+        "}",
+    ]
     return "\n".join(lines) + "\n"
 
 

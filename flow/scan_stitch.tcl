@@ -64,6 +64,40 @@ foreach inst [$block getInsts] {
     dict lappend by_clock $clock $inst
 }
 
+# Synchronizers
+# A synchronizer's first stage is stitched right ahead of its own next stage, so that with scan_en
+# free its Q still feeds that one flip-flop alone, and a chain never ends on it. Each first stage
+# rides along with its next stage through the ordering below.
+proc next_stage {flop} {
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} { return [$iterm getInst] }
+    }
+    error "scan: [$flop getName] drives no flip-flop"
+}
+
+set ahead [dict create]
+set leading {}
+foreach flop [concat [dict get $by_clock core_clk] [dict get $by_clock obs_clk]] {
+    if {![string match *.stage1* [$flop getName]]} continue
+    dict lappend ahead [next_stage $flop] $flop
+    lappend leading $flop
+}
+foreach clock {core_clk obs_clk} {
+    dict set by_clock $clock [lmap flop [dict get $by_clock $clock] {
+        if {$flop in $leading} continue
+        set flop
+    }]
+}
+
+proc with_leading {order ahead} {
+    set chain {}
+    foreach flop $order {
+        if {[dict exists $ahead $flop]} { lappend chain {*}[dict get $ahead $flop] }
+        lappend chain $flop
+    }
+    return $chain
+}
+
 # Chains 0 to 6 share the core_clk flip-flops in strips from west to east; chain 7 takes obs_clk.
 set chains {}
 set core_flops [lsort -integer -index 1 [lmap flop [dict get $by_clock core_clk] { list $flop {*}[centre $flop] }]]
@@ -71,16 +105,31 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains core_clk [serpentine [lmap item [lrange $core_flops $first $last] { lindex $item 0 }] $column_width]
+    set order [serpentine [lmap item [lrange $core_flops $first $last] { lindex $item 0 }] $column_width]
+    lappend chains core_clk [with_leading $order $ahead]
 }
-lappend chains obs_clk [serpentine [dict get $by_clock obs_clk] $column_width]
+lappend chains obs_clk [with_leading [serpentine [dict get $by_clock obs_clk] $column_width] $ahead]
 
-# A chain never ends on a synchronizer's first stage, which may be metastable when shifting starts.
+# The chain's end decides where its scan_out pin is placed next. A port register is drawn to its
+# port once the pins are placed, so the last flip-flop that is neither a port register nor in a
+# synchronizer is moved to the end instead.
+proc port_register {flop} {
+    foreach pin {D Q} {
+        set net [[$flop findITerm $pin] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} { return 1 }
+    }
+    return 0
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set chain 0
 foreach {clock flops} $chains {
     set end [expr {[llength $flops] - 1}]
-    while {$end > 0 && [string match *.stage1* [[lindex $flops $end] getName]]} { incr end -1 }
+    while {$end > 0} {
+        set flop [lindex $flops $end]
+        if {![port_register $flop] && ![dict exists $ahead $flop] && $flop ni $leading} break
+        incr end -1
+    }
     set flops [concat [lreplace $flops $end $end] [list [lindex $flops $end]]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -128,7 +177,7 @@ proc groups {loads fanout} {
     concat [groups [lrange $sorted 0 [expr {$half - 1}]] $fanout] [groups [lrange $sorted $half end] $fanout]
 }
 
-# scan_en is held constant in both modes, where repair neither sees its slew nor keeps its
+# The flow's constraints hold scan_en constant, where repair neither sees its slew nor keeps its
 # buffers, so the tree is marked dont_touch until the repair after global routing.
 set enable_net [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$enable_net getITerms] { list $iterm {*}[centre [$iterm getInst]] }]
@@ -166,7 +215,26 @@ while {[llength $loads] > 1 || $level == 0} {
     set loads $next
     incr level
 }
-$buffer setLocation $x [[$block getCoreArea] yMin]
+set south [[$block getCoreArea] yMin]
+$buffer setLocation $x $south
+
+# Delay at the root
+# A tester may change scan_en at the clock edge at the block's pin. At ff the tree alone reached a
+# scan-enable pin only 0.042 ns after that pin's own clock edge in run r23, and about 0.1 ns before
+# it in a later placement. A dlygate4sd3_1 (0.43 ns at ff, 1.2 ns at ss) ahead of the root covers
+# that spread with the 0.05 ns hold uncertainty and the flow's 0.15 ns hold margin. It keeps
+# dont_touch after the tree is freed, since repair would size it away.
+set delay_master [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set delay [odb::dbInst_create $block $delay_master scan_en_delay]
+set root_net [odb::dbNet_create $block scan_en_root]
+[$buffer findITerm A] disconnect
+[$buffer findITerm A] connect $root_net
+[$delay findITerm X] connect $root_net
+[$delay findITerm A] connect $enable_net
+$delay setLocation $x $south
+$delay setPlacementStatus PLACED
+lappend tree_cells $delay
+lappend tree_nets $root_net
 foreach cell $tree_cells { $cell setDoNotTouch 1 }
 foreach net $tree_nets { $net setDoNotTouch 1 }
 puts "scan: [expr {[llength $chains] / 2}] chains stitched, scan_en tree of $level levels"

@@ -28,7 +28,8 @@ ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHEC
 STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
 
-PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach
+PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach \
+                 port-figures
 
 .PHONY: project-checks layout-def rcx-extract stage-reports spare-drive $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
 
@@ -195,15 +196,16 @@ stage-margins-test:
 	$(PYTHON) scripts/stage_margins.py --self-test $(STAGE_CASE_ARGS)
 
 # Delay cells on the residual inputs and scan_en timing, at ff and then at ss, for the integration
-# notes. It is a figure report, not a check, and fails only when a session fails or a figure is missing.
-# The ss session reads the ff figures for its estimate of a larger minimum input delay.
+# notes. The ss session reads the ff figures for its estimate of a larger minimum input delay. The
+# target fails when a session fails or a figure is missing, and where scan_en, changing at the clock
+# edge at the clock pin, is held less than 0.05 ns past the clock edge at a scan-enable pin at ff.
 PORT_FIGURES      = $(CHECKS_BUILD)/port_figures
 PORT_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
 PORT_CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PORT_SRAM_LIBS   ?= $(SRAM_LIBS)
 PORT_HOLD_MARGIN  = $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
-
-.PHONY: port-figures
+PORT_SESSION      = timeout 1800 env PORT_DESIGN=$(CHECK_ODB) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+                    MODE_SDC=constraints/func.sdc HOLD_MARGIN=$(PORT_HOLD_MARGIN)
 
 port-figures:
 	@test -f $(CHECK_ODB) || { echo "port-figures: $(CHECK_ODB) is missing"; exit 1; }
@@ -212,10 +214,10 @@ port-figures:
 	@for corner in ff_n40C_1v95 ss_100C_1v60; do \
 	    case $$corner in ss_*) role=slow ;; ff_*) role=fast ;; esac; \
 	    log=$(PORT_FIGURES)/$$corner.log; \
-	    timeout 1800 env PORT_DESIGN=$(CHECK_ODB) CORNER=$$corner SIGNOFF_ROLE=$$role MODE_SDC=constraints/func.sdc \
+	    $(PORT_SESSION) CORNER=$$corner SIGNOFF_ROLE=$$role \
 	        LIB_FILES="$(PORT_CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(PORT_SRAM_LIBS)" \
 	        SPEF=$(PORT_SPEF_DIR)/$$corner.spef FAST_FIGURES=$(PORT_FIGURES)/ff_n40C_1v95.log \
-	        HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(CHECK_PNR) scripts/port_figures.tcl > $$log 2>&1 \
+	        $(CHECK_PNR) scripts/port_figures.tcl > $$log 2>&1 \
 	        || { tail -5 $$log; exit 1; }; \
 	    inputs=$$(awk '$$1 == "table" && $$2 ~ /^res_/ { print $$2 }' $$log | sort -u | wc -l); \
 	    scan_rows=$$(grep -c '^table \(core\|obs\)_clk ' $$log); \
@@ -228,6 +230,20 @@ port-figures:
 	@sed -n 's/^table *//p' $(PORT_FIGURES)/ff_n40C_1v95.log $(PORT_FIGURES)/ss_100C_1v60.log \
 	    > $(CHECKS_BUILD)/port_figures.txt
 	@echo "port-figures: $(CHECKS_BUILD)/port_figures.txt"
+	@grep '^scan_en hold ' $(PORT_FIGURES)/ff_n40C_1v95.log || { echo "port-figures: no scan_en hold figure"; exit 1; }
+	@grep -q '^scan_en hold pass' $(PORT_FIGURES)/ff_n40C_1v95.log
+
+# It must fail when scan_en changes 1 ns before the clock edge at the clock pin.
+port-figures-test:
+	@test -f $(CHECK_ODB) || { echo "port-figures-test: $(CHECK_ODB) is missing"; exit 1; }
+	@mkdir -p $(PORT_FIGURES)_test
+	@log=$(PORT_FIGURES)_test/ff_n40C_1v95.log; rm -f $$log; \
+	$(PORT_SESSION) CORNER=ff_n40C_1v95 SIGNOFF_ROLE=fast SCAN_EN_LEAD=1.0 \
+	    LIB_FILES="$(PORT_CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(PORT_SRAM_LIBS)" \
+	    SPEF=$(PORT_SPEF_DIR)/ff_n40C_1v95.spef $(CHECK_PNR) scripts/port_figures.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	grep '^scan_en hold ' $$log || { echo "port-figures-test: no scan_en hold figure"; exit 1; }; \
+	grep -q '^scan_en hold fail' $$log && echo "port-figures-test: failed as it must"
 
 # Workload power at the limits' corner by group and by unit, and clock-gating coverage. The activity is
 # the one that sign-off's gate-level workload run leaves, and the SRAMs count at the limits' fixed figures.

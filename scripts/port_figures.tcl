@@ -4,7 +4,8 @@
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-if {[file extension $::env(PORT_DESIGN)] eq ".odb"} {
+set design_kind [file extension $::env(PORT_DESIGN)]
+if {$design_kind eq ".odb"} {
     read_db $::env(PORT_DESIGN)
 } else {
     if {[info exists ::env(LEF_FILES)]} {
@@ -12,8 +13,12 @@ if {[file extension $::env(PORT_DESIGN)] eq ".odb"} {
             read_lef $lef
         }
     }
-    read_verilog $::env(PORT_DESIGN)
-    link_design sulafat_trk
+    if {$design_kind eq ".def"} {
+        read_def $::env(PORT_DESIGN)
+    } else {
+        read_verilog $::env(PORT_DESIGN)
+        link_design sulafat_trk
+    }
 }
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -146,15 +151,18 @@ if {$slow} {
 # scan_en with its case analysis lifted, from the clock edge at the clock pin, against the clock at each
 # scan flip-flop (SCE) and clock gate (sdlclkp SCE). The uncertainty is left out, so the figures are
 # the tester's own.
+# SCAN_EN_LEAD moves the change ahead of the edge, for the check's own test.
 unset_case_analysis [get_ports scan_en]
 set_clock_uncertainty 0 [all_clocks]
 set scan_enables [get_pins */SCE]
 set edge [expr {$slow ? "latest" : "earliest"}]
 set need [expr {$slow ? "settle" : "held"}]
+set lead [expr {[info exists ::env(SCAN_EN_LEAD)] ? $::env(SCAN_EN_LEAD) : 0.0}]
+set least_held ""
 puts "table scan_en at $corner, $check (ns)"
 puts "table [format {%-9s %-5s %6s %9s  %-44s %8s %8s %8s %9s} clock kind pins $edge {worst pin} arrival clock $check $need]"
 foreach clock {core_clk obs_clk} {
-    set_input_delay 0 -clock $clock [get_ports scan_en]
+    set_input_delay [expr {-$lead}] -clock $clock [get_ports scan_en]
 
     # Path figures first, since a pin query may search again and free the paths
     set ends {}
@@ -178,6 +186,9 @@ foreach clock {core_clk obs_clk} {
         } else {
             set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
             set requirement [expr {$clock_arrival + $margin - $data}]
+            if {$least_held eq "" || -$requirement < [lindex $least_held 0]} {
+                set least_held [list [expr {-$requirement}] $name]
+            }
         }
         if {![info exists extreme($kind)] || ($slow ? $arrival > $extreme($kind) : $arrival < $extreme($kind))} {
             set extreme($kind) $arrival
@@ -195,4 +206,12 @@ foreach clock {core_clk obs_clk} {
     }
 }
 puts "table"
+
+# Hold of scan_en at the fast corner: at every SCE pin, scan_en's earliest arrival less the clock's
+# latest arrival at the same cell's clock pin and less the cell's hold time must be 0.05 ns or more.
+if {!$slow} {
+    lassign $least_held held pin
+    set verdict [expr {$held >= 0.05 ? "pass" : "fail"}]
+    puts "scan_en hold $verdict: [format %+.3f $held] ns at $pin, at least +0.050 ns (change [format %.3f $lead] ns before the edge)"
+}
 puts "port figures done"

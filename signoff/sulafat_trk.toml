@@ -51,12 +51,12 @@ reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.u_write.write_gray", "u_fifo.u_read.read_gray"]
-reason = "FIFO Gray pointers, one two-stage synchronizer a bit"
+reason = "FIFO Gray pointers, one two-stage synchronizer a bit; on its scan chain each first stage stands right ahead of its own second stage, so that with scan_en free in shift it still feeds that flip-flop alone"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.u_write.write_up", "u_fifo.u_read.read_up", "u_fifo.u_read.read_held"]
-reason = "FIFO reset handshakes, each a level held until the other side answers"
+reason = "FIFO reset handshakes, each a level held until the other side answers; stitched like the Gray pointers' synchronizers"
 
 [[crossing]]
 scheme = "reset"
