@@ -1,23 +1,41 @@
-# Slew ECO on the routed layout, timed on extracted parasitics
+# Slew and hold ECO on the routed layout, timed on extracted parasitics
 # Antenna repair after detailed routing hangs gates with an open output on nets that the last
-# slew repair left close to the limit, so slew is repaired once more here, on OpenRCX parasitics
-# of the slow corner, and only the nets that changed are routed again.
-read_db $::env(ROUTED_ODB)
-foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
+# slew repair left close to the limit, so slew is repaired once more here, on OpenRCX parasitics,
+# then hold in both modes at the fast corner, and only the nets that changed are routed again.
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
 }
-read_sdc $::env(ECO_SDC)
+read_db $::env(ROUTED_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] stage_repair.tcl]
+journal_start eco $::env(ECO_DIR)/eco.repairs
 
-# Sign-off checks slew on every net in both modes, so the test pins' case analysis is lifted.
+# Extraction at the max rules for the slow scenes and the min rules for the fast ones, as sign-off
+proc extract {name} {
+    foreach rc {max min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $rc])
+        write_spef $::env(ECO_DIR)/$name.$rc.spef
+    }
+}
+
+proc read_extracted {name} {
+    foreach {scene rc} {slow max shift_slow max fast min shift_fast min} {
+        read_spef -corner $scene $::env(ECO_DIR)/$name.$rc.spef
+    }
+}
+
+extract before
+set ::clock_tree_built 1
+load_modes $::env(ECO_SDC) $::env(ECO_SHIFT_SDC) {read_extracted before}
+
+# Sign-off checks slew on every net in both modes, so the test pins' case analysis is lifted in the
+# functional mode while slew is repaired.
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(ECO_DIR)/before.spef
-read_spef $::env(ECO_DIR)/before.spef
 puts "ECO slew before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -42,8 +60,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair, then legalize the new and resized cells alone
+# Slew, then hold last, then legalize the new and resized cells alone
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+journal_step eco.slew
+set_case_analysis 0 $test_pins
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+journal_step eco.hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 foreach inst [$block getInsts] {
@@ -90,16 +112,6 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -verbose 1
 check_antennas
-
-# Slew after the ECO, on a new extraction
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(ECO_DIR)/after.spef
-read_spef $::env(ECO_DIR)/after.spef
-puts "ECO slew after"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set_case_analysis 0 $test_pins
-report_worst_slack -max
-report_worst_slack -min
 
 # Antennas as sign-off judges them
 # The router's checker credits a net's driver also where only a higher metal joins it to the wire at
@@ -149,6 +161,23 @@ for {set round 1} {1} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_DIR)/antenna_route_drc.rpt -bottom_routing_layer met1 \
         -top_routing_layer met4 -verbose 1
+}
+
+# Slew and hold after the ECO, on a new extraction of the final wires
+extract after
+read_extracted after
+unset_case_analysis $test_pins
+puts "ECO slew after"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 $test_pins
+check_hold eco
+report_hold_steps 5
+foreach mode {func shift} {
+    foreach scene [get_scenes -modes $mode] {
+        puts [format "ECO %s %s setup %+.3f hold %+.3f" $mode [get_name $scene] \
+            [get_property [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0] slack] \
+            [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0] slack]]
+    }
 }
 
 write_db $::env(ECO_ODB)

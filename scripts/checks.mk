@@ -165,12 +165,13 @@ spare-drive:
 	grep -q "^spare drive done" $(SPARE_DRIVE)/spare_drive.log
 	grep -E "^(spare drive|drive) " $(SPARE_DRIVE)/spare_drive.log
 
-# Setup slack of each stage of the last run, at the slow corner in functional mode
-STAGE_LIBS   = $(SLOW_LIB) $(SRAM_LIBS)
-STAGE_TIMING = env LIB_FILES="$(STAGE_LIBS)" LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl MODE_SDC=$(BUILD)/flow.sdc \
+# Setup slack of each stage of the last run at the slow corner in functional mode, and the worst setup and
+# hold of both modes; the routed layout on the extraction of the checks
+STAGE_TIMING = env SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIB_FILES="$(FAST_LIB) $(SRAM_LIBS)" \
+               LAYER_PARASITICS_FILE=$(SETUP)/rc/max.tcl MODE_SDC=$(BUILD)/flow.sdc SHIFT_SDC=$(BUILD)/shift.sdc \
                $(CHECK_PNR) flow/stage_timing.tcl
 
-stage-reports:
+stage-reports: rcx-extract
 	mkdir -p $(STAGE_REPORTS)
 	$(PYTHON) tools/synth_stage.py --log $(SYNTH_DIR)/synth.log \
 	    --margin $$(sed -n 's/^MARGIN_SYNTHESIS = //p' $(SETUP)/margins.mk) > $(STAGE_REPORTS)/stage_synthesis.log
@@ -182,6 +183,8 @@ stage-reports:
 	    > $(STAGE_REPORTS)/stage_clock_tree.log 2>&1
 	env STAGE=global_route STAGE_ODB=$(GRT_ODB) STAGE_GUIDES=$(GRT_GUIDES) $(STAGE_TIMING) \
 	    > $(STAGE_REPORTS)/stage_global_route.log 2>&1
+	env STAGE=routed STAGE_ODB=$(CHECK_ODB) STAGE_SPEF_MAX=$(RCX_DIR)/max.spef STAGE_SPEF_MIN=$(RCX_DIR)/min.spef \
+	    $(STAGE_TIMING) > $(STAGE_REPORTS)/stage_routed.log 2>&1
 
 # Stage margins of the last run, written to runs/
 stage-margins: stage-reports

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stage margins on this block: each stage met its margin and the next stage stayed positive."""
+"""Stage margins on this block: each stage met its margin and the next stage stayed positive, in both modes, and
+hold at the fast corner was met from placement on."""
 
 import argparse
 import json
@@ -12,6 +13,9 @@ STAGES = ["synthesis", "floorplan", "placement", "clock_tree", "global_route", "
 TITLES = {"synthesis": "synthesis", "floorplan": "floorplan", "placement": "placement",
           "clock_tree": "clock tree", "global_route": "global route", "routed": "routed, extracted"}
 GROUPS = ["core_clk registers", "core_clk ports", "obs_clk registers", "obs_clk ports"]
+MODES = ["func", "shift"]
+# Hold is repaired from placement on; the floorplan has neither wires nor repair.
+HOLD_STAGES = ["placement", "clock_tree", "global_route", "routed"]
 
 
 def shown(path):
@@ -42,6 +46,16 @@ def stage_report(path, stage):
     return figures
 
 
+def mode_report(path, stage):
+    """Lines such as 'stage placement shift setup 6.302 hold 0.153', one for each mode."""
+    figures = {mode: (float(setup), float(hold)) for mode, setup, hold in
+               re.findall(rf"^stage {stage} (\w+) setup (-?[\d.]+) hold (-?[\d.]+)$", Path(path).read_text(), re.M)}
+    missing = [mode for mode in MODES if mode not in figures]
+    if missing:
+        sys.exit(f"stage_margins: no {' or '.join(missing)} setup and hold line in {path}")
+    return figures
+
+
 def routed(path):
     data = json.loads(Path(path).read_text())
     figures = {group: data["worst_extracted"][group] for group in GROUPS if group in data.get("worst_extracted", {})}
@@ -65,28 +79,23 @@ def table(rows, stage_margins):
     return lines
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--margins", required=True, help="the set-up's margins.mk")
-    parser.add_argument("--reports", required=True, help="folder of stage_synthesis.log and the later stages")
-    parser.add_argument("--routed", help="extracted figures of the routed layout (JSON of the route correlation)")
-    parser.add_argument("--out", help="reStructuredText table to write")
-    parser.add_argument("--self-test", action="store_true",
-                        help="expect a failure when the clock tree's figures are taken 1 ns lower")
-    args = parser.parse_args()
+def mode_table(modes):
+    lines = [".. list-table:: Worst setup slack at ss_100C_1v60 and hold slack at ff_n40C_1v95 (ns), both modes",
+             "   :header-rows: 1", "",
+             "   * - Stage", "     - func setup", "     - func hold", "     - shift setup", "     - shift hold"]
+    for stage in STAGES:
+        lines.append(f"   * - {TITLES[stage]}")
+        for mode in MODES:
+            if stage in modes:
+                lines += [f"     - {modes[stage][mode][0]:+.3f}", f"     - {modes[stage][mode][1]:+.3f}"]
+            else:
+                lines += ["     - not measured", "     - not measured"]
+    return lines
 
-    stage_margins = margins(args.margins)
-    figures = {}
-    for stage in STAGES[:-1]:
-        path = Path(args.reports) / f"stage_{stage}.log"
-        if not path.exists():
-            sys.exit(f"stage_margins: {path} is missing")
-        figures[stage] = stage_report(path, stage)
-    if args.routed and Path(args.routed).exists():
-        figures["routed"] = routed(args.routed)
-    if args.self_test:
-        figures["clock_tree"] = {group: value - 1.0 for group, value in figures["clock_tree"].items()}
 
+def judge(figures, modes, stage_margins):
+    """The table rows and the failures: the functional groups and the shift mode's setup against each margin
+    and the next stage, and hold at ff in both modes from placement on."""
     worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
 
     # Largest drop of any path group from the stage to the next, which the margins are chosen from
@@ -117,16 +126,66 @@ def main():
                                 f"{TITLES[following]}")
         rows.append((stage, figures[stage], worst[stage], loss[stage], "yes" if met else "no", positive))
 
+    for stage in STAGES:
+        if stage not in modes:
+            continue
+        setup = modes[stage]["shift"][0]
+        if stage in stage_margins and setup < stage_margins[stage]:
+            failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns against a margin of "
+                            f"{stage_margins[stage]:.2f} ns")
+        if stage not in stage_margins and setup < 0:
+            failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns")
+        for mode in MODES:
+            hold = modes[stage][mode][1]
+            if stage in HOLD_STAGES and hold < 0:
+                failures.append(f"{TITLES[stage]}: {mode} hold {hold:+.3f} ns at ff")
+    return rows, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--margins", required=True, help="the set-up's margins.mk")
+    parser.add_argument("--reports", required=True, help="folder of stage_synthesis.log and the later stages")
+    parser.add_argument("--routed", help="extracted figures of the routed layout (JSON of the route correlation)")
+    parser.add_argument("--out", help="reStructuredText table to write")
+    parser.add_argument("--self-test", action="store_true",
+                        help="expect a failure when the clock tree's figures are taken 1 ns lower, and when the "
+                             "shift mode's hold at global route is taken under 0")
+    args = parser.parse_args()
+
+    stage_margins = margins(args.margins)
+    figures, modes = {}, {}
+    for stage in STAGES:
+        path = Path(args.reports) / f"stage_{stage}.log"
+        if not path.exists():
+            sys.exit(f"stage_margins: {path} is missing")
+        figures[stage] = stage_report(path, stage)
+        if stage != "synthesis":
+            modes[stage] = mode_report(path, stage)
+    # The routed groups come from the route correlation where it ran, on the same extraction.
+    if args.routed and Path(args.routed).exists():
+        figures["routed"] = routed(args.routed)
+
+    # Each broken copy must fail: the clock tree 1 ns lower, and the shift mode's hold at global route
+    # 0.01 ns under 0.
+    if args.self_test:
+        broken_tree = {**figures, "clock_tree": {group: value - 1.0 for group, value in figures["clock_tree"].items()}}
+        broken_hold = {**modes, "global_route": {**modes["global_route"],
+                                                 "shift": (modes["global_route"]["shift"][0], -0.01)}}
+        for name, case in (("clock tree 1 ns lower", judge(broken_tree, modes, stage_margins)),
+                           ("shift hold at global route -0.010 ns", judge(figures, broken_hold, stage_margins))):
+            if not case[1]:
+                sys.exit(f"stage_margins: self-test passed a copy with the {name}")
+            print(f"stage_margins: self-test failed as it must, {name}: {case[1][0]}")
+        return 0
+
+    rows, failures = judge(figures, modes, stage_margins)
     lines = table(rows, stage_margins)
     print("\n".join(lines))
+    print()
+    print("\n".join(mode_table(modes)))
     for failure in failures:
         print("FAIL", failure)
-
-    if args.self_test:
-        if not failures:
-            sys.exit("stage_margins: self-test passed a clock tree 1 ns worse")
-        print("stage_margins: self-test failed as it must")
-        return 0
 
     if args.out:
         document = [
@@ -137,6 +196,9 @@ def main():
             "stay positive. Slack is the worst of the groups that the stage reports, at",
             "ss_100C_1v60 in functional mode.", "",
             *lines, "",
+            "The shift mode's setup is held to the same margins. Hold at ff_n40C_1v95 must be met in both",
+            "modes from placement on, because every stage from placement on repairs it last.", "",
+            *mode_table(modes), "",
             "The sources of each row are these:", "",
             "- synthesis: the synthesis tool's estimate of the layout (wires, clock tree, buffers at the",
             "  ports), with the synthesis margin that it counts as setup uncertainty added back",
@@ -144,16 +206,18 @@ def main():
             "- placement: placement parasitics, ideal clocks",
             "- clock tree: placement parasitics, propagated clocks",
             "- global route: global-route parasitics, propagated clocks",
-            "- routed: OpenRCX parasitics of the finished layout, propagated clocks", "",
+            "- routed: OpenRCX parasitics of the finished layout, max rules at ss and min rules at ff,",
+            "  propagated clocks", "",
             "The reports read were these:", "",
-            *[f"- ``{shown(Path(args.reports) / f'stage_{stage}.log')}``" for stage in STAGES[:-1]],
+            *[f"- ``{shown(Path(args.reports) / f'stage_{stage}.log')}``" for stage in STAGES],
             *([f"- ``{shown(args.routed)}``"] if "routed" in figures else []), "",
         ]
         document += ["Result", "------", ""]
         if failures:
             document += ["The margins did not hold on every stage:", ""] + [f"- {failure}" for failure in failures]
         else:
-            document += ["Every stage met its margin and the next stage stayed positive."]
+            document += ["Every stage met its margin and the next stage stayed positive, in both modes, and hold at",
+                         "ff was met from placement on."]
         Path(args.out).write_text("\n".join(document) + "\n")
         print(f"stage_margins: wrote {args.out}")
 

@@ -1,0 +1,136 @@
+# Both modes, hold repair and the cell journal, for the stage hooks and the ECO stage
+
+# Repair steps in flow order; each stage's first step covers what the flow did before the hook
+set ::repair_steps {
+    placement.flow placement.setup placement.hold
+    clock_tree.flow clock_tree.setup clock_tree.hold
+    global_route.flow global_route.test_pins global_route.antennas global_route.setup global_route.hold
+    eco.flow eco.slew eco.hold
+}
+
+# Both modes in one session
+# The flow reads the functional constraints into the default mode, and the first mode named replaces that one
+# with its constraints, so the functional file is read again under its own name. The shift mode gets a scene at
+# each corner, on the same libraries. The parasitics script runs once every scene exists and before either
+# file is read, so that the port budgets of both modes count from the wired tree.
+proc load_modes {func_sdc shift_sdc parasitics} {
+    set_mode func
+    set_mode shift
+    foreach corner {slow fast} {
+        define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+    set_mode func
+    uplevel #0 $parasitics
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach mode {shift func} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+
+# Cell journal
+# Each step stamps the cells that it added or resized with its name and their master (odb properties, kept in
+# the stage databases) and lists them in the stage's journal. A cell's stamp names the last step that touched it.
+proc journal_start {stage file} {
+    set ::journal_file $file
+    close [open $file w]
+    journal_step $stage.flow
+}
+
+proc journal_step {step} {
+    if {$step ni $::repair_steps} { error "journal: $step is not a repair step" }
+    set block [ord::get_db_block]
+    set added 0
+    set resized 0
+    set changes {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set stamp [odb::dbStringProperty_find $inst repair_master]
+        if {$stamp eq "NULL"} {
+            odb::dbStringProperty_create $inst repair_master $master
+            odb::dbStringProperty_create $inst repair_step $step
+            lappend changes "$step added [$inst getName] $master"
+            incr added
+        } elseif {[$stamp getValue] ne $master} {
+            lappend changes "$step resized [$inst getName] [$stamp getValue] $master"
+            $stamp setValue $master
+            [odb::dbStringProperty_find $inst repair_step] setValue $step
+            incr resized
+        }
+    }
+    # The first stamp of a layout takes in every cell, which is not listed one by one.
+    set journal [open $::journal_file a]
+    if {$added == [llength [$block getInsts]]} {
+        puts $journal "$step stamped $added cells"
+    } elseif {[llength $changes]} {
+        puts $journal [join $changes "\n"]
+    }
+    close $journal
+    puts "repair step $step: $added cells added, $resized resized ($::journal_file)"
+}
+
+# Worst hold path of each mode at the fast corner
+proc hold_at_fast {} {
+    set worst {}
+    foreach scene {fast shift_fast} {
+        set path [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 1] 0]
+        if {$path eq ""} { error "no hold path timed in scene $scene" }
+        dict set worst $scene [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    return $worst
+}
+
+# Hold at the fast corner in both modes, after the stage's last repair
+# A miss stops the stage: the repair could not mend it, and a later stage would carry it on.
+proc check_hold {stage} {
+    set misses {}
+    dict for {scene worst} [hold_at_fast] {
+        lassign $worst slack from to
+        puts [format "hold %s %s %+.3f ns, %s to %s" $stage $scene $slack $from $to]
+        if {$slack < 0} { lappend misses [format "%s %+.3f ns (%s to %s)" $scene $slack $from $to] }
+    }
+    if {[llength $misses]} { error "hold misses at ff after the $stage repair: [join $misses {; }]" }
+}
+
+# Five worst hold paths at the fast corner, each with the last step that added or sized one of its cells
+proc report_hold_steps {count} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach scene {fast shift_fast} {
+        foreach path [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count $count \
+                          -endpoint_path_count 1] {
+            lappend rows [list [get_property $path slack] $scene $path]
+        }
+    }
+    set endpoints {}
+    set rank 0
+    foreach row [lsort -real -index 0 $rows] {
+        lassign $row slack scene path
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {$endpoint in $endpoints} continue
+        lappend endpoints $endpoint
+        set last -1
+        set touched ""
+        foreach point [get_property $path points] {
+            set name [get_full_name [[get_property $point pin] instance]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set stamp [odb::dbStringProperty_find $inst repair_step]
+            if {$stamp eq "NULL"} continue
+            set order [lsearch $::repair_steps [$stamp getValue]]
+            if {$order > $last} {
+                set last $order
+                set touched "$name ([[$inst getMaster] getName])"
+            }
+        }
+        set step [expr {$last < 0 ? "unstamped" : [lindex $::repair_steps $last]}]
+        puts [format "hold path %d: %+.3f ns at %s, %s to %s, last touched by %s at %s" [incr rank] $slack $scene \
+            [get_full_name [get_property $path startpoint]] $endpoint $step $touched]
+        if {$rank == $count} break
+    }
+}
