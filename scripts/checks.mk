@@ -84,6 +84,17 @@ scan-shift-test:
 	$(PYTHON) scripts/scan_shift.py --self-test --netlist $(CHECK_NETLIST) --threads $(CHECK_THREADS) \
 	    --build $(CHECKS_BUILD)/scan_shift_test
 
+# Synchronizer stages whose Q reaches anything but their own next stage, scan inputs included
+PROJECT_CHECKS += sync-stitch
+.PHONY: sync-stitch sync-stitch-test
+
+sync-stitch:
+	$(PYTHON) scripts/sync_stitch.py --netlist $(CHECK_NETLIST)
+
+# It must fail with another flip-flop's SCD on a first stage's Q, with no stage names, and with an assign.
+sync-stitch-test:
+	$(PYTHON) scripts/sync_stitch.py --self-test --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/sync_stitch_test
+
 # core_clk insertion delay at ss_100C_1v60, and the spread at the residual port's registers
 clock-insertion:
 	$(PYTHON) scripts/clock_checks.py insertion $(CLOCK_ARGS) --build $(CHECKS_BUILD)/clock
