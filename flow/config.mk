@@ -63,18 +63,20 @@ export CORNERS               = slow fast
 export HOLD_SLACK_MARGIN     = 0.15
 
 # Clock tree
-# The trunk is built of inverters, whose stage delay is about half a buffer's at the slow corner.
-# Only the strong sizes are offered: with the small ones as well, the builder padded the branches
-# with weak stages to a path ten levels deep behind the FFT's clock gate, and core_clk arrived up
-# to 2.99 ns after its pin. The builder's own rule for the upper levels (double spacing, standard
-# width) is kept, since a trunk of twice the width was 0.16 ns slower: its capacitance cost the
-# driving inverter more than the lower resistance saved. CTS_TOOL_ARGS comes from the make command
-# line with the tool's own options: a bound on skew, and the clock gates copied down to their
-# registers' clusters.
+# core_clk gets a trunk of its own ahead of the builder (flow/clock_trunk.tcl): an inverter at the
+# port and one at the middle of the sinks, which drives every clock gate and two taps (the ungated
+# sinks, and the residual-port registers). The hook adds the nets below the gates and taps to
+# CTS_ARGS as -clk_nets, so the builder works only there and every gate sits at the same level
+# whatever the placement. The builder balances each of those trees on its own, and the clock-tree
+# step pads the early ones (flow/clock_balance.tcl). obs_clk's tree is the builder's own.
+# The builder's trees are built of inverters, whose stage delay is about half a buffer's at the slow
+# corner. Only the strong sizes are offered: with the small ones as well, the builder padded the
+# branches with weak stages. CTS_TOOL_ARGS comes from the make command line with the tool's own
+# options, among them the bound on skew.
 CLOCK_INVERTERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
 CLOCK_BUFFERS   = sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS) $(CLOCK_BUFFERS)}
-export PRE_CTS_TCL           = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL           = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC              = $(FLOW_BUILD)/flow.sdc

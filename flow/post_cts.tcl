@@ -4,6 +4,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# core_clk trunk: pads ahead of the early gates and taps
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Clock-tree stage margin, both modes
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
