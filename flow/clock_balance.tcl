@@ -52,14 +52,14 @@ proc latest_arrival {pins} {
 
 # Gates and taps, each with the clock pins of its tree
 set heads {}
-foreach iterm [[$block findNet clock_trunk_middle] getITerms] {
+foreach iterm [[$block findNet clknet_trunk_middle] getITerms] {
     if {[$iterm isOutputSignal]} { continue }
     foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal]} { set tree [$output getNet] }
     }
     lappend heads [list $iterm [clock_sinks $tree] ""]
 }
-if {$heads eq ""} { error "clock pads: no gates or taps on clock_trunk_middle" }
+if {$heads eq ""} { error "clock pads: no gates or taps on clknet_trunk_middle" }
 
 set pad_index 0
 set done {}
@@ -93,7 +93,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
             set pad [insert_buffer -buffer_cell $pad_master -load_pins [get_pins $pin] \
                 -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-                -buffer_name clock_pad_$pad_index -net_name clock_pad_$pad_index]
+                -buffer_name clock_pad_$pad_index -net_name clknet_pad_$pad_index]
             lset heads $index 2 [$block findInst [get_full_name $pad]]
             incr pad_index
             incr padded

@@ -17,6 +17,7 @@ proc place_cell {master_name name location} {
     return $inst
 }
 
+# Nets take names of their own, since a net named like a cell breaks the netlist that sign-off reads.
 proc new_clock_net {name} {
     global block
     set net [odb::dbNet_create $block $name]
@@ -83,12 +84,12 @@ foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} { $iterm disconnect }
 }
 [$root findITerm A] connect $clock_net
-set root_net [new_clock_net clock_trunk_root]
+set root_net [new_clock_net clknet_trunk_root]
 [$root findITerm Y] connect $root_net
 
 set middle [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_middle $middle_place]
 [$middle findITerm A] connect $root_net
-set middle_net [new_clock_net clock_trunk_middle]
+set middle_net [new_clock_net clknet_trunk_middle]
 [$middle findITerm Y] connect $middle_net
 
 # Gates and taps on the middle net
@@ -103,10 +104,10 @@ foreach gate $gates {
 foreach name {clock_tap_ungated clock_tap_residual} sinks [list $ungated $residual] {
     set tap [place_cell sky130_fd_sc_hd__clkbuf_16 $name $middle_place]
     [$tap findITerm A] connect $middle_net
-    set net [new_clock_net $name]
+    set net [new_clock_net [string map {clock_ clknet_} $name]]
     [$tap findITerm X] connect $net
     foreach sink $sinks { $sink connect $net }
-    lappend tree_nets $name
+    lappend tree_nets [$net getName]
 }
 
 # The flow copies clock inverters out to their loads before the tree is built, and later repairs may
