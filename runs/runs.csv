@@ -1,40 +1,40 @@
-run,commit,lanes,stage,wns_core_clk_ns,wns_obs_clk_ns,tns_ns,hold_ns,overflow,drc,area_um2,record,def_sha256,gds_sha256
-r00-bringup,uncommitted,stand-in,placement,1.051,6.746,0.000,,,,,flow_bringup.rst,,
-r01-lanes,uncommitted,3 4 5,synthesis,-0.15,,,,,,1851688,lanes.rst,,
-r02-place,uncommitted,4,placement,1.041,6.532,0.000,0.303,0.098,,2052932,place_lanes4.rst,,
-r03-place-stale,uncommitted,4,placement,1.660,6.102,0.000,0.311,0.100,,2046558,place_lanes4.rst,,
-r04-grt,uncommitted,3,global route,-0.760,6.919,-0.760,0.349,390,,1963061,grt_lanes3.rst,,
-r05-grt,uncommitted,3,global route,-0.204,6.509,-0.204,0.277,170,,1967159,grt_lanes3.rst,,
-r06-grt,uncommitted,3,global route,-0.538,7.228,-0.538,0.382,134,,1968620,grt_lanes3.rst,,
-r07-route,uncommitted,3,signoff,-1.012,7.014,-1.012,0.135,66,0,1983412,route_lanes3.rst,,
-r08-route,uncommitted,3,routed,0.309,6.862,0.000,0.148,56,0,1976254,route_lanes3.rst,,
-r09-grt,uncommitted,3,clock tree,-6.573,,,0.154,,,,route_lanes3.rst,,
-r10-route,uncommitted,3,routed,-0.561,6.904,-0.561,0.137,120,0,1982919,route_lanes3.rst,,
-r11-route,uncommitted,3,routed,0.310,6.705,0.000,0.136,170,0,1981568,route_lanes3.rst,,
-r12-route,uncommitted,3,routed,0.513,6.768,0.000,0.151,195,0,1985763,route_lanes3.rst,,
-r13-signoff,uncommitted,3,signoff stopped,,,,,195,0,1985763,route_lanes3.rst,,
-r15-signoff,uncommitted,3,signoff,0.521,6.769,0.000,0.147,195,0,1989404,route_lanes3.rst,,
-r16-signoff,72bc80e,3,signoff,0.475,6.906,0.000,0.138,61,0,1986925,closure_r16_r20.rst,,
-r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r20.rst,,
-r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r20.rst,,
-r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r20.rst,,
-r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r20.rst,,
-r21-A,uncommitted,3,global route,0.496,,0.000,,63,,,closure_r21_r22.rst,,
-r21-B,uncommitted,3,global route,0.462,,0.000,,61,,,closure_r21_r22.rst,,
-r21-C,uncommitted,3,global route,0.062,,0.000,,26,,,closure_r21_r22.rst,,
-r21-D1,uncommitted,3,global route,0.070,,0.000,,20,,,closure_r21_r22.rst,,
-r21-D2,uncommitted,3,global route,0.360,,0.000,,1,,,closure_r21_r22.rst,,
-r21-F1,uncommitted,3,routed,0.275,7.331,0.000,0.134,0,0,,closure_r21_r22.rst,,
-r21-F2,uncommitted,3,routed,0.430,7.285,0.000,0.160,0,0,,closure_r21_r22.rst,,
-r21-signoff,6bedb26,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst,,
-r22-release,fb231e1,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst,,
-r23-S1,uncommitted,3,signoff,0.430,,0.000,0.032,0,0,2034453,closure_r23.rst,,
-r23-S2,uncommitted,3,routed,-1.319,,,0.098,0,,,closure_r23.rst,,
-r23-S3,uncommitted,3,routed,-1.161,,,0.100,0,,,closure_r23.rst,,
-r23-S4,uncommitted,3,routed,0.432,,,0.034,0,,,closure_r23.rst,,
-r23-release,46b8ad0,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,closure_r23.rst,ca2a940403154e5e8407cbd1b4b0c8716e3886c9585333fa54832287eea4dc56,4f79fb14262d8adb346d8b27e8232d6f797d16ad89b32d2b170d74bd29badae6
-r24-T1,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,
-r24-T2,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,
-r24-T3,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,
-r24-release,72d270c,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,eco_settings_changed_r24.rst,ca2a940403154e5e8407cbd1b4b0c8716e3886c9585333fa54832287eea4dc56,4f79fb14262d8adb346d8b27e8232d6f797d16ad89b32d2b170d74bd29badae6
-r24-settings_changed,72d270c,3,signoff,0.432,,0.000,0.034,,0,2034461,eco_settings_changed_r24.rst,ef6120692ecab2529b72511f9083ca629def27aaf225646e8ea1ffed48ebc27e,5ef23dcc9056fe2476e428766fdcc429bf96bc20838c24c3f14cad79a29e227d
+run,commit,lanes,stage,wns_core_clk_ns,wns_obs_clk_ns,tns_ns,hold_ns,overflow,drc,area_um2,record,def_sha256,gds_sha256,netlist_sha256
+r00-bringup,uncommitted,stand-in,placement,1.051,6.746,0.000,,,,,flow_bringup.rst,,,
+r01-lanes,uncommitted,3 4 5,synthesis,-0.15,,,,,,1851688,lanes.rst,,,
+r02-place,uncommitted,4,placement,1.041,6.532,0.000,0.303,0.098,,2052932,place_lanes4.rst,,,
+r03-place-stale,uncommitted,4,placement,1.660,6.102,0.000,0.311,0.100,,2046558,place_lanes4.rst,,,
+r04-grt,uncommitted,3,global route,-0.760,6.919,-0.760,0.349,390,,1963061,grt_lanes3.rst,,,
+r05-grt,uncommitted,3,global route,-0.204,6.509,-0.204,0.277,170,,1967159,grt_lanes3.rst,,,
+r06-grt,uncommitted,3,global route,-0.538,7.228,-0.538,0.382,134,,1968620,grt_lanes3.rst,,,
+r07-route,uncommitted,3,signoff,-1.012,7.014,-1.012,0.135,66,0,1983412,route_lanes3.rst,,,
+r08-route,uncommitted,3,routed,0.309,6.862,0.000,0.148,56,0,1976254,route_lanes3.rst,,,
+r09-grt,uncommitted,3,clock tree,-6.573,,,0.154,,,,route_lanes3.rst,,,
+r10-route,uncommitted,3,routed,-0.561,6.904,-0.561,0.137,120,0,1982919,route_lanes3.rst,,,
+r11-route,uncommitted,3,routed,0.310,6.705,0.000,0.136,170,0,1981568,route_lanes3.rst,,,
+r12-route,uncommitted,3,routed,0.513,6.768,0.000,0.151,195,0,1985763,route_lanes3.rst,,,
+r13-signoff,uncommitted,3,signoff stopped,,,,,195,0,1985763,route_lanes3.rst,,,
+r15-signoff,uncommitted,3,signoff,0.521,6.769,0.000,0.147,195,0,1989404,route_lanes3.rst,,,
+r16-signoff,72bc80e,3,signoff,0.475,6.906,0.000,0.138,61,0,1986925,closure_r16_r20.rst,,,
+r17-routed,uncommitted,3,routed,0.251,7.062,0.000,,73,0,2009004,closure_r16_r20.rst,,,
+r18-routed,uncommitted,3,routed,0.378,7.137,0.000,,87,0,2007563,closure_r16_r20.rst,,,
+r19-routed,uncommitted,3,routed,0.266,7.267,0.000,,34,0,2014223,closure_r16_r20.rst,,,
+r20-release,a1a88bc,3,signoff,0.264,7.267,0.000,0.118,34,0,2014223,closure_r16_r20.rst,,,
+r21-A,uncommitted,3,global route,0.496,,0.000,,63,,,closure_r21_r22.rst,,,
+r21-B,uncommitted,3,global route,0.462,,0.000,,61,,,closure_r21_r22.rst,,,
+r21-C,uncommitted,3,global route,0.062,,0.000,,26,,,closure_r21_r22.rst,,,
+r21-D1,uncommitted,3,global route,0.070,,0.000,,20,,,closure_r21_r22.rst,,,
+r21-D2,uncommitted,3,global route,0.360,,0.000,,1,,,closure_r21_r22.rst,,,
+r21-F1,uncommitted,3,routed,0.275,7.331,0.000,0.134,0,0,,closure_r21_r22.rst,,,
+r21-F2,uncommitted,3,routed,0.430,7.285,0.000,0.160,0,0,,closure_r21_r22.rst,,,
+r21-signoff,6bedb26,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst,,,
+r22-release,fb231e1,3,signoff,0.430,7.285,0.000,0.160,0,0,2020184,closure_r21_r22.rst,,,
+r23-S1,uncommitted,3,signoff,0.430,,0.000,0.032,0,0,2034453,closure_r23.rst,,,
+r23-S2,uncommitted,3,routed,-1.319,,,0.098,0,,,closure_r23.rst,,,
+r23-S3,uncommitted,3,routed,-1.161,,,0.100,0,,,closure_r23.rst,,,
+r23-S4,uncommitted,3,routed,0.432,,,0.034,0,,,closure_r23.rst,,,
+r23-release,46b8ad0,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,closure_r23.rst,ca2a940403154e5e8407cbd1b4b0c8716e3886c9585333fa54832287eea4dc56,4f79fb14262d8adb346d8b27e8232d6f797d16ad89b32d2b170d74bd29badae6,e854d1fc26179ac551d79c2fcb2e24cfb7cc8a4a8446fde24b3d3dbfccb01420
+r24-T1,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,,
+r24-T2,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,,
+r24-T3,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,,
+r24-release,72d270c,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,eco_settings_changed_r24.rst,ca2a940403154e5e8407cbd1b4b0c8716e3886c9585333fa54832287eea4dc56,4f79fb14262d8adb346d8b27e8232d6f797d16ad89b32d2b170d74bd29badae6,e854d1fc26179ac551d79c2fcb2e24cfb7cc8a4a8446fde24b3d3dbfccb01420
+r24-settings_changed,72d270c,3,signoff,0.432,,0.000,0.034,,0,2034461,eco_settings_changed_r24.rst,ef6120692ecab2529b72511f9083ca629def27aaf225646e8ea1ffed48ebc27e,5ef23dcc9056fe2476e428766fdcc429bf96bc20838c24c3f14cad79a29e227d,6424bba17213b04b15d6b3f4d051f69a990f2638c2d300749e65ed9245e7c7eb
