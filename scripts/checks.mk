@@ -273,7 +273,7 @@ POWER_DUMPS    ?= $(CHECKS_BUILD)/power_groups
 POWER_TABLE    ?= $(CHECKS_BUILD)/power_groups.txt
 POWER_TEST      = $(CHECKS_BUILD)/power_groups_test
 
-.PHONY: power-groups power-groups-test
+.PHONY: power-groups power-groups-test worst-paths
 
 power-groups:
 	@test -n "$(POWER_CORNER)" || { echo "power-groups: no power corner in $(POWER_LIMITS)"; exit 1; }
@@ -303,5 +303,12 @@ power-groups-test: power-groups
 	    POWER_DUMPS=$(POWER_TEST)/half POWER_TABLE=$(POWER_TEST)/half.txt > $(POWER_TEST)/half.log 2>&1
 	grep "pins have no workload activity" $(POWER_TEST)/half.log
 	$(PYTHON) scripts/power_groups.py --self-test --dumps $(POWER_DUMPS) --limits $(POWER_LIMITS)
+
+# Five worst setup paths at ss and hold paths at ff in each mode, from the sign-off's timing, for the run record
+WORST_RUN ?= local
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_OUT)/timing --run $(WORST_RUN) > $(CHECKS_BUILD)/worst_paths.txt
+	cat $(CHECKS_BUILD)/worst_paths.txt
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
