@@ -273,7 +273,7 @@ POWER_DUMPS    ?= $(CHECKS_BUILD)/power_groups
 POWER_TABLE    ?= $(CHECKS_BUILD)/power_groups.txt
 POWER_TEST      = $(CHECKS_BUILD)/power_groups_test
 
-.PHONY: power-groups power-groups-test worst-paths
+.PHONY: power-groups power-groups-test worst-paths scan-out-distance
 
 power-groups:
 	@test -n "$(POWER_CORNER)" || { echo "power-groups: no power corner in $(POWER_LIMITS)"; exit 1; }
@@ -310,5 +310,11 @@ WORST_RUN ?= local
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py --timing $(SIGNOFF_OUT)/timing --run $(WORST_RUN) > $(CHECKS_BUILD)/worst_paths.txt
 	cat $(CHECKS_BUILD)/worst_paths.txt
+
+# Distance from each chain's last flip-flop to its scan_out pin, for the run record
+scan-out-distance:
+	$(PYTHON) scripts/scan_out_distance.py --def $(FINAL)/sulafat_trk.def --run $(WORST_RUN) \
+	    > $(CHECKS_BUILD)/scan_out_distance.txt
+	cat $(CHECKS_BUILD)/scan_out_distance.txt
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
