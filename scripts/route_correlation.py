@@ -32,8 +32,9 @@ def session(args, name, environment):
     paths = []
     for line in lines:
         words = line.split()
-        if words[:1] == ["path"]:
-            paths.append({"delay": float(words[1]), "slack": float(words[2]), "start": words[3], "end": words[4]})
+        if words[:1] and words[0] in ("path", "path_rise", "path_fall"):
+            paths.append({"kind": words[0], "delay": float(words[1]), "slack": float(words[2]), "start": words[3],
+                          "end": words[4]})
     worst = {" ".join(words[1:3]): float(words[3]) for words in map(str.split, lines)
              if words[:1] == ["worst"] and words[3] != "none"}
     missing = [line for line in lines if line.startswith("missing ")]
@@ -86,35 +87,46 @@ def main():
     pairs = args.build / "pairs.txt"
     pairs.write_text("".join(f"{{{p['start']}}} {{{p['end']}}}\n" for p in chosen))
 
-    # The same paths on extracted parasitics
+    # The same paths at global route and on extracted parasitics, ending in a rise and in a fall. The worst
+    # path of an endpoint can end in a rise at one stage and in a fall at the other, so each transition
+    # is compared with its own.
+    estimated_pairs, _, estimated_missing = session(args, "global_route_pairs", {
+        "CHECK_ODB": str(args.grt_odb.resolve()), "LAYER_RC": str(layer_rc), "PARASITICS": "global_route",
+        "GUIDES": str(args.guides.resolve()), "PAIRS": str(pairs)})
     extracted, worst, missing = session(args, "extracted", {
         "CHECK_ODB": str(args.routed_odb.resolve()), "LAYER_RC": str(args.layer_rc.resolve()),
         "PARASITICS": "extracted", "SPEF": str(args.spef.resolve()), "PAIRS": str(pairs)})
-    by_end = {(p["start"], p["end"]): p for p in extracted}
+    by_end = {(p["kind"], p["start"], p["end"]): p for p in extracted}
+    missing = sorted(set(missing) - set(estimated_missing))
     failures = [f"{len(missing)} paths of global route not found after extraction, such as {missing[0]}"] if missing else []
 
     differences = []
-    for path in chosen:
-        other = by_end.get((path["start"], path["end"]))
+    for path in estimated_pairs:
+        other = by_end.get((path["kind"], path["start"], path["end"]))
         if other is None:
             continue
         difference = path["delay"] / other["delay"] - 1 if other["delay"] > 0 else 0.0
         differences.append((difference, path, other))
+    compared = len({(path["start"], path["end"]) for _, path, _ in differences})
     if not differences:
         sys.exit("route_correlation: no path could be compared")
     over = [d for d in differences if abs(d[0]) > TOLERANCE]
     low = min(differences, key=lambda d: d[0])
     high = max(differences, key=lambda d: d[0])
     mean = sum(d[0] for d in differences) / len(differences)
-    print(f"{len(differences)} of the {args.endpoints} worst endpoints at global route, ss_100C_1v60, functional mode")
+    print(f"{compared} of the {args.endpoints} worst endpoints at global route, {len(differences)} paths by their "
+          f"transition at the endpoint, ss_100C_1v60, functional mode")
+    if compared < len(chosen):
+        failures.append(f"only {compared} of the {len(chosen)} endpoints compared")
     print(f"global-route delay against extracted: mean {100 * mean:+.1f}%, from {100 * low[0]:+.1f}% "
-          f"({low[1]['end']}) to {100 * high[0]:+.1f}% ({high[1]['end']}), limit {100 * TOLERANCE:.0f}%")
+          f"({low[1]['end']}, {low[1]['kind'][5:]}) to {100 * high[0]:+.1f}% ({high[1]['end']}, {high[1]['kind'][5:]}), "
+          f"limit {100 * TOLERANCE:.0f}%")
     slack_shift = [other["slack"] - path["slack"] for _, path, other in differences]
     print(f"slack after extraction minus slack at global route: {min(slack_shift):+.3f} to {max(slack_shift):+.3f} ns")
     for group, value in sorted(worst.items()):
         print(f"extracted worst {group}: {value:+.3f} ns")
     if over:
-        failures.append(f"{len(over)} endpoints differ by more than {100 * TOLERANCE:.0f}%, worst "
+        failures.append(f"{len(over)} paths differ by more than {100 * TOLERANCE:.0f}%, worst "
                         f"{100 * max(over, key=lambda d: abs(d[0]))[0]:+.1f}%")
 
     if args.self_test:

@@ -22,7 +22,7 @@ proc path_line {kind path} {
               [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-# The worst endpoints, or the paths that the global-route session named
+# The worst endpoints, or the paths that the global-route session named, each ending in a rise and in a fall
 if {[info exists ::env(PAIRS)]} {
     set pairs [open $::env(PAIRS)]
     while {[gets $pairs line] >= 0} {
@@ -35,11 +35,13 @@ if {[info exists ::env(PAIRS)]} {
         if {$to eq ""} {
             set to [get_pins -quiet $end]
         }
-        set path [find_timing_paths -path_delay max -through $from -to $to]
-        if {[llength $path] == 1} {
-            path_line path $path
-        } else {
-            puts "missing $start $end"
+        foreach {transition option} {rise -rise_to fall -fall_to} {
+            set path [find_timing_paths -path_delay max -through $from $option $to]
+            if {[llength $path] == 1} {
+                path_line path_$transition $path
+            } else {
+                puts "missing $transition $start $end"
+            }
         }
     }
     close $pairs

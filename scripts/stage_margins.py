@@ -130,10 +130,14 @@ def judge(figures, modes, stage_margins):
         if stage not in modes:
             continue
         setup = modes[stage]["shift"][0]
-        if stage in stage_margins and setup < stage_margins[stage]:
+        # The chains and the scan_en tree are made at placement, so before it the shift mode has an
+        # unbuffered scan_en on every flip-flop, and its figure is shown but not judged.
+        if stage not in HOLD_STAGES:
+            pass
+        elif stage in stage_margins and setup < stage_margins[stage]:
             failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns against a margin of "
                             f"{stage_margins[stage]:.2f} ns")
-        if stage not in stage_margins and setup < 0:
+        elif stage not in stage_margins and setup < 0:
             failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns")
         for mode in MODES:
             hold = modes[stage][mode][1]
@@ -196,8 +200,9 @@ def main():
             "stay positive. Slack is the worst of the groups that the stage reports, at",
             "ss_100C_1v60 in functional mode.", "",
             *lines, "",
-            "The shift mode's setup is held to the same margins. Hold at ff_n40C_1v95 must be met in both",
-            "modes from placement on, because every stage from placement on repairs it last.", "",
+            "The shift mode's setup is held to the same margins from placement on, where the scan chains and",
+            "the scan_en tree are made. Hold at ff_n40C_1v95 must be met in both modes from placement on,",
+            "because every stage from placement on repairs it last.", "",
             *mode_table(modes), "",
             "The sources of each row are these:", "",
             "- synthesis: the synthesis tool's estimate of the layout (wires, clock tree, buffers at the",
