@@ -7,9 +7,12 @@ plan was fixed. A second review of the plan (R9 to R13) came after the first
 layout. Each of its cases was worked through the design as built and given a
 test, and the design was changed only where the test failed or the behaviour
 was left open. A third review (R14 to R18) took the order for spare cells and
-the findings on release 1.0, and a fourth (R19 to R23) the order for the first
-metal-only change, the settings-changed flag of release 1.2. The last column names the testbench run, assertion or flow check that covers the finding, and
-its state in the run named in the README's results table.
+the findings on release 1.0, a fourth (R19 to R23) the order for the first
+metal-only change, the settings-changed flag of release 1.2, and a fifth (R24
+to R28) the order for the next base, release 1.3. The last column names the
+testbench run, assertion or flow check that covers the finding, and its state
+in the run named in the README's results table. The make targets of R19 to R23
+(``eco-*``) belong to release 1.2 and are in commit 66b9caf.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +258,69 @@ its state in the run named in the README's results table.
        records them for every release. No file that release 1.1's layout is
        built from changed.
      - the checksums of runs r23 and r24 in runs/runs.csv
+   * - R24
+     - The shift mode times ``scan_en`` from the clocks' mean arrival at the
+       registers, about 1.0 ns after the edge at the block's pin at ff, so a
+       check at that budget passes with about +0.99 ns while a tester that
+       changes ``scan_en`` at the pin's edge has -0.008 ns against the 0.05 ns
+       hold uncertainty (run r23).
+     - medium
+     - Sign-off times ``scan_en`` in the shift mode at the locked budget,
+       against both clocks. ``make port-figures`` fails where ``scan_en``,
+       changing at the clock edge at the clock pin, is held less than 0.05 ns
+       past a scan-enable or clock-gate test pin's own edge at ff. A delay cell
+       at the root of the ``scan_en`` tree gives the margin.
+     - ``make port-figures`` fails on release 1.2's layout (+0.042 ns, run
+       r24) and passes on run r25 (+0.272 ns); sign-off's shift-mode timing
+       of ``scan_en`` on run r25
+   * - R25
+     - The latest core_clk pin depends on the level at which the tree builder
+       hangs the large clock gates, which moved it from 2.60 to 3.02 ns between
+       placements; moving the gates did not fix it.
+     - high
+     - A trunk of the flow's own drives every clock gate and two taps from one
+       inverter at the middle of the core_clk sinks, so each gate's clock pin
+       is at about 0.64 ns at ss on every placement. The builder works below
+       the gates and taps, and clock-buffer pads bring the early trees up to
+       the latest.
+     - ``make clock-insertion`` on five placements: three trials without the
+       scan-out pin move (latest 2.568 to 2.748 ns, residual spread 14 to
+       42 ps), run r25 (2.783 ns, 49 ps) and a trial at density 0.40
+       (2.611 ns, 23 ps). A trial at density 0.44 had 2.645 ns and 51 ps,
+       1 ps over the spread aim (runs/closure_r25.rst).
+   * - R26
+     - The post-route ECO stage resized after every hold repair, with only the
+       slow library and the functional constraints, and only printed hold, so
+       fixing the order at global route alone leaves the same fault a stage
+       later.
+     - high
+     - Every stage that sizes cells, the ECO stage included, repairs setup and
+       then hold in both modes, with both libraries, and stops on a hold miss
+       at ff. Each repair step stamps the cells it adds or sizes, and the ECO
+       stage names the last step to touch each of the five worst hold paths.
+     - the stage table's hold column at ff in both modes
+       (runs/stage_margins.rst) and the hold paths in runs/closure_r25.rst;
+       the ECO stage failed as it must on constraints that no repair can meet
+   * - R27
+     - With ``scan_en`` free in the shift mode, a synchronizer's first stage
+       also feeds the next flip-flop of its chain through scan, which the
+       synchronizer scheme forbids. Sign-off's crossing search takes
+       ``scan_en`` as 0 and does not see scan paths.
+     - medium
+     - Each first stage is stitched right ahead of its own second stage, so
+       its Q reaches that flip-flop alone. ``make sync-stitch`` checks every
+       stage but the last on the layout's netlist, scan inputs included.
+     - sign-off's crossings in both modes on run r25; ``make sync-stitch``
+       fails on release 1.1's netlist (19 of 23 stages) and passes on run
+       r25 (23 of 23)
+   * - R28
+     - ``make signoff`` records runs/signoff.csv in the clone, and
+       ``--release`` then compares the same layout with the file the run just
+       wrote, so the comparison cannot fail.
+     - medium
+     - The release commit carries the figures as the release run recorded
+       them, and the run table's DEF, netlist and GDS checksums. A second
+       clean clone of that commit runs ``make signoff``, which must leave the
+       tree clean, ``make layout-digest``, which must give the table's
+       checksums, and ``signoff run --release``.
+     - the second clean-clone run of the release commit (runs/closure_r25.rst)

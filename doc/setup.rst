@@ -412,8 +412,12 @@ first layouts:
    flow again. The check counts only on a layout that its own fit did not come
    from.
 3. Run ``make route-correlation`` and ``make stage-margins`` on the same
-   layout. The second fails where a stage misses its margin or the next stage
-   goes negative. Then put the losses of its table (the "Loss to next" column)
+   layout. The first compares the 200 worst endpoints of global routing, each
+   by its path ending in a rise and its path ending in a fall, since the worst
+   path of one endpoint can end in a rise at one stage and in a fall at the
+   other. The second fails where a stage misses its margin or the next stage
+   goes negative, and from placement on where the shift mode misses the same
+   margin or either mode misses hold at ff. Then put the losses of its table (the "Loss to next" column)
    into ``LOSS_TO_NEXT`` in ``flow/setup.py`` and run the flow again from
    synthesis. For example, a placement stage that loses 1.30 ns to the clock
    tree gets a margin of 1.40 ns.

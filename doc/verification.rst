@@ -50,34 +50,29 @@ the top-level runs give each synchronizer one fixed delay. The four-state run
 ``make scan-shift`` flushes a pattern through every chain of the routed
 netlist.
 
-Release 1.2: the settings-changed flag
---------------------------------------
+The settings-changed flag
+-------------------------
 
-The flag of release 1.2 (index 0x07, Sulafat-TRK interface, Settings and
-counters) is a metal-only change, so its RTL, model, cases and testbench are
-patches in ``eco/settings_changed/`` that make applies to a copy of the
-project (``make eco-source``). Release 1.1's own files, and its runs above,
-stay as they are.
+The flag (index 0x07, Sulafat-TRK interface, Settings and counters) came in
+release 1.2 as a metal-only change, whose RTL, model, cases and testbench were
+patches on release 1.1 (commit 66b9caf holds them). From release 1.3 they are
+part of the source, with the same behaviour.
 
-The patched testbench adds two cases to the packets run, with a core reset
-before each. ``settings_flag`` reads the flag 32 times, each against its
-expected value: after a write, after a write of the value already stored,
-after bad packets of every kind, after a write to 0x07 and to a counter,
-after clear counters, after a write that follows the clear, and around blocks,
-stray beats and track reads. It reads the bad-packet counter before and after a
-read of 0x07, which must not count. ``settings_flag_post`` starts with a read
-that must return 0 after the core reset. The workload run reads the flag at
-its end. A run fails when any read of the flag is missing or answered wrongly.
-The testbench was written from the interface without reading the patched RTL.
+The testbench adds two cases to the packets run, with a core reset before
+each. ``settings_flag`` reads the flag 32 times, each against its expected
+value: after a write, after a write of the value already stored, after bad
+packets of every kind, after a write to 0x07 and to a counter, after clear
+counters, after a write that follows the clear, and around blocks, stray beats
+and track reads. It reads the bad-packet counter before and after a read of
+0x07, which must not count. ``settings_flag_post`` starts with a read that
+must return 0 after the core reset. The workload run reads the flag at its
+end. A run fails when any read of the flag is missing or answered wrongly. The
+testbench was written from the interface without reading the RTL.
 
-These runs pass on the patched RTL in both simulators (``make eco-bench``) and
-in sign-off's bench, coverage and mutants of the change (``make
-eco-function-checks``, which CI runs). In the change's sign-off of run r24 the
-runs reached 99.47% of the patched RTL's lines and 98.90% of its branches, and
-caught 27 of 30 mutants and 19 of 20 in control logic, as for release 1.1. On release 1.1's RTL the packets and
-workload runs of the patched testbench fail, with the error response to the
-read of 0x07 and the bad-packet count it adds. That was run once by hand in a
-scratch copy, and is not a make target.
+On release 1.1's RTL the packets and workload runs of this testbench fail,
+with the error response to the read of 0x07 and the bad-packet count it adds.
+That was run once by hand in a scratch copy during release 1.2, and is not a
+make target.
 
 Checks seen to fail
 -------------------
@@ -114,8 +109,10 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. On the
-release run r20 the testbench caught 27 of 30 and 19 of 20 (bars 26 and 14), with 99.5% of
-lines and 98.9% of branches covered. The survivors change nothing that any
+release run r25 (release 1.3, the flag in the RTL) the testbench caught 27 of
+30 and 19 of 20 (bars 26 and 14), with 99.47% of lines and 98.90% of branches
+covered, the same as on release 1.1's RTL in run r20 and on release 1.2's
+patched copy in run r24, with the same four survivors. The survivors change nothing that any
 port shows, for the reasons below, so no test can catch them:
 
 .. list-table::
