@@ -271,7 +271,7 @@ in the run named in the README's results table. The make targets of R19 to R23
        past a scan-enable or clock-gate test pin's own edge at ff. A delay cell
        at the root of the ``scan_en`` tree gives the margin.
      - ``make port-figures`` fails on release 1.2's layout (+0.042 ns, run
-       r24) and passes on run r25 (+0.272 ns); sign-off's shift-mode timing
+       r24) and passes on run r25 (+0.445 ns); sign-off's shift-mode timing
        of ``scan_en`` on run r25
    * - R25
      - The latest core_clk pin depends on the level at which the tree builder

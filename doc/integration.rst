@@ -8,23 +8,22 @@ and test pins on the south edge. Power comes in on met5 straps across the
 whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
-Every figure here comes from release run r23 (commit 46b8ad0, release 1.1),
-which signed off, unless it names run r24. Release 1.2 (commit 72d270c, run
-r24) is release 1.1 with a metal-only change inside the configuration unit
-(Metal-only changes, below), so its pins, outline, power grid and port timing
-are release 1.1's, and the figures that it moved are given with r24's values.
-A later layout changes pin positions and figures, so each one names its run,
-and the pin tables are generated from the run's LEF.
+Every figure here comes from release run r25 (release 1.3) unless it names
+another run. Release 1.3 is a new base built from the RTL, in which the
+settings-changed flag is an ordinary register of the configuration unit, so
+its pins, clock tree, timing and spare cells are its own. Before it came
+release 1.1 (commit 46b8ad0, run r23), which signed off, and release 1.2
+(commit 72d270c, run r24), which is release 1.1 with the flag made in metal
+only (Metal-only changes, below). A later layout changes
+pin positions and figures, so each one names its run, and the pin tables are
+generated from the run's LEF.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout to
 ``build/flow/handoff/``. ``make signoff`` writes them as well, after the
-sign-off. Release 1.2's views, from the changed layout and its own sign-off,
-are written the same way by ``make eco-handoff`` to
-``build/eco/settings_changed/handoff/``, and its spare map has a column that
-marks the spares that the change used.
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +78,12 @@ at the position to bit 9 at the range end, one bit each pitch.
    :start-after: .. signal pins
    :end-before: .. supply pins
 
-core_clk and obs_clk are placed by hand at the middle of their edges. The
-others are placed by the flow and will move with the next layout. From the
-next layout on, the scan outputs are placed by hand as well, each on the
-south edge below the last flip-flop of its chain, where r23 has all eight
-together near the middle of the edge. In trial run r25-T1 they stand at
-x = 209 to 2,426 um.
+core_clk and obs_clk are placed by hand at the middle of their edges, and
+each scan output on the south edge below the last flip-flop of its chain
+(x = 208.61 to 2,425.81 um). The other pins are placed by the flow and will
+move with the next layout. In release 1.1 (run r23) all eight scan outputs
+stood together near the middle of the south edge, and the residual port lay
+between y = 597 and 762 um, where it now lies between y = 551 and 596 um.
 
 Power
 -----
@@ -100,12 +99,12 @@ chip connects on met5 only.
 
 The specification allows 2% static IR drop per rail. Because the drops of
 the levels of a hierarchy add, the 2% is shared between the block and the
-chip, and the chip's levels get what the block leaves. Sign-off analyzed the
-block at ss (1.60 V) with the workload's activity and the SRAMs at 3 mW
-(256x32) and 4 mW (512x32), with every met5 pin held at the supply along its
-whole length.
+chip, and the chip's levels get what the block leaves. Sign-off of release
+1.3 (run r25) analyzed the block at ss (1.60 V) with the workload's activity
+and the SRAMs at 3 mW (256x32) and 4 mW (512x32), with every met5 pin held at
+the supply along its whole length.
 
-.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r23)
+.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r25)
    :header-rows: 1
    :widths: 12 28 30 30
 
@@ -114,17 +113,21 @@ whole length.
      - worst point
      - left for the chip's levels
    * - VDD
-     - 0.566 mV (0.035%)
+     - 0.565 mV (0.035%)
      - ``u_window.u_ram.u_macro``
      - 1.965% (31.4 mV)
    * - VSS
-     - 0.795 mV (0.050%)
+     - 0.793 mV (0.050%)
      - ``u_spectral.u_ram_even.u_macro``
      - 1.950% (31.2 mV)
 
-The block draws 83.6 mW at ss in the workload, about 52 mA. The block's
-figure holds only where the chip ties every strap along its length. A strap
-fed from one end adds its own drop, and that drop counts to the chip's share.
+The block draws 82.0 mW at ss in the workload, about 51 mA (run r25). Of
+that, sign-off counts 38.5 mW in the SRAMs: the limits' fixed 3 and 4 mW per
+macro, an assumed input, and their typical-only Liberty power on top. The
+breakdown by group and unit is in runs/closure_r25.rst. The
+block's figure holds only where the chip ties every strap along its length.
+A strap fed from one end adds its own drop, and that drop counts to the
+chip's share.
 
 Keep-out
 --------
@@ -134,13 +137,13 @@ The LEF's obstructions are these:
 .. include:: integration_pins.rst
    :start-after: .. obstructions
 
-In r23 they cover the whole outline on every layer, so the chip may route
-nothing over the block, met5 included. Its wires reach the signal pins from
-outside the outline, on the pin's layer. On met5 the block's own metal is
-exactly the 121 supply straps, so a chip strap may lie over a block strap of
-the same net and width, and continue it, and nothing else may cross the block
-on met5. The straps end 10.12 um inside
-the west edge and 10.00 um inside the east edge. A chip strap that joins one
+In run r25, as in r23, they cover the whole outline on every layer, so the
+chip may route nothing over the block, met5 included. Its wires reach the
+signal pins from outside the outline, on the pin's layer. On met5 the block's
+own metal is exactly the 121 supply straps, so a chip strap may lie over a
+block strap of the same net and width, and continue it, and nothing else may
+cross the block on met5. The straps end 10.12 um inside the west edge and
+10.00 um inside the east edge. A chip strap that joins one
 from beside the block crosses that margin, which the abstract obstructs
 although the block's layout has no met5 there. Tools that keep to the
 abstract will flag it, and the chip's DRC on the merged GDS decides.
@@ -192,8 +195,8 @@ minimum delay of 0 ns.
 
 Because the observable port counts from the mean arrival inside the block,
 the chip's registers on that port should see obs_clk when the block's port
-registers do (0.931 ns after the pin at ss, run r23). A difference comes out
-of the 9 ns.
+registers do (1.347 ns after the pin at ss). A difference comes out of the
+9 ns.
 
 Clock insertion delay
 ---------------------
@@ -202,7 +205,7 @@ The specification limits core_clk's insertion delay to 3.0 ns at ss, so that
 the correlator bank can balance against it. The figures below are arrivals of
 the rising edge after the clock pin, on the extracted layout.
 
-.. list-table:: Clock arrival in the func mode (run r23, ns)
+.. list-table:: Clock arrival in the func mode (run r25, ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -210,41 +213,42 @@ the rising edge after the clock pin, on the extracted layout.
      - core_clk
      - obs_clk
    * - clock sinks (flip-flops and SRAM clock pins)
-     - 7,794
+     - 7,795
      - 238
    * - earliest, ss
-     - 2.530
-     - 0.855
+     - 2.524
+     - 1.321
    * - latest, ss (core_clk limit 3.0)
-     - 2.785
-     - 0.967
+     - 2.783
+     - 1.398
    * - mean over every sink, ss
-     - 2.723
-     - 0.960
+     - 2.647
+     - 1.385
    * - latest without the OCV derate, ss
-     - 2.653
-     - 0.921
-   * - mean at the port registers, ss
-     - 2.632
-     - 0.931
-   * - mean at the port registers, tt
-     - 1.480
-     - 0.536
-   * - mean at the port registers, ff
-     - 1.004
-     - 0.368
+     - 2.651
+     - 1.331
+   * - mean arrival at the registers (sign-off), ss
+     - 2.555
+     - 1.347
+   * - mean arrival at the registers (sign-off), tt
+     - 1.427
+     - 0.771
+   * - mean arrival at the registers (sign-off), ff
+     - 0.963
+     - 0.524
 
-The first five rows come from the project's insertion check on the r23
-layout (``make project-checks``), with the 5% late OCV derate except in the
-row that leaves it out. The port-register means are sign-off's own figures of
-r23, over the registers of the residual port on core_clk and of the
-observable port on obs_clk. The latest arrival at tt and ff was not measured. The
-residual port's registers lie within 2.675 to 2.721 ns at ss.
+The first five rows come from the project's insertion check on the layout of
+run r25 (``make project-checks``), with the 5% late OCV derate except in the
+row that leaves it out. The last three are sign-off's own mean arrival, from
+which the port budgets count. The latest arrival at tt and ff was not
+measured. The residual port's registers lie within 2.601 to 2.650 ns at ss, a
+spread of 49 ps.
 
-In release 1.2 (run r24, ``make eco-checks``) the flag register is one more
-core_clk sink (7,795), and the latest pin is at 2.786 ns, 214 ps inside the
-limit. The earliest pin, the means and the port registers' spread are as in
-r23.
+Release 1.3 builds the top of the core_clk tree itself, with every clock gate
+at the same level (Sulafat-TRK floorplan, Clocking). In release 1.1 (run r23)
+the core_clk pins lay between 2.530 and 2.785 ns at ss and obs_clk's between
+0.855 and 0.967 ns. Release 1.2 (run r24) added the flag register as one more
+core_clk sink, with the latest pin at 2.786 ns.
 
 Residual inputs and hold
 ------------------------
@@ -253,19 +257,20 @@ The residual inputs are timed against core_clk at the block's pin with a
 minimum input delay of 0 ns. The correlator bank may therefore change them
 right at the clock edge at the pin, while the input unit's port registers see
 that edge about 1.0 ns later at ff. Hold repair made up the difference with
-delay cells between each pin and its register, in most cases four
-``dlygate4sd3_1``. They add about 4.8 ns to most paths at ss, and the worst
-keeps +0.482 ns (``res_q[3]``, sign-off of run r23), just above the block's
-worst setup slack (+0.432 ns on ``res_ready``).
+delay cells between each pin and its register, in most cases three
+``dlygate4sd3_1`` with a small buffer. They add 2.7 to 4.8 ns to the paths
+into the data registers at ss, and the worst residual input keeps +0.645 ns
+(``res_last`` into ``u_input.ready_q``, sign-off's timing), above the block's
+worst setup slack (+0.481 ns on ``res_ready``).
 
 The table gives the cells on the worst path into each port register, timed on
-the database of run r23 with sign-off's extraction of each corner. The last
+the database of run r25 with sign-off's extraction of each corner. The last
 column is the hold slack that the path would have without the cells, taken as
-its slack less the cells' delay at ff. The 24 inputs have 103 delay cells
-between them. ``res_valid`` and ``res_last`` share the three in front of
-``u_input.ready_q``, and the two paths of ``res_valid`` share one more.
+its slack less the cells' delay at ff. The 24 inputs have 97 delay cells
+between them. ``res_valid`` and ``res_last`` share one in front of
+``u_input.ready_q``, and the two paths of each of them share one more.
 
-.. list-table:: Delay cells on the residual inputs (func mode, run r23, ns)
+.. list-table:: Delay cells on the residual inputs (func mode, run r25, ns)
    :header-rows: 1
    :widths: 20 26 9 10 9 9 17
 
@@ -277,67 +282,73 @@ between them. ``res_valid`` and ``res_last`` share the three in front of
      - hold slack at ff
      - hold slack at ff without the cells
    * - ``res_i``, ``res_q`` (16 inputs)
-     - 4 ``dlygate4sd3_1``
-     - 4.75 to 4.87
-     - +0.481 to +0.899
-     - 1.41 to 1.44
-     - +0.510 to +0.631
-     - -0.909 to -0.792
+     - 3 ``dlygate4sd3_1`` with at most one ``buf_1`` or ``clkbuf_1`` (12
+       inputs), or 1 or 2 ``dlygate4sd3_1`` with 1 or 2 ``clkdlybuf4s50_1``
+       and at most 2 ``buf_1`` (4 inputs)
+     - 2.70 to 4.04
+     - +1.058 to +2.023
+     - 0.87 to 1.24
+     - +0.331 to +0.557
+     - -0.678 to -0.539
    * - ``res_signal`` (4 inputs)
-     - 3 ``dlygate4sd3_1`` with 2 ``buf_1`` or 1 ``clkdlybuf4s50_1``
-     - 4.22 to 4.38
-     - +0.692 to +0.914
-     - 1.28 to 1.31
-     - +0.513 to +0.627
-     - -0.769 to -0.680
+     - 3 ``dlygate4sd3_1``, with one ``clkbuf_2`` or ``dlygate4sd1_1`` on two
+       of them
+     - 3.51 to 4.19
+     - +0.916 to +1.368
+     - 1.07 to 1.24
+     - +0.383 to +0.517
+     - -0.726 to -0.630
    * - ``res_valid`` into ``port_valid``
-     - 3 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 2 ``clkbuf_1``
-     - 4.440
-     - +0.882
-     - 1.309
-     - +0.499
-     - -0.810
+     - 1 ``buf_2``, 2 ``dlygate4sd3_1``, 1 ``clkdlybuf4s50_1``,
+       1 ``dlygate4sd1_1``
+     - 4.046
+     - +1.098
+     - 1.242
+     - +0.531
+     - -0.711
    * - ``res_valid`` into ``ready_q``
-     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkbuf_1``
-     - 3.126
-     - +0.682
-     - 0.892
-     - +0.392
-     - -0.500
+     - 1 ``buf_2``, 1 ``dlygate4sd3_1``
+     - 1.560
+     - +1.195
+     - 0.488
+     - +0.381
+     - -0.107
    * - ``res_first``
-     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
-     - 3.055
-     - +1.597
-     - 0.902
-     - +0.320
-     - -0.582
+     - 4 ``dlygate4sd3_1``
+     - 4.777
+     - +0.726
+     - 1.419
+     - +0.568
+     - -0.852
    * - ``res_last`` into ``port_last``
-     - 2 ``clkdlybuf4s50_1``, 2 ``dlygate4sd3_1``
-     - 3.891
-     - +0.860
-     - 1.211
-     - +0.635
-     - -0.576
+     - 1 ``clkbuf_1``, 2 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_1``
+     - 3.148
+     - +0.986
+     - 0.965
+     - +0.492
+     - -0.473
    * - ``res_last`` into ``ready_q``
-     - 2 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
-     - 2.876
-     - +0.996
-     - 0.824
-     - +0.453
-     - -0.371
+     - 1 ``clkbuf_1``, 1 ``dlygate4sd3_1``
+     - 1.471
+     - +0.644
+     - 0.438
+     - +0.642
+     - +0.204
    * - ``res_packet``
-     - 3 ``dlygate4sd3_1``, 2 ``buf_1``
-     - 4.224
-     - +0.887
-     - 1.276
-     - +0.512
-     - -0.764
+     - 2 ``buf_1``, 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_1``
+     - 4.630
+     - +0.898
+     - 1.393
+     - +0.533
+     - -0.860
 
 The 0 ns minimum asks nothing of the bank's hold timing. Its outputs may
 change at the very edge at the pin, and the block absorbs its own clock
-insertion at ff (1.004 ns on average at the port registers), its hold time
-and the 0.05 ns uncertainty. Without the cells the inputs would miss hold at
-ff by up to 0.909 ns (``res_q[7]``).
+insertion at ff (0.963 ns on average), its hold time and the 0.05 ns
+uncertainty. Without the cells the inputs would miss hold at ff by up to
+0.860 ns (``res_packet``). The path of ``res_last`` into ``u_input.ready_q``
+would meet hold without its cells, which it keeps because it shares them with
+``res_valid`` and with its own other path.
 
 A larger minimum input delay, agreed with the bank, means that the bank's
 outputs keep their old value for at least that long after the clock edge at
@@ -345,47 +356,47 @@ the block's pin, and that time no longer has to come from delay cells. The
 next table estimates how many cells could go, longest first, while every hold
 path at ff keeps the hold repair's margin of 0.15 ns, and what the residual
 inputs would gain in setup slack at ss. These are estimates derived from the
-timing of r23, not a re-run. Each path's slack is moved by the delay of the
-cells taken out, whereas a new hold repair would place and size its cells
+timing of run r25, not a re-run. Each path's slack is moved by the delay of
+the cells taken out, whereas a new hold repair would place and size its cells
 anew, and removing a cell also changes the load and slew of its neighbours.
 
-.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r23, ns)
+.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r25, ns)
    :header-rows: 1
    :widths: 22 26 30 22
 
    * - minimum input delay
-     - delay cells that can go (of 103)
+     - delay cells that can go (of 97)
      - worst setup slack of the residual inputs at ss
      - gain at ss
    * - 0 (as constrained)
-     - 26
-     - +1.437
-     - +0.955
+     - 20
+     - +0.885
+     - +0.240
    * - 0.5
-     - 54
-     - +2.911
-     - +2.430
+     - 66
+     - +2.035
+     - +1.391
    * - 1.0
-     - 88
-     - +3.808
-     - +3.326
+     - 95
+     - +2.035
+     - +1.391
    * - 1.5
-     - 103
-     - +3.808
-     - +3.326
+     - 97
+     - +2.035
+     - +1.391
 
-Even at 0 ns about a quarter of the cells are more than the margin needs,
-because the routed paths keep +0.320 to +0.635 ns of hold slack at ff. From
-1.06 ns on (0.909 ns and the margin) every cell can go, and the worst residual
-path is then ``res_valid`` into ``u_input.ready_q`` at +3.81 ns, through the
-gates in front of the ready flip-flop. The block's worst setup slack would not
-gain at all, however. It is set by ``res_ready`` (+0.432 ns, run r23), whose
-budget the minimum input delay does not touch.
+Even at 0 ns about a fifth of the cells are more than the margin needs,
+because the routed paths keep +0.331 to +0.642 ns of hold slack at ff. From
+1.01 ns on (0.860 ns and the margin) every cell can go. From 0.5 ns on, the
+worst residual path is ``res_last`` into ``u_input.ready_q`` at +2.04 ns,
+through the gates in front of the ready flip-flop. The block's worst setup
+slack would not gain at all, however. It is set by ``res_ready`` (+0.481 ns),
+whose budget the minimum input delay does not touch.
 
 ``make port-figures`` writes these figures and those of the next section to
 ``port_figures.txt`` in the checks' build folder, with one timing session for
 each corner (``CHECK_ODB`` and ``PORT_SPEF_DIR`` name the layout and its
-extraction). On r23 its slacks agree with sign-off's for the same paths
+extraction). On run r25 its slacks agree with sign-off's for the same paths
 within 3 ps. OpenROAD on the routed netlist of r22 gave the same figures
 within 3 ps.
 
@@ -395,18 +406,16 @@ scan_en timing
 ``scan_en`` drives the SCE pin of every scan flip-flop and the test enable
 (SCE) of every clock gate (``sdlclkp``). Its tree starts at the south pin with
 a delay cell (``scan_en_delay``, a ``dlygate4sd3_1``), followed by six levels
-of buffers from a ``buf_16`` root down to ``buf_4`` leaves, with the repair's
-slew buffers on the long nets.
+of buffers, built as ``buf_16`` above ``buf_4`` leaves and resized by the
+repair after global routing.
 
 The functional mode holds ``scan_en`` at 0. The shift mode times it as a port,
-like the other test pins: it may change up to 20 ns after a clock edge and at
+like the other test pins. It may change up to 20 ns after a clock edge and at
 the earliest right at it, counted from the mean arrival of the clock at its
 registers. It is timed against core_clk and against obs_clk, since it reaches
-registers of both. The figures below come from trial run r25-T1, a layout of
-this flow that precedes the next release, and will be replaced by that
-release's own.
+registers of both.
 
-.. list-table:: scan_en in the shift mode, sign-off slack (trial run r25-T1, ns)
+.. list-table:: scan_en in the shift mode, sign-off slack (run r25, ns)
    :header-rows: 1
    :widths: 20 9 12 12 47
 
@@ -417,19 +426,23 @@ release's own.
      - worst hold pin
    * - core_clk flip-flops
      - 7,784
-     - +21.946
-     - +0.692
-     - ``u_spectral.u_ram_even.rdata_b[25]``
+     - +21.373
+     - +0.891
+     - ``u_spectral.u_ram_even.rdata_a[24]``
    * - core_clk clock gates
-     - 12
-     - +19.808
-     - +1.664
-     - ``u_window.u_clock_gate.u_icg``
+     - 11
+     - +19.653
+     - +2.204
+     - ``u_lanes.g_lane[1].u_lane.u_clock_gate.u_icg``
    * - obs_clk flip-flops
      - 237
-     - +21.135
-     - +1.540
+     - +21.482
+     - +1.594
      - ``u_fifo.u_read.entry_data[3][4]``
+
+``scan_en`` also reaches the chip selects of the SRAMs (12 pins), which
+sign-off checks for setup only, the worst at +18.260 ns (``csb1`` of the FIFO
+RAM).
 
 Because these budgets count from the mean clock arrival, they do not describe
 a tester that changes ``scan_en`` at the clock edge at the block's pin. For
@@ -445,7 +458,7 @@ only 0.042 ns (run r23), and the check fails on release 1.2's layout and
 extraction with that figure (run r24). The delay cell at the root of the tree
 was added for this.
 
-.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (trial run r25-T1, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (run r25, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -459,26 +472,26 @@ was added for this.
    * - core_clk flip-flops
      - 7,784
      - ``u_input.ready_q``
-     - 6.782
-     - 2.648
-     - 0.550
-     - 4.684
+     - 7.431
+     - 2.439
+     - 0.553
+     - 5.545
    * - core_clk clock gates
-     - 12
-     - ``u_lanes.g_lane[2].u_lane.u_clock_gate.u_icg``
-     - 8.076
-     - 1.569
-     - 0.314
-     - 6.821
+     - 11
+     - ``u_window.u_clock_gate.u_icg``
+     - 7.501
+     - 0.578
+     - 0.343
+     - 7.266
    * - obs_clk flip-flops
      - 237
      - ``u_obs_reset_sync.stage2``
-     - 5.815
-     - 0.865
-     - 0.543
-     - 5.494
+     - 6.164
+     - 1.278
+     - 0.550
+     - 5.436
 
-.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (trial run r25-T1, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (run r25, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -491,34 +504,37 @@ was added for this.
      - hold margin
    * - core_clk flip-flops
      - 7,784
-     - ``u_spectral.u_ram_even.rdata_b[25]``
-     - 1.438
-     - 1.131
-     - -0.091
-     - +0.398
+     - ``u_spectral.u_ram_even.rdata_a[24]``
+     - 1.395
+     - 1.043
+     - -0.093
+     - +0.445
    * - core_clk clock gates
-     - 12
-     - ``u_window.u_clock_gate.u_icg``
-     - 1.912
-     - 0.641
-     - -0.100
-     - +1.371
+     - 11
+     - ``u_lanes.g_lane[1].u_lane.u_clock_gate.u_icg``
+     - 2.151
+     - 0.505
+     - -0.111
+     - +1.757
    * - obs_clk flip-flops
      - 237
      - ``u_fifo.u_read.entry_data[3][4]``
-     - 1.528
-     - 0.379
+     - 1.602
+     - 0.554
      - -0.098
-     - +1.247
+     - +1.147
 
-So ``scan_en`` must settle 6.821 ns before the core_clk edge at the core_clk
-pin, and 5.494 ns before the obs_clk edge at the obs_clk pin. It may change
-at the edge itself, and then reaches every pin at least 0.398 ns after that
-pin's own edge at ff. A capture at the functional period is not timed in either
-mode: the functional mode holds ``scan_en`` at 0, and the shift mode runs both
-clocks at 50 ns. At the functional core_clk period of 13.333 ns the figures
-above leave ``scan_en`` 6.512 ns after an edge to change, and the chip's test
-logic has to be timed to them by hand.
+So ``scan_en`` must settle 7.266 ns before the core_clk edge at the core_clk
+pin, and 5.436 ns before the obs_clk edge at the obs_clk pin. It may change
+at the edge itself, and then reaches every pin at least 0.445 ns after that
+pin's own edge at ff. In release 1.1 (run r23) it had to settle 7.965 ns and
+5.025 ns before the edges.
+
+A scan capture at the functional period is not timed by either mode. The
+functional mode holds ``scan_en`` at 0, and the shift mode runs both clocks at
+50 ns. At the functional core_clk period of 13.333 ns the figures above leave
+``scan_en`` 6.067 ns after an edge to change, and the chip's test logic has to
+be timed to them by hand.
 
 The hand-off's Liberty views model the functional mode only, so they give no
 arc for ``scan_en``. The chip times it from the figures here, or on the
@@ -531,7 +547,7 @@ The Liberty views model the functional mode at the three sign-off corners.
 Sign-off timed both modes at each corner with extracted parasitics of the
 same corner.
 
-.. list-table:: Corners (sign-off, run r23, func mode)
+.. list-table:: Corners (sign-off's timing, run r25, func mode)
    :header-rows: 1
    :widths: 22 18 30 15 15
 
@@ -543,22 +559,23 @@ same corner.
    * - ss_100C_1v60
      - max
      - setup, IR drop, power
-     - +0.432
-     - +0.178
+     - +0.481
+     - +0.705
    * - tt_025C_1v80
      - nom
      - clock slew
-     - +2.165
-     - +0.057
+     - +2.184
+     - +0.322
    * - ff_n40C_1v95
      - min
      - hold
-     - +2.854
-     - +0.034
+     - +2.871
+     - +0.177
 
-The shift mode has no view. It signed off with setup +2.928 ns at ss and hold
-+0.034 ns at ff, and the chip times it on the netlist with the shift mode's
-stand-alone SDC.
+The shift mode has no view. Sign-off's timing gives it setup +5.993 ns at ss
+and hold +0.177 ns at ff, and the chip times it on the netlist with the shift
+mode's stand-alone SDC. Release 1.1 (run r23) signed off with setup +0.432 ns
+and hold +0.034 ns in the func mode.
 
 Each view is written from its corner's stand-alone SDC and sign-off's own
 extraction of that corner, with the clocks propagated, so its arcs include
@@ -574,11 +591,12 @@ view (hold, with the early delay of ``res_ready``) are compared with the flat
 figures under the view's own constraints. Every figure must agree within
 5 ps. ``make handoff-views-test`` shows that the check fails with the ff cell
 views for setup, the ss cell views for hold, the flow's SPEF, the ff view for
-setup and the ss view for hold. On the layout of r23 the flat figures agreed
-with sign-off within 0.2 ps for setup and 0.1 ps for hold, in both modes, and
-the views with the flat figures within 1.2 ps (ss) and 0.5 ps (ff).
+setup and the ss view for hold. On the layout of run r25 the flat figures
+agreed with sign-off within 0.2 ps for setup and 0.1 ps for hold, in both
+modes, and the views with the flat figures within 2.8 ps (ss) and 0.7 ps
+(ff).
 
-.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r23)
+.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r25)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -586,17 +604,17 @@ the views with the flat figures within 1.2 ps (ss) and 0.5 ps (ff).
      - func
      - shift
    * - ``res_ready``
-     - +1.1798
-     - +0.2257
+     - +1.1645
+     - +0.2498
    * - worst residual input
-     - +0.3195
-     - +1.2736
+     - +0.3307
+     - +1.2454
    * - ``obs_ready``
-     - +0.2100
-     - +0.2100
+     - +0.2673
+     - +0.2673
    * - worst observable output
-     - +0.2505
-     - +0.2505
+     - +0.2452
+     - +0.2452
 
 The views that r20 handed off were older: they had ideal clocks and the
 flow's own single-corner SPEF, and put ``res_ready`` 0.97 ns after core_clk
@@ -609,9 +627,8 @@ SRAM is therefore an estimate. The port arcs are not among them, because no
 port path passes through an SRAM. The residual inputs end at flip-flops of
 the input unit, ``res_ready`` leaves from one, and the observable port is
 served by the FIFO's four output registers. The estimates are the block's
-internal paths through its six SRAMs, among them the worst obs_clk path (the
-FIFO RAM read into its wrapper register, +7.29 ns at ss in sign-off r23), a
-view's minimum period wherever such a path sets it, and the power and IR
+internal paths through its six SRAMs, among them the FIFO RAM's read into
+its wrapper register on obs_clk (+7.19 ns at ss), a view's minimum period wherever such a path sets it, and the power and IR
 drop, for which the SRAMs are counted at the 3 mW and 4 mW of the
 specification.
 
@@ -623,15 +640,18 @@ mode both are high. There are eight chains: ``scan_in[0]`` to ``scan_in[6]``
 and the matching outputs on core_clk, ``scan_in[7]`` and ``scan_out[7]`` on
 obs_clk. The SRAMs are deselected while ``scan_en`` is high, so shifting never
 writes them, and every clock gate is open. With ``test_mode`` high the reset
-synchronizers pass the port resets straight through.
+synchronizers pass the port resets straight through. The longest chain holds
+1,123 flip-flops (chain 6), so a full load takes 1,123 shift cycles. The
+length of each chain is in the Sulafat-TRK floorplan, section Scan chains.
 
 Metal-only changes
 ------------------
 
-The base carries 990 spare cells in 66 clusters, so that a late change can be
-made in metal alone once the chip's base masks are made (the floorplan
-document's Spare cells section gives the mix and the reasons, and
-``sulafat_trk_spares.csv`` lists them). The procedure below is the one that
+Release 1.3 carries 1,065 spare cells in 71 clusters, all of them free, so
+that a late change can be made in metal alone once the chip's base masks are
+made (the floorplan document's Spare cells section gives the mix and the
+reasons, and ``sulafat_trk_spares.csv`` lists them). Release 1.1 carried 990
+in 66 clusters. The procedure below is the one that
 made release 1.2, the settings-changed flag (index 0x07 of the interface's
 settings table) on release 1.1's routed layout, in release run r24. Commit
 66b9caf is the worked example: it holds the change's folder
@@ -708,9 +728,11 @@ The steps, as ``make eco-all`` ran them after the base's sign-off:
    the change's own path timing, the port figures and the hand-off, whose
    spare map marked the used spares.
 
-The flag register was the spare ``sdfrtp_2`` of c17, on the ungated core_clk,
-clocked from the leaf net ``clknet_leaf_62_core_clk`` and joined to chain 3
-between ``u_config.resp_data[12]`` and ``u_output.record_ctx[58]``.
+In release 1.2 the flag register was the spare ``sdfrtp_2`` of c17, on the
+ungated core_clk, clocked from the leaf net ``clknet_leaf_62_core_clk`` and
+joined to chain 3 between ``u_config.resp_data[12]`` and
+``u_output.record_ctx[58]``. In release 1.3 it is an ordinary register on
+chain 5 (run r25).
 
 A change that needs more than the nearby spares, or any new cell, is not a
 metal-only change and takes a new placement, which moves the clock tree.

@@ -38,3 +38,13 @@ r24-T2,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,,
 r24-T3,uncommitted,3,routed,,,,,,,,eco_settings_changed_r24.rst,,,
 r24-release,72d270c,3,signoff,0.432,7.288,0.000,0.034,0,0,2034461,eco_settings_changed_r24.rst,ca2a940403154e5e8407cbd1b4b0c8716e3886c9585333fa54832287eea4dc56,4f79fb14262d8adb346d8b27e8232d6f797d16ad89b32d2b170d74bd29badae6,e854d1fc26179ac551d79c2fcb2e24cfb7cc8a4a8446fde24b3d3dbfccb01420
 r24-settings_changed,72d270c,3,signoff,0.432,,0.000,0.034,,0,2034461,eco_settings_changed_r24.rst,ef6120692ecab2529b72511f9083ca629def27aaf225646e8ea1ffed48ebc27e,5ef23dcc9056fe2476e428766fdcc429bf96bc20838c24c3f14cad79a29e227d,6424bba17213b04b15d6b3f4d051f69a990f2638c2d300749e65ed9245e7c7eb
+r25-T1,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
+r25-T2,uncommitted,3,routed,0.193,,,0.176,,,,closure_r25.rst,,,
+r25-C1,uncommitted,3,routed,0.433,,,0.146,,,,closure_r25.rst,,,
+r25-C2,uncommitted,3,routed,0.686,,,0.121,,,,closure_r25.rst,,,
+r25-C3,uncommitted,3,routed,0.581,,,0.149,,,,closure_r25.rst,,,
+r25-T3,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
+r25-T4,uncommitted,3,routed,0.481,,,0.177,,,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
+r25-P40,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
+r25-P44,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
+r25-release,37c0f7b,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
