@@ -6,9 +6,33 @@ settings-changed flag. Release 1.3 is a new base: the flag is in the RTL, and
 the weaknesses that waited for a new layout are fixed at their cause. The
 outline is the one fixed at RTL freeze, and every limit of release 1.1 holds.
 Run r25 is ``make signoff`` in a clean clone of commit 37c0f7b with an
-empty build folder (56 minutes). Run r26 is the same in a second
-clean clone of the release commit, followed by ``make layout-digest`` and
-``signoff run --release`` there.
+empty build folder (56 minutes). The release commit bf1f4bc adds to it only
+the figures that r25 recorded, the run table's checksums and documents. Run
+r26 is ``make signoff`` in a second clean clone of bf1f4bc with an empty build
+folder, with ``signoff run --release`` beside it once the layout was built,
+and ``make layout-digest`` after it.
+
+.. list-table:: The release bars (run r26)
+   :header-rows: 1
+
+   * - bar
+     - result
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks; project checks 22 of 22; hand-off views
+       checked
+   * - tree after ``make signoff``
+     - clean: runs/signoff.csv and runs/stage_margins.rst written again with
+       the committed content
+   * - ``make layout-digest``
+     - DEF e7769ef5..., netlist b4ae4e1c..., GDS 8880efe6..., as in the run
+       table for r25
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 checks, the comparison with the recorded figures
+       (record, 18 of 18) among them
+
+A first start of ``--release`` overlapped the moment when ``make signoff``
+copied the finished layout to ``build/flow/final`` again, so it was stopped
+and started once more after the copy; the copy's content is the same.
 
 What changed, against r23 and r24
 ---------------------------------
@@ -21,8 +45,8 @@ What changed, against r23 and r24
      - change
      - why
    * - the flag in the RTL
-     - the configuration unit's register at index 0x07, on chain 3 like any
-       other register; model, cases and testbench from release 1.2's patches
+     - the configuration unit's register at index 0x07, on a scan chain
+       (chain 5 in r25) like any other register; model, cases and testbench from release 1.2's patches
      - release 1.2 made it in metal on spares; a base carries it in the source
    * - hold repair last
      - placement, clock tree, global route and the ECO stage each repair setup

@@ -48,3 +48,4 @@ r25-T4,uncommitted,3,routed,0.481,,,0.177,,,,closure_r25.rst,e7769ef5656fd79ba9a
 r25-P40,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
 r25-P44,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
 r25-release,37c0f7b,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
+r26-release,bf1f4bc,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
