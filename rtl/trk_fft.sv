@@ -62,6 +62,7 @@ module trk_fft (
   ) u_stage1 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_re     (in_re),
     .in_im     (in_im),
@@ -79,6 +80,7 @@ module trk_fft (
   ) u_stage2 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid1),
     .in_re     (re1),
     .in_im     (im1),
@@ -116,6 +118,7 @@ module trk_fft (
   ) u_stage3 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid3),
     .in_re     (re3),
     .in_im     (im3),
@@ -133,6 +136,7 @@ module trk_fft (
   ) u_stage4 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid4),
     .in_re     (re4),
     .in_im     (im4),
@@ -168,6 +172,7 @@ module trk_fft (
   ) u_stage5 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid6),
     .in_re     (re6),
     .in_im     (im6),
@@ -185,6 +190,7 @@ module trk_fft (
   ) u_stage6 (
     .clk       (gclk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (valid7),
     .in_re     (re7),
     .in_im     (im7),

@@ -7,6 +7,11 @@
 // whether or not new points arrive, while the first half of the next group is
 // written behind the drain pointer. With ROTATE set, the second partner is taken
 // times -j in every other group (the BF2II stage of radix 2^2).
+//
+// Each word of the delay line has a clock gate of its own, open on the cycles that
+// write it: a word takes one edge in DEPTH points, where an enable on a free clock
+// clocked every word on every cycle of the FFT's gate (release 1.3's power report,
+// registers and clock tree of the FFT).
 module trk_fft_stage #(
   parameter int LOG_DEPTH  = 5,
   parameter int WIDTH_IN   = 16,
@@ -16,6 +21,7 @@ module trk_fft_stage #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        in_valid,
   input  logic signed [WIDTH_IN-1:0]  in_re,
   input  logic signed [WIDTH_IN-1:0]  in_im,
@@ -36,8 +42,9 @@ module trk_fft_stage #(
   logic                        draining;
   logic [5:0]                  drain_pointer;
   logic [5:0]                  read_pointer;
-  logic signed [WIDTH_OUT-1:0] line_re [DEPTH];
-  logic signed [WIDTH_OUT-1:0] line_im [DEPTH];
+  // Packed, since each word is written on a clock of its own
+  logic [DEPTH-1:0][WIDTH_OUT-1:0] line_re;
+  logic [DEPTH-1:0][WIDTH_OUT-1:0] line_im;
   logic signed [WIDTH_OUT-1:0] point_re;
   logic signed [WIDTH_OUT-1:0] point_im;
   logic signed [WIDTH_OUT-1:0] partner_re;
@@ -51,6 +58,8 @@ module trk_fft_stage #(
   logic                        next_valid;
   logic signed [WIDTH_OUT-1:0] next_re;
   logic signed [WIDTH_OUT-1:0] next_im;
+  logic signed [WIDTH_OUT-1:0] line_in_re;
+  logic signed [WIDTH_OUT-1:0] line_in_im;
 
   // Position in the frame
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,11 +93,23 @@ module trk_fft_stage #(
   assign sum_im = rotate_now ? partner_im - operand_im : partner_im + operand_im;
   assign diff_im = rotate_now ? partner_im + operand_im : partner_im - operand_im;
 
-  // Delay line
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line_re[write_pointer] <= second_half ? diff_re : point_re;
-      line_im[write_pointer] <= second_half ? diff_im : point_im;
+  // Delay line, one clock gate a word
+  assign line_in_re = second_half ? diff_re : point_re;
+  assign line_in_im = second_half ? diff_im : point_im;
+
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_clk;
+
+    trk_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (in_valid && write_pointer == 6'(w)),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      line_re[w] <= line_in_re;
+      line_im[w] <= line_in_im;
     end
   end
 
