@@ -143,7 +143,7 @@ PLACE_HOOKS = flow/dont_use.tcl flow/post_detail_place.tcl flow/port_region.tcl 
 CTS_HOOKS   = flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/spares.tcl scripts/spares.py
 GRT_HOOKS   = flow/global_route.tcl flow/post_global_route.tcl
 
-$(RESULTS)/flow_inputs: flow/config.mk $(PLACE_HOOKS) $(CONSTRAINTS) $(PLAN_DIR)/floorplan.json $(BUILD)/shift.sdc FORCE
+$(RESULTS)/flow_inputs: flow/config.mk tools/tools.mk $(PLACE_HOOKS) $(CONSTRAINTS) $(PLAN_DIR)/floorplan.json $(BUILD)/shift.sdc FORCE
 	$(call content_stamp,rm -f $(RESULTS)/[2-6]_*;)
 
 $(RESULTS)/cts_inputs: $(CTS_HOOKS) $(RESULTS)/flow_inputs FORCE

@@ -9,13 +9,16 @@ set units [$block getDbUnitsPerMicron]
 set pad_master sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.18
 set pad_rounds 8
+set residual_floor 0.55
 
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
         set inst [$iterm getInst]
-        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master] || ([string match *dlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            # Buffers, inverters and gates behind the head are followed to the registers they clock
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[clock_sinks [$output getNet]]
@@ -50,9 +53,15 @@ proc latest_arrival {pins} {
     return $latest
 }
 
-# Gates and taps, each with the clock pins of its tree
+# Gates and taps on the middle net and on the root's branches, each with the clock pins of its tree
 set heads {}
-foreach iterm [[$block findNet clknet_trunk_middle] getITerms] {
+set trunk_loads {}
+foreach net [$block getNets] {
+    if {[string match clknet_trunk_middle [$net getName]] || [string match clknet_trunk_branch_* [$net getName]]} {
+        lappend trunk_loads {*}[$net getITerms]
+    }
+}
+foreach iterm $trunk_loads {
     if {[$iterm isOutputSignal]} { continue }
     foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal]} { set tree [$output getNet] }
@@ -100,7 +109,42 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         }
         incr index
     }
+    if {$padded > 0} { estimate_parasitics -placement }
+
+    # res_ready leaves from a register behind the residual tap, timed from the clock at its pin, so each
+    # pad there comes off its setup slack. A pad that takes that slack under the floor is taken out again,
+    # and the tap stays earlier than the rest (r25's res_ready lost 0.08 ns from here to extraction).
+    set index 0
+    foreach head $heads {
+        set pad [lindex $head 2]
+        if {$pad ne "" && [[[lindex $head 0] getInst] getName] eq "clock_tap_residual"} {
+            set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_ports res_ready]] 0] slack]
+            if {$slack < $residual_floor} {
+                remove_pad $pad
+                lset heads $index 2 ""
+                lappend done [lindex $head 0]
+                incr padded -1
+                estimate_parasitics -placement
+                puts "clock pads: residual tap's pad taken out, res_ready at [format %+.3f $slack] ns with it"
+            }
+        }
+        incr index
+    }
     puts "clock pads: round $round, latest register [format %.3f $target] ns, $padded pads, $removed taken out"
     if {$padded == 0} { break }
-    estimate_parasitics -placement
 }
+# Pads of the last round that overshot, which no later round would take out
+set removed 0
+foreach head $heads {
+    set pad [lindex $head 2]
+    if {$pad ne "" && [latest_arrival [lindex $head 1]] > $target + 0.005} {
+        remove_pad $pad
+        incr removed
+    }
+}
+if {$removed > 0} {
+    estimate_parasitics -placement
+    puts "clock pads: $removed pads of the last round taken out"
+}
+set residual_slack [get_property [lindex [find_timing_paths -path_delay max -to [get_ports res_ready]] 0] slack]
+puts "clock pads: res_ready setup [format %+.3f $residual_slack] ns on placement parasitics"

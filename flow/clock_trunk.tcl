@@ -92,12 +92,53 @@ set middle [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_middle $middle_pla
 set middle_net [new_clock_net clknet_trunk_middle]
 [$middle findITerm Y] connect $middle_net
 
-# Gates and taps on the middle net
+# Branches for far gates
+# A gate whose registers lie far from the middle gets an inverter of its own on the root's net, at the
+# middle of its registers, with the gate beside it. The root's net runs along the band from the port to
+# the middle, so the branch costs it little wire, and the gate's clock pin comes about when the others'
+# do. From the middle, the FFT's tree had to cross some 800 um back west to its registers before its
+# word gates, and its registers came latest of all (2.84 ns extracted, trial S7-10).
+set branch_distance [expr {600 * $units}]
+set branches {}
+foreach gate $gates {
+    set gate_x 0.0
+    set gate_y 0.0
+    set count 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} { continue }
+        lassign [[$load getInst] getLocation] x y
+        set gate_x [expr {$gate_x + $x}]
+        set gate_y [expr {$gate_y + $y}]
+        incr count
+    }
+    set gate_x [expr {round($gate_x / $count)}]
+    set gate_y [expr {round($gate_y / $count)}]
+    set distance [expr {abs($gate_x - [lindex $middle_place 0]) + abs($gate_y - [lindex $middle_place 1])}]
+    if {$distance > $branch_distance} {
+        dict set branches [$gate getName] [list $gate_x $gate_y]
+    }
+}
+
+# Gates and taps on the middle net, and far gates on their branches
 set tree_nets [list obs_clk]
+set branch_index 0
 foreach gate $gates {
     $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-    $gate setLocation {*}$middle_place
-    [$gate findITerm CLK] connect $middle_net
+    if {[dict exists $branches [$gate getName]]} {
+        set place [dict get $branches [$gate getName]]
+        set branch [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_branch_$branch_index $place]
+        [$branch findITerm A] connect $root_net
+        set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
+        [$branch findITerm Y] connect $branch_net
+        $gate setLocation {*}$place
+        [$gate findITerm CLK] connect $branch_net
+        puts "clock trunk: branch $branch_index for [$gate getName] at ([expr {[lindex $place 0] / $units}],\
+            [expr {[lindex $place 1] / $units}]) um"
+        incr branch_index
+    } else {
+        $gate setLocation {*}$middle_place
+        [$gate findITerm CLK] connect $middle_net
+    }
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
@@ -109,6 +150,44 @@ foreach name {clock_tap_ungated clock_tap_residual} sinks [list $ungated $residu
     foreach sink $sinks { $sink connect $net }
     lappend tree_nets [$net getName]
 }
+
+# Gates behind a gate, such as the FFT's word gates behind its unit gate
+# Given the nets behind them too, the builder took the second gates' clock pins for sinks at the level of
+# the unit gate's registers, and their registers came one gate and one more tree later: 3.42 ns at the
+# latest in trial S7-2, and 4.13 ns in S7-3 with the gates moved beside the unit gate. Left unlisted, the
+# nets behind them stay as they are and the builder balances each gate's branch, gate and buffers behind
+# it included, against the rest of the unit gate's tree, so that the gates' clock pins come earlier
+# (trial S7-5: by 1.27 ns). Each net behind a second gate gets one clkbuf_16 at the middle of its
+# registers, with the gate beside it, which keeps its slew short; unbuffered, the gate drove its
+# registers with a 1.1 ns slew (S7-5).
+set second_gates 0
+foreach unit_net_name [lrange $tree_nets 1 end] {
+    foreach iterm [[$block findNet $unit_net_name] getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {!([string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} { continue }
+        set gated [[$inst findITerm GCLK] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach load [$gated getITerms] {
+            if {![$load isInputSignal]} { continue }
+            lassign [[$load getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count == 0} { error "clock trunk: gate [$inst getName] drives no register" }
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+        $inst setLocation $x $y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [string map {\\ ""} [$gated getName]]] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name clock_word_buffer -net_name clknet_word
+        incr second_gates
+    }
+}
+puts "clock trunk: $second_gates gates behind gates, each with a buffer at the middle of its registers"
 
 # The flow copies clock inverters out to their loads before the tree is built, and later repairs may
 # resize the trunk, so it is kept as built

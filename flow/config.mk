@@ -45,17 +45,22 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 # tracks at the first route of r20). At 0.42 the cells reach the east third, and with the placer's
 # final density overflow held to 5% no bin is left packed above the target.
 export PLACE_DENSITY         = 0.42
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+# Timing-driven placement keeps none of its own buffering: in r25 it left 18,299 rebuffer cells (+16% of
+# cell area), of which the finished layout kept 15,288, taking 8.1 mW on the workload. Left alone, the
+# netlist gets its buffers from repair_design and the stages' setup repair instead.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05 -keep_resize_below_overflow 0
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
 export TNS_END_PERCENT       = 100
-# Repair keeps 40% in hand on slew and load. It was set when the estimates' wire capacitance was 20 to
-# 30% low; with the calibrated capacitance the ECO after routing still finds a net or two.
-export SLEW_MARGIN           = 40
-export CAP_MARGIN            = 40
+# Repair keeps 20% in hand on slew and load, as the ECO stage after routing does. 40% was set when the
+# estimates' wire capacitance was 20 to 30% low; with the calibrated capacitance it bought nothing but
+# buffers: on the global placement of trial S7-7, repair_design at 40% inserted 12,945 buffers and at 20%
+# 7,897, and the logic's power on the workload fell by 1.2 mW at that step, with the worst slack unchanged.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # Corners: repair works on the slow corner for setup and the fast one for hold. SLOW_LIB_FILES and
 # FAST_LIB_FILES come from the make command line, with the SRAMs' typical view in both.
@@ -69,12 +74,15 @@ export HOLD_SLACK_MARGIN     = 0.15
 # CTS_ARGS as -clk_nets, so the builder works only there and every gate sits at the same level
 # whatever the placement. The builder balances each of those trees on its own, and the clock-tree
 # step pads the early ones (flow/clock_balance.tcl). obs_clk's tree is the builder's own.
-# The builder's trees are built of inverters, whose stage delay is about half a buffer's at the slow
-# corner. Only the strong sizes are offered: with the small ones as well, the builder padded the
-# branches with weak stages. CTS_TOOL_ARGS comes from the make command line with the tool's own
-# options, among them the bound on skew.
+# The builder's trees are built of inverters alone, whose stage delay is about half a buffer's at the
+# slow corner, and whose internal power is too: in trial S7-11 a clkbuf_16 at a leaf took 6.8 uW on the
+# workload and a buf_12 8.8 uW, against 3.4 uW for a clkinv_16 and 1.0 uW for a clkinv_8. With the
+# buffers left out (trial S7-12) the clock network's power at the tree step fell from 8.51 to 7.83 mW,
+# and the latest register came 19 ps later. Only the strong sizes are offered: with the small ones as
+# well, the builder padded the branches with weak stages. CTS_TOOL_ARGS comes from the make command
+# line with the tool's own options, among them the bound on skew.
 CLOCK_INVERTERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
-CLOCK_BUFFERS   = sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16
+CLOCK_BUFFERS   =
 export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS) $(CLOCK_BUFFERS)}
 export PRE_CTS_TCL           = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,6 +21,11 @@ estimate_parasitics -placement
 journal_step placement.setup
 
 # Hold, last
+# Only misses are mended here (margin 0), as the flow's scoping of HOLD_SLACK_MARGIN to the later stages
+# already had it in r25: before the tree the clocks are ideal, and the tree's own skew decides which paths
+# need the 0.15 ns margin, which the clock-tree stage and every stage after it repair to. In r25 this step
+# added no cell.
+set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

@@ -265,9 +265,12 @@ LOSS_TO_NEXT = [
 ]
 MARGIN_HEADROOM = 0.10
 
-# The synthesis margin is also the synthesis tool's aim. At 1.10 ns its estimate meets the aim; above about
-# 1.15 ns it misses on res_ready's output path and then eases the whole clock.
-SYNTHESIS_AIM = 1.10
+# The synthesis margin is also the synthesis tool's aim. On release 1.3's RTL its estimate met the aim at
+# 1.10 ns; above about 1.15 ns it missed on res_ready's output path and then eased the whole clock. The
+# FFT's word gates of release 1.4 put a second gate in the tool's estimate of the tree ahead of the FFT's
+# registers: at 1.10 ns the estimate missed by 0.20 ns on res_ready and by 0.09 ns on a lane's multiplier
+# (trial S7-11), and at 0.90 ns it met the aim with 0.001 ns to spare (trial S7-13).
+SYNTHESIS_AIM = 0.90
 
 
 def stage_margins():
