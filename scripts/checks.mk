@@ -29,7 +29,7 @@ STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
 
 PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach \
-                 port-figures
+                 port-figures power-groups
 
 .PHONY: project-checks layout-def rcx-extract stage-reports spare-drive $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
 
@@ -262,6 +262,8 @@ port-figures-test:
 # Workload power at the limits' corner by group and by unit, and clock-gating coverage. The activity is
 # the one that sign-off's gate-level workload run leaves, and the SRAMs count at the limits' fixed figures.
 POWER_LIMITS   ?= signoff/sulafat_trk.limits.toml
+# The standard cells' bound is sign-off's goal standard_cell_power_mw in this configuration
+POWER_CONFIG   ?= signoff/sulafat_trk.toml
 POWER_CORNER    = $(shell sed -n 's/^corner *= *"\(.*\)"/\1/p' $(POWER_LIMITS))
 POWER_LOAD_PF   = $(shell awk '/^load_ff *=/ { print $$3 / 1000; exit }' $(POWER_LIMITS))
 POWER_ODB      ?= $(CHECK_ODB)
@@ -288,7 +290,7 @@ power-groups:
 	    || { tail -5 $(POWER_DUMPS)/power.log; exit 1; }
 	@grep -q '^power groups done' $(POWER_DUMPS)/power.log || { tail -5 $(POWER_DUMPS)/power.log; exit 1; }
 	$(PYTHON) scripts/power_groups.py --dumps $(POWER_DUMPS) --limits $(POWER_LIMITS) --run $(POWER_RUN) \
-	    --out $(POWER_TABLE)
+	    --config $(POWER_CONFIG) --out $(POWER_TABLE)
 
 # It must fail without an extraction, and with half of the activity file, and the table must fail with the
 # registers taken for logic or with the 200 largest logic cells lost from the sum.

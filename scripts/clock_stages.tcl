@@ -116,6 +116,21 @@ foreach name [split [expr {[info exists ::env(CLOCK_SINKS)] ? $::env(CLOCK_SINKS
 foreach name $chosen {
     stage_table $name
 }
+
+# obs_clk: its sinks' spread and mean, and the path to its latest and earliest sinks
+set obs_sinks {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [lsearch [get_full_name $clocks] obs_clk] < 0} continue
+    lappend obs_sinks [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+set obs_sinks [lsort -real -index 0 $obs_sinks]
+set obs_sum 0.0
+foreach sink $obs_sinks { set obs_sum [expr {$obs_sum + [lindex $sink 0]}] }
+puts "obs_clk sinks [llength $obs_sinks], [format %.3f [lindex $obs_sinks 0 0]] to [format %.3f [lindex $obs_sinks end 0]] ns,\
+    mean [format %.3f [expr {$obs_sum / [llength $obs_sinks]}]] ns"
+stage_table [lindex $obs_sinks end 1]
+stage_table [lindex $obs_sinks 0 1]
 # Clock gates: arrival at the gate, its delay, and the registers behind it
 proc sinks_behind {pin} {
     set found {}
@@ -126,7 +141,8 @@ proc sinks_behind {pin} {
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
             set master [get_property $cell ref_name]
-            if {[regexp {__(clk)?(buf|inv)_} $master]} {
+            # Buffers, inverters and gates behind the gate, such as the FFT's word gates, are followed
+            if {[regexp {__(clk)?(buf|inv)_} $master] || ([regexp {dlclkp} $master] && [get_property $load lib_pin_name] eq "CLK")} {
                 foreach output [get_pins -of_objects $cell -filter "direction == output"] {
                     lappend nets [get_nets -of_objects $output]
                 }

@@ -241,6 +241,28 @@ def tabulate(instances, nets, activity, summary, limits, tolerance):
             "macros": {name: pins for name, pins in sorted(macros.items())}}
 
 
+CELL_GROUPS = ["clock network", "registers", "combinational logic", "leakage"]
+CELL_GOAL = "standard_cell_power_mw"
+
+
+def cell_bound(config):
+    """The bound on the standard cells' power: the sign-off configuration's goal of that name."""
+    goals = [goal for goal in config.get("goal", []) if goal.get("figure") == CELL_GOAL]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise PowerError(f"the configuration has no single goal {CELL_GOAL} with a max")
+    return float(goals[0]["max"])
+
+
+def judge_cells(result, bound):
+    """Standard cells (every group but the SRAMs) against the bound; a miss is a problem."""
+    cells = sum(result["groups"][group] for group in CELL_GROUPS)
+    result["cells_mw"] = cells
+    result["cells_bound_mw"] = bound
+    if cells > bound:
+        result["problems"].append(f"standard cells take {cells:.3f} mW, over the bound of {bound:.3f} mW")
+    return result
+
+
 def render(result, run, corner):
     lines = [f"Workload power at {corner}, run {run}", ""]
     total = result["total"]
@@ -251,6 +273,10 @@ def render(result, run, corner):
         lines.append(f"{group:<22}{value:9.3f}{value / total:8.1%}{note}")
     lines.append(f"{'sum of groups':<22}{sum(result['groups'][g] for g in GROUPS):9.3f}")
     lines.append(f"{'total':<22}{total:9.3f}")
+    if "cells_mw" in result:
+        verdict = "within" if result["cells_mw"] <= result["cells_bound_mw"] else "OVER"
+        lines.append(f"{'standard cells':<22}{result['cells_mw']:9.3f}  {verdict} the bound of "
+                     f"{result['cells_bound_mw']:.3f} mW (every group but the SRAMs)")
     lines.append("")
     lines.append(f"Timer's total with the macros' own Liberty power: {result['timer_mw']:.3f} mW, of which "
                  f"the macros {result['timer_macro_mw']:.3f} mW (typical-only views, not counted above).")
@@ -313,10 +339,14 @@ def self_test(data, limits, tolerance):
                      key=lambda name: -instances[name]["internal"] - instances[name]["switching"])[:200]
     short = {name: item for name, item in instances.items() if name not in largest}
     cases["200 largest logic cells lost"] = ((short, nets, activity, summary), "against a total")
+    cases["bound under the cells' figure"] = ((instances, nets, activity, summary), "over the bound")
     failures = 0
     for case, (data, expected) in cases.items():
         try:
             result = tabulate(*data, limits, tolerance)
+            if case == "bound under the cells' figure":
+                cells = sum(result["groups"][group] for group in CELL_GROUPS)
+                judge_cells(result, cells - 0.01)
         except (PowerError, KeyError) as error:
             result = {"problems": [str(error)]}
         caught = any(expected in problem for problem in result["problems"])
@@ -329,6 +359,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dumps", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--config", help="sign-off configuration whose goal standard_cell_power_mw bounds the cells")
     parser.add_argument("--out")
     parser.add_argument("--run", default="unnamed")
     parser.add_argument("--tolerance-pct", type=float, default=0.1)
@@ -341,6 +372,8 @@ def main():
         if args.self_test:
             return 0 if self_test(data, limits, args.tolerance_pct) else 1
         result = tabulate(*data, limits, args.tolerance_pct)
+        if args.config:
+            judge_cells(result, cell_bound(tomllib.loads(Path(args.config).read_text())))
     except (PowerError, OSError, KeyError, ValueError) as error:
         print(f"power groups: {error}")
         return 1

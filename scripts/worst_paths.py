@@ -8,8 +8,15 @@ CORNERS = {"max": "ss_100C_1v60", "min": "ff_n40C_1v95"}
 CHECKS = {"max": "setup", "min": "hold"}
 
 
+def is_diode(end):
+    """An antenna diode's input. The reset ports' bound (a max delay from them with no -to) ends a path at every
+    pin that their nets reach and that drives nothing, diodes included; no register captures there."""
+    return end.endswith("/DIODE")
+
+
 def worst(table, delay, count):
     rows = []
+    skipped = 0
     for line in table.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] != "slack":
@@ -17,11 +24,14 @@ def worst(table, delay, count):
         if len(fields) != 7:
             sys.exit(f"worst_paths: {table}: unreadable line: {line}")
         if fields[1] == delay:
+            if is_diode(fields[5]):
+                skipped += 1
+                continue
             rows.append((float(fields[4]), fields[2], fields[6], fields[5]))
     if not rows:
         sys.exit(f"worst_paths: {table} has no {CHECKS[delay]} paths")
     rows.sort()
-    return rows[:count]
+    return rows[:count], skipped
 
 
 def main():
@@ -39,8 +49,11 @@ def main():
                 sys.exit(f"worst_paths: {table} is missing")
             print(f"\n{mode} {CHECKS[delay]} at {CORNERS[delay]}")
             print(f"  {'slack':>8}  {'check':<13} {'from':<48} to")
-            for slack, kind, start, end in worst(table, delay, args.count):
+            rows, skipped = worst(table, delay, args.count)
+            for slack, kind, start, end in rows:
                 print(f"  {slack:+8.3f}  {kind:<13} {start:<48} {end}")
+            if skipped:
+                print(f"  ({skipped} paths that end at an antenna diode's input are left out)")
 
 
 if __name__ == "__main__":

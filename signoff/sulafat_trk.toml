@@ -70,6 +70,17 @@ from = ["core_rst_n", "obs_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset ports drive the registers directly, so that scan controls the resets"
 
+# Standard cells' power on the workload at the limits' power corner: sign-off's total less its macro
+# figure, which holds both the limits' fixed SRAM power and the SRAM views' own. On release 1.3's layout
+# (run r25) the formula gave 82.020 - 38.541 = 43.479 mW, the 43.48 mW of clock network, registers, logic
+# and leakage that make power-groups counted there. The bound is 15% under that figure (release 1.4).
+# A goal on power_mw alone could pass with the cells over it, since gating an SRAM's clock lowers the
+# macros' share of the total.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 36.9
+
 # Outline, fixed at RTL freeze from the frozen netlist (45% utilization, 3:2, wider than tall)
 [[goal]]
 figure = "die_width_um"
