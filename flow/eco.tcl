@@ -60,6 +60,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The trunk's pads weighed again on the extracted wires (flow/clock_rebalance.tcl)
+source [file join [file dirname [info script]] clock_rebalance.tcl]
+
 # Slew, then hold last, then legalize the new and resized cells alone
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 journal_step eco.slew
@@ -91,7 +94,8 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net getSigType] ne "SIGNAL"} {
+    # Clock nets too, since a pad taken out of the trunk changes the pins of the clock net ahead of it
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
