@@ -128,8 +128,10 @@ def check(args, def_text):
     checks.expect(abs(core_width / core_height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                   f"outline: core {core_width:.1f} x {core_height:.1f} um is not 3:2")
     planned = floorplan["utilization_planned"]
-    checks.expect(floorplan.get("widened") or abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization: planned {100 * planned:.1f}% against {100 * UTILIZATION:.0f}%")
+    # The outline is the one sized at RTL freeze; a netlist that has grown past its room fails, and one
+    # that a later RTL change made smaller is placed in the same outline.
+    checks.expect(floorplan.get("widened") or planned - UTILIZATION <= UTILIZATION_TOLERANCE,
+                  f"utilization: planned {100 * planned:.1f}%, over the {100 * UTILIZATION:.0f}% of the outline")
     unknown = sorted({c["master"] for c in components.values() if c["master"] not in cells})
     checks.expect(not unknown, f"cells without a LEF: {unknown[:5]}")
     area = sum(cells[c["master"]][0] * cells[c["master"]][1] for c in components.values()

@@ -122,10 +122,14 @@ def outline(args):
                 sys.exit(f"layout_figures: no LEF size for {master} of the netlist")
             frozen += sizes[master][0] * sizes[master][1]
         planned = frozen / core_area
-        print(f"RTL freeze: {100 * planned:.2f}% of the core, target {100 * UTILIZATION:.0f}% "
-              f"within {100 * UTILIZATION_TOLERANCE:.1f} points")
-        if abs(planned - UTILIZATION) > UTILIZATION_TOLERANCE:
-            failures.append(f"utilization: {100 * planned:.2f}% at RTL freeze, not {100 * UTILIZATION:.0f}%")
+        # The outline was sized at RTL freeze (45%) and is kept since, as sign-off's outline goals hold it.
+        # A netlist that has grown past the outline's room fails; one that an RTL change after the freeze
+        # made smaller (release 1.4's power recovery) is placed in the same outline and reported.
+        print(f"netlist: {100 * planned:.2f}% of the core, sized at RTL freeze for {100 * UTILIZATION:.0f}%, "
+              f"at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.1f}%")
+        if planned - UTILIZATION > UTILIZATION_TOLERANCE:
+            failures.append(f"utilization: the netlist takes {100 * planned:.2f}% of the core, over the "
+                            f"{100 * UTILIZATION:.0f}% it was sized for at RTL freeze")
     return failures
 
 
