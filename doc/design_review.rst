@@ -8,8 +8,9 @@ layout. Each of its cases was worked through the design as built and given a
 test, and the design was changed only where the test failed or the behaviour
 was left open. A third review (R14 to R18) took the order for spare cells and
 the findings on release 1.0, a fourth (R19 to R23) the order for the first
-metal-only change, the settings-changed flag of release 1.2, and a fifth (R24
-to R28) the order for the next base, release 1.3. The last column names the
+metal-only change, the settings-changed flag of release 1.2, a fifth (R24
+to R28) the order for the next base, release 1.3, and a sixth (R29 to R31)
+the order for power recovery, release 1.4. The last column names the
 testbench run, assertion or flow check that covers the finding, and its state
 in the run named in the README's results table. The make targets of R19 to R23
 (``eco-*``) belong to release 1.2 and are in commit 66b9caf.
@@ -324,3 +325,51 @@ in the run named in the README's results table. The make targets of R19 to R23
        tree clean, ``make layout-digest``, which must give the table's
        checksums, and ``signoff run --release``.
      - the second clean-clone run of the release commit (runs/closure_r25.rst)
+   * - R29
+     - A goal on sign-off's total power can pass with the standard cells over
+       target: the SRAM views carry their power on their clock pins, so
+       gating one SRAM's clocks lowers the total by about 2 mW with no cell
+       changed, and ``make power-groups`` was no project check.
+     - high
+     - Sign-off's configuration has the goal ``standard_cell_power_mw`` =
+       ``power_mw - macro_power_mw``, at most 36.9 mW; on r25's report the
+       formula gives 43.479 mW, the 43.48 mW of ``make power-groups``. That
+       target reads the same bound from the configuration, fails where clock
+       network, registers, logic and leakage exceed it, and is a project
+       check. No SRAM clock is gated in release 1.4.
+     - ``make power-groups`` failed on r25's layout (43.480 mW over 36.900)
+       and passes on run r27's (36.382 mW); the goal passed in r27's
+       sign-off (36.381 mW, runs/closure_r27.rst)
+   * - R30
+     - A gate in series below a unit gate makes its registers a gate later,
+       and the pad script, which follows only buffers and inverters, cannot
+       see them; the residual tap's pad then costs ``res_ready`` its margin,
+       and clock-to-clock skew inside the FFT costs hold buffers.
+     - high
+     - The FFT's 63 word gates hang on its unit gate's net, each with a
+       buffer among its registers; the builder, not given the nets behind
+       them, balances their branches against the rest of the FFT's tree (gate
+       copies allowed, none made). The FFT's and the window's gates get a
+       trunk branch beside their registers. The pad script follows gates, a
+       pad on the residual tap that takes ``res_ready`` under 0.55 ns on
+       placement parasitics is taken out again, and the ECO stage takes out
+       pads whose trees come out over the latest unpadded tree on extracted
+       wires. Hold cells are counted by step.
+     - ``make clock-insertion`` on run r27 (2.806 ns, residual spread 16 ps)
+       and at placement densities 0.40 (2.729 ns, 27 ps) and 0.44 (2.870 ns,
+       24 ps: 20 ps over the 2.85 ns aim), ``res_ready`` at +0.485 ns in r27,
+       and the hold cells by step (runs/closure_r27.rst). Open: the word
+       gates' registers have a clock slew of 284 ps at tt in r27, against
+       sign-off's 150 ps (signoff/pending)
+   * - R31
+     - With the testbench and its cases locked, a surviving mutant cannot get
+       a better test, and the draw follows the RTL's text, so a changed RTL
+       draws again.
+     - medium
+     - Survivors within sign-off's bar are argued in the verification record;
+       a survivor in the changed RTL would get an assertion there. The word
+       gates' delay lines are packed vectors, since as an unpacked array
+       written on 32 clocks they became a memory that the mutants' prover could
+       not model, and three proved survivors came back as open.
+     - sign-off's mutants check in run r27 (28 of 30, 19 of 20; no survivor
+       in the changed files) and doc/verification.rst

@@ -272,7 +272,7 @@ record ``runs/closure_r16_r20.rst``), and a gain counts as no loss.
    * - synthesis
      - none
      - the floorplan's zero-wire timing is better than the synthesis estimate
-     - 1.10
+     - 0.90
    * - floorplan
      - 0.997
      - placed wires, on obs_clk register paths
@@ -290,12 +290,17 @@ record ``runs/closure_r16_r20.rst``), and a gain counts as no loss.
      - extracted wires on ``res_ready``'s path
      - 0.15
 
-Synthesis gets its margin as extra setup uncertainty (0.4 ns plus 1.10 ns),
+Synthesis gets its margin as extra setup uncertainty (0.4 ns plus 0.90 ns),
 so the margin is also the synthesis tool's aim. Its own loss would allow
 0.10 ns, but a netlist built for so little leaves placement too much to
-repair. The tool meets an aim of up to about 1.15 ns, and above that misses it
-on ``res_ready``'s output path and then eases the whole clock, so 1.10 ns is
-the largest aim that the synthesis stage can itself meet.
+repair. On release 1.3's RTL the tool met an aim of up to about 1.15 ns, and
+above that missed it on ``res_ready``'s output path and then eased the whole
+clock, so the aim was 1.10 ns. The FFT's word gates of release 1.4 add a
+second gate to the tool's estimate of the clock tree ahead of the FFT's
+registers: at 1.10 ns the estimate missed the aim by 0.20 ns on
+``res_ready`` and by 0.09 ns on a lane's multiplier (trial S7-11), and at
+0.90 ns it met it with 0.001 ns to spare (trial S7-13), so the aim is now
+0.90 ns (runs/closure_r27.rst).
 
 The flow's own repair uses the margin of its stage: the floorplan step and the
 setup repair after detailed placement 1.25 ns (the placement margin), the

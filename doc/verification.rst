@@ -108,12 +108,29 @@ fail there:
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. On the
-release run r25 (release 1.3, the flag in the RTL) the testbench caught 27 of
-30 and 19 of 20 (bars 26 and 14), with 99.47% of lines and 98.90% of branches
-covered, the same as on release 1.1's RTL in run r20 and on release 1.2's
-patched copy in run r24, with the same four survivors. The survivors change nothing that any
-port shows, for the reasons below, so no test can catch them:
+Sign-off draws 30 mutants over all modules and 20 in control logic, and the
+draw follows the RTL's text, so release 1.4's change (a clock gate for each
+word of the FFT's delay lines) drew again. The testbench and its cases are
+those of release 1.3, unchanged. In run r27 (release 1.4's candidate) the
+testbench caught 28 of 30 and 19 of 20 (bars 26 and 14), with 99.47% of lines
+and 98.90% of branches covered. Sign-off proved five others of the new draw
+equivalent and set one aside by its rule. On release 1.3's RTL (run r25) it
+caught 27 of 30 and 19 of 20 with four survivors, the same as on release 1.1's
+RTL in run r20 and on release 1.2's patched copy in run r24.
+
+The three survivors of release 1.4 lie in files that the change did not
+touch, and each survived release 1.3's draw too; none lies in the changed RTL,
+so no assertion was added for them. The testbench is locked for release 1.4,
+so they cannot get new stimulus either. They change nothing that any port
+shows, for the reasons below, so no test can catch them. The fourth survivor
+of release 1.3, ``u_spectral.u_ram_even.read_a_q`` stuck at 1, is not in
+release 1.4's draw; the reason given for it stands.
+
+A first version of the change wrote each word of an unpacked array from a
+clock of its own. Synthesis for the mutants' prover then kept the delay line
+as a memory, which the prover cannot model, so it tried no survivor for
+equivalence, and the check failed with 23 of 30. The words are packed vectors
+in the release.
 
 .. list-table::
    :header-rows: 1
@@ -121,18 +138,21 @@ port shows, for the reasons below, so no test can catch them:
 
    * - survivor
      - why no output changes
-   * - ``u_spectral.u_ram_even.read_a_q`` stuck at 1
-     - the wrapper's read-data register also loads while port 0 writes,
-       and the spectral unit takes read data only two cycles after a read
-   * - ``~we_a`` stuck at 1 in ``u_assoc.u_ram.read_a_q``
-     - the same for the status RAM, whose read data the association takes
-       only two cycles after a read
-   * - ``u_lanes.g_lane[2].u_lane.valid_a`` never reset
+   * - ``~we_a`` stuck at 1 in ``u_assoc.u_ram.read_a_q`` (releases 1.3 and
+       1.4)
+     - the status RAM's wrapper read-data register also loads while port 0
+       writes, and the association takes read data only two cycles after a
+       read
+   * - ``u_lanes.g_lane[2].u_lane.valid_a`` never reset (releases 1.3 and
+       1.4)
      - a pipeline valid that every cycle overwrites, and whose results wait
        for the block's first sample
-   * - ``u_fifo.u_read_up_sync.stage1`` never reset
+   * - ``u_fifo.u_read_up_sync.stage1`` never reset (releases 1.3 and 1.4)
      - the synchronizer's second stage is reset, and its first stage is
        overwritten on the first clock edge
+   * - ``u_spectral.u_ram_even.read_a_q`` stuck at 1 (release 1.3)
+     - the wrapper's read-data register also loads while port 0 writes,
+       and the spectral unit takes read data only two cycles after a read
 
 The uncovered lines are ``default`` arms of complete case statements, the
 saturation of a lock and a miss count at their maximum, the dropped-record

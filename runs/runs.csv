@@ -49,3 +49,6 @@ r25-P40,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
 r25-P44,uncommitted,3,routed,,,,,,,,closure_r25.rst,,,
 r25-release,37c0f7b,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
 r26-release,bf1f4bc,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769ef5656fd79ba9ae80131528407bc4bc3a89246fee9c625373d5b7bc53a5,8880efe638d860d17618a05dadd6f2a20412613ce2c2289ec3cbeceb573211e6,b4ae4e1cd1114cca5a9455a48b9588e4f22f4c9c02fe99c094e05038fe562cba
+r27-candidate,27783e3,3,signoff,0.485,,0.000,0.179,0,,,closure_r27.rst,97dfa76fbad67dae35c77ccfed72728c41e579c74380932a1ed67325884601d1,16830eaa485db64aae55a49911c4f518db6fb8fea97a64c05a9fcfb51169a095,30f9162ca604f279317fcfdb4f7fbdf40fdeabedd4f1145c1388780bf47aeace
+r27-P40,uncommitted,3,routed,0.518,,,0.178,,,,closure_r27.rst,,,
+r27-P44,uncommitted,3,routed,0.198,,,0.180,,,,closure_r27.rst,,,
