@@ -93,8 +93,8 @@ set middle_net [new_clock_net clknet_trunk_middle]
 [$middle findITerm Y] connect $middle_net
 
 # Branches for far gates
-# A gate whose registers lie far from the middle gets an inverter of its own on the root's net, at the
-# middle of its registers, with the gate beside it. The root's net runs along the band from the port to
+# A gate whose registers lie far from the middle is placed at the middle of its registers, and gets an
+# inverter of its own on the root's net. The root's net runs along the band from the port to
 # the middle, so the branch costs it little wire, and the gate's clock pin comes about when the others'
 # do. From the middle, the FFT's tree had to cross some 800 um back west to its registers before its
 # word gates, and its registers came latest of all (2.84 ns extracted, trial S7-10).
@@ -126,7 +126,12 @@ foreach gate $gates {
     $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     if {[dict exists $branches [$gate getName]]} {
         set place [dict get $branches [$gate getName]]
-        set branch [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_branch_$branch_index $place]
+        # The branch inverter stands on the root's way to the middle, level with its gate, so that the
+        # root's net gains only a short stub: with the inverters at their gates the stubs took the root's
+        # net to 1,630 um and the slew at the middle inverter's input to 0.576 ns at ss (run r27).
+        set way_y [expr {([lindex [$root getLocation] 1] + [lindex $middle_place 1]) / 2}]
+        set branch [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_branch_$branch_index \
+            [list [lindex $place 0] $way_y]]
         [$branch findITerm A] connect $root_net
         set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
         [$branch findITerm Y] connect $branch_net

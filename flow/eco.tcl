@@ -52,11 +52,15 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
+# Placed cells are locked while the new ones are legalized, and only those are unlocked after, so that
+# the cells the floorplan locked (taps among them) stay locked.
 set cells_before [dict create]
+set locked_here {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked_here [$inst getName]
     }
 }
 
@@ -71,10 +75,9 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -
 journal_step eco.hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach name $locked_here {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
 }
 
 # Nets whose pins changed, or whose cells were resized or moved, lose their wires

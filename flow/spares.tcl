@@ -23,8 +23,15 @@ exec python3 $::env(SPARES_SCRIPT) plan --cells $cells_file --floorplan $::env(S
     --out $::env(RESULTS_DIR)/spares_plan.tcl --csv $::env(RESULTS_DIR)/spares_plan.csv >@ stdout
 source $::env(RESULTS_DIR)/spares_plan.tcl
 
+# Cells placed until now are locked while the spares are legalized, and only those are unlocked after:
+# unlocking every locked cell also freed the tap cells, which the floorplan leaves locked, and a later
+# legalization moved taps at the west edge's row ends, which left four cells 18.9 um from a tap (run r27).
+set locked_here {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_here $inst
+    }
 }
 
 proc place_spare {block master name x y units} {
@@ -61,8 +68,8 @@ global_connect
 # Only the spares move
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked_here {
+    $inst setPlacementStatus PLACED
 }
 check_placement
 
