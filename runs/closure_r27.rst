@@ -67,13 +67,31 @@ The three failures
        about 50 um in; the residual port's ready register and its neighbours
        stand there
 
-Two further trials went after the first two causes, and both made the tree
-later (below): four ``clkbuf_16`` or ``clkbuf_8`` slices for each word and the
-branch inverters beside the root took the latest register at the tree step to
-2.996 ns (S7-18), and a second root inverter on the port's net for the
-branches slowed every gate by 0.3 ns (S7-17). Neither is committed. A row-end
-blockage for the taps blocked nothing at a threshold of 28 um and 1,367 row
-ends at 14 um, and is not committed either.
+Trials after r27 went after the three causes (sign-off's placement,
+electrical and clocks checks on trial S7-19's layout):
+
+- Taps: the tap cells at those row ends were in place after the floorplan
+  and moved at the global-route stage, because the spare-cell step unlocked
+  every locked cell after legalizing the spares, the floorplan's locked taps
+  among them (and the ECO stage did the same). Both now unlock only the cells
+  they locked. The tap check passed on S7-19. A row-end blockage tried before
+  the cause was found (S7-17, S7-18) is not committed.
+- Root slew: each branch inverter now stands on the root's way to the middle,
+  level with its gate, so the root's net gains only a short stub. The slew
+  check passed on S7-19. A second root inverter on the port's net for the
+  branches slowed every gate by 0.3 ns (S7-17).
+- Word registers' slew: slices of at most 12 registers, each with a
+  ``clkbuf_16``, and the word gate sized up among them, took the slew under
+  150 ps (the clocks check passed on S7-19), but the latest pin rose to
+  3.047 ns extracted, over the 3.0 ns limit, and setup fell to +0.144 ns
+  (S7-19; S7-18 with ``clkbuf_8`` was no better). The slices are not
+  committed.
+- Trial S7-20 is commit 164b1e0's flow (the tap and root fixes, one buffer
+  for each word) in the development build: placement and electrical pass,
+  clocks fails on the word registers' slew (288.7 ps at tt); standard cells
+  36.416 mW, ``power_mw`` 74.978 mW; core_clk pins 2.535 to 2.810 ns,
+  residual-port registers within 17 ps; setup +0.421 ns and hold +0.160 ns at
+  the ECO stage.
 
 Where the power went in r25
 ---------------------------
@@ -106,7 +124,7 @@ Changes and their savings
 Each figure is the standard cells' workload power at ss from sign-off's power
 check and ``make power-groups`` on a full layout. The trials ran the flow of
 the time in the development build; r27 is the clean build of commit 27783e3,
-whose layout S7-14 had already given to the digit.
+whose layout S7-14 had already given to the digit. S7-20 is described below.
 
 .. list-table::
    :header-rows: 1
@@ -291,10 +309,10 @@ What is left for release 1.4
 
 - The word registers' clock slew at tt: each word's registers need a tree of
   their own within 150 ps without making the FFT's registers later than the
-  2.85 ns aim. Placing each word's registers together, or the builder building
-  below the word gates with the branch balanced, are the next things to try.
-- The root net's slew: the branch inverters' input stubs are to stay short.
-- The taps at the west edge's row ends.
+  2.85 ns aim. Slices under each word gate do the first and not the second
+  (S7-19). Next to try: the word gates on a net of their own below the FFT's
+  gate, apart from its other registers, so that the builder reaches them in
+  fewer levels; or each word's registers placed together.
 - P44's latest pin (2.870 ns) and its residual-input setup (+0.198 ns).
 - Then the release bars: ``make signoff`` in a clean clone, the release
   commit, a second clean clone with ``make signoff``, ``make layout-digest``
