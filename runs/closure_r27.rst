@@ -86,6 +86,11 @@ electrical and clocks checks on trial S7-19's layout):
   3.047 ns extracted, over the 3.0 ns limit, and setup fell to +0.144 ns
   (S7-19; S7-18 with ``clkbuf_8`` was no better). The slices are not
   committed.
+- Trial S7-21 kept the word gates alone on the FFT's gate net, with a
+  ``clkbuf_16`` tap for its 816 other registers and the slices under each
+  word gate: the builder brought the word gates 1.02 ns ahead of the last
+  register, and the latest register at the tree step was 2.975 ns, no better
+  than the slices alone. Not committed.
 - Trial S7-20 is commit 164b1e0's flow (the tap and root fixes, one buffer
   for each word) in the development build: placement and electrical pass,
   clocks fails on the word registers' slew (288.7 ps at tt); standard cells
@@ -310,9 +315,10 @@ What is left for release 1.4
 - The word registers' clock slew at tt: each word's registers need a tree of
   their own within 150 ps without making the FFT's registers later than the
   2.85 ns aim. Slices under each word gate do the first and not the second
-  (S7-19). Next to try: the word gates on a net of their own below the FFT's
-  gate, apart from its other registers, so that the builder reaches them in
-  fewer levels; or each word's registers placed together.
+  (S7-19), and a tap apart for the FFT's other registers did not help
+  (S7-21). Next to try: each word's registers placed together, so that one
+  buffer reaches them within the slew, or the delay line arranged so that a
+  word's bits stand side by side.
 - P44's latest pin (2.870 ns) and its residual-input setup (+0.198 ns).
 - Then the release bars: ``make signoff`` in a clean clone, the release
   commit, a second clean clone with ``make signoff``, ``make layout-digest``
