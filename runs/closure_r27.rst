@@ -318,7 +318,10 @@ What is left for release 1.4
   (S7-19), and a tap apart for the FFT's other registers did not help
   (S7-21). Next to try: each word's registers placed together, so that one
   buffer reaches them within the slew, or the delay line arranged so that a
-  word's bits stand side by side.
+  word's bits stand side by side. The word gates' nets are signal nets in
+  global placement, and still a word's 34 registers spread over 240 x 172 um
+  there (word 2 of stage 1, S7-20's placement): the bit's data nets pull
+  harder.
 - P44's latest pin (2.870 ns) and its residual-input setup (+0.198 ns).
 - Then the release bars: ``make signoff`` in a clean clone, the release
   commit, a second clean clone with ``make signoff``, ``make layout-digest``
