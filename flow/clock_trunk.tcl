@@ -87,7 +87,11 @@ foreach iterm [$clock_net getITerms] {
 set root_net [new_clock_net clknet_trunk_root]
 [$root findITerm Y] connect $root_net
 
-set middle [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_middle $middle_place]
+# The middle and branch inverters are clkinv_8: each drives only gates beside it, and the root's net
+# runs some 1.2 mm to them, so their input capacitance counts. With clkinv_16 (0.038 pF an input at ss,
+# 0.115 pF of the root net's 0.35) the slew at the middle inverter's input was 0.502 to 0.543 ns at ss
+# against sign-off's 0.5 (trials S8-1 and S8-2).
+set middle [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_middle $middle_place]
 [$middle findITerm A] connect $root_net
 set middle_net [new_clock_net clknet_trunk_middle]
 [$middle findITerm Y] connect $middle_net
@@ -130,7 +134,7 @@ foreach gate $gates {
         # root's net gains only a short stub: with the inverters at their gates the stubs took the root's
         # net to 1,630 um and the slew at the middle inverter's input to 0.576 ns at ss (run r27).
         set way_y [expr {([lindex [$root getLocation] 1] + [lindex $middle_place 1]) / 2}]
-        set branch [place_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_branch_$branch_index \
+        set branch [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_branch_$branch_index \
             [list [lindex $place 0] $way_y]]
         [$branch findITerm A] connect $root_net
         set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
@@ -162,37 +166,51 @@ foreach name {clock_tap_ungated clock_tap_residual} sinks [list $ungated $residu
 # latest in trial S7-2, and 4.13 ns in S7-3 with the gates moved beside the unit gate. Left unlisted, the
 # nets behind them stay as they are and the builder balances each gate's branch, gate and buffers behind
 # it included, against the rest of the unit gate's tree, so that the gates' clock pins come earlier
-# (trial S7-5: by 1.27 ns). Each net behind a second gate gets one clkbuf_16 at the middle of its
-# registers, with the gate beside it, which keeps its slew short; unbuffered, the gate drove its
-# registers with a 1.1 ns slew (S7-5).
+# (trial S7-5: by 1.27 ns). Each second gate stands at the middle of its registers, and its registers
+# are cut into two halves across the wider side of their box, each half behind a clkbuf_16 beside the
+# gate. Unbuffered, the gate drove its registers with a 1.1 ns slew (S7-5); with one clkbuf_16 for a
+# word's 34 to 48 registers the slew at tt was up to 289 ps against sign-off's 150 (S7-20), and with
+# two it was 176 ps (S8-5) and, with the words' nets weighted in placement (flow/word_weights.tcl),
+# 131 ps (S8-3). The buffers stay beside the gate, so that the gate drives a short net: slices of at
+# most 12 registers with their buffers at the slices' middles met the slew, but the gate's spread net
+# cost 0.24 ns before the buffers and made the FFT's registers later than 3.0 ns (S7-19).
 set second_gates 0
+set word_buffers 0
 foreach unit_net_name [lrange $tree_nets 1 end] {
     foreach iterm [[$block findNet $unit_net_name] getITerms] {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
         if {!([string match *dlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} { continue }
         set gated [[$inst findITerm GCLK] getNet]
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
+        set loads {}
         foreach load [$gated getITerms] {
             if {![$load isInputSignal]} { continue }
             lassign [[$load getInst] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            lappend loads [list $x $y "[string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
         }
-        if {$count == 0} { error "clock trunk: gate [$inst getName] drives no register" }
-        set x [expr {round($sum_x / $count)}]
-        set y [expr {round($sum_y / $count)}]
+        if {![llength $loads]} { error "clock trunk: gate [$inst getName] drives no register" }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / double([llength $loads]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads]))}]
         $inst setLocation $x $y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [string map {\\ ""} [$gated getName]]] \
-            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-            -buffer_name clock_word_buffer -net_name clknet_word
+        # Two halves across the wider side of the registers' box, each behind a buffer of its own
+        # beside the gate
+        set xs [lmap load $loads { lindex $load 0 }]
+        set ys [lmap load $loads { lindex $load 1 }]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {([llength $loads] + 1) / 2}]
+        foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            if {![llength $part]} { continue }
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [lmap load $part { lindex $load 2 }]] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name clock_word_buffer -net_name clknet_word
+            incr word_buffers
+        }
         incr second_gates
     }
 }
-puts "clock trunk: $second_gates gates behind gates, each with a buffer at the middle of its registers"
+puts "clock trunk: $second_gates gates behind gates, with $word_buffers buffers beside them"
 
 # The flow copies clock inverters out to their loads before the tree is built, and later repairs may
 # resize the trunk, so it is kept as built

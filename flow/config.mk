@@ -38,6 +38,10 @@ export IO_PLACER_V           = met2
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The nets behind the FFT's word gates get a weight of their own, so that each word's registers are
+# placed together within reach of one clock buffer (flow/word_weights.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/word_weights.tcl
+export WORD_CLOCK_WEIGHT     = 4
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_region.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 # At a target density of 0.50 the logic filled the west two thirds of the band, and global routing

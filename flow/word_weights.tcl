@@ -1,0 +1,25 @@
+# Placement weight of the nets behind second-level clock gates, such as the FFT's delay-line word gates
+# Each such net clocks one delay-line word, 34 to 48 registers, through two clock buffers beside its gate
+# (flow/clock_trunk.tcl). With the weight of an ordinary net, the bits' data nets pulled each word's
+# registers across their stage's region, about 240 x 172 um, and one buffer drove them with a clock
+# slew of 161 to 289 ps at tt against sign-off's 150 (trial S7-20); nearly all of it was the buffer's
+# own output slew, which grew with the spread. Measured on this block (sign-off's clocks and power
+# checks, extracted):
+#   weight  1, two buffers a word: 175.7 ps, 156 pins over (trial S8-5)
+#   weight  4, two buffers a word: 131.0 ps, power_mw 74.32 (trial S8-3)
+#   weight  8, two buffers a word: within 150 ps, power_mw 75.40 (trial S8-4)
+#   weight 24, one buffer a word:  158.4 ps, power_mw 75.98 (trial S8-2)
+# Heavier weights lengthen the bits' data nets, which switch on every FFT cycle, so the lightest weight
+# that meets the slew is used. The weight holds for both global placements (without and with the pins).
+set block [ord::get_db_block]
+set weight $::env(WORD_CLOCK_WEIGHT)
+set weighted 0
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} { continue }
+    set driver [[[$inst findITerm CLK] getNet] getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match *dlclkp* [[$driver getMaster] getName]]} { continue }
+    [[$inst findITerm GCLK] getNet] setWeight $weight
+    incr weighted
+}
+if {$weighted == 0} { error "word weights: no clock gate behind a clock gate" }
+puts "word weights: $weighted nets behind second-level clock gates at weight $weight"
