@@ -170,7 +170,7 @@ foreach name {clock_tap_ungated clock_tap_residual} sinks [list $ungated $residu
 # are cut into two halves across the wider side of their box, each half behind a clkbuf_16 beside the
 # gate. Unbuffered, the gate drove its registers with a 1.1 ns slew (S7-5); with one clkbuf_16 for a
 # word's 34 to 48 registers the slew at tt was up to 289 ps against sign-off's 150 (S7-20), and with
-# two it was 176 ps (S8-5) and, with the words' nets weighted in placement (flow/word_weights.tcl),
+# two it was 176 ps (S8-5) and, with the words' nets weighted in placement (flow/net_weights.tcl),
 # 131 ps (S8-3). The buffers stay beside the gate, so that the gate drives a short net: slices of at
 # most 12 registers with their buffers at the slices' middles met the slew, but the gate's spread net
 # cost 0.24 ns before the buffers and made the FFT's registers later than 3.0 ns (S7-19).

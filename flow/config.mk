@@ -38,10 +38,11 @@ export IO_PLACER_V           = met2
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# The nets behind the FFT's word gates get a weight of their own, so that each word's registers are
-# placed together within reach of one clock buffer (flow/word_weights.tcl)
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/word_weights.tcl
+# Placement weights (flow/net_weights.tcl): the nets behind the FFT's word gates, so that each
+# word's registers lie within reach of their two clock buffers, and each synchronizer's first-stage net
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/net_weights.tcl
 export WORD_CLOCK_WEIGHT     = 4
+export SYNC_STAGE_WEIGHT     = 16
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_region.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 # At a target density of 0.50 the logic filled the west two thirds of the band, and global routing

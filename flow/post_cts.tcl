@@ -7,9 +7,30 @@ estimate_parasitics -placement
 # core_clk trunk: pads ahead of the early gates and taps
 source [file join [file dirname [info script]] clock_balance.tcl]
 
-# Clock-tree stage margin, both modes
+# Cell journal
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
+
+# Test pins
+# Repaired here as well as at global route (flow/post_global_route.tcl), so that their buffers stand
+# before the spare cells are planned. Buffered only at global route, test_mode's tree ran up the empty
+# channel east of the SRAMs, and three of its buffers lay 300 to 320 um from any spare (run r28).
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[string match scan_en_buffer_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+    if {[string match scan_en_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $test_pins
+detailed_placement
+estimate_parasitics -placement
+journal_step clock_tree.test_pins
+
+# Clock-tree stage margin, both modes
 load_modes $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] shift.sdc] {estimate_parasitics -placement}
 set ::env(SETUP_SLACK_MARGIN) $::env(MARGIN_CLOCK_TREE)
 repair_timing_helper -setup

@@ -237,4 +237,10 @@ lappend tree_cells $delay
 lappend tree_nets $root_net
 foreach cell $tree_cells { $cell setDoNotTouch 1 }
 foreach net $tree_nets { $net setDoNotTouch 1 }
+
+# Synchronizer nets
+# Nothing may come between a synchronizer's stages, so repair is kept off each first stage's Q net.
+foreach flop $leading {
+    [[$flop findITerm Q] getNet] setDoNotTouch 1
+}
 puts "scan: [expr {[llength $chains] / 2}] chains stitched, scan_en tree of $level levels"

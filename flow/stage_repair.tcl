@@ -3,7 +3,7 @@
 # Repair steps in flow order; each stage's first step covers what the flow did before the hook
 set ::repair_steps {
     placement.flow placement.setup placement.hold
-    clock_tree.flow clock_tree.setup clock_tree.hold
+    clock_tree.flow clock_tree.test_pins clock_tree.setup clock_tree.hold
     global_route.flow global_route.test_pins global_route.antennas global_route.setup global_route.hold
     eco.flow eco.slew eco.hold
 }

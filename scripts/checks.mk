@@ -24,6 +24,7 @@ SRAM_LEF_ARGS  = $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 CLOCK_ARGS     = --odb $(CHECK_ODB) $(if $(CHECK_GUIDES),--guides $(CHECK_GUIDES)) --setup $(SETUP) $(SRAM_LIB_ARGS) \
                  --pnr "$(CHECK_PNR)"
 ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHECK_ODB) --spef $(RCX_DIR)/max.spef \
+                 --changed $(ECO_DIR)/eco.repairs \
                  --layer-rc $(SETUP)/rc/max.tcl $(SRAM_LIB_ARGS) --pnr "$(CHECK_PNR)"
 STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins

@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 SLOW_LIB = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
 TOLERANCE = 0.08
+MAX_CHANGED = 0.10
 
 
 def session(args, name, environment):
@@ -34,7 +35,7 @@ def session(args, name, environment):
         words = line.split()
         if words[:1] and words[0] in ("path", "path_rise", "path_fall"):
             paths.append({"kind": words[0], "delay": float(words[1]), "slack": float(words[2]), "start": words[3],
-                          "end": words[4]})
+                          "end": words[4], "cells": set(words[5].split(",")) if len(words) > 5 else set()})
     worst = {" ".join(words[1:3]): float(words[3]) for words in map(str.split, lines)
              if words[:1] == ["worst"] and words[3] != "none"}
     missing = [line for line in lines if line.startswith("missing ")]
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("--layer-rc", type=Path, required=True, help="the set-up's RC script for the slow corner")
     parser.add_argument("--sram-lib", action="append", default=[])
     parser.add_argument("--pnr", required=True, help="command that runs a layout script")
+    parser.add_argument("--changed", type=Path, required=True,
+                        help="journal of the cells added or resized after global route")
     parser.add_argument("--endpoints", type=int, default=200)
     parser.add_argument("--json", type=Path, help="figures for the stage-margin table")
     parser.add_argument("--build", type=Path, default=Path("build/checks/route_correlation"))
@@ -58,7 +61,7 @@ def main():
                         help="expect a failure with the global-route estimate at three times the set-up's C")
     args = parser.parse_args()
 
-    for path in [args.grt_odb, args.guides, args.routed_odb, args.spef, args.layer_rc] + args.sram_lib:
+    for path in [args.grt_odb, args.guides, args.routed_odb, args.spef, args.layer_rc, args.changed] + args.sram_lib:
         if not Path(path).exists():
             sys.exit(f"route_correlation: {path} is missing")
     args.build = (ROOT / args.build).resolve()
@@ -100,14 +103,26 @@ def main():
     missing = sorted(set(missing) - set(estimated_missing))
     failures = [f"{len(missing)} paths of global route not found after extraction, such as {missing[0]}"] if missing else []
 
-    differences = []
+    # A path through a cell that routing or the ECO stage added or resized is no longer the path that global
+    # route estimated (in run r28 the ECO stage's hold repair put a buffer on res_ready's path), so it is left
+    # out and counted.
+    changed_cells = set()
+    for number, line in enumerate(args.changed.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) < 4 or words[1] not in ("added", "resized"):
+            sys.exit(f"route_correlation: {args.changed}:{number}: not a journal line: {line}")
+        changed_cells.add(words[2].replace("\\", ""))
+    differences, changed = [], set()
     for path in estimated_pairs:
         other = by_end.get((path["kind"], path["start"], path["end"]))
         if other is None:
             continue
+        if {cell.replace("\\", "") for cell in other["cells"]} & changed_cells:
+            changed.add((path["start"], path["end"]))
+            continue
         difference = path["delay"] / other["delay"] - 1 if other["delay"] > 0 else 0.0
         differences.append((difference, path, other))
-    compared = len({(path["start"], path["end"]) for _, path, _ in differences})
+    compared = len({(path["start"], path["end"]) for _, path, _ in differences} | changed)
     if not differences:
         sys.exit("route_correlation: no path could be compared")
     over = [d for d in differences if abs(d[0]) > TOLERANCE]
@@ -118,6 +133,12 @@ def main():
           f"transition at the endpoint, ss_100C_1v60, functional mode")
     if compared < len(chosen):
         failures.append(f"only {compared} of the {len(chosen)} endpoints compared")
+    if changed:
+        print(f"{len(changed)} endpoints left out, their extracted path runs through a cell changed after global "
+              f"route: {', '.join(sorted(end for _, end in changed)[:5])}")
+    if len(changed) > MAX_CHANGED * len(chosen):
+        failures.append(f"{len(changed)} of the {len(chosen)} endpoints changed after global route, over "
+                        f"{100 * MAX_CHANGED:.0f}%")
     print(f"global-route delay against extracted: mean {100 * mean:+.1f}%, from {100 * low[0]:+.1f}% "
           f"({low[1]['end']}, {low[1]['kind'][5:]}) to {100 * high[0]:+.1f}% ({high[1]['end']}, {high[1]['kind'][5:]}), "
           f"limit {100 * TOLERANCE:.0f}%")

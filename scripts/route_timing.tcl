@@ -14,12 +14,22 @@ if {$::env(PARASITICS) eq "global_route"} {
     read_spef $::env(SPEF)
 }
 
+# Each line ends with the cells on the path, so that paths through cells changed after global route
+# can be told apart
 proc path_line {kind path} {
     set points [get_property $path points]
     set start [get_property [lindex $points 0] arrival]
     set end [get_property [lindex $points end] arrival]
-    puts [format "%s %.4f %.4f %s %s" $kind [expr {$end - $start}] [get_property $path slack] \
-              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set cells {}
+    foreach point $points {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} { continue }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[lindex $cells end] ne $cell} { lappend cells $cell }
+    }
+    puts [format "%s %.4f %.4f %s %s %s" $kind [expr {$end - $start}] [get_property $path slack] \
+              [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+              [join $cells ,]]
 }
 
 # The worst endpoints, or the paths that the global-route session named, each ending in a rise and in a fall

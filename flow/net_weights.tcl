@@ -1,4 +1,7 @@
-# Placement weight of the nets behind second-level clock gates, such as the FFT's delay-line word gates
+# Placement weights of nets that must stay short
+
+# Word clocks
+# The nets behind second-level clock gates, such as the FFT's delay-line word gates.
 # Each such net clocks one delay-line word, 34 to 48 registers, through two clock buffers beside its gate
 # (flow/clock_trunk.tcl). With the weight of an ordinary net, the bits' data nets pulled each word's
 # registers across their stage's region, about 240 x 172 um, and one buffer drove them with a clock
@@ -21,5 +24,19 @@ foreach inst [$block getInsts] {
     [[$inst findITerm GCLK] getNet] setWeight $weight
     incr weighted
 }
-if {$weighted == 0} { error "word weights: no clock gate behind a clock gate" }
-puts "word weights: $weighted nets behind second-level clock gates at weight $weight"
+if {$weighted == 0} { error "net weights: no clock gate behind a clock gate" }
+puts "net weights: $weighted nets behind second-level clock gates at weight $weight"
+
+# Synchronizer stages
+# A synchronizer's first stage feeds its next stage alone. Placed 1.8 mm apart in run r28, the two stages
+# of the core reset synchronizer got an inverter pair between them from setup repair, which the stitch
+# check fails. The weight keeps the stages together, and the scan stitch keeps repair off the net.
+set weight $::env(SYNC_STAGE_WEIGHT)
+set weighted 0
+foreach inst [$block getInsts] {
+    if {![string match *.stage1* [$inst getName]] || [$inst findITerm Q] eq "NULL"} { continue }
+    [[$inst findITerm Q] getNet] setWeight $weight
+    incr weighted
+}
+if {$weighted == 0} { error "net weights: no synchronizer first stage" }
+puts "net weights: $weighted synchronizer first stages at weight $weight"
