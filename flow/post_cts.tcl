@@ -11,21 +11,16 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
 
-# Test pins
-# Repaired here as well as at global route (flow/post_global_route.tcl), so that their buffers stand
-# before the spare cells are planned. Buffered only at global route, test_mode's tree ran up the empty
-# channel east of the SRAMs, and three of its buffers lay 300 to 320 um from any spare (run r28).
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[string match scan_en_buffer_* [$inst getName]]} { $inst setDoNotTouch 0 }
-}
-foreach net [$block getNets] {
-    if {[string match scan_en_* [$net getName]]} { $net setDoNotTouch 0 }
-}
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
+# test_mode
+# Repaired here as well as at global route (flow/post_global_route.tcl), so that its buffers stand
+# before the spare cells are planned. Buffered only at global route, its tree ran up the empty channel
+# east of the SRAMs, and three of its buffers lay 300 to 320 um from any spare (run r28). scan_en's tree
+# is left as stitched until global route: repaired here as well, it reached the first scan flip-flops
+# 0.5 ns earlier, and its hold at the pin's clock edge fell from +0.433 to +0.050 ns at ff (run r29).
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 $test_pins
+set_case_analysis 0 $test_mode
 detailed_placement
 estimate_parasitics -placement
 journal_step clock_tree.test_pins
