@@ -338,29 +338,30 @@ in the run named in the README's results table. The make targets of R19 to R23
        network, registers, logic and leakage exceed it, and is a project
        check. No SRAM clock is gated in release 1.4.
      - ``make power-groups`` failed on r25's layout (43.480 mW over 36.900)
-       and passes on run r27's (36.382 mW); the goal passed in r27's
-       sign-off (36.381 mW, runs/closure_r27.rst)
+       and passes on release run r31's (36.084 mW); the goal passed in
+       r31's sign-off (36.083 mW, runs/closure_r31.rst)
    * - R30
      - A gate in series below a unit gate makes its registers a gate later,
        and the pad script, which follows only buffers and inverters, cannot
        see them; the residual tap's pad then costs ``res_ready`` its margin,
        and clock-to-clock skew inside the FFT costs hold buffers.
      - high
-     - The FFT's 63 word gates hang on its unit gate's net, each with a
-       buffer among its registers; the builder, not given the nets behind
-       them, balances their branches against the rest of the FFT's tree (gate
+     - The FFT's 63 word gates hang on its unit gate's net, each at the
+       middle of its registers with two buffers beside it, and the nets behind
+       them carry a placement weight; the builder, not given those nets,
+       balances their branches against the rest of the FFT's tree (gate
        copies allowed, none made). The FFT's and the window's gates get a
        trunk branch beside their registers. The pad script follows gates, a
        pad on the residual tap that takes ``res_ready`` under 0.55 ns on
        placement parasitics is taken out again, and the ECO stage takes out
        pads whose trees come out over the latest unpadded tree on extracted
        wires. Hold cells are counted by step.
-     - ``make clock-insertion`` on run r27 (2.806 ns, residual spread 16 ps)
-       and at placement densities 0.40 (2.729 ns, 27 ps) and 0.44 (2.870 ns,
-       24 ps: 20 ps over the 2.85 ns aim), ``res_ready`` at +0.485 ns in r27,
-       and the hold cells by step (runs/closure_r27.rst). Open: the word
-       gates' registers have a clock slew of 284 ps at tt in r27, against
-       sign-off's 150 ps (signoff/pending)
+     - ``make clock-insertion`` on release run r31 (2.249 to 2.574 ns, residual
+       spread 16 ps) and at placement densities 0.40 (2.321 to 2.613 ns,
+       21 ps) and 0.44 (2.437 to 2.654 ns, 16 ps); the word
+       registers' clock slew at tt 135.8 ps in r31's sign-off;
+       ``res_ready`` at +0.657 ns in r31, and the hold cells by step
+       (runs/closure_r31.rst)
    * - R31
      - With the testbench and its cases locked, a surviving mutant cannot get
        a better test, and the draw follows the RTL's text, so a changed RTL
@@ -371,5 +372,5 @@ in the run named in the README's results table. The make targets of R19 to R23
        gates' delay lines are packed vectors, since as an unpacked array
        written on 32 clocks they became a memory that the mutants' prover could
        not model, and three proved survivors came back as open.
-     - sign-off's mutants check in run r27 (28 of 30, 19 of 20; no survivor
-       in the changed files) and doc/verification.rst
+     - sign-off's mutants check in release run r31 (28 of 30, 19 of 20; no
+       survivor in the changed files) and doc/verification.rst

@@ -479,24 +479,32 @@ The spare cells come after the tree, so its cells and places are those of a
 layout without them. Release 1.1 (run r23) had its core_clk pins at 2.530 to
 2.785 ns and its residual-port registers within 46 ps.
 
-Release 1.4's changes to the tree (not signed off)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.4's changes to the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables of this section are those of release 1.3 (run r25). On the main
-line since then, for release 1.4, the FFT's delay lines have a clock gate for
-each word, behind the FFT's unit gate. ``flow/clock_trunk.tcl`` puts one
-``clkbuf_16`` among each word gate's registers and leaves the nets behind the
-word gates to the flow, so that the builder, with gate copies allowed,
-balances each word's branch against the rest of the FFT's tree; a gate whose
-registers lie over 600 um from the middle (the FFT's and the window's) gets a
-branch inverter on the root's net beside its registers. The trees are built
-of inverters alone. The pad script follows gates, keeps ``res_ready``'s setup
-on placement parasitics at 0.55 ns or more, and the ECO stage takes out pads
-whose trees come out over the latest unpadded tree on the extracted wires
-(``flow/clock_rebalance.tcl``). In run r27 the latest core_clk pin was
-2.806 ns and the residual-port registers lay within 16 ps, but the word
-gates' registers had a clock slew of 284 ps at tt and the root's net 0.576 ns
-at the middle inverter, both over sign-off's limits (runs/closure_r27.rst).
+The tables of this section are those of release 1.3 (run r25). In release
+1.4 the FFT's delay lines have a clock gate for each word, behind the FFT's
+unit gate. ``flow/clock_trunk.tcl`` places each word gate at the middle of
+its word's registers, cuts the registers into two halves across the wider
+side of their box, and puts a ``clkbuf_16`` for each half beside the gate.
+The nets behind the word gates are left to the flow, so that the builder,
+with gate copies allowed, balances each word's branch against the rest of the
+FFT's tree. A gate whose registers lie over 600 um from the middle (the FFT's
+and the window's) gets a branch inverter on the root's way, level with the
+gate, and the middle and branch inverters are ``clkinv_8``, since they drive
+only gates beside them and their input capacitance loads the root's long net.
+The trees are built of inverters alone. The pad script follows gates, keeps
+``res_ready``'s setup on placement parasitics at 0.55 ns or more, and the ECO
+stage takes out pads whose trees come out over the latest unpadded tree on
+the extracted wires (``flow/clock_rebalance.tcl``).
+
+One buffer for a word's 34 to 48 registers, which the placer spread across
+their stage's region, gave them a clock slew of up to 289 ps at tt (trial
+S7-20), against sign-off's 150 ps. With two buffers a word, and a placement
+weight of 4 on the nets behind the word gates (``flow/net_weights.tcl``),
+release run r31 has 135.8 ps. Its core_clk pins lie at 2.249 to 2.574 ns and
+its residual-port registers within 16 ps (runs/closure_r31.rst,
+which also gives the tree on two other placements).
 
 Placements
 ~~~~~~~~~~

@@ -8,15 +8,17 @@ and test pins on the south edge. Power comes in on met5 straps across the
 whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
-Every figure here comes from release run r25 (release 1.3) unless it names
-another run. Release 1.3 is a new base built from the RTL, in which the
-settings-changed flag is an ordinary register of the configuration unit, so
-its pins, clock tree, timing and spare cells are its own. Before it came
-release 1.1 (commit 46b8ad0, run r23), which signed off, and release 1.2
-(commit 72d270c, run r24), which is release 1.1 with the flag made in metal
-only (Metal-only changes, below). A later layout changes
-pin positions and figures, so each one names its run, and the pin tables are
-generated from the run's LEF.
+Every figure here comes from release run r31 (release 1.4) unless it names
+another run. Release 1.4 is built by run r31 from commit d26e9dc. It lowers
+the clock power of release 1.3 with a clock gate for each word of the FFT's
+delay lines, and its layout is made anew from synthesis, so its pins, clock
+tree, timing and spare cells are its own. Release 1.3 (commit bf1f4bc, run
+r25) was a new base built from the RTL, in which the settings-changed flag is
+an ordinary register of the configuration unit. Before it came release 1.1
+(commit 46b8ad0, run r23), which signed off, and release 1.2 (commit 72d270c,
+run r24), which is release 1.1 with the flag made in metal only (Metal-only
+changes, below). A later layout changes pin positions and figures, so each
+one names its run, and the pin tables are generated from the run's LEF.
 
 Hand-off views
 --------------
@@ -80,10 +82,11 @@ at the position to bit 9 at the range end, one bit each pitch.
 
 core_clk and obs_clk are placed by hand at the middle of their edges, and
 each scan output on the south edge below the last flip-flop of its chain
-(x = 208.61 to 2,425.81 um). The other pins are placed by the flow and will
-move with the next layout. In release 1.1 (run r23) all eight scan outputs
-stood together near the middle of the south edge, and the residual port lay
-between y = 597 and 762 um, where it now lies between y = 551 and 596 um.
+(x = 167.67 to 2,335.65 um in run r31). The other pins are placed by the flow
+and move with each layout. In run r31 the residual port lies between
+y = 595 and 737 um, where it lay between y = 551 and 596 um in release 1.3
+(run r25) and between y = 597 and 762 um in release 1.1 (run r23). In release
+1.1 all eight scan outputs stood together near the middle of the south edge.
 
 Power
 -----
@@ -100,11 +103,11 @@ chip connects on met5 only.
 The specification allows 2% static IR drop per rail. Because the drops of
 the levels of a hierarchy add, the 2% is shared between the block and the
 chip, and the chip's levels get what the block leaves. Sign-off of release
-1.3 (run r25) analyzed the block at ss (1.60 V) with the workload's activity
+1.4 (run r31) analyzed the block at ss (1.60 V) with the workload's activity
 and the SRAMs at 3 mW (256x32) and 4 mW (512x32), with every met5 pin held at
 the supply along its whole length.
 
-.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r25)
+.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r31)
    :header-rows: 1
    :widths: 12 28 30 30
 
@@ -113,21 +116,22 @@ the supply along its whole length.
      - worst point
      - left for the chip's levels
    * - VDD
-     - 0.565 mV (0.035%)
+     - 0.566 mV (0.035%)
      - ``u_window.u_ram.u_macro``
      - 1.965% (31.4 mV)
    * - VSS
-     - 0.793 mV (0.050%)
+     - 0.794 mV (0.050%)
      - ``u_spectral.u_ram_even.u_macro``
      - 1.950% (31.2 mV)
 
-The block draws 82.0 mW at ss in the workload, about 51 mA (run r25). Of
-that, sign-off counts 38.5 mW in the SRAMs: the limits' fixed 3 and 4 mW per
+The block draws 74.6 mW at ss in the workload, about 47 mA (run r31). Of
+that, sign-off counts 38.6 mW in the SRAMs: the limits' fixed 3 and 4 mW per
 macro, an assumed input, and their typical-only Liberty power on top. The
-breakdown by group and unit is in runs/closure_r25.rst. The
-block's figure holds only where the chip ties every strap along its length.
-A strap fed from one end adds its own drop, and that drop counts to the
-chip's share.
+standard cells draw 36.1 mW, against 43.5 mW in release 1.3 (run r25). The
+breakdown by group and unit (``make power-groups``) is in
+runs/closure_r31.rst and runs/power_r31.txt. The block's figure holds only
+where the chip ties every strap along its length. A strap fed from one end
+adds its own drop, and that drop counts to the chip's share.
 
 Keep-out
 --------
@@ -137,16 +141,16 @@ The LEF's obstructions are these:
 .. include:: integration_pins.rst
    :start-after: .. obstructions
 
-In run r25, as in r23, they cover the whole outline on every layer, so the
-chip may route nothing over the block, met5 included. Its wires reach the
-signal pins from outside the outline, on the pin's layer. On met5 the block's
-own metal is exactly the 121 supply straps, so a chip strap may lie over a
-block strap of the same net and width, and continue it, and nothing else may
-cross the block on met5. The straps end 10.12 um inside the west edge and
-10.00 um inside the east edge. A chip strap that joins one
-from beside the block crosses that margin, which the abstract obstructs
-although the block's layout has no met5 there. Tools that keep to the
-abstract will flag it, and the chip's DRC on the merged GDS decides.
+In run r31, as in r25 and r23, they cover the whole outline on every layer,
+so the chip may route nothing over the block, met5 included. Its wires reach
+the signal pins from outside the outline, on the pin's layer. On met5 the
+block's own metal is exactly the 121 supply straps, so a chip strap may lie
+over a block strap of the same net and width, and continue it, and nothing
+else may cross the block on met5. The straps end 10.12 um inside the west edge
+and 10.00 um inside the east edge. A chip strap that joins one from beside the
+block crosses that margin, which the abstract obstructs although the block's
+layout has no met5 there. Tools that keep to the abstract will flag it, and
+the chip's DRC on the merged GDS decides.
 
 Clocks and resets
 -----------------
@@ -195,8 +199,8 @@ minimum delay of 0 ns.
 
 Because the observable port counts from the mean arrival inside the block,
 the chip's registers on that port should see obs_clk when the block's port
-registers do (1.347 ns after the pin at ss). A difference comes out of the
-9 ns.
+registers do (1.002 ns after the pin at ss in run r31). A difference comes
+out of the 9 ns.
 
 Clock insertion delay
 ---------------------
@@ -205,7 +209,7 @@ The specification limits core_clk's insertion delay to 3.0 ns at ss, so that
 the correlator bank can balance against it. The figures below are arrivals of
 the rising edge after the clock pin, on the extracted layout.
 
-.. list-table:: Clock arrival in the func mode (run r25, ns)
+.. list-table:: Clock arrival in the func mode (run r31, ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -216,39 +220,45 @@ the rising edge after the clock pin, on the extracted layout.
      - 7,795
      - 238
    * - earliest, ss
-     - 2.524
-     - 1.321
+     - 2.249
+     - 1.006
    * - latest, ss (core_clk limit 3.0)
-     - 2.783
-     - 1.398
+     - 2.574
+     - 1.060
    * - mean over every sink, ss
-     - 2.647
-     - 1.385
+     - 2.497
+     - 1.051
    * - latest without the OCV derate, ss
-     - 2.651
-     - 1.331
+     - 2.451
+     - 1.009
    * - mean arrival at the registers (sign-off), ss
-     - 2.555
-     - 1.347
+     - 2.392
+     - 1.002
    * - mean arrival at the registers (sign-off), tt
-     - 1.427
-     - 0.771
+     - 1.330
+     - 0.584
    * - mean arrival at the registers (sign-off), ff
-     - 0.963
-     - 0.524
+     - 0.901
+     - 0.406
 
 The first five rows come from the project's insertion check on the layout of
-run r25 (``make project-checks``), with the 5% late OCV derate except in the
+run r31 (``make project-checks``), with the 5% late OCV derate except in the
 row that leaves it out. The last three are sign-off's own mean arrival, from
 which the port budgets count. The latest arrival at tt and ff was not
-measured. The residual port's registers lie within 2.601 to 2.650 ns at ss, a
-spread of 49 ps.
+measured. The 25 registers of the residual port lie within 2.466 to 2.482 ns
+at ss, a spread of 16 ps.
 
-Release 1.3 builds the top of the core_clk tree itself, with every clock gate
-at the same level (Sulafat-TRK floorplan, Clocking). In release 1.1 (run r23)
-the core_clk pins lay between 2.530 and 2.785 ns at ss and obs_clk's between
-0.855 and 0.967 ns. Release 1.2 (run r24) added the flag register as one more
-core_clk sink, with the latest pin at 2.786 ns.
+The top of the core_clk tree is built by the flow itself, with the unit clock
+gates together at the middle of the block (Sulafat-TRK floorplan, Clocking).
+In release 1.4 the FFT's and the window's gates stand among their registers
+on branch inverters of their own, which are ``clkinv_8`` like the middle
+inverter. Behind the FFT's gate each of the 63 words of its delay lines has a
+clock gate with two ``clkbuf_16`` beside it.
+In release 1.3 (run r25) the core_clk pins lay between 2.524 and 2.783 ns at
+ss and obs_clk's between 1.321 and 1.398 ns. In release 1.1 (run r23) the
+core_clk pins lay between 2.530 and 2.785 ns and obs_clk's between 0.855 and
+0.967 ns. Release 1.2 (run r24) added the flag register as one more core_clk
+sink, with the latest pin at 2.786 ns.
 
 Residual inputs and hold
 ------------------------
@@ -256,21 +266,22 @@ Residual inputs and hold
 The residual inputs are timed against core_clk at the block's pin with a
 minimum input delay of 0 ns. The correlator bank may therefore change them
 right at the clock edge at the pin, while the input unit's port registers see
-that edge about 1.0 ns later at ff. Hold repair made up the difference with
+that edge about 0.9 ns later at ff. Hold repair made up the difference with
 delay cells between each pin and its register, in most cases three
-``dlygate4sd3_1`` with a small buffer. They add 2.7 to 4.8 ns to the paths
-into the data registers at ss, and the worst residual input keeps +0.645 ns
-(``res_last`` into ``u_input.ready_q``, sign-off's timing), above the block's
-worst setup slack (+0.481 ns on ``res_ready``).
+``dlygate4sd3_1`` and one to three smaller cells. They add 2.6 to 4.8 ns to
+the paths into the data registers at ss, and the worst residual input keeps
++0.666 ns (``res_q[7]`` into ``u_input.port_q[7]``, sign-off's timing), just
+above the block's worst setup slack (+0.657 ns on ``res_ready``).
 
 The table gives the cells on the worst path into each port register, timed on
-the database of run r25 with sign-off's extraction of each corner. The last
+the database of run r31 with sign-off's extraction of each corner. The last
 column is the hold slack that the path would have without the cells, taken as
-its slack less the cells' delay at ff. The 24 inputs have 97 delay cells
-between them. ``res_valid`` and ``res_last`` share one in front of
-``u_input.ready_q``, and the two paths of each of them share one more.
+its slack less the cells' delay at ff. The 24 inputs have 110 delay cells
+between them. ``res_valid`` and ``res_last`` share the three behind the gate
+in front of ``u_input.ready_q`` (a ``clkdlybuf4s50_1`` and two
+``dlygate4sd3_1``), and each has cells of its own ahead of that gate.
 
-.. list-table:: Delay cells on the residual inputs (func mode, run r25, ns)
+.. list-table:: Delay cells on the residual inputs (func mode, run r31, ns)
    :header-rows: 1
    :widths: 20 26 9 10 9 9 17
 
@@ -282,73 +293,71 @@ between them. ``res_valid`` and ``res_last`` share one in front of
      - hold slack at ff
      - hold slack at ff without the cells
    * - ``res_i``, ``res_q`` (16 inputs)
-     - 3 ``dlygate4sd3_1`` with at most one ``buf_1`` or ``clkbuf_1`` (12
-       inputs), or 1 or 2 ``dlygate4sd3_1`` with 1 or 2 ``clkdlybuf4s50_1``
-       and at most 2 ``buf_1`` (4 inputs)
-     - 2.70 to 4.04
-     - +1.058 to +2.023
-     - 0.87 to 1.24
-     - +0.331 to +0.557
-     - -0.678 to -0.539
+     - 4 ``dlygate4sd3_1`` (3 inputs), 3 ``dlygate4sd3_1`` with 1 to 3 of
+       ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``clkdlybuf4s25_1``,
+       ``clkdlybuf4s50_1`` and ``clkbuf_1`` (11 inputs), or 2
+       ``dlygate4sd3_1`` with 2 ``buf_1`` or 2 ``clkdlybuf4s50_1`` (2 inputs)
+     - 2.94 to 4.79
+     - +0.665 to +1.295
+     - 0.87 to 1.43
+     - +0.448 to +0.575
+     - -0.857 to -0.351
    * - ``res_signal`` (4 inputs)
-     - 3 ``dlygate4sd3_1``, with one ``clkbuf_2`` or ``dlygate4sd1_1`` on two
-       of them
-     - 3.51 to 4.19
-     - +0.916 to +1.368
-     - 1.07 to 1.24
-     - +0.383 to +0.517
-     - -0.726 to -0.630
+     - 3 ``dlygate4sd3_1``, or 2 with one ``clkbuf_1`` (``res_signal[2]``)
+     - 2.60 to 3.61
+     - +1.169 to +1.385
+     - 0.77 to 1.04
+     - +0.397 to +0.461
+     - -0.577 to -0.372
    * - ``res_valid`` into ``port_valid``
-     - 1 ``buf_2``, 2 ``dlygate4sd3_1``, 1 ``clkdlybuf4s50_1``,
-       1 ``dlygate4sd1_1``
-     - 4.046
-     - +1.098
-     - 1.242
-     - +0.531
-     - -0.711
+     - 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_2``, 1 ``dlygate4sd1_1``
+     - 4.615
+     - +0.845
+     - 1.336
+     - +0.485
+     - -0.851
    * - ``res_valid`` into ``ready_q``
-     - 1 ``buf_2``, 1 ``dlygate4sd3_1``
-     - 1.560
-     - +1.195
-     - 0.488
-     - +0.381
-     - -0.107
+     - the three shared cells, with 1 ``dlygate4sd1_1`` ahead of them on the
+       path of the setup figures
+     - 3.484
+     - +0.734
+     - 0.934
+     - +0.520
+     - -0.414
    * - ``res_first``
-     - 4 ``dlygate4sd3_1``
-     - 4.777
-     - +0.726
-     - 1.419
-     - +0.568
-     - -0.852
+     - 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
+     - 2.746
+     - +1.324
+     - 0.786
+     - +0.406
+     - -0.380
    * - ``res_last`` into ``port_last``
-     - 1 ``clkbuf_1``, 2 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_1``
-     - 3.148
-     - +0.986
-     - 0.965
-     - +0.492
-     - -0.473
+     - 3 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkdlybuf4s25_1``
+     - 4.600
+     - +0.836
+     - 1.339
+     - +0.497
+     - -0.842
    * - ``res_last`` into ``ready_q``
-     - 1 ``clkbuf_1``, 1 ``dlygate4sd3_1``
-     - 1.471
-     - +0.644
-     - 0.438
-     - +0.642
-     - +0.204
+     - 1 ``clkbuf_1`` and the three shared cells
+     - 3.311
+     - +0.825
+     - 1.007
+     - +0.526
+     - -0.480
    * - ``res_packet``
-     - 2 ``buf_1``, 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_1``
-     - 4.630
-     - +0.898
-     - 1.393
-     - +0.533
-     - -0.860
+     - 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
+     - 2.579
+     - +1.296
+     - 0.745
+     - +0.444
+     - -0.301
 
 The 0 ns minimum asks nothing of the bank's hold timing. Its outputs may
 change at the very edge at the pin, and the block absorbs its own clock
-insertion at ff (0.963 ns on average), its hold time and the 0.05 ns
-uncertainty. Without the cells the inputs would miss hold at ff by up to
-0.860 ns (``res_packet``). The path of ``res_last`` into ``u_input.ready_q``
-would meet hold without its cells, which it keeps because it shares them with
-``res_valid`` and with its own other path.
+insertion at ff (0.901 ns on average), its hold time and the 0.05 ns
+uncertainty. Without the cells every residual input would miss hold at ff, by
+up to 0.857 ns (``res_i[2]``).
 
 A larger minimum input delay, agreed with the bank, means that the bank's
 outputs keep their old value for at least that long after the clock edge at
@@ -356,47 +365,47 @@ the block's pin, and that time no longer has to come from delay cells. The
 next table estimates how many cells could go, longest first, while every hold
 path at ff keeps the hold repair's margin of 0.15 ns, and what the residual
 inputs would gain in setup slack at ss. These are estimates derived from the
-timing of run r25, not a re-run. Each path's slack is moved by the delay of
+timing of run r31, not a re-run. Each path's slack is moved by the delay of
 the cells taken out, whereas a new hold repair would place and size its cells
 anew, and removing a cell also changes the load and slew of its neighbours.
 
-.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r25, ns)
+.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r31, ns)
    :header-rows: 1
    :widths: 22 26 30 22
 
    * - minimum input delay
-     - delay cells that can go (of 97)
+     - delay cells that can go (of 110)
      - worst setup slack of the residual inputs at ss
      - gain at ss
    * - 0 (as constrained)
-     - 20
-     - +0.885
-     - +0.240
+     - 32
+     - +1.169
+     - +0.504
    * - 0.5
-     - 66
-     - +2.035
-     - +1.391
+     - 62
+     - +3.070
+     - +2.405
    * - 1.0
-     - 95
-     - +2.035
-     - +1.391
+     - 104
+     - +3.875
+     - +3.210
    * - 1.5
-     - 97
-     - +2.035
-     - +1.391
+     - 110
+     - +3.875
+     - +3.210
 
-Even at 0 ns about a fifth of the cells are more than the margin needs,
-because the routed paths keep +0.331 to +0.642 ns of hold slack at ff. From
-1.01 ns on (0.860 ns and the margin) every cell can go. From 0.5 ns on, the
-worst residual path is ``res_last`` into ``u_input.ready_q`` at +2.04 ns,
-through the gates in front of the ready flip-flop. The block's worst setup
-slack would not gain at all, however. It is set by ``res_ready`` (+0.481 ns),
-whose budget the minimum input delay does not touch.
+Even at 0 ns more than a quarter of the cells are more than the margin needs,
+because the routed paths keep +0.397 to +0.575 ns of hold slack at ff. From
+1.01 ns on (0.857 ns and the margin) every cell can go. From 1.0 ns on, the
+worst residual path is ``res_packet`` into ``u_input.port_packet`` at
++3.88 ns, with its cells gone. The block's worst setup slack would not gain
+at all, however. It is set by ``res_ready`` (+0.657 ns), whose budget the
+minimum input delay does not touch.
 
 ``make port-figures`` writes these figures and those of the next section to
 ``port_figures.txt`` in the checks' build folder, with one timing session for
 each corner (``CHECK_ODB`` and ``PORT_SPEF_DIR`` name the layout and its
-extraction). On run r25 its slacks agree with sign-off's for the same paths
+extraction). On run r31 its slacks agree with sign-off's for the same paths
 within 3 ps. OpenROAD on the routed netlist of r22 gave the same figures
 within 3 ps.
 
@@ -406,8 +415,11 @@ scan_en timing
 ``scan_en`` drives the SCE pin of every scan flip-flop and the test enable
 (SCE) of every clock gate (``sdlclkp``). Its tree starts at the south pin with
 a delay cell (``scan_en_delay``, a ``dlygate4sd3_1``), followed by six levels
-of buffers, built as ``buf_16`` above ``buf_4`` leaves and resized by the
-repair after global routing.
+of buffers, built as ``buf_16`` above ``buf_4`` leaves. The clock-tree stage
+repairs the ``test_mode`` net alone and leaves this tree as it was built,
+because a repair there brings ``scan_en`` to the nearest flip-flops earlier
+and takes away the hold margin at the clock pin's edge (see below). The
+repair after global routing then resizes the tree and adds buffers to it.
 
 The functional mode holds ``scan_en`` at 0. The shift mode times it as a port,
 like the other test pins. It may change up to 20 ns after a clock edge and at
@@ -415,7 +427,7 @@ the earliest right at it, counted from the mean arrival of the clock at its
 registers. It is timed against core_clk and against obs_clk, since it reaches
 registers of both.
 
-.. list-table:: scan_en in the shift mode, sign-off slack (run r25, ns)
+.. list-table:: scan_en in the shift mode, sign-off slack (run r31, ns)
    :header-rows: 1
    :widths: 20 9 12 12 47
 
@@ -426,23 +438,25 @@ registers of both.
      - worst hold pin
    * - core_clk flip-flops
      - 7,784
-     - +21.373
-     - +0.891
-     - ``u_spectral.u_ram_even.rdata_a[24]``
+     - +22.192
+     - +0.764
+     - ``u_spectral.candidate_b5[21]``
    * - core_clk clock gates
-     - 11
-     - +19.653
-     - +2.204
-     - ``u_lanes.g_lane[1].u_lane.u_clock_gate.u_icg``
+     - 74
+     - +16.734
+     - +2.037
+     - ``u_input.u_clock_gate.u_icg``
    * - obs_clk flip-flops
      - 237
-     - +21.482
-     - +1.594
-     - ``u_fifo.u_read.entry_data[3][4]``
+     - +21.609
+     - +1.510
+     - ``u_fifo.u_ram.rdata_b[18]``
 
-``scan_en`` also reaches the chip selects of the SRAMs (12 pins), which
-sign-off checks for setup only, the worst at +18.260 ns (``csb1`` of the FIFO
-RAM).
+The 74 clock gates are the 11 unit gates and the FFT's 63 word gates.
+``scan_en`` also reaches the chip selects of the SRAMs (12 pins). Its worst
+setup slack there is +19.421 ns (``csb1`` of the spectral unit's odd RAM),
+and the chip selects' hold slack at ff is +0.527 ns or more, whatever the
+start point.
 
 Because these budgets count from the mean clock arrival, they do not describe
 a tester that changes ``scan_en`` at the clock edge at the block's pin. For
@@ -458,7 +472,7 @@ only 0.042 ns (run r23), and the check fails on release 1.2's layout and
 extraction with that figure (run r24). The delay cell at the root of the tree
 was added for this.
 
-.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (run r25, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (run r31, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -471,27 +485,27 @@ was added for this.
      - settle before the edge
    * - core_clk flip-flops
      - 7,784
-     - ``u_input.ready_q``
-     - 7.431
-     - 2.439
-     - 0.553
-     - 5.545
+     - ``u_input.port_valid``
+     - 6.665
+     - 2.277
+     - 0.509
+     - 4.897
    * - core_clk clock gates
-     - 11
-     - ``u_window.u_clock_gate.u_icg``
-     - 7.501
-     - 0.578
-     - 0.343
-     - 7.266
+     - 74
+     - ``u_fft.u_clock_gate.u_icg``
+     - 10.631
+     - 0.604
+     - 0.331
+     - 10.357
    * - obs_clk flip-flops
      - 237
-     - ``u_obs_reset_sync.stage2``
-     - 6.164
-     - 1.278
-     - 0.550
-     - 5.436
+     - ``u_fifo.u_write_up_sync.q``
+     - 5.848
+     - 0.952
+     - 0.584
+     - 5.480
 
-.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (run r25, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (run r31, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -504,36 +518,41 @@ was added for this.
      - hold margin
    * - core_clk flip-flops
      - 7,784
-     - ``u_spectral.u_ram_even.rdata_a[24]``
-     - 1.395
-     - 1.043
-     - -0.093
-     - +0.445
+     - ``u_spectral.candidate_b5[21]``
+     - 1.363
+     - 0.983
+     - -0.048
+     - +0.428
    * - core_clk clock gates
-     - 11
-     - ``u_lanes.g_lane[1].u_lane.u_clock_gate.u_icg``
-     - 2.151
-     - 0.505
-     - -0.111
-     - +1.757
+     - 74
+     - ``u_input.u_clock_gate.u_icg``
+     - 2.125
+     - 0.533
+     - -0.109
+     - +1.701
    * - obs_clk flip-flops
      - 237
-     - ``u_fifo.u_read.entry_data[3][4]``
-     - 1.602
-     - 0.554
-     - -0.098
-     - +1.147
+     - ``u_fifo.u_ram.rdata_b[18]``
+     - 1.507
+     - 0.426
+     - -0.094
+     - +1.174
 
-So ``scan_en`` must settle 7.266 ns before the core_clk edge at the core_clk
-pin, and 5.436 ns before the obs_clk edge at the obs_clk pin. It may change
-at the edge itself, and then reaches every pin at least 0.445 ns after that
-pin's own edge at ff. In release 1.1 (run r23) it had to settle 7.965 ns and
-5.025 ns before the edges.
+So ``scan_en`` must settle 10.357 ns before the core_clk edge at the core_clk
+pin, and 5.480 ns before the obs_clk edge at the obs_clk pin. It may change
+at the edge itself, and then reaches every pin at least 0.428 ns after that
+pin's own edge at ff. The core_clk figure is set by the FFT's unit clock
+gate, whose ``SCE`` is reached through an inverter and a chain of 19 buffers
+and inverters that the setup repairs of placement and of the clock-tree stage
+added. The scan flip-flops on core_clk need only 4.897 ns. In release 1.3
+(run r25) it had to settle 7.266 ns and 5.436 ns before the edges and kept
+0.445 ns, and in release 1.1 (run r23) it had to settle 7.965 ns and 5.025 ns
+before them.
 
 A scan capture at the functional period is not timed by either mode. The
 functional mode holds ``scan_en`` at 0, and the shift mode runs both clocks at
 50 ns. At the functional core_clk period of 13.333 ns the figures above leave
-``scan_en`` 6.067 ns after an edge to change, and the chip's test logic has to
+``scan_en`` 2.976 ns after an edge to change, and the chip's test logic has to
 be timed to them by hand.
 
 The hand-off's Liberty views model the functional mode only, so they give no
@@ -547,7 +566,7 @@ The Liberty views model the functional mode at the three sign-off corners.
 Sign-off timed both modes at each corner with extracted parasitics of the
 same corner.
 
-.. list-table:: Corners (sign-off's timing, run r25, func mode)
+.. list-table:: Corners (sign-off's timing, run r31, func mode)
    :header-rows: 1
    :widths: 22 18 30 15 15
 
@@ -559,23 +578,24 @@ same corner.
    * - ss_100C_1v60
      - max
      - setup, IR drop, power
-     - +0.481
-     - +0.705
+     - +0.657
+     - +0.658
    * - tt_025C_1v80
      - nom
      - clock slew
-     - +2.184
-     - +0.322
+     - +2.270
+     - +0.310
    * - ff_n40C_1v95
      - min
      - hold
-     - +2.871
-     - +0.177
+     - +2.908
+     - +0.171
 
-The shift mode has no view. Sign-off's timing gives it setup +5.993 ns at ss
-and hold +0.177 ns at ff, and the chip times it on the netlist with the shift
-mode's stand-alone SDC. Release 1.1 (run r23) signed off with setup +0.432 ns
-and hold +0.034 ns in the func mode.
+The shift mode has no view. Sign-off's timing gives it setup +5.834 ns at ss
+and hold +0.171 ns at ff, and the chip times it on the netlist with the shift
+mode's stand-alone SDC. Release 1.3 (run r25) signed off with setup +0.481 ns
+and hold +0.177 ns in the func mode, and release 1.1 (run r23) with setup
++0.432 ns and hold +0.034 ns.
 
 Each view is written from its corner's stand-alone SDC and sign-off's own
 extraction of that corner, with the clocks propagated, so its arcs include
@@ -591,12 +611,12 @@ view (hold, with the early delay of ``res_ready``) are compared with the flat
 figures under the view's own constraints. Every figure must agree within
 5 ps. ``make handoff-views-test`` shows that the check fails with the ff cell
 views for setup, the ss cell views for hold, the flow's SPEF, the ff view for
-setup and the ss view for hold. On the layout of run r25 the flat figures
-agreed with sign-off within 0.2 ps for setup and 0.1 ps for hold, in both
-modes, and the views with the flat figures within 2.8 ps (ss) and 0.7 ps
+setup and the ss view for hold. On the layout of run r31 the flat figures
+agreed with sign-off within 0.3 ps for setup and 0.1 ps for hold, in both
+modes, and the views with the flat figures within 2.6 ps (ss) and 0.9 ps
 (ff).
 
-.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r25)
+.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r31)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -604,17 +624,17 @@ modes, and the views with the flat figures within 2.8 ps (ss) and 0.7 ps
      - func
      - shift
    * - ``res_ready``
-     - +1.1645
-     - +0.2498
+     - +1.1309
+     - +0.2748
    * - worst residual input
-     - +0.3307
-     - +1.2454
+     - +0.3966
+     - +1.2527
    * - ``obs_ready``
-     - +0.2673
-     - +0.2673
+     - +0.2781
+     - +0.2781
    * - worst observable output
-     - +0.2452
-     - +0.2452
+     - +0.2547
+     - +0.2547
 
 The views that r20 handed off were older: they had ideal clocks and the
 flow's own single-corner SPEF, and put ``res_ready`` 0.97 ns after core_clk
@@ -628,9 +648,9 @@ port path passes through an SRAM. The residual inputs end at flip-flops of
 the input unit, ``res_ready`` leaves from one, and the observable port is
 served by the FIFO's four output registers. The estimates are the block's
 internal paths through its six SRAMs, among them the FIFO RAM's read into
-its wrapper register on obs_clk (+7.19 ns at ss), a view's minimum period wherever such a path sets it, and the power and IR
-drop, for which the SRAMs are counted at the 3 mW and 4 mW of the
-specification.
+its wrapper register on obs_clk (+6.75 ns at ss in run r31), a view's minimum
+period wherever such a path sets it, and the power and IR drop, for which the
+SRAMs are counted at the 3 mW and 4 mW of the specification.
 
 Test
 ----
@@ -641,17 +661,20 @@ and the matching outputs on core_clk, ``scan_in[7]`` and ``scan_out[7]`` on
 obs_clk. The SRAMs are deselected while ``scan_en`` is high, so shifting never
 writes them, and every clock gate is open. With ``test_mode`` high the reset
 synchronizers pass the port resets straight through. The longest chain holds
-1,123 flip-flops (chain 6), so a full load takes 1,123 shift cycles. The
-length of each chain is in the Sulafat-TRK floorplan, section Scan chains.
+1,123 flip-flops (chain 6 in run r31), so a full load takes 1,123 shift
+cycles. The length of each chain is in the Sulafat-TRK floorplan, section
+Scan chains.
 
 Metal-only changes
 ------------------
 
-Release 1.3 carries 1,065 spare cells in 71 clusters, all of them free, so
-that a late change can be made in metal alone once the chip's base masks are
-made (the floorplan document's Spare cells section gives the mix and the
-reasons, and ``sulafat_trk_spares.csv`` lists them). Release 1.1 carried 990
-in 66 clusters. The procedure below is the one that
+Release 1.4 carries 990 spare cells in 66 clusters (run r31), all of them
+free, so that a late change can be made in metal alone once the chip's base
+masks are made (the floorplan document's Spare cells section gives the mix and
+the reasons, and ``sulafat_trk_spares.csv`` lists them). The clusters follow
+the reach and the spread of the logic, with 37 on the band grid and 29 outside
+it in run r31. Release 1.3 carried 1,065 in 71 clusters, and release 1.1 990
+in 66. The procedure below is the one that
 made release 1.2, the settings-changed flag (index 0x07 of the interface's
 settings table) on release 1.1's routed layout, in release run r24. Commit
 66b9caf is the worked example: it holds the change's folder
@@ -731,8 +754,8 @@ The steps, as ``make eco-all`` ran them after the base's sign-off:
 In release 1.2 the flag register was the spare ``sdfrtp_2`` of c17, on the
 ungated core_clk, clocked from the leaf net ``clknet_leaf_62_core_clk`` and
 joined to chain 3 between ``u_config.resp_data[12]`` and
-``u_output.record_ctx[58]``. In release 1.3 it is an ordinary register on
-chain 5 (run r25).
+``u_output.record_ctx[58]``. From release 1.3 it is an ordinary register of
+the scan chains, on chain 5 in run r25 and on chain 4 in run r31.
 
 A change that needs more than the nearby spares, or any new cell, is not a
 metal-only change and takes a new placement, which moves the clock tree.

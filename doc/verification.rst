@@ -111,9 +111,9 @@ Mutants and coverage
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
 draw follows the RTL's text, so release 1.4's change (a clock gate for each
 word of the FFT's delay lines) drew again. The testbench and its cases are
-those of release 1.3, unchanged. In run r27 (release 1.4's candidate) the
-testbench caught 28 of 30 and 19 of 20 (bars 26 and 14), with 99.47% of lines
-and 98.90% of branches covered. Sign-off proved five others of the new draw
+those of release 1.3, unchanged. In release run r31 (release 1.4), as in
+run r27 before it, the testbench caught 28 of 30 and 19 of 20 (bars 26 and
+14), with 99.47% of lines and 98.90% of branches covered. Sign-off proved five others of the new draw
 equivalent and set one aside by its rule. On release 1.3's RTL (run r25) it
 caught 27 of 30 and 19 of 20 with four survivors, the same as on release 1.1's
 RTL in run r20 and on release 1.2's patched copy in run r24.

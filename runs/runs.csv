@@ -52,3 +52,8 @@ r26-release,bf1f4bc,3,signoff,0.481,7.169,0.000,0.177,0,0,,closure_r25.rst,e7769
 r27-candidate,27783e3,3,signoff,0.485,,0.000,0.179,0,,,closure_r27.rst,97dfa76fbad67dae35c77ccfed72728c41e579c74380932a1ed67325884601d1,16830eaa485db64aae55a49911c4f518db6fb8fea97a64c05a9fcfb51169a095,30f9162ca604f279317fcfdb4f7fbdf40fdeabedd4f1145c1388780bf47aeace
 r27-P40,uncommitted,3,routed,0.518,,,0.178,,,,closure_r27.rst,,,
 r27-P44,uncommitted,3,routed,0.198,,,0.180,,,,closure_r27.rst,,,
+r28-candidate,79869d7,3,signoff,0.514,7.203,0.000,0.176,0,0,,closure_r31.rst,4710d39e04cda7b9e8e615f3aa2b5722a601d25e5d0953e473667e3e3365a42f,8d70dcedac605e932233d0c81a496dade4083c10b607aa83b70a8465e2bc665a,919102533ba90b1bc20aa368a6f3c3ee27a27d5819aea521c7b2fd844a5a7d2b
+r29-candidate,9ef90ef,3,signoff,0.644,6.613,0.000,0.171,0,0,,closure_r31.rst,a56e4369579e42fbf8d9357300641b32e6e93981ec51830bc5fc04f663c27c6b,f0f1adb6311e0cee9d10ca278a26b948179f6c376e81e77362b53bd740431258,f2faed1dafe0b00e14bd3212555c7851466ce6c8c1f7145d685aa416d8d3d1b4
+r31-P40,uncommitted,3,routed,0.396,,,0.168,,,,closure_r31.rst,,,
+r31-P44,uncommitted,3,routed,0.601,,,0.177,,,,closure_r31.rst,,,
+r31-release,d26e9dc,3,signoff,0.657,6.745,0.000,0.171,0,0,,closure_r31.rst,6ff7103498a1d9a5926468dcac524b2f7030dd8d4309216e77b45ee1d519e2a5,77486aefce8bf77dccf73db1d0b68af5217edca0d7b66b72e9ed840cdefacdf2,af027c12dfa3b3049b085bd34595d692d3da5265d9869a772d40e4b256861a45
