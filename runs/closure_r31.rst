@@ -9,8 +9,29 @@ PASS (29 checks), the project checks passed 24 of 24, and the hand-off
 views were checked against the sign-off. Its standard cells take
 **36.084 mW** on the workload. The release commit adds to d26e9dc only the
 figures that r31 recorded (runs/signoff.csv), the run table's checksums and
-documents. Run r27 and the trials up to it are recorded in
+documents: commit 2cd2bb3, release 1.4. Run r32 is ``make signoff`` in a
+second clean clone of 2cd2bb3 with an empty build folder (64 minutes), with
+``signoff run --release`` beside it once the layout was built and ``make
+layout-digest`` after it. Run r27 and the trials up to it are recorded in
 runs/closure_r27.rst, with the analysis of where release 1.3's power went.
+
+.. list-table:: The release bars (run r32)
+   :header-rows: 1
+
+   * - bar
+     - result
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks; project checks 24 of 24; hand-off views
+       checked
+   * - tree after ``make signoff``
+     - clean: runs/signoff.csv and runs/stage_margins.rst written again with
+       the committed content
+   * - ``make layout-digest``
+     - DEF 6ff71034..., netlist af027c12..., GDS 77486aef..., as in the run
+       table for r31
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 checks, the comparison with the recorded figures
+       (record, 19 of 19) among them
 
 .. list-table:: Run r31 against release 1.4's targets
    :header-rows: 1

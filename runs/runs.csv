@@ -57,3 +57,4 @@ r29-candidate,9ef90ef,3,signoff,0.644,6.613,0.000,0.171,0,0,,closure_r31.rst,a56
 r31-P40,uncommitted,3,routed,0.396,,,0.168,,,,closure_r31.rst,,,
 r31-P44,uncommitted,3,routed,0.601,,,0.177,,,,closure_r31.rst,,,
 r31-release,d26e9dc,3,signoff,0.657,6.745,0.000,0.171,0,0,,closure_r31.rst,6ff7103498a1d9a5926468dcac524b2f7030dd8d4309216e77b45ee1d519e2a5,77486aefce8bf77dccf73db1d0b68af5217edca0d7b66b72e9ed840cdefacdf2,af027c12dfa3b3049b085bd34595d692d3da5265d9869a772d40e4b256861a45
+r32-release,2cd2bb3,3,signoff,0.657,6.745,0.000,0.171,0,0,,closure_r31.rst,6ff7103498a1d9a5926468dcac524b2f7030dd8d4309216e77b45ee1d519e2a5,77486aefce8bf77dccf73db1d0b68af5217edca0d7b66b72e9ed840cdefacdf2,af027c12dfa3b3049b085bd34595d692d3da5265d9869a772d40e4b256861a45
