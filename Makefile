@@ -25,7 +25,7 @@ SRAM_LIBS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lef)
 TECH_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/period.tcl design.json
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
        FLOW_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" \
@@ -113,6 +113,7 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	SYNTH_MARGIN=$$(sed -n 's/^MARGIN_SYNTHESIS = //p' $(SETUP)/margins.mk) \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) tools/flow_log.py --synthesis $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
 
 # Floorplan: outline and SRAM rows from the netlist, then the flow's floorplan steps
 $(PLAN_DIR)/floorplan.json: $(SYNTH_DIR)/synth.v flow/floorplan.py

@@ -28,7 +28,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5},
     {"port": "obs_clk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -1,4 +1,5 @@
 # Common to every mode, after the mode's clocks and case analysis
+source [file join [file dirname [info script]] period.tcl]
 
 # Clock quality
 set_clock_uncertainty -setup 0.4 [all_clocks]
@@ -39,7 +40,7 @@ set_max_transition 0.5 [current_design]
 # Reset ports
 # Both resets assert asynchronously and are released through a synchronizer in their own domain,
 # so only their arrival at the synchronizers (or, in test mode, at every register) is bounded.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {core_rst_n obs_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n obs_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n obs_rst_n}]
 
 # Clock domain crossings
@@ -48,5 +49,5 @@ set_false_path -hold -from [get_ports {core_rst_n obs_rst_n}]
 # crossing is bounded to one core_clk period instead of being timed against either clock, and has
 # no hold check.
 set sync_first_stages [get_pins -of_objects [get_cells -hierarchical *.stage1*] -filter "name == D"]
-set_max_delay 13.333 -ignore_clock_latency -to $sync_first_stages
+set_max_delay $core_period -ignore_clock_latency -to $sync_first_stages
 set_false_path -hold -to $sync_first_stages
