@@ -16,7 +16,38 @@ FAULTS = [
 ]
 
 
+# gatesyn messages that mean a constraint line was not run, or that the clock was out of reach and the
+# tool aimed at what was in reach instead, easing the whole clock
+SYNTHESIS_FAULTS = [
+    (r"\[SDC-002\]", "a constraint line was not run"),
+    (r"\[FLOW-042\]", "the clock was out of reach and was eased"),
+    (r"^ERROR", "synthesis stopped with an error"),
+]
+
+
+def synthesis(log):
+    """Fails on a synthesis log with a constraint line that was not run, an eased clock, or no summary."""
+    if not log.exists():
+        sys.exit(f"{log}: missing")
+    text = log.read_text()
+    failed = []
+    for pattern, meaning in SYNTHESIS_FAULTS:
+        hits = [line.strip() for line in text.splitlines() if re.search(pattern, line)]
+        if hits:
+            failed.append(f"{meaning}: {hits[0]} ({len(hits)} lines)")
+    summary = [line for line in text.splitlines() if "[FLOW-040]" in line]
+    if len(summary) != 1:
+        failed.append(f"{len(summary)} summary lines (FLOW-040) where one was expected")
+    else:
+        print(summary[0])
+    for fault in failed:
+        print("FAIL", fault)
+    sys.exit(1 if failed else 0)
+
+
 def main():
+    if sys.argv[1] == "--synthesis":
+        synthesis(Path(sys.argv[2]))
     log = Path(sys.argv[1])
     if not log.exists():
         sys.exit(f"{log}: missing")

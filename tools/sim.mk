@@ -3,7 +3,8 @@ TB_TOP     := sulafat_trk_tb
 TB_FILES   := tb/files.f
 TB_BUILD   ?= build/tb
 TB_THREADS ?= 2
-TB_PERIOD  := +period_ns=13.333
+# core_clk's period, from the design file
+TB_PERIOD  := +period_ns=$(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
 
 # The clock gate cell comes from the kit's functional models.
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -26,8 +26,23 @@ foreach file $::env(RTL_FILES) {
 set_thread_count $::env(NUM_CORES)
 
 # Constraints, with the synthesis stage margin on top of the setup uncertainty
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 set_clock_uncertainty -setup [expr {0.4 + $::env(SYNTH_MARGIN)}] [all_clocks]
+# The residual port is timed from the clock at its pin, so its paths are the depth of the clock tree, a
+# register's clock-to-output or setup and a port buffer, which synthesis cannot shorten. On them the
+# margin is given back: at 12.5 ns res_ready alone would miss the aim by about 0.8 ns, and gatesyn then
+# aims at what is in reach (FLOW-042) and eases the whole clock.
+# The budget and the inputs are read from the constraints' text, whose variables stay in read_sdc.
+set sdc_file [open $::env(SYNTH_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {\nset residual_budget ([0-9.]+)\n} $sdc_text -> residual_budget] ||
+    ![regexp {\nset residual_inputs \[get_ports \{([^\}]+)\}\]\n} $sdc_text -> residual_inputs]} {
+    error "synthesis: the functional constraints give no residual budget or inputs"
+}
+set_output_delay -clock [get_clocks core_clk] -max [expr {$residual_budget - $::env(SYNTH_MARGIN)}] [get_ports res_ready]
+set_input_delay -clock [get_clocks core_clk] -max [expr {$residual_budget - $::env(SYNTH_MARGIN)}] [get_ports $residual_inputs]
+puts "synthesis: residual port at [expr {$residual_budget - $::env(SYNTH_MARGIN)}] ns, inputs $residual_inputs"
 
 synthesize -effort medium -stages $out_dir/stages
 
