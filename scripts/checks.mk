@@ -198,6 +198,24 @@ stage-reports: rcx-extract
 	env STAGE=routed STAGE_ODB=$(CHECK_ODB) STAGE_SPEF_MAX=$(RCX_DIR)/max.spef STAGE_SPEF_MIN=$(RCX_DIR)/min.spef \
 	    $(STAGE_TIMING) > $(STAGE_REPORTS)/stage_routed.log 2>&1
 
+# Worst paths by class (residual windows, register paths by unit, SRAM, observable port, crossings, shift
+# mode) of one stage: CLASS_STAGE is placement, clock_tree, global_route or routed
+CLASS_STAGE  ?= global_route
+CLASS_REPORT ?= $(STAGE_REPORTS)/class_$(CLASS_STAGE).txt
+CLASS_ODB_placement    = $(RESULTS)/3_place.odb
+CLASS_ODB_clock_tree   = $(RESULTS)/4_cts.odb
+CLASS_ODB_global_route = $(GRT_ODB)
+CLASS_ODB_routed       = $(CHECK_ODB)
+CLASS_TIMING = $(subst flow/stage_timing.tcl,scripts/class_timing.tcl,$(STAGE_TIMING))
+
+class-timing:
+	mkdir -p $(dir $(CLASS_REPORT))
+	env STAGE=$(CLASS_STAGE) STAGE_ODB=$(CLASS_ODB_$(CLASS_STAGE)) STAGE_GUIDES=$(GRT_GUIDES) \
+	    STAGE_SPEF_MAX=$(RCX_DIR)/max.spef STAGE_SPEF_MIN=$(RCX_DIR)/min.spef \
+	    $(CLASS_TIMING) > $(CLASS_REPORT).log 2>&1 || { tail -5 $(CLASS_REPORT).log; exit 1; }
+	grep -q "^class timing done" $(CLASS_REPORT).log
+	grep -E "^(class|window) " $(CLASS_REPORT).log | tee $(CLASS_REPORT)
+
 # Stage margins of the last run, written to runs/
 stage-margins: stage-reports
 	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
