@@ -153,7 +153,7 @@ $(RESULTS)/cts_inputs: $(CTS_HOOKS) $(RESULTS)/flow_inputs FORCE
 $(RESULTS)/grt_inputs: $(GRT_HOOKS) $(RESULTS)/cts_inputs FORCE
 	$(call content_stamp,rm -f $(RESULTS)/[5-6]_*;)
 
-$(RESULTS)/eco_inputs: flow/eco.tcl flow/clock_rebalance.tcl flow/antenna_check.tcl flow/stage_repair.tcl $(RESULTS)/grt_inputs FORCE
+$(RESULTS)/eco_inputs: flow/eco.tcl tools/pnr_hooks.tcl flow/clock_rebalance.tcl flow/antenna_check.tcl flow/stage_repair.tcl $(RESULTS)/grt_inputs FORCE
 	$(call content_stamp)
 
 floorplan: $(PLAN_DIR)/floorplan.json $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/flow_inputs

@@ -11,6 +11,7 @@ foreach corner {slow fast} {
 read_db $::env(ROUTED_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] stage_repair.tcl]
+source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 journal_start eco $::env(ECO_DIR)/eco.repairs
 
 # Extraction at the max rules for the slow scenes and the min rules for the fast ones, as sign-off
@@ -160,7 +161,7 @@ for {set round 1} {1} {incr round} {
     foreach name $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "antenna report names net $name, which the layout lacks" }
-        set_net_routing -layers met4 [get_nets $name]
+        route_net_on_layers $name met4
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
