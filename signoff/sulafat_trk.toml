@@ -73,13 +73,14 @@ reason = "in test mode the reset ports drive the registers directly, so that sca
 # Standard cells' power on the workload at the limits' power corner: sign-off's total less its macro
 # figure, which holds both the limits' fixed SRAM power and the SRAM views' own. On release 1.3's layout
 # (run r25) the formula gave 82.020 - 38.541 = 43.479 mW, the 43.48 mW of clock network, registers, logic
-# and leakage that make power-groups counted there. The bound is 15% under that figure (release 1.4).
+# and leakage that make power-groups counted there. Release 1.4 bounded it at 36.9 mW, 15% under that
+# figure, at 75 MHz; at 80 MHz the bound keeps the same energy per cycle, 36.9 x 13.333 / 12.5 = 39.36 mW.
 # A goal on power_mw alone could pass with the cells over it, since gating an SRAM's clock lowers the
 # macros' share of the total.
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 36.9
+max = 39.36
 
 # Outline, fixed at RTL freeze from the frozen netlist (45% utilization, 3:2, wider than tall)
 [[goal]]
