@@ -253,15 +253,18 @@ def write_rc_tcl(path, rc, corner):
 
 # Stage margins
 
-# Largest setup loss of any path group (core_clk and obs_clk, registers and ports) from each stage to the
-# next, in ns at the slow corner, measured on this block in run r18 (runs/closure_r16_r20.rst), and where it
-# comes from. A gain counts as no loss.
+# Largest setup loss from each stage to the next over every class (core_clk and obs_clk, registers and
+# ports, and the shift mode's setup), in ns at the slow corner, with the run that measured it and where it
+# comes from. A gain counts as no loss. A new run's figures are the "Largest" column of the loss table that
+# make stage-margins writes. The r18 figures cover the four functional path groups alone, as the record of
+# runs r16 to r20 gives them.
 LOSS_TO_NEXT = [
-    ("synthesis", 0.0, "none: the floorplan's zero-wire timing is better than the synthesis estimate"),
-    ("floorplan", 0.997, "placed wires, on obs_clk register paths"),
-    ("placement", 1.109, "the built tree ahead of res_ready's flip-flop, ideal before it"),
-    ("clock_tree", 0.087, "routed detours on obs_clk port paths"),
-    ("global_route", 0.038, "extracted wires on res_ready's path"),
+    # stage, loss, run, where it comes from
+    ("synthesis", 0.0, "r18", "none: the floorplan's zero-wire timing is better than the synthesis estimate"),
+    ("floorplan", 0.997, "r18", "placed wires, on obs_clk register paths"),
+    ("placement", 1.109, "r18", "the built tree ahead of res_ready's flip-flop, ideal before it"),
+    ("clock_tree", 0.087, "r18", "routed detours on obs_clk port paths"),
+    ("global_route", 0.038, "r18", "extracted wires on res_ready's path"),
 ]
 MARGIN_HEADROOM = 0.10
 
@@ -277,13 +280,15 @@ def stage_margins():
     """Each margin covers the stage's loss to the next stage with some headroom, rounded up to 0.05 ns, so
     a design that meets it stays positive at the next stage."""
     margins = {}
-    for index, (stage, loss, reason) in enumerate(LOSS_TO_NEXT):
+    for index, (stage, loss, run, reason) in enumerate(LOSS_TO_NEXT):
+        if loss < 0:
+            sys.exit(f"set-up: the {stage} loss in LOSS_TO_NEXT is {loss} ns, and a gain counts as no loss (0.0)")
         following = LOSS_TO_NEXT[index + 1][0] if index + 1 < len(LOSS_TO_NEXT) else "extracted"
         margin = math.ceil(round((loss + MARGIN_HEADROOM) * 20, 6)) / 20
         if stage == "synthesis":
             margin = max(margin, SYNTHESIS_AIM)
-        margins[stage] = {"margin_ns": round(margin, 2), "loss_to_next_ns": loss, "next": following,
-                          "reason": reason}
+        margins[stage] = {"margin_ns": round(margin, 2), "loss_to_next_ns": loss, "measured_in": run,
+                          "next": following, "reason": reason}
     return margins
 
 

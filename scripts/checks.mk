@@ -28,6 +28,7 @@ ROUTE_ARGS     = --grt-odb $(GRT_ODB) --guides $(GRT_GUIDES) --routed-odb $(CHEC
                  --layer-rc $(SETUP)/rc/max.tcl $(SRAM_LIB_ARGS) --pnr "$(CHECK_PNR)"
 STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
+STAGE_R31_CASE = tests/cases/stage_margins_r31
 
 PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach \
                  port-figures power-groups
@@ -221,12 +222,24 @@ stage-margins: stage-reports
 	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
 	    --routed $(CHECKS_BUILD)/route_correlation.json --out runs/stage_margins.rst
 
-# A run that holds must pass, and fail once its clock-tree figures are 1 ns lower.
+# A run that holds must pass, and fail once its clock-tree figures are 1 ns lower. Run r31 must fail on
+# its losses after the floorplan and after placement, which its margins do not cover. A crash or a
+# missing report also exits with 1, so the r31 case is judged by its FAIL lines and not by the status alone.
 STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --reports $(STAGE_CASES) --routed $(STAGE_CASES)/routed.json
+STAGE_R31_ARGS  = --margins $(STAGE_R31_CASE)/margins.mk --reports $(STAGE_R31_CASE) \
+                  --routed $(STAGE_R31_CASE)/routed.json
 
 stage-margins-test:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_CASE_ARGS) > /dev/null
 	$(PYTHON) scripts/stage_margins.py --self-test $(STAGE_CASE_ARGS)
+	@output=$$($(PYTHON) scripts/stage_margins.py $(STAGE_R31_ARGS) 2>&1); status=$$?; \
+	echo "$$output" | grep '^FAIL .* lost '; \
+	if [ $$status -ne 1 ] || ! echo "$$output" | grep -q '^stage_margins: FAIL$$' \
+	    || ! echo "$$output" | grep -q '^FAIL floorplan to placement: obs_clk registers lost 1.345 ns' \
+	    || ! echo "$$output" | grep -q '^FAIL placement to clock tree: core_clk ports lost 1.349 ns'; then \
+	    echo "stage-margins-test: run r31 did not fail on its losses (status $$status)"; exit 1; \
+	fi; \
+	echo "stage-margins-test: run r31 failed as it must"
 
 # Delay cells on the residual inputs and scan_en timing, at ff and then at ss, for the integration
 # notes. The ss session reads the ff figures for its estimate of a larger minimum input delay. The

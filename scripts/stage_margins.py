@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Stage margins on this block: each stage met its margin and the next stage stayed positive, in both modes, and
-hold at the fast corner was met from placement on."""
+"""Stage margins on this block: each stage meets its margin, no class loses more than that margin to the next
+stage, and the next stage stays positive, in both modes, with hold at the fast corner met from placement on."""
 
 import argparse
 import json
@@ -16,6 +16,15 @@ GROUPS = ["core_clk registers", "core_clk ports", "obs_clk registers", "obs_clk 
 MODES = ["func", "shift"]
 # Hold is repaired from placement on; the floorplan has neither wires nor repair.
 HOLD_STAGES = ["placement", "clock_tree", "global_route", "routed"]
+CLASSES = GROUPS + ["shift setup"]
+
+
+def classes(stage):
+    """The classes whose loss to the next stage the stage's margin must cover. The synthesis estimate times
+    core_clk alone, and the shift mode is judged from placement on, where its chains and scan_en tree are made."""
+    if stage == "synthesis":
+        return GROUPS[:2]
+    return CLASSES if stage in HOLD_STAGES else GROUPS
 
 
 def shown(path):
@@ -93,12 +102,57 @@ def mode_table(modes):
     return lines
 
 
-def judge(figures, modes, stage_margins):
-    """The table rows and the failures: the functional groups and the shift mode's setup against each margin
-    and the next stage, and hold at ff in both modes from placement on."""
-    worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
+def loss_table(losses, stage_margins):
+    lines = [".. list-table:: Loss of setup slack (ns) to the next stage at ss_100C_1v60, by class",
+             "   :header-rows: 1", "",
+             "   * - Stage", "     - Margin", *[f"     - {name}" for name in CLASSES],
+             "     - Largest", "     - Within margin"]
+    for stage, following in zip(STAGES, STAGES[1:]):
+        measured = [losses[stage, name] for name in classes(stage)]
+        cells = [f"{TITLES[stage]} to {TITLES[following]}", f"{stage_margins[stage]:.2f}"]
+        for name in CLASSES:
+            if name not in classes(stage):
+                cells.append("")
+            elif losses[stage, name] is None:
+                cells.append("not measured")
+            else:
+                cells.append(f"{losses[stage, name]:.3f}" if losses[stage, name] > 0 else "gain")
+        if None in measured:
+            cells += ["", "not measured"]
+        else:
+            largest = max(measured)
+            cells += [f"{largest:.3f}" if largest > 0 else "none",
+                      "yes" if round(largest, 3) <= stage_margins[stage] else "no"]
+        lines.append(f"   * - {cells[0]}")
+        lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
+    return lines
 
-    # Largest drop of any path group from the stage to the next, which the margins are chosen from
+
+def class_losses(figures, modes):
+    """Loss of each class from each stage to the next, a gain counting as none, and None where either stage
+    lacks the figure."""
+    slack = {stage: dict(figures.get(stage, {})) for stage in STAGES}
+    for stage in HOLD_STAGES:
+        if stage in modes:
+            slack[stage]["shift setup"] = modes[stage]["shift"][0]
+    losses = {}
+    for stage, following in zip(STAGES, STAGES[1:]):
+        for name in classes(stage):
+            if name in slack[stage] and name in slack[following]:
+                losses[stage, name] = max(slack[stage][name] - slack[following][name], 0.0)
+            else:
+                losses[stage, name] = None
+    return losses
+
+
+def judge(figures, modes, stage_margins):
+    """The table rows, the losses by class and the failures: the functional groups and the shift mode's setup
+    against each margin, their losses to the next stage against the margin, the next stage positive, and hold
+    at ff in both modes from placement on."""
+    worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
+    losses = class_losses(figures, modes)
+
+    # Largest drop of any functional path group, gains included, for the first table
     loss = {}
     for stage, following in zip(STAGES, STAGES[1:]):
         shared = [group for group in figures.get(stage, {}) if group in figures.get(following, {})]
@@ -126,6 +180,13 @@ def judge(figures, modes, stage_margins):
                                 f"{TITLES[following]}")
         rows.append((stage, figures[stage], worst[stage], loss[stage], "yes" if met else "no", positive))
 
+        for name in classes(stage):
+            if losses[stage, name] is None:
+                failures.append(f"{TITLES[stage]} to {TITLES[following]}: {name} is not measured at both stages")
+            elif round(losses[stage, name], 3) > stage_margins[stage]:
+                failures.append(f"{TITLES[stage]} to {TITLES[following]}: {name} lost {losses[stage, name]:.3f} ns "
+                                f"against a margin of {stage_margins[stage]:.2f} ns")
+
     for stage in STAGES:
         if stage not in modes:
             continue
@@ -143,7 +204,7 @@ def judge(figures, modes, stage_margins):
             hold = modes[stage][mode][1]
             if stage in HOLD_STAGES and hold < 0:
                 failures.append(f"{TITLES[stage]}: {mode} hold {hold:+.3f} ns at ff")
-    return rows, failures
+    return rows, losses, failures
 
 
 def main():
@@ -153,8 +214,9 @@ def main():
     parser.add_argument("--routed", help="extracted figures of the routed layout (JSON of the route correlation)")
     parser.add_argument("--out", help="reStructuredText table to write")
     parser.add_argument("--self-test", action="store_true",
-                        help="expect a failure when the clock tree's figures are taken 1 ns lower, and when the "
-                             "shift mode's hold at global route is taken under 0")
+                        help="expect a failure when the clock tree's figures are taken 1 ns lower, when the "
+                             "floorplan's obs_clk registers lose 0.5 ns more to placement, and when the shift "
+                             "mode's hold at global route is taken under 0")
     args = parser.parse_args()
 
     stage_margins = margins(args.margins)
@@ -170,22 +232,31 @@ def main():
     if args.routed and Path(args.routed).exists():
         figures["routed"] = routed(args.routed)
 
-    # Each broken copy must fail: the clock tree 1 ns lower, and the shift mode's hold at global route
-    # 0.01 ns under 0.
+    # Each broken copy must fail, and on its own fault: the clock tree 1 ns lower, the floorplan's obs_clk
+    # registers 0.5 ns higher, which only their loss to placement can catch, and the shift mode's hold at
+    # global route 0.01 ns under 0.
     if args.self_test:
         broken_tree = {**figures, "clock_tree": {group: value - 1.0 for group, value in figures["clock_tree"].items()}}
+        broken_loss = {**figures, "floorplan": {**figures["floorplan"],
+                                                "obs_clk registers": figures["floorplan"]["obs_clk registers"] + 0.5}}
         broken_hold = {**modes, "global_route": {**modes["global_route"],
                                                  "shift": (modes["global_route"]["shift"][0], -0.01)}}
-        for name, case in (("clock tree 1 ns lower", judge(broken_tree, modes, stage_margins)),
-                           ("shift hold at global route -0.010 ns", judge(figures, broken_hold, stage_margins))):
-            if not case[1]:
+        for name, case, fault in (
+                ("clock tree 1 ns lower", judge(broken_tree, modes, stage_margins), "clock tree"),
+                ("floorplan's obs_clk registers 0.5 ns higher", judge(broken_loss, modes, stage_margins),
+                 "obs_clk registers lost"),
+                ("shift hold at global route -0.010 ns", judge(figures, broken_hold, stage_margins), "shift hold")):
+            failures = [failure for failure in case[-1] if fault in failure]
+            if not failures:
                 sys.exit(f"stage_margins: self-test passed a copy with the {name}")
-            print(f"stage_margins: self-test failed as it must, {name}: {case[1][0]}")
+            print(f"stage_margins: self-test failed as it must, {name}: {failures[0]}")
         return 0
 
-    rows, failures = judge(figures, modes, stage_margins)
+    rows, losses, failures = judge(figures, modes, stage_margins)
     lines = table(rows, stage_margins)
     print("\n".join(lines))
+    print()
+    print("\n".join(loss_table(losses, stage_margins)))
     print()
     print("\n".join(mode_table(modes)))
     for failure in failures:
@@ -200,6 +271,11 @@ def main():
             "stay positive. Slack is the worst of the groups that the stage reports, at",
             "ss_100C_1v60 in functional mode.", "",
             *lines, "",
+            "The margin of a stage must also cover what every class loses from that stage to the next,",
+            "so that a design meeting the margin stays positive at the next stage. The classes are the",
+            "four path groups above and the shift mode's setup, which is judged from placement on. The",
+            "synthesis estimate times core_clk alone. A gain counts as no loss.", "",
+            *loss_table(losses, stage_margins), "",
             "The shift mode's setup is held to the same margins from placement on, where the scan chains and",
             "the scan_en tree are made. Hold at ff_n40C_1v95 must be met in both modes from placement on,",
             "because every stage from placement on repairs it last.", "",
@@ -221,8 +297,8 @@ def main():
         if failures:
             document += ["The margins did not hold on every stage:", ""] + [f"- {failure}" for failure in failures]
         else:
-            document += ["Every stage met its margin and the next stage stayed positive, in both modes, and hold at",
-                         "ff was met from placement on."]
+            document += ["Every stage met its margin, no class lost more than the margin to the next stage, and the",
+                         "next stage stayed positive, in both modes. Hold at ff was met from placement on."]
         Path(args.out).write_text("\n".join(document) + "\n")
         print(f"stage_margins: wrote {args.out}")
 
