@@ -62,7 +62,8 @@ kit is found through ``PDK_ROOT`` (default ``/opt/pdk``) and the flow through
      - links into the flow's sky130hd platform, with ``setRC.tcl`` replaced
        by ``rc/max.tcl``
    * - ``margins.mk``
-     - the setup margin of each stage, as make variables
+     - the setup margin of each stage and of each class at it, as make
+       variables
    * - ``setup.json``
      - all of the above in figures, with the corner ratios and the losses
        behind the margins
@@ -255,69 +256,134 @@ Stage margins
 -------------
 
 Each stage of the flow sees less than the next one will, so each stage must
-leave room for what is still to come. A stage's margin is the largest setup
-loss of any path group (core_clk and obs_clk, registers and ports) from that
+leave room for what is still to come. The paths are judged in five classes:
+core_clk registers, core_clk ports, obs_clk registers, obs_clk ports and the
+shift mode's setup. The classes lose very different amounts from one stage to
+the next, and the obs_clk classes keep far more slack than core_clk (more than
+6 ns at every stage from the floorplan on in run r31), so each class has a
+margin of its own at each stage. A class's margin is its setup loss from that
 stage to the next, measured at the slow corner on this block, plus 0.10 ns,
-rounded up to 0.05 ns. A design that meets a stage's margin therefore stays
-positive at the next stage. The losses below are those of run r18 (the runs
-record ``runs/closure_r16_r20.rst``), and a gain counts as no loss.
+rounded up to 0.05 ns. A design in which every class meets its margin at one
+stage therefore stays positive at the next. A gain counts as no loss. The
+synthesis estimate times core_clk alone, and the shift mode has margins from
+placement on, where its chains and the ``scan_en`` tree are made.
 
-.. list-table::
+The losses are kept in ``LOSS_TO_NEXT`` in ``flow/setup.py``, one row for each
+stage and class, with the run that measured it. Run r18 gave only the largest
+loss of the four path groups at each stage (runs record "Runs r16 to r20",
+section "r19: margins from the loss to the next stage"), so for now every
+group carries that figure, and the table below has one row for the four. The
+shift mode was not measured in r18, and its rows are run r31's.
+
+.. list-table:: Losses to the next stage and margins, at ss_100C_1v60
    :header-rows: 1
 
    * - Stage
-     - Loss to the next stage (ns)
+     - Classes
+     - Loss (ns)
+     - Run
      - Where it comes from
      - Margin (ns)
    * - synthesis
+     - core_clk registers and ports
      - none
+     - r18
      - the floorplan's zero-wire timing is better than the synthesis estimate
      - 0.90
    * - floorplan
+     - the four path groups
      - 0.997
-     - placed wires, on obs_clk register paths
+     - r18
+     - placed wires, largest on obs_clk register paths
      - 1.10
    * - placement
+     - the four path groups
      - 1.109
+     - r18
      - the built tree ahead of ``res_ready``'s flip-flop, ideal before it
      - 1.25
+   * - placement
+     - shift setup
+     - none
+     - r31
+     - +5.777 ns at placement, +6.367 ns at the clock tree
+     - 0.10
    * - clock tree
+     - the four path groups
      - 0.087
-     - routed detours on obs_clk port paths
+     - r18
+     - routed detours, largest on obs_clk port paths
      - 0.20
+   * - clock tree
+     - shift setup
+     - 0.394
+     - r31
+     - +6.367 ns at the clock tree, +5.973 ns at global route
+     - 0.50
    * - global route
+     - the four path groups
      - 0.038
-     - extracted wires on ``res_ready``'s path
+     - r18
+     - extracted wires, largest on ``res_ready``'s path
      - 0.15
+   * - global route
+     - shift setup
+     - 0.114
+     - r31
+     - +5.973 ns at global route, +5.859 ns on the routed layout
+     - 0.25
 
-Synthesis gets its margin as extra setup uncertainty (0.4 ns plus 0.90 ns),
-so the margin is also the synthesis tool's aim. Its own loss would allow
+The set-up writes each class's margin into ``margins.mk`` as
+``MARGIN_<STAGE>_<CLASS>`` (for example ``MARGIN_PLACEMENT_CORE_CLK_PORTS`` or
+``MARGIN_PLACEMENT_SHIFT_SETUP``), and ``setup.json`` holds the same with the
+losses and their runs. ``MARGIN_<STAGE>`` is the stage's core_clk registers
+margin, and it is the one that the flow's own setup repair uses, because the
+repair works on the core_clk paths. The floorplan step and the setup repair
+after detailed placement take ``MARGIN_PLACEMENT`` (1.25 ns), the repair after
+the clock tree ``MARGIN_CLOCK_TREE`` (0.20 ns) and the repair after global
+routing ``MARGIN_GLOBAL_ROUTE`` (0.15 ns). A large loss on a class with
+nanoseconds to spare thus no longer raises the margin that the repair works
+to.
+
+Synthesis gets its core_clk margin as extra setup uncertainty (0.4 ns plus
+0.90 ns), so that margin is also the synthesis tool's aim, and the set-up
+gives the synthesis classes at least the aim. Their own loss would allow
 0.10 ns, but a netlist built for so little leaves placement too much to
 repair. On release 1.3's RTL the tool met an aim of up to about 1.15 ns, and
 above that missed it on ``res_ready``'s output path and then eased the whole
 clock, so the aim was 1.10 ns. The FFT's word gates of release 1.4 add a
 second gate to the tool's estimate of the clock tree ahead of the FFT's
-registers: at 1.10 ns the estimate missed the aim by 0.20 ns on
-``res_ready`` and by 0.09 ns on a lane's multiplier (trial S7-11), and at
-0.90 ns it met it with 0.001 ns to spare (trial S7-13), so the aim is now
-0.90 ns (runs/closure_r27.rst).
-
-The flow's own repair uses the margin of its stage: the floorplan step and the
-setup repair after detailed placement 1.25 ns (the placement margin), the
-repair after the clock tree 0.20 ns and the repair after global routing
-0.15 ns.
+registers: at 1.10 ns the estimate missed the aim by 0.20 ns on ``res_ready``
+and by 0.09 ns on a lane's multiplier (trial S7-11), and at 0.90 ns it met it
+with 0.001 ns to spare (trial S7-13), so the aim is now 0.90 ns (runs record
+"Run r27").
 
 Each stage is read by ``make stage-reports`` as follows. Synthesis is the
 synthesis tool's estimate of the layout (wires, clock tree, buffers at the
 ports), with its margin added back. The floorplan is the netlist with its scan
-flip-flops and no wires; the widest nets, which synthesis leaves to the flow,
+flip-flops and no wires. The widest nets, which synthesis leaves to the flow,
 are buffered first in the measuring session, since a reset net of several
 thousand sinks otherwise reads -9 ns. Placement is read with placement
 parasitics and ideal clocks, the clock tree with placement parasitics and
 propagated clocks, global routing with its own parasitics, and the routed
-layout with OpenRCX's. ``make stage-margins`` writes the table of the last run
-to ``runs/stage_margins.rst`` and fails where a stage misses its margin or the
-next stage is negative.
+layout with OpenRCX's.
+
+``make stage-margins`` writes the tables of the last run to
+``runs/stage_margins.rst``. It fails where a class misses its own margin at a
+stage or loses more than that margin to the next stage, where the next stage is
+negative, and from placement on where either mode misses hold at ff. It also
+fails when ``margins.mk`` lacks the margin of a stage or of a class, and names
+the missing variables.
+
+The losses of a new run are printed in the form that ``LOSS_TO_NEXT`` takes,
+one row for each stage and class, by::
+
+    python3 scripts/stage_margins.py --losses build/flow/reports \
+        build/checks/route_correlation.json --run NAME
+
+The rows replace the table in ``flow/setup.py``. Their last field gives the
+class's slack at the two stages, which can be replaced by the cause once it is
+known. The flow is then run again from synthesis.
 
 The residual port is timed from the clock at its pin. Before the clock tree
 it sees ideal clocks, and the tree then adds its insertion delay in front of
@@ -399,10 +465,10 @@ it.
 The capacitance per micron is what OpenRCX found on this block's routed wiring
 (run r17). It depends on how densely the router packs neighbouring wires, so a
 block with much more or less congestion will see a different figure. The stage
-margins cover this block's own losses from one stage to the next (run r18),
-which come from its critical paths: the clock tree ahead of ``res_ready``'s
-flip-flop and the routed detours on the obs_clk ports. A block with other
-critical paths loses other amounts.
+margins cover this block's own losses from one stage to the next (runs r18 and
+r31), which come from its critical paths: the clock tree ahead of
+``res_ready``'s flip-flop and the routed detours on the obs_clk ports. A block
+with other critical paths loses other amounts.
 
 A new block therefore starts from this set-up and checks both parts on its
 first layouts:
@@ -420,12 +486,13 @@ first layouts:
    layout. The first compares the 200 worst endpoints of global routing, each
    by its path ending in a rise and its path ending in a fall, since the worst
    path of one endpoint can end in a rise at one stage and in a fall at the
-   other. The second fails where a stage misses its margin or the next stage
-   goes negative, and from placement on where the shift mode misses the same
-   margin or either mode misses hold at ff. Then put the losses of its table (the "Loss to next" column)
-   into ``LOSS_TO_NEXT`` in ``flow/setup.py`` and run the flow again from
-   synthesis. For example, a placement stage that loses 1.30 ns to the clock
-   tree gets a margin of 1.40 ns.
+   other. The second fails where a class misses its own margin at a stage or
+   loses more than it to the next stage, or where the next stage goes negative.
+   Then print the layout's losses with ``scripts/stage_margins.py --losses``
+   (see Stage margins above), put the rows into ``LOSS_TO_NEXT`` in
+   ``flow/setup.py`` and run the flow again from synthesis. For example, a
+   class that loses 1.30 ns from placement to the clock tree gets a placement
+   margin of 1.40 ns.
 
 Both checks also run in ``make project-checks``, so a later layout that
 drifts away from the fit or the margins shows there.

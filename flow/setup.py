@@ -253,18 +253,47 @@ def write_rc_tcl(path, rc, corner):
 
 # Stage margins
 
-# Largest setup loss from each stage to the next over every class (core_clk and obs_clk, registers and
-# ports, and the shift mode's setup), in ns at the slow corner, with the run that measured it and where it
-# comes from. A gain counts as no loss. A new run's figures are the "Largest" column of the loss table that
-# make stage-margins writes. The r18 figures cover the four functional path groups alone, as the record of
-# runs r16 to r20 gives them.
+# Classes of paths with a margin at each stage. The synthesis estimate times core_clk alone, and the shift
+# mode is judged from placement on, where its chains and scan_en tree are made.
+FUNCTIONAL_CLASSES = ["core_clk registers", "core_clk ports", "obs_clk registers", "obs_clk ports"]
+STAGE_CLASSES = {
+    "synthesis": ["core_clk registers", "core_clk ports"],
+    "floorplan": FUNCTIONAL_CLASSES,
+    "placement": FUNCTIONAL_CLASSES + ["shift setup"],
+    "clock_tree": FUNCTIONAL_CLASSES + ["shift setup"],
+    "global_route": FUNCTIONAL_CLASSES + ["shift setup"],
+}
+
+# Setup loss of each class from each stage to the next, in ns at the slow corner, with the run that measured
+# it. A gain counts as no loss. The rows of a new run are printed by
+#   python3 scripts/stage_margins.py --losses REPORTS ROUTED --run NAME
+# Run r18 gave only the largest loss of the four functional path groups at each stage (the record of runs
+# r16 to r20), so every group carries that figure, and the group it came from says where. The shift mode's
+# setup was not measured in r18, and its rows are run r31's.
+R18_LARGEST = "largest of the four groups in r18, not measured by group"
 LOSS_TO_NEXT = [
-    # stage, loss, run, where it comes from
-    ("synthesis", 0.0, "r18", "none: the floorplan's zero-wire timing is better than the synthesis estimate"),
-    ("floorplan", 0.997, "r18", "placed wires, on obs_clk register paths"),
-    ("placement", 1.109, "r18", "the built tree ahead of res_ready's flip-flop, ideal before it"),
-    ("clock_tree", 0.087, "r18", "routed detours on obs_clk port paths"),
-    ("global_route", 0.038, "r18", "extracted wires on res_ready's path"),
+    # stage, class, loss (ns), run, where it comes from
+    ("synthesis", "core_clk registers", 0.0, "r18", "the floorplan's zero-wire timing is better than the synthesis estimate"),
+    ("synthesis", "core_clk ports", 0.0, "r18", "the floorplan's zero-wire timing is better than the synthesis estimate"),
+    ("floorplan", "core_clk registers", 0.997, "r18", R18_LARGEST),
+    ("floorplan", "core_clk ports", 0.997, "r18", R18_LARGEST),
+    ("floorplan", "obs_clk registers", 0.997, "r18", "placed wires on obs_clk register paths"),
+    ("floorplan", "obs_clk ports", 0.997, "r18", R18_LARGEST),
+    ("placement", "core_clk registers", 1.109, "r18", R18_LARGEST),
+    ("placement", "core_clk ports", 1.109, "r18", "the built tree ahead of res_ready's flip-flop, ideal before it"),
+    ("placement", "obs_clk registers", 1.109, "r18", R18_LARGEST),
+    ("placement", "obs_clk ports", 1.109, "r18", R18_LARGEST),
+    ("placement", "shift setup", 0.0, "r31", "gain, +5.777 at placement, +6.367 at the clock tree"),
+    ("clock_tree", "core_clk registers", 0.087, "r18", R18_LARGEST),
+    ("clock_tree", "core_clk ports", 0.087, "r18", R18_LARGEST),
+    ("clock_tree", "obs_clk registers", 0.087, "r18", R18_LARGEST),
+    ("clock_tree", "obs_clk ports", 0.087, "r18", "routed detours on obs_clk port paths"),
+    ("clock_tree", "shift setup", 0.394, "r31", "+6.367 at the clock tree, +5.973 at global route"),
+    ("global_route", "core_clk registers", 0.038, "r18", R18_LARGEST),
+    ("global_route", "core_clk ports", 0.038, "r18", "extracted wires on res_ready's path"),
+    ("global_route", "obs_clk registers", 0.038, "r18", R18_LARGEST),
+    ("global_route", "obs_clk ports", 0.038, "r18", R18_LARGEST),
+    ("global_route", "shift setup", 0.114, "r31", "+5.973 at global route, +5.859 at the routed layout"),
 ]
 MARGIN_HEADROOM = 0.10
 
@@ -277,19 +306,48 @@ SYNTHESIS_AIM = 0.90
 
 
 def stage_margins():
-    """Each margin covers the stage's loss to the next stage with some headroom, rounded up to 0.05 ns, so
-    a design that meets it stays positive at the next stage."""
-    margins = {}
-    for index, (stage, loss, run, reason) in enumerate(LOSS_TO_NEXT):
+    """Each class's margin covers its loss to the next stage with some headroom, rounded up to 0.05 ns, so
+    a design that meets it stays positive at the next stage. The stage's own margin, which the flow's setup
+    repair takes, is the core_clk registers margin, because the repair works on the core_clk paths."""
+    rows = {}
+    for stage, name, loss, run, reason in LOSS_TO_NEXT:
+        if name not in STAGE_CLASSES.get(stage, []):
+            sys.exit(f"set-up: LOSS_TO_NEXT has a row for {stage} {name}, which has no margin")
+        if (stage, name) in rows:
+            sys.exit(f"set-up: LOSS_TO_NEXT has two rows for {stage} {name}")
         if loss < 0:
-            sys.exit(f"set-up: the {stage} loss in LOSS_TO_NEXT is {loss} ns, and a gain counts as no loss (0.0)")
-        following = LOSS_TO_NEXT[index + 1][0] if index + 1 < len(LOSS_TO_NEXT) else "extracted"
-        margin = math.ceil(round((loss + MARGIN_HEADROOM) * 20, 6)) / 20
-        if stage == "synthesis":
-            margin = max(margin, SYNTHESIS_AIM)
-        margins[stage] = {"margin_ns": round(margin, 2), "loss_to_next_ns": loss, "measured_in": run,
-                          "next": following, "reason": reason}
+            sys.exit(f"set-up: the {stage} {name} loss in LOSS_TO_NEXT is {loss} ns, and a gain counts as no "
+                     f"loss (0.0)")
+        rows[stage, name] = (loss, run, reason)
+    missing = [f"{stage} {name}" for stage, names in STAGE_CLASSES.items() for name in names
+               if (stage, name) not in rows]
+    if missing:
+        sys.exit(f"set-up: LOSS_TO_NEXT has no row for {', '.join(missing)}")
+
+    stages = list(STAGE_CLASSES)
+    margins = {}
+    for index, stage in enumerate(stages):
+        classes = {}
+        for name in STAGE_CLASSES[stage]:
+            loss, run, reason = rows[stage, name]
+            margin = math.ceil(round((loss + MARGIN_HEADROOM) * 20, 6)) / 20
+            if stage == "synthesis" and name.startswith("core_clk"):
+                margin = max(margin, SYNTHESIS_AIM)
+            classes[name] = {"margin_ns": round(margin, 2), "loss_to_next_ns": loss, "measured_in": run,
+                             "reason": reason}
+        margins[stage] = {"margin_ns": classes["core_clk registers"]["margin_ns"],
+                          "next": stages[index + 1] if index + 1 < len(stages) else "extracted",
+                          "classes": classes}
     return margins
+
+
+def margin_lines(margins):
+    lines = ["# Setup margins by stage and class, generated by flow/setup.py"]
+    for stage, values in margins.items():
+        lines.append(f"MARGIN_{stage.upper()} = {values['margin_ns']}")
+        for name, figures in values["classes"].items():
+            lines.append(f"MARGIN_{stage.upper()}_{name.upper().replace(' ', '_')} = {figures['margin_ns']}")
+    return "\n".join(lines) + "\n"
 
 
 # SDC consistency
@@ -360,9 +418,7 @@ def main():
                "scan_twins": SCAN_TWINS, "corner_ratios": ratios, "sram_derates": derates, "sram_views": views,
                "layer_rc": rc, "stage_margins": margins}
     (out / "setup.json").write_text(json.dumps(summary, indent=2) + "\n")
-    (out / "margins.mk").write_text(
-        "# Setup margins by stage, generated by flow/setup.py\n"
-        + "".join(f"MARGIN_{stage.upper()} = {values['margin_ns']}\n" for stage, values in margins.items()))
+    (out / "margins.mk").write_text(margin_lines(margins))
 
     if args.sdc:
         missing = check_sdc_derates(Path(args.sdc), derates)

@@ -222,9 +222,11 @@ stage-margins: stage-reports
 	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
 	    --routed $(CHECKS_BUILD)/route_correlation.json --out runs/stage_margins.rst
 
-# A run that holds must pass, and fail once its clock-tree figures are 1 ns lower. Run r31 must fail on
-# its losses after the floorplan and after placement, which its margins do not cover. A crash or a
-# missing report also exits with 1, so the r31 case is judged by its FAIL lines and not by the status alone.
+# A run that holds must pass, and its broken copies (figures and class margins, and margins without the
+# class lines) must each fail on their own fault. Run r31, with release 1.4's margin of each stage given to
+# every class, must fail on its losses after the floorplan and after placement. A crash or a missing report
+# also exits with 1, so the r31 case is judged by its FAIL lines and not by the status alone. The losses
+# that r31 prints for the set-up must hold its own figures.
 STAGE_CASE_ARGS = --margins $(STAGE_CASES)/margins.mk --reports $(STAGE_CASES) --routed $(STAGE_CASES)/routed.json
 STAGE_R31_ARGS  = --margins $(STAGE_R31_CASE)/margins.mk --reports $(STAGE_R31_CASE) \
                   --routed $(STAGE_R31_CASE)/routed.json
@@ -240,6 +242,12 @@ stage-margins-test:
 	    echo "stage-margins-test: run r31 did not fail on its losses (status $$status)"; exit 1; \
 	fi; \
 	echo "stage-margins-test: run r31 failed as it must"
+	@rows=$$($(PYTHON) scripts/stage_margins.py --losses $(STAGE_R31_CASE) $(STAGE_R31_CASE)/routed.json --run r31) \
+	    || { echo "stage-margins-test: no losses printed for run r31"; exit 1; }; \
+	for row in '("floorplan", "obs_clk registers", 1.345, "r31", ' '("clock_tree", "shift setup", 0.394, "r31", '; do \
+	    echo "$$rows" | grep -qF "$$row" || { echo "stage-margins-test: run r31's losses lack $$row"; exit 1; }; \
+	done; \
+	echo "stage-margins-test: run r31's losses printed as LOSS_TO_NEXT rows ($$(echo "$$rows" | grep -c '^    ("') rows)"
 
 # Delay cells on the residual inputs and scan_en timing, at ff and then at ss, for the integration
 # notes. The ss session reads the ff figures for its estimate of a larger minimum input delay. The

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Stage margins on this block: each stage meets its margin, no class loses more than that margin to the next
-stage, and the next stage stays positive, in both modes, with hold at the fast corner met from placement on."""
+"""Stage margins on this block: at every stage each class of paths meets its own margin and loses no more
+than that margin to the next stage, and the next stage stays positive, in both modes, with hold at the
+fast corner met from placement on."""
 
 import argparse
 import json
@@ -20,11 +21,17 @@ CLASSES = GROUPS + ["shift setup"]
 
 
 def classes(stage):
-    """The classes whose loss to the next stage the stage's margin must cover. The synthesis estimate times
-    core_clk alone, and the shift mode is judged from placement on, where its chains and scan_en tree are made."""
+    """The classes that have a margin at the stage. The synthesis estimate times core_clk alone, and the
+    shift mode is judged from placement on, where its chains and scan_en tree are made."""
     if stage == "synthesis":
         return GROUPS[:2]
     return CLASSES if stage in HOLD_STAGES else GROUPS
+
+
+def variable(stage, name=None):
+    """Make variable of the stage's repair margin, or of one class's margin at the stage."""
+    suffix = "_" + name.upper().replace(" ", "_") if name else ""
+    return f"MARGIN_{stage.upper()}{suffix}"
 
 
 def shown(path):
@@ -33,13 +40,23 @@ def shown(path):
     return relative if not relative.startswith("..") else str(path)
 
 
+def read_margins(text):
+    """The repair margin of each stage, the margin of each class at each stage, and the variables missing."""
+    found = {name: float(value) for name, value in re.findall(r"^(MARGIN_\w+)\s*=\s*(-?[\d.]+)", text, re.M)}
+    wanted = []
+    for stage in STAGES[:-1]:
+        wanted += [variable(stage)] + [variable(stage, name) for name in classes(stage)]
+    missing = [name for name in wanted if name not in found]
+    repair = {stage: found.get(variable(stage)) for stage in STAGES[:-1]}
+    limits = {(stage, name): found.get(variable(stage, name)) for stage in STAGES[:-1] for name in classes(stage)}
+    return repair, limits, missing
+
+
 def margins(path):
-    text = Path(path).read_text()
-    found = {name.lower(): float(value) for name, value in re.findall(r"^MARGIN_(\w+)\s*=\s*(-?[\d.]+)", text, re.M)}
-    missing = [stage for stage in STAGES[:-1] if stage not in found]
+    repair, limits, missing = read_margins(Path(path).read_text())
     if missing:
-        sys.exit(f"stage_margins: {path} gives no margin for {missing}")
-    return found
+        sys.exit(f"stage_margins: {path} has no {', '.join(missing)}")
+    return repair, limits
 
 
 def stage_report(path, stage):
@@ -73,13 +90,28 @@ def routed(path):
     return figures
 
 
-def table(rows, stage_margins):
+def read_run(reports, routed_path):
+    figures, modes = {}, {}
+    for stage in STAGES:
+        path = Path(reports) / f"stage_{stage}.log"
+        if not path.exists():
+            sys.exit(f"stage_margins: {path} is missing")
+        figures[stage] = stage_report(path, stage)
+        if stage != "synthesis":
+            modes[stage] = mode_report(path, stage)
+    # The routed groups come from the route correlation where it ran, on the same extraction.
+    if routed_path and Path(routed_path).exists():
+        figures["routed"] = routed(routed_path)
+    return figures, modes
+
+
+def table(rows, repair):
     lines = [".. list-table:: Worst setup slack (ns) at ss_100C_1v60, functional mode",
              "   :header-rows: 1", "",
-             "   * - Stage", "     - Margin", *[f"     - {group}" for group in GROUPS],
-             "     - Worst", "     - Loss to next", "     - Margin met", "     - Next stage positive"]
+             "   * - Stage", "     - Repair margin", *[f"     - {group}" for group in GROUPS],
+             "     - Worst", "     - Loss to next", "     - Margins met", "     - Next stage positive"]
     for stage, figures, worst, loss, met, positive in rows:
-        cells = [TITLES[stage], f"{stage_margins[stage]:.2f}" if stage in stage_margins else ""]
+        cells = [TITLES[stage], f"{repair[stage]:.2f}" if stage in repair else ""]
         cells += [f"{figures[group]:+.3f}" if group in figures else "" for group in GROUPS]
         cells += [f"{worst:+.3f}" if worst is not None else "not measured", f"{loss:.3f}" if loss is not None else "",
                   met, positive]
@@ -102,39 +134,41 @@ def mode_table(modes):
     return lines
 
 
-def loss_table(losses, stage_margins):
-    lines = [".. list-table:: Loss of setup slack (ns) to the next stage at ss_100C_1v60, by class",
+def loss_table(slack, losses, limits):
+    lines = [".. list-table:: Setup slack, margin and loss to the next stage (ns) at ss_100C_1v60, by class",
              "   :header-rows: 1", "",
-             "   * - Stage", "     - Margin", *[f"     - {name}" for name in CLASSES],
-             "     - Largest", "     - Within margin"]
-    for stage, following in zip(STAGES, STAGES[1:]):
-        measured = [losses[stage, name] for name in classes(stage)]
-        cells = [f"{TITLES[stage]} to {TITLES[following]}", f"{stage_margins[stage]:.2f}"]
-        for name in CLASSES:
-            if name not in classes(stage):
-                cells.append("")
-            elif losses[stage, name] is None:
-                cells.append("not measured")
+             "   * - Stage", "     - Class", "     - Margin", "     - Slack", "     - Margin met",
+             "     - Loss to next", "     - Within margin"]
+    for stage in STAGES[:-1]:
+        for name in classes(stage):
+            margin = limits[stage, name]
+            here = slack[stage].get(name)
+            loss = losses[stage, name]
+            cells = [TITLES[stage], name, f"{margin:.2f}"]
+            if here is None:
+                cells += ["not measured", ""]
             else:
-                cells.append(f"{losses[stage, name]:.3f}" if losses[stage, name] > 0 else "gain")
-        if None in measured:
-            cells += ["", "not measured"]
-        else:
-            largest = max(measured)
-            cells += [f"{largest:.3f}" if largest > 0 else "none",
-                      "yes" if round(largest, 3) <= stage_margins[stage] else "no"]
-        lines.append(f"   * - {cells[0]}")
-        lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
+                cells += [f"{here:+.3f}", "yes" if here >= margin else "no"]
+            if loss is None:
+                cells += ["not measured", ""]
+            else:
+                cells += [f"{loss:.3f}" if loss > 0 else "gain", "yes" if round(loss, 3) <= margin else "no"]
+            lines.append(f"   * - {cells[0]}")
+            lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
     return lines
 
 
-def class_losses(figures, modes):
-    """Loss of each class from each stage to the next, a gain counting as none, and None where either stage
-    lacks the figure."""
+def class_slack(figures, modes):
     slack = {stage: dict(figures.get(stage, {})) for stage in STAGES}
     for stage in HOLD_STAGES:
         if stage in modes:
             slack[stage]["shift setup"] = modes[stage]["shift"][0]
+    return slack
+
+
+def class_losses(slack):
+    """Loss of each class from each stage to the next, a gain counting as none, and None where either stage
+    lacks the figure."""
     losses = {}
     for stage, following in zip(STAGES, STAGES[1:]):
         for name in classes(stage):
@@ -145,12 +179,13 @@ def class_losses(figures, modes):
     return losses
 
 
-def judge(figures, modes, stage_margins):
-    """The table rows, the losses by class and the failures: the functional groups and the shift mode's setup
-    against each margin, their losses to the next stage against the margin, the next stage positive, and hold
-    at ff in both modes from placement on."""
+def judge(figures, modes, limits):
+    """The table rows, the slack and losses by class and the failures: each class against its own margin at
+    the stage, its loss to the next stage against the same margin, the next stage positive, and hold at ff in
+    both modes from placement on."""
     worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
-    losses = class_losses(figures, modes)
+    slack = class_slack(figures, modes)
+    losses = class_losses(slack)
 
     # Largest drop of any functional path group, gains included, for the first table
     loss = {}
@@ -167,9 +202,15 @@ def judge(figures, modes, stage_margins):
         if following is None:
             rows.append((stage, figures[stage], worst[stage], None, "", ""))
             continue
-        met = worst[stage] >= stage_margins[stage]
-        if not met:
-            failures.append(f"{TITLES[stage]}: {worst[stage]:+.3f} ns against a margin of {stage_margins[stage]:.2f} ns")
+
+        met = True
+        for name in classes(stage):
+            here = slack[stage].get(name)
+            if here is not None and here < limits[stage, name]:
+                met = False
+                failures.append(f"{TITLES[stage]}: {name} {here:+.3f} ns against a margin of "
+                                f"{limits[stage, name]:.2f} ns")
+
         if worst[following] is None:
             positive = "not measured"
             failures.append(f"{TITLES[stage]} to {TITLES[following]}: the {TITLES[following]} stage is not measured")
@@ -183,80 +224,124 @@ def judge(figures, modes, stage_margins):
         for name in classes(stage):
             if losses[stage, name] is None:
                 failures.append(f"{TITLES[stage]} to {TITLES[following]}: {name} is not measured at both stages")
-            elif round(losses[stage, name], 3) > stage_margins[stage]:
+            elif round(losses[stage, name], 3) > limits[stage, name]:
                 failures.append(f"{TITLES[stage]} to {TITLES[following]}: {name} lost {losses[stage, name]:.3f} ns "
-                                f"against a margin of {stage_margins[stage]:.2f} ns")
+                                f"against a margin of {limits[stage, name]:.2f} ns")
 
-    for stage in STAGES:
+    # The routed layout has no margin, and its shift setup must only be positive.
+    if "routed" in modes and modes["routed"]["shift"][0] < 0:
+        failures.append(f"{TITLES['routed']}: shift setup {modes['routed']['shift'][0]:+.3f} ns")
+    for stage in HOLD_STAGES:
         if stage not in modes:
             continue
-        setup = modes[stage]["shift"][0]
-        # The chains and the scan_en tree are made at placement, so before it the shift mode has an
-        # unbuffered scan_en on every flip-flop, and its figure is shown but not judged.
-        if stage not in HOLD_STAGES:
-            pass
-        elif stage in stage_margins and setup < stage_margins[stage]:
-            failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns against a margin of "
-                            f"{stage_margins[stage]:.2f} ns")
-        elif stage not in stage_margins and setup < 0:
-            failures.append(f"{TITLES[stage]}: shift setup {setup:+.3f} ns")
         for mode in MODES:
             hold = modes[stage][mode][1]
-            if stage in HOLD_STAGES and hold < 0:
+            if hold < 0:
                 failures.append(f"{TITLES[stage]}: {mode} hold {hold:+.3f} ns at ff")
-    return rows, losses, failures
+    return rows, slack, losses, failures
+
+
+def loss_rows(slack, losses, run):
+    """The run's losses as the rows of LOSS_TO_NEXT in flow/setup.py."""
+    where = {**TITLES, "floorplan": "the floorplan", "clock_tree": "the clock tree", "routed": "the routed layout"}
+    lines = ["LOSS_TO_NEXT = [", "    # stage, class, loss (ns), run, where it comes from"]
+    for stage, following in zip(STAGES, STAGES[1:]):
+        for name in classes(stage):
+            loss = round(losses[stage, name], 3)
+            reason = f"{slack[stage][name]:+.3f} at {where[stage]}, {slack[following][name]:+.3f} at {where[following]}"
+            if loss == 0:
+                reason = "gain, " + reason
+            lines.append(f'    ("{stage}", "{name}", {loss}, "{run}", "{reason}"),')
+    return lines + ["]"]
+
+
+def self_test(figures, modes, margins_path):
+    """Each broken copy of the run or of its margins must fail, and on its own fault."""
+    text = Path(margins_path).read_text()
+    _, limits, missing = read_margins(text)
+    if missing:
+        sys.exit(f"stage_margins: self-test needs a complete margins file, and {margins_path} has no "
+                 f"{', '.join(missing)}")
+    losses = class_losses(class_slack(figures, modes))
+    floorplan_loss = round(losses["floorplan", "obs_clk registers"], 3)
+    placement_slack = figures["placement"]["obs_clk ports"]
+
+    broken_tree = {**figures, "clock_tree": {group: value - 1.0 for group, value in figures["clock_tree"].items()}}
+    broken_loss = {**figures, "floorplan": {**figures["floorplan"],
+                                            "obs_clk registers": figures["floorplan"]["obs_clk registers"] + 0.5}}
+    broken_hold = {**modes, "global_route": {**modes["global_route"],
+                                             "shift": (modes["global_route"]["shift"][0], -0.01)}}
+    # A class margin under the class's own loss, and one over its own slack, while the stage's repair margin
+    # would pass both
+    low_margin = {**limits, ("floorplan", "obs_clk registers"): floorplan_loss - 0.05}
+    high_margin = {**limits, ("placement", "obs_clk ports"): placement_slack + 0.05}
+    copies = [
+        ("clock tree 1 ns lower", judge(broken_tree, modes, limits), "clock tree"),
+        ("floorplan's obs_clk registers 0.5 ns higher", judge(broken_loss, modes, limits), "obs_clk registers lost"),
+        ("shift hold at global route -0.010 ns", judge(figures, broken_hold, limits), "shift hold"),
+        ("floorplan's obs_clk registers margin 0.05 ns under their loss", judge(figures, modes, low_margin),
+         "floorplan to placement: obs_clk registers lost"),
+        ("placement's obs_clk ports margin 0.05 ns over their slack", judge(figures, modes, high_margin),
+         "placement: obs_clk ports"),
+    ]
+    for name, case, fault in copies:
+        failures = [failure for failure in case[-1] if fault in failure]
+        if not failures:
+            sys.exit(f"stage_margins: self-test passed a copy with the {name}")
+        print(f"stage_margins: self-test failed as it must, {name}: {failures[0]}")
+
+    # The margins with the stage lines alone, as a set-up of one margin per stage wrote them
+    stage_lines = {variable(stage) for stage in STAGES[:-1]}
+    kept = [line for line in text.splitlines()
+            if not line.startswith("MARGIN_") or line.split("=")[0].strip() in stage_lines]
+    missing = read_margins("\n".join(kept))[2]
+    if variable("placement", "shift setup") not in missing or variable("synthesis", "core_clk registers") not in missing:
+        sys.exit("stage_margins: self-test passed margins without the class lines")
+    print(f"stage_margins: self-test failed as it must, margins without the class lines: no {missing[0]} "
+          f"and {len(missing) - 1} more")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--margins", required=True, help="the set-up's margins.mk")
-    parser.add_argument("--reports", required=True, help="folder of stage_synthesis.log and the later stages")
+    parser.add_argument("--margins", help="the set-up's margins.mk")
+    parser.add_argument("--reports", help="folder of stage_synthesis.log and the later stages")
     parser.add_argument("--routed", help="extracted figures of the routed layout (JSON of the route correlation)")
     parser.add_argument("--out", help="reStructuredText table to write")
     parser.add_argument("--self-test", action="store_true",
-                        help="expect a failure when the clock tree's figures are taken 1 ns lower, when the "
-                             "floorplan's obs_clk registers lose 0.5 ns more to placement, and when the shift "
-                             "mode's hold at global route is taken under 0")
+                        help="expect broken copies of the run and of its margins to fail, each on its own fault")
+    parser.add_argument("--losses", nargs=2, metavar=("REPORTS", "ROUTED"),
+                        help="print the run's losses by class as the rows of LOSS_TO_NEXT in flow/setup.py")
+    parser.add_argument("--run", help="name of the run whose losses --losses prints")
     args = parser.parse_args()
 
-    stage_margins = margins(args.margins)
-    figures, modes = {}, {}
-    for stage in STAGES:
-        path = Path(args.reports) / f"stage_{stage}.log"
-        if not path.exists():
-            sys.exit(f"stage_margins: {path} is missing")
-        figures[stage] = stage_report(path, stage)
-        if stage != "synthesis":
-            modes[stage] = mode_report(path, stage)
-    # The routed groups come from the route correlation where it ran, on the same extraction.
-    if args.routed and Path(args.routed).exists():
-        figures["routed"] = routed(args.routed)
-
-    # Each broken copy must fail, and on its own fault: the clock tree 1 ns lower, the floorplan's obs_clk
-    # registers 0.5 ns higher, which only their loss to placement can catch, and the shift mode's hold at
-    # global route 0.01 ns under 0.
-    if args.self_test:
-        broken_tree = {**figures, "clock_tree": {group: value - 1.0 for group, value in figures["clock_tree"].items()}}
-        broken_loss = {**figures, "floorplan": {**figures["floorplan"],
-                                                "obs_clk registers": figures["floorplan"]["obs_clk registers"] + 0.5}}
-        broken_hold = {**modes, "global_route": {**modes["global_route"],
-                                                 "shift": (modes["global_route"]["shift"][0], -0.01)}}
-        for name, case, fault in (
-                ("clock tree 1 ns lower", judge(broken_tree, modes, stage_margins), "clock tree"),
-                ("floorplan's obs_clk registers 0.5 ns higher", judge(broken_loss, modes, stage_margins),
-                 "obs_clk registers lost"),
-                ("shift hold at global route -0.010 ns", judge(figures, broken_hold, stage_margins), "shift hold")):
-            failures = [failure for failure in case[-1] if fault in failure]
-            if not failures:
-                sys.exit(f"stage_margins: self-test passed a copy with the {name}")
-            print(f"stage_margins: self-test failed as it must, {name}: {failures[0]}")
+    if args.losses:
+        if not args.run:
+            parser.error("--losses needs --run")
+        reports, routed_path = args.losses
+        if not Path(routed_path).exists():
+            sys.exit(f"stage_margins: {routed_path} is missing")
+        figures, modes = read_run(reports, routed_path)
+        slack = class_slack(figures, modes)
+        losses = class_losses(slack)
+        unmeasured = [f"{stage} {name}" for (stage, name), loss in losses.items() if loss is None]
+        if unmeasured:
+            sys.exit(f"stage_margins: no loss for {', '.join(unmeasured)}")
+        print("\n".join(loss_rows(slack, losses, args.run)))
         return 0
 
-    rows, losses, failures = judge(figures, modes, stage_margins)
-    lines = table(rows, stage_margins)
+    if not args.margins or not args.reports:
+        parser.error("--margins and --reports are needed")
+    figures, modes = read_run(args.reports, args.routed)
+    if args.self_test:
+        self_test(figures, modes, args.margins)
+        return 0
+
+    repair, limits = margins(args.margins)
+    rows, slack, losses, failures = judge(figures, modes, limits)
+    lines = table(rows, repair)
     print("\n".join(lines))
     print()
-    print("\n".join(loss_table(losses, stage_margins)))
+    print("\n".join(loss_table(slack, losses, limits)))
     print()
     print("\n".join(mode_table(modes)))
     for failure in failures:
@@ -266,19 +351,20 @@ def main():
         document = [
             "Stage margins on this block", "===========================", "",
             ".. Generated by scripts/stage_margins.py (make stage-margins). Do not edit.", "",
-            "This table is generated from the timing reports of one run of the flow. Each stage",
-            "must meet the setup margin that the set-up gives it, and the stage after it must",
-            "stay positive. Slack is the worst of the groups that the stage reports, at",
-            "ss_100C_1v60 in functional mode.", "",
+            "This table is generated from the timing reports of one run of the flow. Slack is the worst",
+            "of each path group that the stage reports, at ss_100C_1v60 in functional mode. The repair",
+            "margin is the core_clk registers margin, which the flow's setup repair used at the stage.",
+            "Margins met is yes where every class of the stage has at least its own margin, and the",
+            "stage after it must stay positive.", "",
             *lines, "",
-            "The margin of a stage must also cover what every class loses from that stage to the next,",
-            "so that a design meeting the margin stays positive at the next stage. The classes are the",
-            "four path groups above and the shift mode's setup, which is judged from placement on. The",
-            "synthesis estimate times core_clk alone. A gain counts as no loss.", "",
-            *loss_table(losses, stage_margins), "",
-            "The shift mode's setup is held to the same margins from placement on, where the scan chains and",
-            "the scan_en tree are made. Hold at ff_n40C_1v95 must be met in both modes from placement on,",
-            "because every stage from placement on repairs it last.", "",
+            "Each class has a margin of its own at each stage, which must cover what the class loses",
+            "from that stage to the next, so that a design meeting the margin stays positive at the next",
+            "stage. The classes are the four path groups above and the shift mode's setup, which is",
+            "judged from placement on, where the scan chains and the scan_en tree are made. The synthesis",
+            "estimate times core_clk alone. A gain counts as no loss.", "",
+            *loss_table(slack, losses, limits), "",
+            "Hold at ff_n40C_1v95 must be met in both modes from placement on, because every stage from",
+            "placement on repairs it last. The routed layout's shift setup must be positive.", "",
             *mode_table(modes), "",
             "The sources of each row are these:", "",
             "- synthesis: the synthesis tool's estimate of the layout (wires, clock tree, buffers at the",
@@ -289,16 +375,18 @@ def main():
             "- global route: global-route parasitics, propagated clocks",
             "- routed: OpenRCX parasitics of the finished layout, max rules at ss and min rules at ff,",
             "  propagated clocks", "",
-            "The reports read were these:", "",
+            "The files read were these:", "",
+            f"- ``{shown(args.margins)}``",
             *[f"- ``{shown(Path(args.reports) / f'stage_{stage}.log')}``" for stage in STAGES],
-            *([f"- ``{shown(args.routed)}``"] if "routed" in figures else []), "",
+            *([f"- ``{shown(args.routed)}``"] if args.routed and Path(args.routed).exists() else []), "",
         ]
         document += ["Result", "------", ""]
         if failures:
             document += ["The margins did not hold on every stage:", ""] + [f"- {failure}" for failure in failures]
         else:
-            document += ["Every stage met its margin, no class lost more than the margin to the next stage, and the",
-                         "next stage stayed positive, in both modes. Hold at ff was met from placement on."]
+            document += ["Every class met its own margin at every stage and lost no more than that margin to the",
+                         "next stage, and the next stage stayed positive, in both modes. Hold at ff was met from",
+                         "placement on."]
         Path(args.out).write_text("\n".join(document) + "\n")
         print(f"stage_margins: wrote {args.out}")
 
