@@ -9,7 +9,8 @@ set units [$block getDbUnitsPerMicron]
 set pad_master sky130_fd_sc_hd__clkbuf_2
 set pad_delay 0.18
 set pad_rounds 8
-set residual_floor 0.55
+# res_ready's setup kept on placement parasitics; r25's res_ready lost 0.08 ns from here to extraction
+set ready_floor 0.10
 
 proc clock_sinks {net} {
     set sinks {}
@@ -70,8 +71,12 @@ foreach iterm $trunk_loads {
 }
 if {$heads eq ""} { error "clock pads: no gates or taps on clknet_trunk_middle" }
 
+# The residual input registers stay early on purpose (flow/clock_trunk.tcl), so their tap gets no pad.
 set pad_index 0
 set done {}
+foreach head $heads {
+    if {[[[lindex $head 0] getInst] getName] eq "clock_tap_residual"} { lappend done [lindex $head 0] }
+}
 for {set round 0} {$round < $pad_rounds} {incr round} {
     set latest_of {}
     foreach head $heads {
@@ -111,21 +116,21 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     }
     if {$padded > 0} { estimate_parasitics -placement }
 
-    # res_ready leaves from a register behind the residual tap, timed from the clock at its pin, so each
-    # pad there comes off its setup slack. A pad that takes that slack under the floor is taken out again,
-    # and the tap stays earlier than the rest (r25's res_ready lost 0.08 ns from here to extraction).
+    # res_ready leaves from the register behind the ready tap, timed from the clock at its pin, so each pad
+    # there comes off its setup slack and adds to its shift-mode hold, which counts from the mean arrival.
+    # The tap takes pads while the setup stays over the floor; the pad that takes it under is taken out.
     set index 0
     foreach head $heads {
         set pad [lindex $head 2]
-        if {$pad ne "" && [[[lindex $head 0] getInst] getName] eq "clock_tap_residual"} {
+        if {$pad ne "" && [[[lindex $head 0] getInst] getName] eq "clock_tap_ready"} {
             set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_ports res_ready]] 0] slack]
-            if {$slack < $residual_floor} {
+            if {$slack < $ready_floor} {
                 remove_pad $pad
                 lset heads $index 2 ""
                 lappend done [lindex $head 0]
                 incr padded -1
                 estimate_parasitics -placement
-                puts "clock pads: residual tap's pad taken out, res_ready at [format %+.3f $slack] ns with it"
+                puts "clock pads: ready tap's pad taken out, res_ready at [format %+.3f $slack] ns with it"
             }
         }
         incr index

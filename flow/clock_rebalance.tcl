@@ -73,9 +73,42 @@ foreach head $rebalance_heads {
 }
 puts [format "clock rebalance: latest register behind an unpadded gate or tap %.3f ns" $rebalance_target]
 
+proc rebalance_remove {pad} {
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm X] getNet]
+    foreach load [$output_net getITerms] {
+        if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $input_net
+        }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output_net
+}
+
+# The ready tap's pads follow res_ready's setup instead (flow/clock_balance.tcl): each pad is taken out,
+# last first, while the extracted setup is negative.
 set rebalance_removed 0
 foreach head $rebalance_heads {
     lassign $head inst pads sinks
+    if {[$inst getName] ne "clock_tap_ready"} { continue }
+    set slack [get_property [lindex [find_timing_paths -path_delay max -to [get_ports res_ready]] 0] slack]
+    while {[llength $pads] && $slack < 0} {
+        set pad [lindex $pads end]
+        set pads [lrange $pads 0 end-1]
+        set pad_name [$pad getName]
+        set delay [expr {[get_property [get_pins $pad_name/X] arrival_max_rise]
+                         - [get_property [get_pins $pad_name/A] arrival_max_rise]}]
+        rebalance_remove $pad
+        incr rebalance_removed
+        set slack [expr {$slack + $delay}]
+        puts [format "clock rebalance: ready tap loses %s (%.3f ns), res_ready setup about %+.3f ns" $pad_name $delay $slack]
+    }
+}
+
+foreach head $rebalance_heads {
+    lassign $head inst pads sinks
+    if {[$inst getName] eq "clock_tap_ready"} { continue }
     set latest [rebalance_latest $sinks]
     while {[llength $pads] && $latest > $rebalance_target + $rebalance_tolerance} {
         set pad [lindex $pads end]

@@ -26,23 +26,30 @@ proc new_clock_net {name} {
 }
 
 # Residual-port registers
-# They get a tap of their own, so that their tree keeps them within a few tens of ps of each other.
+# The input registers get a tap of their own, so that their tree keeps them within a few tens of ps of
+# each other, and res_ready's register gets another. The two ends of the port want the clock at opposite
+# times: an input's hold at ff, with its 0 ns minimum delay, takes delay cells that cost about three
+# times their ff delay at ss, so its register is clocked early; res_ready's hold in the shift mode counts
+# from the mean arrival, so its register is clocked near the mean (flow/clock_balance.tcl).
 # STA names escape no brackets, and the database's do, so both are compared without backslashes.
 set residual_inputs [get_ports {res_valid res_i[*] res_q[*] res_signal[*] res_first res_last res_packet}]
+set ready_cells {}
+foreach path [find_timing_paths -path_delay max -to [get_ports res_ready] -group_path_count 100000 \
+                  -endpoint_path_count 100000] {
+    dict set ready_cells [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path startpoint]]]] 1
+}
 set residual_cells {}
 foreach path [find_timing_paths -path_delay max -from $residual_inputs -group_path_count 100000 \
                   -endpoint_path_count 1] {
-    dict set residual_cells [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]] 1
-}
-foreach path [find_timing_paths -path_delay max -to [get_ports res_ready] -group_path_count 100000 \
-                  -endpoint_path_count 100000] {
-    dict set residual_cells [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path startpoint]]]] 1
+    set cell [string map {\\ ""} [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+    if {![dict exists $ready_cells $cell]} { dict set residual_cells $cell 1 }
 }
 
 # Gates, ungated sinks and residual-port registers
 set gates {}
 set ungated {}
 set residual {}
+set ready {}
 set sum_x 0.0
 set sum_y 0.0
 set sink_count 0
@@ -56,6 +63,9 @@ foreach iterm [$clock_net getITerms] {
         }]
     } elseif {[dict exists $residual_cells [string map {\\ ""} [$inst getName]]]} {
         lappend residual $iterm
+        set sinks [list $iterm]
+    } elseif {[dict exists $ready_cells [string map {\\ ""} [$inst getName]]]} {
+        lappend ready $iterm
         set sinks [list $iterm]
     } else {
         lappend ungated $iterm
@@ -151,7 +161,8 @@ foreach gate $gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
-foreach name {clock_tap_ungated clock_tap_residual} sinks [list $ungated $residual] {
+foreach name {clock_tap_ungated clock_tap_residual clock_tap_ready} sinks [list $ungated $residual $ready] {
+    if {![llength $sinks]} { error "clock trunk: $name has no sinks" }
     set tap [place_cell sky130_fd_sc_hd__clkbuf_16 $name $middle_place]
     [$tap findITerm A] connect $middle_net
     set net [new_clock_net [string map {clock_ clknet_} $name]]
@@ -225,5 +236,5 @@ repair_design_helper
 # The builder works below the listed nets only, and leaves the trunk as it is. The list depends on
 # the netlist, so it is added to the flow's tree options here.
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-puts "clock trunk: [llength $gates] gates and 2 taps at ([expr {[lindex $middle_place 0] / $units}],\
+puts "clock trunk: [llength $gates] gates and 3 taps at ([expr {[lindex $middle_place 0] / $units}],\
     [expr {[lindex $middle_place 1] / $units}]) um, [llength $tree_nets] nets for the tree builder"

@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
 
+# ready_q keeps its size from placement (flow/post_detail_place.tcl); flip-flops stay free until the tree
+# is built, since the builder stops on one that is not
+set_dont_touch [get_cells {u_input.ready_q$_DFF_PP0_}]
+
 # test_mode
 # Repaired here as well as at global route (flow/post_global_route.tcl), so that its buffers stand
 # before the spare cells are planned. Buffered only at global route, its tree ran up the empty channel

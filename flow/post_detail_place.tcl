@@ -3,6 +3,26 @@
 # the placed design meet its own stage margin, and leaves the tree's repair the clock's share alone.
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start placement $::env(RESULTS_DIR)/3_place.repairs
+
+# res_ready's path
+# ready_q drives the port buffer beside the pin, and repair keeps off both nets and the buffer: a hold
+# buffer there costs about three times its ff delay at ss, where the port has no time to give, and the
+# shift-mode hold is set by the clock instead (flow/clock_balance.tcl).
+# ready_q's loads inside the block hang from a buffer of their own, whose net repair may still take.
+set ready_register {u_input.ready_q$_DFF_PP0_}
+set ready_net [get_nets -of_objects [get_pins $ready_register/Q]]
+set port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports res_ready]] \
+    -filter "direction == output"]]
+set inside {}
+foreach load [get_pins -of_objects $ready_net -filter "direction == input"] {
+    if {[get_full_name [get_cells -of_objects $load]] ne [get_full_name $port_buffer]} { lappend inside $load }
+}
+if {[llength $inside]} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_1 -load_pins $inside -buffer_name ready_inside_buffer \
+        -net_name ready_inside
+}
+set_dont_touch $port_buffer
+set_dont_touch [list $ready_net [get_nets -of_objects [get_ports res_ready]]]
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(MARGIN_PLACEMENT)
 repair_timing_helper -setup
@@ -27,6 +47,13 @@ journal_step placement.setup
 # added no cell.
 set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+journal_step placement.hold
+
+# ready_q at the size with the least clock-to-output into its light load: the scan flip-flop with
+# reset at drive 4, which setup repair takes, is 0.15 ns slower at ss than at drive 1 (trial S9-1)
+replace_cell [get_cells $ready_register] sky130_fd_sc_hd__sdfrtp_1
 detailed_placement
 estimate_parasitics -placement
 journal_step placement.hold

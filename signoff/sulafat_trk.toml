@@ -44,6 +44,15 @@ name = ["core_clk", "obs_clk", "core_rst_n", "obs_rst_n", "scan_en", "test_mode"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 
+# Residual port's input registers, clocked early from a tap of their own. Each input is timed from the
+# clock root with a 0 ns minimum delay, so its hold at ff takes delay cells, which cost about three
+# times their ff delay at ss; an early clock needs fewer of them. Their paths into the core meet setup
+# and hold in both modes like any other.
+[[timing.offset]]
+name = ["u_input.port_valid*", "u_input.port_i*", "u_input.port_q*", "u_input.port_signal*", "u_input.port_first*",
+        "u_input.port_last*", "u_input.port_packet*"]
+reason = "pin-timed input registers of the residual port, clocked about 0.6 ns before the mean so that each input's hold at ff needs less delay, which would cost about three times as much at ss"
+
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at the slow corner; the SDC's limit holds them and their setup time does not depend on slew"
