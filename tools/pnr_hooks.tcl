@@ -4,3 +4,13 @@
 proc route_net_on_layers {net_name layers} {
     set_net_routing -layers $layers [get_nets $net_name]
 }
+
+# Hold repair to the margin and no further: by default laypnr's repair_timing -hold also pads ends that
+# already meet the margin (in r31 the ECO stage added 461 cells, where 3 ends missed the margin).
+proc repair_hold_stage {} {
+    repair_timing_helper -hold -hold_missed_only
+}
+
+proc repair_hold_eco {margin} {
+    repair_timing -hold -hold_margin $margin -match_cell_footprint -hold_missed_only -verbose
+}
