@@ -140,7 +140,7 @@ $(RESULTS)/1_2_yosys.sdc: $(BUILD)/flow.sdc FORCE
 # A change of the flow's settings or of a placement script restarts the flow at the floorplan, and
 # a later stage's script restarts it at that stage.
 PLACE_HOOKS = flow/dont_use.tcl flow/post_detail_place.tcl flow/port_region.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl \
-              flow/pdn.tcl flow/padding.tcl flow/stage_repair.tcl flow/net_weights.tcl
+              flow/pdn.tcl flow/padding.tcl flow/stage_repair.tcl flow/net_weights.tcl tools/pnr_hooks.tcl
 CTS_HOOKS   = flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/spares.tcl scripts/spares.py
 GRT_HOOKS   = flow/global_route.tcl flow/post_global_route.tcl
 

@@ -98,7 +98,11 @@ export SPARES_SCRIPT         = $(abspath $(FLOW_DIR)/../scripts/spares.py)
 export SPARES_FLOORPLAN      = $(FLOORPLAN_DIR)/floorplan.json
 
 # Global route
+# The stock step's own repair after routing is left out: it padded hold ends that met the margin (33
+# delay cells on the residual inputs in r31, 20.9 ns at ss), and the stage hook repairs slew, setup and
+# hold itself (flow/post_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 

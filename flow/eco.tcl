@@ -11,7 +11,6 @@ foreach corner {slow fast} {
 read_db $::env(ROUTED_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] stage_repair.tcl]
-source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 journal_start eco $::env(ECO_DIR)/eco.repairs
 
 # Extraction at the max rules for the slow scenes and the min rules for the fast ones, as sign-off
@@ -72,7 +71,9 @@ source [file join [file dirname [info script]] clock_rebalance.tcl]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 journal_step eco.slew
 set_case_analysis 0 $test_pins
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+# Hold here is repaired 0.03 ns past the flow's margin: this stage's extraction read hold at ff up to
+# 0.024 ns above sign-off's on scan-data paths (trial S9-4), and the repair keeps nothing past its margin.
+repair_hold_eco [expr {$::env(ECO_HOLD_MARGIN) + 0.03}]
 journal_step eco.hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement

@@ -38,7 +38,7 @@ estimate_parasitics -placement
 journal_step clock_tree.setup
 
 # Hold, last
-repair_timing_helper -hold
+repair_hold_stage
 detailed_placement
 estimate_parasitics -placement
 journal_step clock_tree.hold

@@ -46,7 +46,7 @@ journal_step placement.setup
 # need the 0.15 ns margin, which the clock-tree stage and every stage after it repair to. In r25 this step
 # added no cell.
 set ::env(HOLD_SLACK_MARGIN) 0
-repair_timing_helper -hold
+repair_hold_stage
 detailed_placement
 estimate_parasitics -placement
 journal_step placement.hold

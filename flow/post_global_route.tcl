@@ -44,7 +44,7 @@ journal_step global_route.setup
 
 # Hold, last
 global_route -start_incremental
-repair_timing_helper -hold
+repair_hold_stage
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

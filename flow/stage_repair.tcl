@@ -1,4 +1,5 @@
 # Both modes, hold repair and the cell journal, for the stage hooks and the ECO stage
+source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 
 # Repair steps in flow order; each stage's first step covers what the flow did before the hook
 set ::repair_steps {
