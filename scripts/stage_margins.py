@@ -179,10 +179,13 @@ def class_losses(slack):
     return losses
 
 
+REPAIRED_CLASS = "core_clk registers"
+
+
 def judge(figures, modes, limits):
-    """The table rows, the slack and losses by class and the failures: each class against its own margin at
-    the stage, its loss to the next stage against the same margin, the next stage positive, and hold at ff in
-    both modes from placement on."""
+    """The table rows, the slack and losses by class and the failures: the repaired class against its margin at
+    the stage, each class's loss to the next stage against its own margin, the next stage positive, and hold at
+    ff in both modes from placement on."""
     worst = {stage: min(figures[stage].values()) if stage in figures else None for stage in STAGES}
     slack = class_slack(figures, modes)
     losses = class_losses(slack)
@@ -203,13 +206,14 @@ def judge(figures, modes, limits):
             rows.append((stage, figures[stage], worst[stage], None, "", ""))
             continue
 
+        # Repair works to the core_clk registers' margin, so that class must meet it. The other classes' margins
+        # bound their loss to the next stage alone.
         met = True
-        for name in classes(stage):
-            here = slack[stage].get(name)
-            if here is not None and here < limits[stage, name]:
-                met = False
-                failures.append(f"{TITLES[stage]}: {name} {here:+.3f} ns against a margin of "
-                                f"{limits[stage, name]:.2f} ns")
+        here = slack[stage].get(REPAIRED_CLASS)
+        if here is not None and here < limits[stage, REPAIRED_CLASS]:
+            met = False
+            failures.append(f"{TITLES[stage]}: {REPAIRED_CLASS} {here:+.3f} ns against a margin of "
+                            f"{limits[stage, REPAIRED_CLASS]:.2f} ns")
 
         if worst[following] is None:
             positive = "not measured"
@@ -264,7 +268,7 @@ def self_test(figures, modes, margins_path):
                  f"{', '.join(missing)}")
     losses = class_losses(class_slack(figures, modes))
     floorplan_loss = round(losses["floorplan", "obs_clk registers"], 3)
-    placement_slack = figures["placement"]["obs_clk ports"]
+    placement_slack = figures["placement"]["core_clk registers"]
 
     broken_tree = {**figures, "clock_tree": {group: value - 1.0 for group, value in figures["clock_tree"].items()}}
     broken_loss = {**figures, "floorplan": {**figures["floorplan"],
@@ -274,15 +278,15 @@ def self_test(figures, modes, margins_path):
     # A class margin under the class's own loss, and one over its own slack, while the stage's repair margin
     # would pass both
     low_margin = {**limits, ("floorplan", "obs_clk registers"): floorplan_loss - 0.05}
-    high_margin = {**limits, ("placement", "obs_clk ports"): placement_slack + 0.05}
+    high_margin = {**limits, ("placement", "core_clk registers"): placement_slack + 0.05}
     copies = [
         ("clock tree 1 ns lower", judge(broken_tree, modes, limits), "clock tree"),
         ("floorplan's obs_clk registers 0.5 ns higher", judge(broken_loss, modes, limits), "obs_clk registers lost"),
         ("shift hold at global route -0.010 ns", judge(figures, broken_hold, limits), "shift hold"),
         ("floorplan's obs_clk registers margin 0.05 ns under their loss", judge(figures, modes, low_margin),
          "floorplan to placement: obs_clk registers lost"),
-        ("placement's obs_clk ports margin 0.05 ns over their slack", judge(figures, modes, high_margin),
-         "placement: obs_clk ports"),
+        ("placement's core_clk registers margin 0.05 ns over their slack", judge(figures, modes, high_margin),
+         "placement: core_clk registers"),
     ]
     for name, case, fault in copies:
         failures = [failure for failure in case[-1] if fault in failure]
