@@ -346,6 +346,26 @@ power-groups-test: power-groups
 	grep "pins have no workload activity" $(POWER_TEST)/half.log
 	$(PYTHON) scripts/power_groups.py --self-test --dumps $(POWER_DUMPS) --limits $(POWER_LIMITS)
 
+# Hold cells by repair step, and those on the 200 worst setup paths at ss in the functional mode
+SPEF           ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+HOLD_CELLS_SDC ?= constraints/func.sdc
+HOLD_CELLS      = $(CHECKS_BUILD)/hold_cells
+
+.PHONY: hold-cells
+
+hold-cells:
+	@for input in $(CHECK_ODB) $(SPEF) $(HOLD_CELLS_SDC) $(SLOW_LIB) $(SRAM_LIBS); do \
+	    test -f $$input || { echo "hold-cells: $$input is missing"; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_CELLS)
+	@rm -f $(HOLD_CELLS)/hold_cells.log $(HOLD_CELLS)/hold_cells.txt
+	@timeout 1800 env CHECK_ODB=$(CHECK_ODB) SPEF=$(SPEF) LIB_FILES="$(SLOW_LIB) $(SRAM_LIBS)" \
+	    MODE_SDC=$(HOLD_CELLS_SDC) $(CHECK_PNR) scripts/hold_cells.tcl > $(HOLD_CELLS)/hold_cells.log 2>&1 \
+	    || { tail -5 $(HOLD_CELLS)/hold_cells.log; exit 1; }
+	@grep -q '^hold cells done' $(HOLD_CELLS)/hold_cells.log || { tail -5 $(HOLD_CELLS)/hold_cells.log; exit 1; }
+	@sed -n '/^hold cells: [0-9]* setup paths/,/^hold cells done/p' $(HOLD_CELLS)/hold_cells.log \
+	    | grep -v '^hold cells done' | tee $(HOLD_CELLS)/hold_cells.txt
+
 # Five worst setup paths at ss and hold paths at ff in each mode, from the sign-off's timing, for the run record
 WORST_RUN ?= local
 

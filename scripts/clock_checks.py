@@ -14,6 +14,8 @@ PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_LIBS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 RC_RULES = PDK_ROOT / "sky130A/libs.tech/openlane/rules.openrcx.sky130A.{}.calibre"
 INSERTION_LIMIT_NS = 3.0
+# The residual port's input registers share one tap and stay this close to each other
+RESIDUAL_SPREAD_PS = 50
 
 # Corner: cell library, SRAM derate role of the constraints, extraction rules and set-up RC table
 CORNERS = {
@@ -71,8 +73,9 @@ def insertion(args):
         if words[:3] == ["pin", "core_clk", "sink"]:
             arrivals[words[4]] = float(words[5])
     residual = {line.split()[2]: float(line.split()[1]) for line in lines if line.startswith("residual ")}
-    if not arrivals or not residual:
-        print("FAIL no core_clk clock pins or no residual-port registers were found")
+    ready = {line.split()[2]: float(line.split()[1]) for line in lines if line.startswith("ready ")}
+    if not arrivals or not residual or not ready:
+        print("FAIL no core_clk clock pins, no residual-port input registers or no res_ready register were found")
         return False
 
     latest = max(arrivals, key=arrivals.get)
@@ -86,12 +89,19 @@ def insertion(args):
         return False
     print(f"  latest at {latest}, {nominal:.3f} ns without the derates")
     low, high = min(residual.values()), max(residual.values())
-    print(f"residual port registers: {len(residual)}, arrival {low:.3f} to {high:.3f} ns, "
+    print(f"residual port input registers: {len(residual)}, arrival {low:.3f} to {high:.3f} ns, "
           f"spread {1000 * (high - low):.0f} ps, mean {sum(residual.values()) / len(residual):.3f} ns")
+    for name, arrival in sorted(ready.items()):
+        print(f"res_ready register {name}: {arrival:.3f} ns, {arrival - mean:+.3f} ns from the mean")
+    passed = True
     if arrivals[latest] > INSERTION_LIMIT_NS:
         print(f"FAIL core_clk insertion delay {arrivals[latest]:.3f} ns is over {INSERTION_LIMIT_NS:.1f} ns")
-        return False
-    return True
+        passed = False
+    if 1000 * (high - low) > RESIDUAL_SPREAD_PS:
+        print(f"FAIL the residual port's input registers spread over {1000 * (high - low):.0f} ps, "
+              f"more than {RESIDUAL_SPREAD_PS} ps")
+        passed = False
+    return passed
 
 
 def sourced(path, seen=None):

@@ -82,13 +82,21 @@ if {$::env(MODE) eq "func"} {
             if {[get_property $pin is_clock]} { dict set port_registers [get_full_name $pin] $pin }
         }
     }
+    # res_ready's register is clocked apart from the input registers, on a tap of its own
+    set ready_registers [dict create]
     foreach path [find_timing_paths -path_delay max -to [get_ports res_ready] -group_path_count 100000 \
                       -endpoint_path_count 100000] {
         set start [get_property $path startpoint]
-        if {[get_property $start is_clock]} { dict set port_registers [get_full_name $start] $start }
+        if {[get_property $start is_clock]} {
+            dict set ready_registers [get_full_name $start] $start
+            dict unset port_registers [get_full_name $start]
+        }
     }
     dict for {name pin} $port_registers {
         puts "residual [format %.4f [get_property $pin arrival_max_rise]] $name"
+    }
+    dict for {name pin} $ready_registers {
+        puts "ready [format %.4f [get_property $pin arrival_max_rise]] $name"
     }
 }
 # Latest arrival without the on-chip variation derates, for comparison
