@@ -141,7 +141,7 @@ $(RESULTS)/1_2_yosys.sdc: $(BUILD)/flow.sdc FORCE
 # a later stage's script restarts it at that stage.
 PLACE_HOOKS = flow/dont_use.tcl flow/post_detail_place.tcl flow/port_region.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/tapcell.tcl \
               flow/pdn.tcl flow/padding.tcl flow/stage_repair.tcl flow/net_weights.tcl tools/pnr_hooks.tcl
-CTS_HOOKS   = flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/spares.tcl scripts/spares.py
+CTS_HOOKS   = flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/scan_enable.tcl flow/spares.tcl scripts/spares.py
 GRT_HOOKS   = flow/global_route.tcl flow/post_global_route.tcl
 
 $(RESULTS)/flow_inputs: flow/config.mk tools/tools.mk $(PLACE_HOOKS) $(CONSTRAINTS) $(PLAN_DIR)/floorplan.json $(BUILD)/shift.sdc FORCE

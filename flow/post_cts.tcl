@@ -11,6 +11,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
 
+# scan_en's branch to the clock gates, before the tree step's repairs
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 # ready_q keeps its size from placement (flow/post_detail_place.tcl); flip-flops stay free until the tree
 # is built, since the builder stops on one that is not
 set_dont_touch [get_cells {u_input.ready_q$_DFF_PP0_}]

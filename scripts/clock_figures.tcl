@@ -86,10 +86,12 @@ if {$::env(MODE) eq "func"} {
     set ready_registers [dict create]
     foreach path [find_timing_paths -path_delay max -to [get_ports res_ready] -group_path_count 100000 \
                       -endpoint_path_count 100000] {
-        set start [get_property $path startpoint]
-        if {[get_property $start is_clock]} {
-            dict set ready_registers [get_full_name $start] $start
-            dict unset port_registers [get_full_name $start]
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_clock]} {
+                dict set ready_registers [get_full_name $pin] $pin
+                dict unset port_registers [get_full_name $pin]
+            }
         }
     }
     dict for {name pin} $port_registers {

@@ -53,6 +53,13 @@ name = ["u_input.port_valid*", "u_input.port_i*", "u_input.port_q*", "u_input.po
         "u_input.port_last*", "u_input.port_packet*"]
 reason = "pin-timed input registers of the residual port, clocked about 0.6 ns before the mean so that each input's hold at ff needs less delay, which would cost about three times as much at ss"
 
+# res_ready's register, on a tap of its own placed between two ends: its setup at ss counts from the
+# clock root, and its hold in the shift mode from the mean arrival. In trial S9-4 it was clocked 0.476 ns
+# before the mean at ss.
+[[timing.offset]]
+name = ["u_input.ready_q*"]
+reason = "res_ready's register, clocked before the mean so that res_ready meets its pin-timed setup at ss, and no earlier than its shift-mode hold at ff allows"
+
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets at the slow corner; the SDC's limit holds them and their setup time does not depend on slew"
