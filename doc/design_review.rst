@@ -9,8 +9,9 @@ test, and the design was changed only where the test failed or the behaviour
 was left open. A third review (R14 to R18) took the order for spare cells and
 the findings on release 1.0, a fourth (R19 to R23) the order for the first
 metal-only change, the settings-changed flag of release 1.2, a fifth (R24
-to R28) the order for the next base, release 1.3, and a sixth (R29 to R31)
-the order for power recovery, release 1.4. The last column names the
+to R28) the order for the next base, release 1.3, a sixth (R29 to R31)
+the order for power recovery, release 1.4, and a seventh (R32 to R34) the
+order for an 80 MHz speed grade, release 1.5. The last column names the
 testbench run, assertion or flow check that covers the finding, and its state
 in the run named in the README's results table. The make targets of R19 to R23
 (``eco-*``) belong to release 1.2 and are in commit 66b9caf.
@@ -374,3 +375,47 @@ in the run named in the README's results table. The make targets of R19 to R23
        not model, and three proved survivors came back as open.
      - sign-off's mutants check in release run r31 (28 of 30, 19 of 20; no
        survivor in the changed files) and doc/verification.rst
+   * - R32
+     - ``res_ready``'s window has a second end, in the shift mode. At 12.5 ns
+       ``res_ready`` must reach its pin within 3.4 ns of the clock root at ss,
+       and release 1.4's layout took 3.576 ns (run r31). Its shift-mode hold
+       at ff is timed from the mean clock arrival (+0.275 ns in r31, against
+       +1.131 ns in the functional mode). Taking the residual tap's pads out
+       gains setup but costs that hold, and hold repair then puts delay back
+       on the data side at about three times its ff delay at ss.
+     - high
+     - The 24 input registers are clocked early on a tap of their own without
+       pads, and listed as timing offsets in the sign-off configuration.
+       ``ready_q`` has a tap of its own, padded while ``res_ready``'s setup on
+       placement parasitics stays over 0.10 ns, and the ECO stage takes its
+       pads out only while the extracted setup is negative. ``ready_q`` is an
+       ``sdfrtp_1`` beside its pin, its loads inside the block hang from a
+       buffer of their own, and repair keeps off its two nets and the port
+       buffer. Each trial records the windows of the residual inputs and of
+       ``res_ready`` (functional setup at ss, shift hold at ff).
+       ``res_ready``'s shift hold may stand under the flow's 0.15 ns margin,
+       never under sign-off's bar, and only once the whole tree and the data
+       path have been tried, with its figure listed.
+     - the window table of each trial, and ``res_ready``'s setup at ss and
+       shift hold at ff in release run r33
+   * - R33
+     - A trial at 12.5 ns would run set points tuned at 13.333 ns: the
+       synthesis aim, which on the pin-timed residual port asked for more than
+       synthesis can give and above that eased the whole clock, the residual
+       tap's 0.55 ns floor, and the stage and repair margins.
+     - medium
+     - Every set point is gone over before the trial. Synthesis gives its
+       margin back on the residual port, and ``make synth`` checks for the
+       synthesis log's eased-clock note and for constraint lines that
+       synthesis did not run. The trial record lists each set point changed.
+     - the trial record (runs/closure_r33.rst) and ``make synth``'s log check
+   * - R34
+     - The stage-margin check never compared a stage's loss with its margin.
+       Run r31 lost 1.345 and 1.349 ns after the floorplan and after
+       placement, against margins of 1.10 and 1.25 ns, and read "met".
+     - high
+     - Margins per class, derived at 12.5 ns, and every class's loss to the
+       next stage held within its own margin. The check is seen failing on
+       r31's table (tests/cases/stage_margins_r31).
+     - ``make stage-margins`` on the release layout, and
+       ``make stage-margins-test``

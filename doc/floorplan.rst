@@ -223,8 +223,8 @@ south edge (x = 1,247 to 1,253 um in r20 and r22), because the stitch step
 creates each output buffer without a place and the pin placer saw no pull
 towards the chain's end. Placing the pins at the ends was tried then and
 dropped, since it changed the global placement and the reset path of the shift
-mode (``core_rst_n`` to the window RAM's clock gate, bounded at 13.3 ns) missed
-by 1.16 ns. The flow repaired the functional mode only and never saw that path
+mode (``core_rst_n`` to the window RAM's clock gate, bounded at one core_clk
+period, then 13.3 ns) missed by 1.16 ns. The flow repaired the functional mode only and never saw that path
 (runs/closure_r23.rst). Every stage that sizes cells now repairs setup and then
 hold in both modes, and in run r25 the shift mode's worst setup path is that
 reset bound, at +5.993 ns (``core_rst_n`` to the window unit's clock gate,
@@ -254,27 +254,32 @@ Clocking
 middle of the east edge. ``obs_clk`` serves only the read side of the FIFO and
 the output, at the east end of the band and in the FIFO's channel, and its
 tree is the builder's own. Each core_clk unit and lane has its own clock gate
-(``sdlclkp`` behind ``trk_clock_gate``), whose test enable is ``scan_en``.
-Until the trees are built, timing uses ideal clocks. After the tree, the
-constraints are read again (``flow/post_cts.tcl``), so that the port budgets
-count from the mean clock arrival, and the timing is repaired once more.
+(``sdlclkp`` behind ``trk_clock_gate``), and behind the FFT's gate each word
+of its delay lines has one more, 74 gates in all. Every gate's test enable is
+``scan_en``. Until the trees are built, timing uses ideal clocks. After the
+tree, the constraints are read again (``flow/post_cts.tcl``), so that the port
+budgets count from the mean clock arrival, and the timing is repaired once
+more.
 
-The residual port is timed from the clock at the pin, so every nanosecond of
-core_clk's insertion delay comes off the 4.2 ns that ``res_ready`` has after
-the 8.7 ns output delay and the 0.4 ns uncertainty. The ready flip-flop
-``u_input.ready_q`` is therefore held in a region of 40 x 60 um at the west
-edge, level with the ``res_ready`` pin (``flow/port_region.tcl``, before global
-placement). Its data path to the pin is then about 1.1 ns at ss, one output
-buffer included.
+The residual port is timed from the clock at the pin. At 12.5 ns its 8.7 ns
+budgets leave 3.8 ns from the clock root to the pin, and 3.4 ns after the
+0.4 ns setup uncertainty, so every nanosecond of insertion delay ahead of
+``res_ready``'s register comes off what its data path may take. The ready
+flip-flop ``u_input.ready_q`` is therefore held in a region of 40 x 60 um at
+the west edge, level with the ``res_ready`` pin (``flow/port_region.tcl``,
+before global placement).
 
 Trunk
 ~~~~~
 
 We build the top of the core_clk tree ourselves before the tree builder runs
-(``flow/clock_trunk.tcl``). It has two inverters, which keep the clock's sense
-at the gates.
+(``flow/clock_trunk.tcl``). Two inverters keep the clock's sense at the gates:
+the root beside the pin, and the middle inverter at the centroid of all
+core_clk sinks, gated ones included. The unit gates without a branch and the
+three taps stand around the middle inverter, so its net stays short and every gate without
+pads sees the clock at the same time whatever the placement.
 
-.. list-table:: core_clk trunk (places from run r25)
+.. list-table:: core_clk trunk
    :header-rows: 1
 
    * - Stage
@@ -284,16 +289,24 @@ at the gates.
    * - root
      - ``inv_16``
      - beside the core_clk pin
-     - one net of 1,065 um to the middle inverter
+     - one net along the band to the middle and branch inverters
    * - middle
-     - ``clkinv_16``
-     - centroid of all core_clk sinks, gated ones included (about
-       x = 1,040 um, y = 888 um)
-     - the 11 clock gates and the two taps
-   * - clock gates
+     - ``clkinv_8``
+     - centroid of all core_clk sinks
+     - the unit gates without a branch, and the three taps
+   * - branch
+     - ``clkinv_8``
+     - on the root's way to the middle, level with its gate
+     - a unit gate whose registers lie over 600 um from the middle (the
+       FFT's and the window's), placed at the middle of its registers
+   * - unit gates
      - ``sdlclkp_4``
-     - beside the middle inverter
-     - the builder's tree of their registers
+     - beside the middle inverter, or on a branch
+     - the builder's tree of their registers, and the FFT's word gates
+   * - word gates
+     - ``sdlclkp``
+     - middle of their word's registers
+     - two ``clkbuf_16`` beside the gate, one for each half of the word
    * - ungated tap
      - ``clkbuf_16``
      - beside the middle inverter
@@ -302,266 +315,132 @@ at the gates.
    * - residual tap
      - ``clkbuf_16``
      - beside the middle inverter
-     - the builder's tree of the 25 residual-port registers
+     - the builder's tree of the residual port's 24 input registers
+   * - ready tap
+     - ``clkbuf_16``
+     - beside the middle inverter
+     - ``u_input.ready_q`` alone
 
-The gates and taps stand together, so the middle net is under 100 um long
-(94 um in run r25), and the clock reaches it at about 0.64 ns at ss whatever
-the placement. A gate without pads (below) sees the clock right then. The builder gets only the nets below the
-gates and taps, with ``obs_clk``, and leaves the trunk alone. It no longer
-copies the clock gates. Every gate stays a single cell at the middle (11 in
-run r25). The trunk cells are dont_touch, because the flow's inverter repair
-otherwise copies the middle inverter out to each gate. The residual-port
-registers get a tap of their own, so that their tree keeps them within a few
-tens of ps of each other.
+The builder gets only the nets below the unit gates and the taps, with
+``obs_clk``, and leaves the trunk alone. The trunk cells are dont_touch,
+because the flow's inverter repair otherwise copies the middle inverter out
+to each gate. The nets behind the word gates are not given to the builder,
+which then balances each word's branch, gate and buffers included, against
+the rest of the FFT's tree. The builder's trees are built of inverters alone.
 
-The builder balances each tree below a gate or tap on its own, and the trees
-differ by up to 0.7 ns. The FFT's 3,108 registers span the west third of the
-band, while the input unit's 97 sit together. ``flow/clock_balance.tcl``, at
-the start of the post-tree step, therefore puts ``clkbuf_2`` pads (about
-0.18 ns each) between the middle net and each early gate or tap until its
-latest register is within one pad of the latest register of the clock. A pad
-that would make its tree the latest is taken out again. The pads are judged on
-placement parasitics, and a chain of them can come out up to about 0.1 ns
-longer after extraction, so a padded tree can end up the latest.
+The builder balances each tree below a gate or tap on its own, so a small or
+compact tree comes out earlier than the FFT's, whose registers span the west
+third of the band. ``flow/clock_balance.tcl``, at the start of the post-tree
+step, therefore puts ``clkbuf_2`` pads (about 0.18 ns each) between the middle
+net and each early gate or tap until its latest register is within one pad of
+the latest register of the clock. A pad that would make its tree the latest
+is taken out again. The pads are judged on placement parasitics. In the ECO
+stage, on the extracted wires, a padded gate or tap whose latest register
+comes out over the latest unpadded one loses pads until it no longer does
+(``flow/clock_rebalance.tcl``). The two taps of the residual port follow
+rules of their own.
 
-The builder's trees are built of strong cells only: ``clkinv_8``,
-``clkinv_16``, ``inv_12`` and ``inv_16``, whose stage costs about 0.25 ns at
-ss against 0.35 ns for a buffer, and ``buf_12`` and ``clkbuf_16``. With the
-small sizes offered as well, the builder padded the branches with weak stages,
-and the latest pin of r20 arrived at 2.986 ns. The builder's skew bound is
-0.3 ns.
+Residual port
+~~~~~~~~~~~~~
 
-Up to release 1.1 the builder placed the gates itself, wherever its
-clustering put them. The FFT's gate hung on the first branch net at 0.78 ns in
-r22 and r23, the lanes' and configuration gates two or three levels lower at
-1.4 to 2.0 ns, and the rest of the tree was padded to the deepest branch. The
-latest pin thus followed the level that the builder picked for the large
-gates, which changed with the placement (2.60 to 3.02 ns in the overflow trials
-of r21 and r22, runs/closure_r21_r22.rst). Copies of the gates by region, a
-longer trunk out to eight columns with the gates copied into groups beside
-their registers, and clock buffers in place of the trunk's inverters each
-came out later than the trunk above or broke the 0.5 ns slew limit. An
-inverter cannot drive 2 mm of wire within that limit at ss, and the gates'
-sense asks for an even number of inverters.
+The two ends of the residual port want the clock at opposite times, which is
+why each has its own tap.
 
-Tree of run r25
-~~~~~~~~~~~~~~~
+Each input is timed from the clock root with a minimum input delay of 0 ns.
+At ff its data must therefore take longer to reach the input register than
+the clock does, and the delay cells that make up the difference cost about
+three times their ff delay at ss, where the input has little time to give.
+The residual tap gets no pad, so its 24 registers (``u_input.port_*``) are
+clocked early, and fewer delay cells are needed. Sign-off's configuration
+lists them under ``[[timing.offset]]`` with that reason. Their paths into the
+core are timed in both modes like any other. ``make clock-insertion`` reports
+them apart from the rest and fails when they spread over 50 ps.
 
-``make clock-stages`` prints the stage table of the tree on the extracted
-layout (ss, func mode). The latest core_clk pin of run r25 is in the
-association unit's tree, behind one pad:
+``res_ready`` is the other way round. Its setup at ss counts from the clock
+root, but in the shift mode its hold at ff counts from the mean clock
+arrival, so a ``ready_q`` clocked far ahead of the mean misses that hold. A
+hold buffer on its data path would cost about three times its ff delay in
+setup at ss, so the hold is taken from the clock instead, and ``ready_q`` is
+clocked as late as its setup allows. The ready tap takes pads while ``res_ready``'s setup on
+placement parasitics stays over 0.10 ns, and the pad that takes it under is
+taken out again. In the ECO stage the ready tap loses pads, last first, only
+while the extracted setup is negative, and it is not weighed against the
+latest unpadded tree. ``ready_q`` is also listed under ``[[timing.offset]]``,
+and ``make clock-insertion`` reports its arrival against the mean.
 
-.. code-block:: text
+The data side of ``res_ready`` is kept short (``flow/post_detail_place.tcl``).
+``ready_q`` drives only the port buffer beside the pin, and its loads inside
+the block hang from a buffer of their own (``ready_inside_buffer``). Repair
+keeps off the port buffer and the nets on either side of it. After the
+placement repairs ``ready_q`` is set to ``sdfrtp_1``, the drive with the least
+clock-to-output into that light load.
 
-   core_clk sinks 7806, 0.637 to 2.783 ns
-   path to u_assoc.gen[19]$_DFFE_PP0P_/CLK, arrival 2.783 ns
-     stage                        cell         x_um    y_um cell_ns wire_ns fanout len_um arrival_ns
-     core_clk                     port            0     837   0.000   0.222      1     14      0.222
-     clock_trunk_root             inv_16         16     839   0.227   0.037      1   1065      0.485
-     clock_trunk_middle           clkinv_16    1040     888   0.150   0.002     13     94      0.637
-     clock_pad_1729642            clkbuf_2     1033     891   0.199   0.000      1      5      0.836
-     u_assoc.u_clock_gate.u_icg   sdlclkp_4    1038     891   0.421   0.002      1     66      1.258
-     clkbuf_0__000385_            clkinv_8      987     877   0.271   0.013      1    486      1.542
-     clkbuf_1_0_0__000385_        clkinv_16    1252    1106   0.357   0.010      8   1426      1.909
-     clkbuf_3_5__f__000385_       clkbuf_16    1320    1070   0.509   0.005      7    490      2.423
-     clkbuf_leaf_44__000385_      buf_12       1400    1019   0.356   0.004     16    220      2.783
+Clock gates' test enables
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sink count includes the 11 gates' clock pins. The table of gates below
-comes from the same report, and the pads are counted in the netlist. A gate
-without pads sees the clock at 0.637 to 0.638 ns, and each pad adds about
-0.2 ns.
+Synthesis drives the 74 gates' test enables from ``scan_en`` through two
+inverters, which hang as one load on a leaf of the stitched ``scan_en`` tree
+(Scan chains, below). Nothing times that net in the functional mode, and the
+shift mode leaves it a lot of slack, so repair had buffered it for its load
+alone, into a chain of 19 cells ahead of the FFT's gate in run r31. At the tree
+step, once the gates stand where the trunk put them, ``flow/scan_enable.tcl``
+takes the enables off that net and builds a branch of ``scan_en`` for them
+alone. Leaves of at most 8 gates within 300 um hang under a ``buf_8``, and at
+most 3 of those under each ``buf_16`` above them, each buffer at the middle of
+its loads. ``buf_16`` repeaters at most 700 um apart carry ``scan_en`` from
+the south edge, round a SRAM that stands in the way, to the top of the
+branch. A ``clkdlybuf4s50_2`` at the pin gives the hold that a tester needs
+when it changes ``scan_en`` at the clock edge at the block's pin.
 
-.. list-table:: core_clk gates and taps of run r25 (ss, extracted)
-   :header-rows: 1
+The cells that repair had left on the old net are taken out, and every cell
+and net of the branch is dont_touch from then on. Its names stay clear of
+``scan_en_*``, which the global-route hook frees for its repair of the test
+pins, so nothing resizes the branch later, and the step stops if a slew on it
+is over the repair's margin of the limit at ss. On the placement of trial S9-1
+the branch took the time for which ``scan_en`` must settle before the
+core_clk edge at the gates from 5.832 ns to 3.568 ns at global route.
 
-   * - Gate or tap
-     - Pads
-     - Clock pin (ns)
-     - Sinks
-     - Sinks' arrival (ns)
-   * - ``u_fft``
-     - 0
-     - 0.638
-     - 3,108
-     - 2.572 to 2.634
-   * - ``u_window``
-     - 0
-     - 0.637
-     - 253
-     - 2.524 to 2.667
-   * - ``u_spectral``
-     - 1
-     - 0.837
-     - 817
-     - 2.554 to 2.732
-   * - ``u_assoc``
-     - 1
-     - 0.836
-     - 1,075
-     - 2.740 to 2.783
-   * - ``u_config``
-     - 2
-     - 1.038
-     - 157
-     - 2.608 to 2.630
-   * - ``u_lanes.g_lane[0]``
-     - 2
-     - 1.021
-     - 385
-     - 2.569 to 2.600
-   * - ``u_lanes.g_lane[2]``
-     - 2
-     - 1.011
-     - 385
-     - 2.586 to 2.624
-   * - ``u_lanes``
-     - 3
-     - 1.173
-     - 231
-     - 2.558 to 2.581
-   * - ``u_lanes.g_lane[1]``
-     - 4
-     - 1.346
-     - 385
-     - 2.739 to 2.761
-   * - ``u_output``
-     - 4
-     - 1.330
-     - 386
-     - 2.640 to 2.656
-   * - ``u_input``
-     - 5
-     - 1.634
-     - 97
-     - 2.742 to 2.750
-   * - ungated tap
-     - 2
-     -
-     - 491
-     -
-   * - residual tap
-     - 5
-     -
-     - 25
-     - 2.601 to 2.650
+Release 1.5
+~~~~~~~~~~~
 
-The layout of run r25 has 31 pads. The residual-port registers arrive within
-49 ps of each other.
+Release 1.5 runs core_clk at 12.5 ns with the residual port's budgets left at
+8.7 ns, so ``res_ready`` has 0.833 ns less from the clock root to its pin than
+at 13.333 ns. Release 1.4 clocked all 25 residual-port registers from one tap,
+padded like the others but kept at 0.55 ns of ``res_ready`` setup on
+placement parasitics. That tap could not serve both ends. Each pad cost
+``res_ready`` setup and the inputs more delay cells for their hold, and
+taking pads out cost ``res_ready``'s shift-mode hold, which hold repair then
+put back as delay on its data side. In trial S9-1 ``res_ready``'s shift hold
+was -0.060 ns at global route. With the two taps,
+``sdfrtp_1`` and the kept data path above, trial S9-2 had ``res_ready`` at
++0.138 ns setup and +0.084 ns shift hold on the extracted layout, and
+sign-off's timing checks passed with setup +0.151 ns and hold +0.139 ns.
 
-.. list-table:: Clock trees of the routed layout at ss_100C_1v60 (run r25)
-   :header-rows: 1
+Hold repair also keeps nothing past its margin now, at every stage and in the
+ECO stage, and the flow's stock repair after global routing is skipped. In
+run r31 that stock repair put 33 delay cells (20.9 ns at ss) on the residual
+inputs, and the ECO stage added 461 hold cells where 3 ends missed the
+margin. Trial S9-4 added 0, 102, 4 and 61 hold cells at placement, the clock
+tree, global route and the ECO stage (run r31: 0, 103, 44 and 461), and its
+residual inputs had +1.26 ns of setup on the extracted layout (trial S9-2:
++0.36 ns).
 
-   * - Figure
-     - core_clk
-     - obs_clk
-   * - sinks (flip-flops and SRAM clock pins)
-     - 7,795
-     - 238
-   * - insertion delay, extracted (ns)
-     - 2.524 to 2.783
-     - 1.321 to 1.398
-   * - mean arrival from which the port budgets count, sign-off (ns)
-     - 2.555
-     - 1.347
-   * - residual port registers (ns)
-     - 2.601 to 2.650
-     -
-   * - skew, derates included, sign-off (ns)
-     - 0.24
-     -
-   * - largest slew at a clock pin, typical corner, sign-off (ps)
-     - 109
-     -
+Earlier releases
+~~~~~~~~~~~~~~~~
 
-The specification allows core_clk 3.0 ns of insertion delay, and the latest
-pin is 217 ps inside it. ``res_ready`` meets its output delay by 0.481 ns.
-The spare cells come after the tree, so its cells and places are those of a
-layout without them. Release 1.1 (run r23) had its core_clk pins at 2.530 to
-2.785 ns and its residual-port registers within 46 ps.
-
-Release 1.4's changes to the tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The tables of this section are those of release 1.3 (run r25). In release
-1.4 the FFT's delay lines have a clock gate for each word, behind the FFT's
-unit gate. ``flow/clock_trunk.tcl`` places each word gate at the middle of
-its word's registers, cuts the registers into two halves across the wider
-side of their box, and puts a ``clkbuf_16`` for each half beside the gate.
-The nets behind the word gates are left to the flow, so that the builder,
-with gate copies allowed, balances each word's branch against the rest of the
-FFT's tree. A gate whose registers lie over 600 um from the middle (the FFT's
-and the window's) gets a branch inverter on the root's way, level with the
-gate, and the middle and branch inverters are ``clkinv_8``, since they drive
-only gates beside them and their input capacitance loads the root's long net.
-The trees are built of inverters alone. The pad script follows gates, keeps
-``res_ready``'s setup on placement parasitics at 0.55 ns or more, and the ECO
-stage takes out pads whose trees come out over the latest unpadded tree on
-the extracted wires (``flow/clock_rebalance.tcl``).
-
-One buffer for a word's 34 to 48 registers, which the placer spread across
-their stage's region, gave them a clock slew of up to 289 ps at tt (trial
-S7-20), against sign-off's 150 ps. With two buffers a word, and a placement
-weight of 4 on the nets behind the word gates (``flow/net_weights.tcl``),
-release run r31 has 135.8 ps. Its core_clk pins lie at 2.249 to 2.574 ns and
-its residual-port registers within 16 ps (runs/closure_r31.rst,
-which also gives the tree on two other placements).
-
-Placements
-~~~~~~~~~~
-
-A change of placement density moves every cell, and the placer has no seed of
-its own in this flow, so density is what we varied to see how the tree
-follows the placement. The trunk was first tried on three placements, each
-run from synthesis to GDS with the flow of that time. The final flow, which
-also repairs both modes at every stage, was then run at densities of 0.40 and
-0.44 besides the 0.42 of run r25. Every figure is on the routed layout with
-OpenRCX extraction at ss, from the project's insertion check, and the pads
-are counted in each layout.
-
-.. list-table:: core_clk on five placements and run r25 (ss, extracted)
-   :header-rows: 1
-
-   * - Figure
-     - Trunk trial, 0.42
-     - Trunk trial, 0.40
-     - Trunk trial, 0.44
-     - Final flow, 0.40
-     - Final flow, 0.44
-     - Run r25, 0.42
-   * - latest pin (ns)
-     - 2.709
-     - 2.568
-     - 2.748
-     - 2.611
-     - 2.645
-     - 2.783
-   * - earliest pin (ns)
-     - 2.410
-     - 2.304
-     - 2.422
-     - 2.196
-     - 2.386
-     - 2.524
-   * - residual-port spread (ps)
-     - 42
-     - 14
-     - 23
-     - 23
-     - 51
-     - 49
-   * - pads
-     - 32
-     - 19
-     - 29
-     - 24
-     - 31
-     - 31
-
-Every latest pin is at least 0.2 ns inside the specification's 3.0 ns, and
-the gates' clock pins without pads were at 0.639 to 0.654 ns on the three
-trunk trials. We aim to keep the residual-port registers within 50 ps of each
-other. The final flow at a density of 0.44 misses that aim by 1 ps (51 ps),
-and run r25 meets it with 1 ps to spare.
+Up to release 1.1 the builder placed the gates itself, and the latest pin
+followed the level at which it hung the large gates (2.60 to 3.02 ns over the
+placements of runs r21 and r22, runs/closure_r21_r22.rst). Release 1.3 brought
+the trunk, with every gate at the middle and a tap for the residual port, and
+its latest pin was 2.783 ns in run r25, with the residual-port registers
+within 49 ps (runs/closure_r25.rst, which also gives the trunk on five other
+placements). Release 1.4 added the word gates, the branches and the ECO
+stage's second look at the pads. One buffer for a word's 34 to 48 registers
+gave them a clock slew of up to 289 ps at tt (trial S7-20), against
+sign-off's 150 ps. With two buffers a word, and a placement weight of 4 on
+the nets behind the word gates (``flow/net_weights.tcl``), release run r31
+has 135.8 ps, its core_clk pins at 2.249 to 2.574 ns and its residual-port
+registers within 16 ps (runs/closure_r31.rst).
 
 Scan chains
 -----------
@@ -624,7 +503,9 @@ placed next. At LANES = 3 the tree has six levels. A delay cell
 stands between the pin and the root. A tester may change ``scan_en`` at the
 clock edge at the block's pin, and at ff the tree alone reached a scan-enable
 pin only 0.042 ns after that pin's own clock edge (run r23). With the delay
-cell the least margin is +0.445 ns (run r25, ``make port-figures``).
+cell the least margin is +0.445 ns (run r25, ``make port-figures``). From
+release 1.5 the clock gates' test enables leave this tree at the clock-tree
+step, for a branch of their own (Clocking, Clock gates' test enables).
 
 The functional mode holds ``scan_en`` at 0, where repair neither sees the slew
 of its nets nor keeps its buffers. The tree is therefore dont_touch until the

@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 75 MHz, west edge
+     - core clock, 80 MHz (12.5 ns, set in ``design.json``), west edge
    * - ``core_rst_n``
      - in
      - 1
@@ -489,8 +489,9 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 4 obs_clk cycles and at least
-4 core_clk cycles (80 ns with the specified clocks), with both clocks running,
-so that the other domain's synchronizer sees it. A shorter pulse is not
+4 core_clk cycles (80 ns with the specified clocks, set by obs_clk, since
+4 core_clk cycles are 50 ns), with both clocks running, so that the other
+domain's synchronizer sees it. A shorter pulse is not
 supported. Both resets may be asserted and released together or in any order.
 
 Scan and test

@@ -259,91 +259,89 @@ Each stage of the flow sees less than the next one will, so each stage must
 leave room for what is still to come. The paths are judged in five classes:
 core_clk registers, core_clk ports, obs_clk registers, obs_clk ports and the
 shift mode's setup. The classes lose very different amounts from one stage to
-the next, and the obs_clk classes keep far more slack than core_clk (more than
-6 ns at every stage from the floorplan on in run r31), so each class has a
-margin of its own at each stage. A class's margin is its setup loss from that
-stage to the next, measured at the slow corner on this block, plus 0.10 ns,
-rounded up to 0.05 ns. A design in which every class meets its margin at one
-stage therefore stays positive at the next. A gain counts as no loss. The
+the next, and the obs_clk classes keep far more slack than core_clk (obs_clk's
+registers were at +6.814 ns at placement in trial S9-2, their lowest stage),
+so each class has a margin of its own at each stage. A class's margin is its
+setup loss from that stage to the next, measured at the slow corner on this
+block, plus 0.10 ns, rounded up to 0.05 ns. A gain counts as no loss. The
 synthesis estimate times core_clk alone, and the shift mode has margins from
 placement on, where its chains and the ``scan_en`` tree are made.
 
-The losses are kept in ``LOSS_TO_NEXT`` in ``flow/setup.py``, one row for each
-stage and class, with the run that measured it. Run r18 gave only the largest
-loss of the four path groups at each stage (runs record "Runs r16 to r20",
-section "r19: margins from the loss to the next stage"), so for now every
-group carries that figure, and the table below has one row for the four. The
-shift mode was not measured in r18, and its rows are run r31's.
+The margins were derived at release 1.5's period of 12.5 ns from trials S9-2
+and S9-4, the first two layouts of this block closed at that period. Each
+class takes the larger of the two trials' losses. The losses are kept in
+``LOSS_TO_NEXT`` in ``flow/setup.py``, one row for each stage and class, with
+the trial that measured it.
 
-.. list-table:: Losses to the next stage and margins, at ss_100C_1v60
+.. list-table:: Losses to the next stage and margins (ns) at ss_100C_1v60
    :header-rows: 1
+   :stub-columns: 1
 
    * - Stage
-     - Classes
-     - Loss (ns)
-     - Run
-     - Where it comes from
-     - Margin (ns)
+     - core_clk registers
+     - core_clk ports
+     - obs_clk registers
+     - obs_clk ports
+     - shift setup
    * - synthesis
-     - core_clk registers and ports
-     - none
-     - r18
-     - the floorplan's zero-wire timing is better than the synthesis estimate
-     - 0.90
+     - gain, margin 0.90
+     - gain, margin 0.90
+     -
+     -
+     -
    * - floorplan
-     - the four path groups
-     - 0.997
-     - r18
-     - placed wires, largest on obs_clk register paths
-     - 1.10
+     - 0.139 (S9-4), margin 0.25
+     - gain, margin 0.10
+     - 1.294 (S9-2), margin 1.40
+     - 0.801 (S9-4), margin 0.95
+     -
    * - placement
-     - the four path groups
-     - 1.109
-     - r18
-     - the built tree ahead of ``res_ready``'s flip-flop, ideal before it
-     - 1.25
-   * - placement
-     - shift setup
-     - none
-     - r31
-     - +5.777 ns at placement, +6.367 ns at the clock tree
-     - 0.10
+     - 0.814 (S9-2), margin 0.95
+     - 1.483 (S9-2), margin 1.60
+     - gain, margin 0.10
+     - gain, margin 0.10
+     - 0.511 (S9-4), margin 0.65
    * - clock tree
-     - the four path groups
-     - 0.087
-     - r18
-     - routed detours, largest on obs_clk port paths
-     - 0.20
-   * - clock tree
-     - shift setup
-     - 0.394
-     - r31
-     - +6.367 ns at the clock tree, +5.973 ns at global route
-     - 0.50
+     - 0.535 (S9-2), margin 0.65
+     - 0.034 (S9-4), margin 0.15
+     - 0.031 (S9-2), margin 0.15
+     - 0.071 (S9-4), margin 0.20
+     - gain, margin 0.10
    * - global route
-     - the four path groups
-     - 0.038
-     - r18
-     - extracted wires, largest on ``res_ready``'s path
-     - 0.15
-   * - global route
-     - shift setup
-     - 0.114
-     - r31
-     - +5.973 ns at global route, +5.859 ns on the routed layout
-     - 0.25
+     - gain, margin 0.10
+     - gain, margin 0.10
+     - 0.023 (S9-2), margin 0.15
+     - gain, margin 0.10
+     - 0.036 (S9-2), margin 0.15
+
+"Gain" means that neither trial lost setup on that class to the next stage.
+The synthesis margins are raised to the synthesis aim (below).
+The large losses have three causes. The floorplan has no wires, and placed
+wires cost obs_clk's paths up to 1.294 ns. Before the tree the clocks are
+ideal, so the residual port, which is timed from the clock at its pin, loses
+the tree's depth in front of its registers at placement (core_clk ports), and
+the core_clk registers lose the built tree's skew between the units. After
+the tree, global route's wires and the buffers on the test pins cost the
+core_clk registers up to 0.535 ns.
 
 The set-up writes each class's margin into ``margins.mk`` as
 ``MARGIN_<STAGE>_<CLASS>`` (for example ``MARGIN_PLACEMENT_CORE_CLK_PORTS`` or
 ``MARGIN_PLACEMENT_SHIFT_SETUP``), and ``setup.json`` holds the same with the
-losses and their runs. ``MARGIN_<STAGE>`` is the stage's core_clk registers
+losses and their trials. ``MARGIN_<STAGE>`` is the stage's core_clk registers
 margin, and it is the one that the flow's own setup repair uses, because the
 repair works on the core_clk paths. The floorplan step and the setup repair
-after detailed placement take ``MARGIN_PLACEMENT`` (1.25 ns), the repair after
-the clock tree ``MARGIN_CLOCK_TREE`` (0.20 ns) and the repair after global
-routing ``MARGIN_GLOBAL_ROUTE`` (0.15 ns). A large loss on a class with
-nanoseconds to spare thus no longer raises the margin that the repair works
-to.
+after detailed placement take ``MARGIN_PLACEMENT`` (0.95 ns), the repair
+after the clock tree ``MARGIN_CLOCK_TREE`` (0.65 ns) and the repair after
+global routing ``MARGIN_GLOBAL_ROUTE`` (0.10 ns).
+
+The repair works to that one margin, so only the repaired class, the
+core_clk registers, must meet its margin at each stage. The margins of the
+other classes bound what each may lose to the next stage. Every class, the
+repaired one included, must keep its loss to the next stage within its own
+margin, and the next stage must stay positive. A class that meets its margin
+at one stage therefore stays positive at the next, and a large loss on a
+class with nanoseconds to spare does not raise the margin that the repair
+works to.
 
 Synthesis gets its core_clk margin as extra setup uncertainty (0.4 ns plus
 0.90 ns), so that margin is also the synthesis tool's aim, and the set-up
@@ -355,8 +353,12 @@ clock, so the aim was 1.10 ns. The FFT's word gates of release 1.4 add a
 second gate to the tool's estimate of the clock tree ahead of the FFT's
 registers: at 1.10 ns the estimate missed the aim by 0.20 ns on ``res_ready``
 and by 0.09 ns on a lane's multiplier (trial S7-11), and at 0.90 ns it met it
-with 0.001 ns to spare (trial S7-13), so the aim is now 0.90 ns (runs record
-"Run r27").
+with 0.001 ns to spare (trial S7-13), so the aim is 0.90 ns. At 12.5 ns the
+residual port, timed from the clock at its pin, cannot also meet the aim in
+the synthesis estimate, and above an aim that it cannot meet the tool eases
+the whole clock. Synthesis therefore gives the margin back on that port's
+budgets. ``make synth`` fails when the synthesis log's eased-clock note
+appears or a constraint line was not run.
 
 Each stage is read by ``make stage-reports`` as follows. Synthesis is the
 synthesis tool's estimate of the layout (wires, clock tree, buffers at the
@@ -369,11 +371,18 @@ propagated clocks, global routing with its own parasitics, and the routed
 layout with OpenRCX's.
 
 ``make stage-margins`` writes the tables of the last run to
-``runs/stage_margins.rst``. It fails where a class misses its own margin at a
-stage or loses more than that margin to the next stage, where the next stage is
-negative, and from placement on where either mode misses hold at ff. It also
-fails when ``margins.mk`` lacks the margin of a stage or of a class, and names
-the missing variables.
+``runs/stage_margins.rst``. It fails where the core_clk registers miss their
+margin at a stage, where any class loses more than its own margin to the next
+stage, where the next stage is negative or the routed layout's shift setup is,
+and from placement on where either mode misses hold at ff. It also fails when
+``margins.mk`` lacks the margin of a stage or of a class, and names the
+missing variables. Release 1.4's check compared no loss with its margin, and
+read run r31 as met, although r31 lost 1.345 ns from the floorplan to
+placement on obs_clk's registers and 1.349 ns from placement to the clock
+tree on the core_clk ports, against stage margins of 1.10 and 1.25 ns.
+``make stage-margins-test`` runs the check on r31's table with those margins
+given to every class (``tests/cases/stage_margins_r31``), and passes only if
+the check fails there on those two losses.
 
 The losses of a new run are printed in the form that ``LOSS_TO_NEXT`` takes,
 one row for each stage and class, by::
@@ -384,10 +393,6 @@ one row for each stage and class, by::
 The rows replace the table in ``flow/setup.py``. Their last field gives the
 class's slack at the two stages, which can be replaced by the cause once it is
 known. The flow is then run again from synthesis.
-
-The residual port is timed from the clock at its pin. Before the clock tree
-it sees ideal clocks, and the tree then adds its insertion delay in front of
-``res_ready``'s flip-flop, which is the placement stage's loss above.
 
 Layer RC against OpenRCX
 ------------------------
@@ -465,10 +470,11 @@ it.
 The capacitance per micron is what OpenRCX found on this block's routed wiring
 (run r17). It depends on how densely the router packs neighbouring wires, so a
 block with much more or less congestion will see a different figure. The stage
-margins cover this block's own losses from one stage to the next (runs r18 and
-r31), which come from its critical paths: the clock tree ahead of
-``res_ready``'s flip-flop and the routed detours on the obs_clk ports. A block
-with other critical paths loses other amounts.
+margins cover this block's own losses from one stage to the next (trials S9-2
+and S9-4), which come from its own paths: the clock tree's depth ahead of the
+residual port's registers, the placed wires on the obs_clk paths and the
+routed wires on the core_clk registers. A block with other critical paths
+loses other amounts.
 
 A new block therefore starts from this set-up and checks both parts on its
 first layouts:
@@ -486,8 +492,9 @@ first layouts:
    layout. The first compares the 200 worst endpoints of global routing, each
    by its path ending in a rise and its path ending in a fall, since the worst
    path of one endpoint can end in a rise at one stage and in a fall at the
-   other. The second fails where a class misses its own margin at a stage or
-   loses more than it to the next stage, or where the next stage goes negative.
+   other. The second fails where the core_clk registers miss their margin at a
+   stage, where any class loses more than its own margin to the next stage, or
+   where the next stage goes negative.
    Then print the layout's losses with ``scripts/stage_margins.py --losses``
    (see Stage margins above), put the rows into ``LOSS_TO_NEXT`` in
    ``flow/setup.py`` and run the flow again from synthesis. For example, a

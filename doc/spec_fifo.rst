@@ -2,7 +2,7 @@ Sulafat-TRK observable FIFO
 ===========================
 
 The observable FIFO carries finished records from the core (``core_clk``,
-75 MHz) to the observable port (``obs_clk``, 50 MHz). The two clocks are
+80 MHz) to the observable port (``obs_clk``, 50 MHz). The two clocks are
 asynchronous. The words are kept in the FIFO RAM, a
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` behind the ``trk_sram256`` wrapper
 (instance ``u_ram``), whose port 0 writes on ``core_clk`` and whose port 1
@@ -213,10 +213,10 @@ The header is therefore at the port 5 to 6 ``obs_clk`` cycles after the
 publication (100 to 120 ns), or 7 cycles (140 ns) when a synchronizer stage
 settles late. The last word of a 13-word record (``LANES`` = 4) transfers at
 most 19 cycles (380 ns, or 400 ns with a late stage) after the publication,
-which is 30 ``core_clk`` cycles. With the record published at +142 cycles after
-the block's last beat, it leaves by +172, within the 180 cycles of
+which is 32 ``core_clk`` cycles of 12.5 ns. With the record published at +142
+cycles after the block's last beat, it leaves by +174, within the 180 cycles of
 Sulafat-TRK interface, Order and timing. A 16-word record (``LANES`` = 5)
-leaves by +177.
+leaves by +179.
 
 Crossings
 ---------
@@ -345,8 +345,8 @@ read side finishes every record whose header it had fetched before the reset
 reached it, which includes the record at the port and any that are already in
 the queue, with ``obs_valid`` and ``obs_last`` as usual. If ``obs_ready`` stays
 low the read side cannot drain, ``wr_settled`` stays low and the core waits. In
-simulation, with a 1.8 us reset, ``read_up`` fell 43 ns after ``core_rst_n``,
-and ``wr_settled`` rose 69 ns after its release.
+a simulation with core_clk at 75 MHz and a 1.8 us reset, ``read_up`` fell
+43 ns after ``core_rst_n``, and ``wr_settled`` rose 69 ns after its release.
 
 Observable reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -421,18 +421,19 @@ take their first sample no earlier than 2 ``core_clk`` cycles after
 ``core_rst_n`` rises (the two stages of the core reset synchronizer). With a
 reset of length L this needs
 
-    L + 2 x 13.33 ns > 3 x 20 ns, so L > 33.3 ns.
+    L + 2 x 12.5 ns > 3 x 20 ns, so L > 35 ns.
 
 In the other direction the write side lowers ``write_up`` at most 3
-``core_clk`` cycles (40 ns) after ``obs_rst_n`` falls, and the read side takes
+``core_clk`` cycles (37.5 ns) after ``obs_rst_n`` falls, and the read side takes
 its first sample no earlier than 2 ``obs_clk`` cycles (40 ns) after the
 release, so any length that clears the flip-flops will do. Either flag then
 stays low for the reset plus at least two cycles of its own clock, which is
 longer than a cycle of the other clock, so the first need is met as well.
 
-The length of 4 cycles of each clock (80 ns) from Sulafat-TRK interface,
-Minimum reset length, therefore holds with 46.7 ns to spare on ``core_rst_n``,
-which covers the settling of a metastable stage many times over.
+The length of 4 cycles of each clock from Sulafat-TRK interface, Minimum
+reset length, is 80 ns, set by obs_clk. It therefore holds with 45 ns to spare
+on ``core_rst_n``, which covers the settling of a metastable stage many times
+over.
 
 Where the two sides meet
 ------------------------
@@ -527,11 +528,15 @@ pointers at 48 and the read side idle, at 240 offsets across O1 to O3, once
 with late flags and once with random settling, and ``obs_valid`` must then stay
 low until a record written after the restart leaves. A run fails if a directed part saw no mixed sample or no late flag.
 
+The crossing testbench (``tb/trk_fifo_tb.sv``) is locked and fixes its core
+clock at 75 MHz (13.333 ns). Its runs below were made at 75 MHz only, and none
+of them at release 1.5's 12.5 ns.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 12 20 20
 
-   * - run
+   * - run, core_clk at 75 MHz
      - settling in the other parts
      - window
      - mixed samples, stalled records

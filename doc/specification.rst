@@ -6,7 +6,7 @@ Sulafat-TRK is a multipath-resolving occultation channel tracker. It takes
 up to 16 interleaved signals, and finds the strongest spectral rays of each
 signal. Each ray is followed by a carrier loop in one of ``LANES`` tracker
 lanes, and per-track observables leave on a second clock. The block is one
-flat level, ``sulafat_trk``, on sky130hd, closed at 75 MHz at the slow corner
+flat level, ``sulafat_trk``, on sky130hd, closed at 80 MHz at the slow corner
 (ss_100C_1v60) with about 40,000 cells and six SRAM macros.
 
 What is seen at the ports, including packets, records and the outcome where
@@ -414,6 +414,18 @@ window of each signal has a zero old half and no track is active. The FIFO RAM
 is not swept, because only published words are ever read from it. The exact
 sequence and the minimum reset length of 4 cycles of each clock are in the
 FIFO section and the interface.
+
+Clocks
+------
+
+core_clk runs at 80 MHz (12.5 ns) from release 1.5, against 75 MHz before, with
+the same RTL and outline. The period is set once, in the design file
+(``design.json``). The testbench takes its core clock from there, and so do the
+constraints of both modes (``constraints/period.tcl``), which synthesis, the
+flow and the hand-off views read. The constraints also derive from it the
+bound of one core_clk period (12.5 ns) on the clock crossings and the reset
+ports, and the scan ports' functional budgets at 40% of the period (5.0 ns).
+obs_clk runs at 50 MHz and the scan shift at 20 MHz, as before.
 
 Clock gating and test
 ---------------------

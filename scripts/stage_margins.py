@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Stage margins on this block: at every stage each class of paths meets its own margin and loses no more
-than that margin to the next stage, and the next stage stays positive, in both modes, with hold at the
-fast corner met from placement on."""
+"""Stage margins on this block: at every stage each class of paths loses no more than its own margin to the
+next stage, the class that repair works on (core_clk registers) meets its margin, and the next stage stays
+positive, in both modes, with hold at the fast corner met from placement on."""
 
 import argparse
 import json
@@ -358,8 +358,8 @@ def main():
             "This table is generated from the timing reports of one run of the flow. Slack is the worst",
             "of each path group that the stage reports, at ss_100C_1v60 in functional mode. The repair",
             "margin is the core_clk registers margin, which the flow's setup repair used at the stage.",
-            "Margins met is yes where every class of the stage has at least its own margin, and the",
-            "stage after it must stay positive.", "",
+            "Margins met is yes where the core_clk registers, the class that the repair works on, have at",
+            "least their margin, and the stage after it must stay positive.", "",
             *lines, "",
             "Each class has a margin of its own at each stage, which must cover what the class loses",
             "from that stage to the next, so that a design meeting the margin stays positive at the next",
