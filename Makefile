@@ -64,7 +64,7 @@ bench-bad-inputs:
 	rm -rf $(BENCH_BAD)
 	for copy in keep_half read_during_write; do \
 	    mkdir -p $(BENCH_BAD)/$$copy && cp -r rtl $(BENCH_BAD)/$$copy/ && \
-	    for folder in tb tests tools; do ln -s $(abspath $$folder) $(BENCH_BAD)/$$copy/$$folder; done; \
+	    for folder in tb tests tools design.json; do ln -s $(abspath $$folder) $(BENCH_BAD)/$$copy/$$folder; done; \
 	done
 	sed -i 's/stored_valid\[smp_signal\] <= !smp_ctx.flagged;/stored_valid[smp_signal] <= 1'"'"'b1;/' \
 	    $(BENCH_BAD)/keep_half/rtl/trk_window.sv
