@@ -71,9 +71,10 @@ source [file join [file dirname [info script]] clock_rebalance.tcl]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 journal_step eco.slew
 set_case_analysis 0 $test_pins
-# Hold here is repaired 0.03 ns past the flow's margin: this stage's extraction read hold at ff up to
-# 0.024 ns above sign-off's on scan-data paths (trial S9-4), and the repair keeps nothing past its margin.
-repair_hold_eco [expr {$::env(ECO_HOLD_MARGIN) + 0.03}]
+# Hold here is repaired 0.06 ns past the flow's margin: this stage's extraction read hold at ff up to
+# 0.05 ns above sign-off's (0.011 ns on the mean, trial S9-5), and the repair keeps nothing past its
+# margin. With 0.03 ns, sign-off found scan-data ends at +0.130 ns (S9-4) and +0.141 ns (S9-5).
+repair_hold_eco [expr {$::env(ECO_HOLD_MARGIN) + 0.06}]
 journal_step eco.hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
