@@ -267,33 +267,34 @@ STAGE_CLASSES = {
 # Setup loss of each class from each stage to the next, in ns at the slow corner, with the run that measured
 # it. A gain counts as no loss. The rows of a new run are printed by
 #   python3 scripts/stage_margins.py --losses REPORTS ROUTED --run NAME
-# Each row is the larger loss of trials S9-2 and S9-4, the first two layouts of this block closed at core_clk
-# 12.5 ns (the record of release 1.5). The larger losses come from the ideal clocks before the tree
+# Each row is the largest loss of trials S9-2, S9-4 and S9-6, layouts of this block closed at core_clk 12.5 ns
+# (the record of release 1.5); S9-6 ran the release's flow. The larger losses come from the ideal clocks before the tree
 # (core_clk ports, timed from the clock root, lose the tree's depth at placement), from placed wires on
-# obs_clk's paths, and from global route's wires and test-pin buffers on core_clk's registers.
+# obs_clk's paths, from global route's wires and test-pin buffers on core_clk's registers, and, for the
+# shift mode, from scan_en's tree to the flip-flops, which global route buffers.
 LOSS_TO_NEXT = [
     # stage, class, loss (ns), run, where it comes from
-    ("synthesis", "core_clk registers", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("synthesis", "core_clk ports", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("floorplan", "core_clk registers", 0.139, "S9-4", "+1.650 at the floorplan, +1.511 at placement; S9-2 lost 0.0"),
-    ("floorplan", "core_clk ports", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("floorplan", "obs_clk registers", 1.294, "S9-2", "placed wires on obs_clk's registers; +8.108 at the floorplan, +6.814 at placement; S9-4 lost 1.201"),
-    ("floorplan", "obs_clk ports", 0.801, "S9-4", "placed wires on obs_clk's port paths; +7.252 at the floorplan, +6.451 at placement; S9-2 lost 0.218"),
-    ("placement", "core_clk registers", 0.814, "S9-2", "the built tree's skew between units; +1.673 at placement, +0.859 at the clock tree; S9-4 lost 0.713"),
-    ("placement", "core_clk ports", 1.483, "S9-2", "the tree's depth at the port registers, ideal before it; +1.611 at placement, +0.128 at the clock tree; S9-4 lost 1.37"),
-    ("placement", "obs_clk registers", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("placement", "obs_clk ports", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376"),
-    ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262"),
-    ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0"),
-    ("clock_tree", "obs_clk registers", 0.031, "S9-2", "+7.428 at the clock tree, +7.397 at global route; S9-4 lost 0.0"),
-    ("clock_tree", "obs_clk ports", 0.071, "S9-4", "+7.199 at the clock tree, +7.128 at global route; S9-2 lost 0.064"),
-    ("clock_tree", "shift setup", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("global_route", "core_clk registers", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("global_route", "core_clk ports", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("global_route", "obs_clk registers", 0.023, "S9-2", "+7.397 at global route, +7.374 at the routed layout; S9-4 lost 0.007"),
-    ("global_route", "obs_clk ports", 0.0, "S9-2 and S9-4", "gain in both"),
-    ("global_route", "shift setup", 0.036, "S9-2", "+5.606 at global route, +5.570 at the routed layout; S9-4 lost 0.012"),
+    ("synthesis", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("synthesis", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("floorplan", "core_clk registers", 0.139, "S9-4", "+1.650 at the floorplan, +1.511 at placement; S9-2 lost 0.0; S9-6 lost 0.139"),
+    ("floorplan", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("floorplan", "obs_clk registers", 1.294, "S9-2", "placed wires on obs_clk's registers; +8.108 at the floorplan, +6.814 at placement; S9-4 lost 1.201; S9-6 lost 1.201"),
+    ("floorplan", "obs_clk ports", 0.801, "S9-4", "placed wires on obs_clk's port paths; +7.252 at the floorplan, +6.451 at placement; S9-2 lost 0.218; S9-6 lost 0.801"),
+    ("placement", "core_clk registers", 0.835, "S9-6", "the built tree's skew between units; +1.511 at placement, +0.676 at the clock tree; S9-2 lost 0.814; S9-4 lost 0.713"),
+    ("placement", "core_clk ports", 1.483, "S9-2", "the tree's depth at the port registers, ideal before it; +1.611 at placement, +0.128 at the clock tree; S9-4 lost 1.37; S9-6 lost 1.383"),
+    ("placement", "obs_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("placement", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376; S9-6 lost 0.0"),
+    ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262; S9-6 lost 0.028"),
+    ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0; S9-6 lost 0.021"),
+    ("clock_tree", "obs_clk registers", 0.031, "S9-2", "+7.428 at the clock tree, +7.397 at global route; S9-4 lost 0.0; S9-6 lost 0.0"),
+    ("clock_tree", "obs_clk ports", 0.071, "S9-4", "+7.199 at the clock tree, +7.128 at global route; S9-2 lost 0.064; S9-6 lost 0.07"),
+    ("clock_tree", "shift setup", 0.341, "S9-6", "scan_en's flip-flop tree, buffered at global route; +5.748 at the clock tree, +5.407 at global route; S9-2 lost 0.0; S9-4 lost 0.0"),
+    ("global_route", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("global_route", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("global_route", "obs_clk registers", 0.033, "S9-6", "+7.130 at global route, +7.097 at the routed layout; S9-2 lost 0.023; S9-4 lost 0.007"),
+    ("global_route", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("global_route", "shift setup", 0.036, "S9-2", "+5.606 at global route, +5.570 at the routed layout; S9-4 lost 0.012; S9-6 lost 0.0"),
 ]
 MARGIN_HEADROOM = 0.10
 
