@@ -397,7 +397,7 @@ in the run named in the README's results table. The make targets of R19 to R23
        never under sign-off's bar, and only once the whole tree and the data
        path have been tried, with its figure listed.
      - the window table of each trial, and ``res_ready``'s setup at ss and
-       shift hold at ff in release run r33
+       shift hold at ff in release run r36 (+0.138 and +0.124 ns)
    * - R33
      - A trial at 12.5 ns would run set points tuned at 13.333 ns: the
        synthesis aim, which on the pin-timed residual port asked for more than
@@ -408,7 +408,7 @@ in the run named in the README's results table. The make targets of R19 to R23
        margin back on the residual port, and ``make synth`` checks for the
        synthesis log's eased-clock note and for constraint lines that
        synthesis did not run. The trial record lists each set point changed.
-     - the trial record (runs/closure_r33.rst) and ``make synth``'s log check
+     - the trial record (runs/closure_r36.rst) and ``make synth``'s log check
    * - R34
      - The stage-margin check never compared a stage's loss with its margin.
        Run r31 lost 1.345 and 1.349 ns after the floorplan and after

@@ -8,17 +8,18 @@ and test pins on the south edge. Power comes in on met5 straps across the
 whole block. The port behaviour is in the Sulafat-TRK interface and the
 floorplan in the Sulafat-TRK floorplan.
 
-Every figure here comes from release run r31 (release 1.4) unless it names
-another run. Release 1.4 is built by run r31 from commit d26e9dc. It lowers
-the clock power of release 1.3 with a clock gate for each word of the FFT's
-delay lines, and its layout is made anew from synthesis, so its pins, clock
-tree, timing and spare cells are its own. Release 1.3 (commit bf1f4bc, run
-r25) was a new base built from the RTL, in which the settings-changed flag is
-an ordinary register of the configuration unit. Before it came release 1.1
-(commit 46b8ad0, run r23), which signed off, and release 1.2 (commit 72d270c,
-run r24), which is release 1.1 with the flag made in metal only (Metal-only
-changes, below). A later layout changes pin positions and figures, so each
-one names its run, and the pin tables are generated from the run's LEF.
+Every figure here comes from release run r36 (release 1.5) unless it names
+another run. Release 1.5 is built by run r36 from commit aa4f040. It is the
+block's 80 MHz grade: core_clk runs at 12.5 ns, where release 1.4 ran it at
+13.333 ns, with the same RTL, outline and port budgets, and with obs_clk at
+50 MHz and the scan shift at 20 MHz as before. Its layout is made anew from
+synthesis, so its pins, clock tree, timing and spare cells are its own. The
+residual port's input registers and ``res_ready``'s register have clock taps
+of their own, the clock gates' test enables have a branch of ``scan_en`` of
+their own, and hold repair stops at its margin (Sulafat-TRK floorplan,
+Clocking). Release 1.4 (commit d26e9dc, run r31) was the last 75 MHz release.
+A later layout changes pin positions and figures, so each one names its run,
+and the pin tables are generated from the run's LEF.
 
 Hand-off views
 --------------
@@ -55,7 +56,7 @@ sign-off.
      - The block's constraints, one file per mode and corner, since the
        SRAM derate and the reference pins of the port budgets differ by
        corner. Each stands alone, so a timer reads it with the hand-off files
-       and the kit alone.
+       and the kit alone. The functional files carry core_clk at 12.5 ns.
    * - ``sulafat_trk_spares.csv``
      - The spare cells for metal-only changes: instance, cell, kind,
        cluster, origin of the cluster and location (see Metal-only changes
@@ -82,11 +83,10 @@ at the position to bit 9 at the range end, one bit each pitch.
 
 core_clk and obs_clk are placed by hand at the middle of their edges, and
 each scan output on the south edge below the last flip-flop of its chain
-(x = 167.67 to 2,335.65 um in run r31). The other pins are placed by the flow
-and move with each layout. In run r31 the residual port lies between
-y = 595 and 737 um, where it lay between y = 551 and 596 um in release 1.3
-(run r25) and between y = 597 and 762 um in release 1.1 (run r23). In release
-1.1 all eight scan outputs stood together near the middle of the south edge.
+(x = 200.33 to 2,331.51 um in run r36). The other pins are placed by the flow
+and move with each layout. In run r36 the residual port lies between
+y = 600 and 697 um, where it lay between y = 595 and 737 um in release 1.4
+(run r31).
 
 Power
 -----
@@ -103,11 +103,11 @@ chip connects on met5 only.
 The specification allows 2% static IR drop per rail. Because the drops of
 the levels of a hierarchy add, the 2% is shared between the block and the
 chip, and the chip's levels get what the block leaves. Sign-off of release
-1.4 (run r31) analyzed the block at ss (1.60 V) with the workload's activity
-and the SRAMs at 3 mW (256x32) and 4 mW (512x32), with every met5 pin held at
-the supply along its whole length.
+1.5 (run r36) analyzed the block at ss (1.60 V) with the workload's activity
+at 80 MHz and the SRAMs at 3 mW (256x32) and 4 mW (512x32), with every met5
+pin held at the supply along its whole length.
 
-.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r31)
+.. list-table:: Static IR drop of the block at ss_100C_1v60 (sign-off, run r36)
    :header-rows: 1
    :widths: 12 28 30 30
 
@@ -116,22 +116,23 @@ the supply along its whole length.
      - worst point
      - left for the chip's levels
    * - VDD
-     - 0.566 mV (0.035%)
+     - 0.583 mV (0.036%)
      - ``u_window.u_ram.u_macro``
-     - 1.965% (31.4 mV)
+     - 1.964% (31.4 mV)
    * - VSS
-     - 0.794 mV (0.050%)
+     - 0.820 mV (0.051%)
      - ``u_spectral.u_ram_even.u_macro``
-     - 1.950% (31.2 mV)
+     - 1.949% (31.2 mV)
 
-The block draws 74.6 mW at ss in the workload, about 47 mA (run r31). Of
-that, sign-off counts 38.6 mW in the SRAMs: the limits' fixed 3 and 4 mW per
-macro, an assumed input, and their typical-only Liberty power on top. The
-standard cells draw 36.1 mW, against 43.5 mW in release 1.3 (run r25). The
-breakdown by group and unit (``make power-groups``) is in
-runs/closure_r31.rst and runs/power_r31.txt. The block's figure holds only
-where the chip ties every strap along its length. A strap fed from one end
-adds its own drop, and that drop counts to the chip's share.
+The block draws 79.1 mW at ss in the workload at 80 MHz, about 49 mA (run
+r36). Of that, sign-off counts 39.7 mW in the SRAMs: the limits' fixed 3 and
+4 mW per macro, an assumed input, and their typical-only Liberty power on
+top. The standard cells draw 39.34 mW, within sign-off's goal of 39.36 mW,
+which scales release 1.4's bound of 36.9 mW to 80 MHz at the same energy per
+cycle. Release 1.4 drew 36.1 mW in its standard cells at 75 MHz (run r31).
+``make power-groups`` gives the breakdown by group and unit. The block's
+figure holds only where the chip ties every strap along its length. A strap
+fed from one end adds its own drop, and that drop counts to the chip's share.
 
 Keep-out
 --------
@@ -141,23 +142,25 @@ The LEF's obstructions are these:
 .. include:: integration_pins.rst
    :start-after: .. obstructions
 
-In run r31, as in r25 and r23, they cover the whole outline on every layer,
-so the chip may route nothing over the block, met5 included. Its wires reach
-the signal pins from outside the outline, on the pin's layer. On met5 the
-block's own metal is exactly the 121 supply straps, so a chip strap may lie
-over a block strap of the same net and width, and continue it, and nothing
-else may cross the block on met5. The straps end 10.12 um inside the west edge
-and 10.00 um inside the east edge. A chip strap that joins one from beside the
-block crosses that margin, which the abstract obstructs although the block's
-layout has no met5 there. Tools that keep to the abstract will flag it, and
-the chip's DRC on the merged GDS decides.
+In run r36, as in release 1.4 (run r31), they cover the whole outline on
+every layer, so the chip may route nothing over the block, met5 included. Its
+wires reach the signal pins from outside the outline, on the pin's layer. On
+met5 the block's own metal is exactly the 121 supply straps, so a chip strap
+may lie over a block strap of the same net and width, and continue it, and
+nothing else may cross the block on met5. The straps end 10.12 um inside the
+west edge and 10.00 um inside the east edge. A chip strap that joins one from
+beside the block crosses that margin, which the abstract obstructs although
+the block's layout has no met5 there. Tools that keep to the abstract will
+flag it, and the chip's DRC on the merged GDS decides.
 
 Clocks and resets
 -----------------
 
-core_clk (75 MHz) and obs_clk (50 MHz) are asynchronous to each other, and
-the block needs no phase relation between them. In scan shift both run at
-20 MHz.
+core_clk (80 MHz, 12.5 ns) and obs_clk (50 MHz) are asynchronous to each
+other, and the block needs no phase relation between them. In scan shift
+both run at 20 MHz. Inside the block every path into the first stage of a
+synchronizer, and every path from a reset pin to its synchronizer, is
+bounded at one core_clk period (12.5 ns) and has no hold check.
 
 core_rst_n and obs_rst_n are active low and may be asserted at any time
 without a clock. Each must stay low for at least 4 cycles of each clock, with
@@ -179,9 +182,10 @@ Port timing
    * - residual inputs and ``res_ready``
      - 8.7 ns in and out
      - core_clk at the block's pin. The bank launches from deep logic and
-       acts on ``res_ready`` in the same cycle, so the block keeps only
-       4.6 ns from its clock pin. ``res_ready`` depends on ``res_valid`` and
-       ``res_last`` through two gates into its flip-flop.
+       acts on ``res_ready`` in the same cycle, so at 12.5 ns the block keeps
+       only 3.8 ns from its clock pin, 3.4 ns after the 0.4 ns setup
+       uncertainty. ``res_ready`` depends on ``res_valid`` and ``res_last``
+       through two gates into its flip-flop.
    * - observable port
      - 9 ns in and out
      - the mean arrival of obs_clk at the block's port registers
@@ -190,7 +194,7 @@ Port timing
      - the mean arrival of the chain's clock, and for ``scan_en`` of each
        clock
    * - scan pins, functional mode
-     - 5.333 ns (core_clk), 8.0 ns (obs_clk)
+     - 5.0 ns (core_clk), 8.0 ns (obs_clk)
      - as in shift mode, at 40% of the functional period
 
 The budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each input and 20 fF
@@ -199,8 +203,59 @@ minimum delay of 0 ns.
 
 Because the observable port counts from the mean arrival inside the block,
 the chip's registers on that port should see obs_clk when the block's port
-registers do (1.002 ns after the pin at ss in run r31). A difference comes
+registers do (0.934 ns after the pin at ss in run r36). A difference comes
 out of the 9 ns.
+
+Residual port at 80 MHz
+-----------------------
+
+The correlator bank keeps its side of the residual port as at 75 MHz. Its
+outputs are valid at the block's pins at most 8.7 ns after the core_clk edge
+at the pin, and its logic takes 8.7 ns from the ``res_ready`` pin to its own
+registers, so ``res_ready`` must reach its pin 8.7 ns before the next edge.
+At 12.5 ns the block then has 3.8 ns at each end of the port, where it had
+4.633 ns at 13.333 ns. The bank may change its outputs at the edge itself
+(minimum delay 0 ns). These are the block's figures at its pins in run r36,
+from sign-off's timing:
+
+.. list-table:: Residual port at its pins (sign-off, run r36, ns)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - pins
+     - setup at ss, func
+     - hold at ff, func
+     - hold at ff, shift
+   * - residual inputs (24)
+     - +0.849 (``res_valid``)
+     - +0.194 (``res_signal[0]``)
+     - +1.078 (``res_signal[0]``)
+   * - ``res_ready``
+     - +0.138
+     - +1.007
+     - +0.124
+
+Each input's own figures are in the table of Residual inputs and hold. Two of
+the block's clock taps serve this port alone, and both put their registers off
+the mean arrival of core_clk on purpose. The 24 input registers
+(``u_input.port_*``) sit on a tap without pads, so they are clocked about
+0.9 ns before the mean (1.619 to 1.657 ns at ss, Clock insertion delay below).
+Every input is timed from the clock at the pin with a 0 ns minimum, so at ff
+its data must take longer to reach the register than the clock does. An early
+clock leaves less of that hold to delay cells, and each delay cell costs about
+three times its ff delay in setup at ss.
+
+``res_ready``'s register (``u_input.ready_q``) has the other tap. Its setup
+at ss counts from the clock at the pin, but in the shift mode its hold at ff
+counts from the mean clock arrival, so its clock must come late enough for
+that hold and early enough for that setup. It is clocked 0.458 ns before the
+mean at ss. Its shift-mode hold of +0.124 ns is under the flow's hold margin
+of 0.15 ns and over sign-off's bar of 0 ns. It is the one endpoint that may
+stand below the margin, because a later clock or a delay cell on its data
+path, either of which would add that hold, takes as much or more from its
++0.138 ns of setup at ss. Sign-off's configuration lists both groups of
+registers as timing offsets, with these reasons, so its port-skew check does
+not hold them to the mean.
 
 Clock insertion delay
 ---------------------
@@ -209,7 +264,7 @@ The specification limits core_clk's insertion delay to 3.0 ns at ss, so that
 the correlator bank can balance against it. The figures below are arrivals of
 the rising edge after the clock pin, on the extracted layout.
 
-.. list-table:: Clock arrival in the func mode (run r31, ns)
+.. list-table:: Clock arrival in the func mode (run r36, ns)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -220,45 +275,46 @@ the rising edge after the clock pin, on the extracted layout.
      - 7,795
      - 238
    * - earliest, ss
-     - 2.249
-     - 1.006
+     - 1.619
+     - 0.956
    * - latest, ss (core_clk limit 3.0)
-     - 2.574
-     - 1.060
+     - 2.700
+     - 0.977
    * - mean over every sink, ss
-     - 2.497
-     - 1.051
+     - 2.571
+     - 0.966
    * - latest without the OCV derate, ss
-     - 2.451
-     - 1.009
+     - 2.572
+     - 0.931
    * - mean arrival at the registers (sign-off), ss
-     - 2.392
-     - 1.002
+     - 2.472
+     - 0.934
    * - mean arrival at the registers (sign-off), tt
-     - 1.330
-     - 0.584
+     - 1.375
+     - 0.544
    * - mean arrival at the registers (sign-off), ff
-     - 0.901
-     - 0.406
+     - 0.930
+     - 0.379
 
 The first five rows come from the project's insertion check on the layout of
-run r31 (``make project-checks``), with the 5% late OCV derate except in the
+run r36 (``make clock-insertion``), with the 5% late OCV derate except in the
 row that leaves it out. The last three are sign-off's own mean arrival, from
 which the port budgets count. The latest arrival at tt and ff was not
-measured. The 25 registers of the residual port lie within 2.466 to 2.482 ns
-at ss, a spread of 16 ps.
+measured. The earliest core_clk sinks are the 24 input registers of the
+residual port, which lie within 1.619 to 1.657 ns at ss, a spread of 38 ps
+(the check fails over 50 ps). ``res_ready``'s register is at 2.112 ns,
+0.458 ns before the mean.
 
 The top of the core_clk tree is built by the flow itself, with the unit clock
-gates together at the middle of the block (Sulafat-TRK floorplan, Clocking).
-In release 1.4 the FFT's and the window's gates stand among their registers
-on branch inverters of their own, which are ``clkinv_8`` like the middle
-inverter. Behind the FFT's gate each of the 63 words of its delay lines has a
-clock gate with two ``clkbuf_16`` beside it.
-In release 1.3 (run r25) the core_clk pins lay between 2.524 and 2.783 ns at
-ss and obs_clk's between 1.321 and 1.398 ns. In release 1.1 (run r23) the
-core_clk pins lay between 2.530 and 2.785 ns and obs_clk's between 0.855 and
-0.967 ns. Release 1.2 (run r24) added the flag register as one more core_clk
-sink, with the latest pin at 2.786 ns.
+gates and three taps together at the middle of the block (Sulafat-TRK
+floorplan, Clocking). The FFT's and the window's gates stand among their
+registers on branch inverters of their own, which are ``clkinv_8`` like the
+middle inverter. Behind the FFT's gate each of the 63 words of its delay
+lines has a clock gate with two ``clkbuf_16`` beside it. Of the three taps,
+one serves the ungated registers, one the residual port's input registers
+and one ``u_input.ready_q`` alone. In release 1.4 (run r31) the core_clk
+pins lay between 2.249 and 2.574 ns at ss, with all 25 registers of the
+residual port on one tap within 16 ps.
 
 Residual inputs and hold
 ------------------------
@@ -266,98 +322,221 @@ Residual inputs and hold
 The residual inputs are timed against core_clk at the block's pin with a
 minimum input delay of 0 ns. The correlator bank may therefore change them
 right at the clock edge at the pin, while the input unit's port registers see
-that edge about 0.9 ns later at ff. Hold repair made up the difference with
-delay cells between each pin and its register, in most cases three
-``dlygate4sd3_1`` and one to three smaller cells. They add 2.6 to 4.8 ns to
-the paths into the data registers at ss, and the worst residual input keeps
-+0.666 ns (``res_q[7]`` into ``u_input.port_q[7]``, sign-off's timing), just
-above the block's worst setup slack (+0.657 ns on ``res_ready``).
+that edge about 0.63 ns later at ff. Hold repair made up the difference with
+one to three delay cells between each pin and its register, mostly
+``dlygate4sd3_1`` and ``clkdlybuf4s50_1``. They add 1.19 to 2.58 ns to the
+paths at ss, and the worst residual input keeps +0.849 ns of setup
+(``res_valid`` into ``u_input.ready_q``), well above the block's worst setup
+slack (+0.138 ns on ``res_ready``).
 
 The table gives the cells on the worst path into each port register, timed on
-the database of run r31 with sign-off's extraction of each corner. The last
+the layout of run r36 with sign-off's extraction of each corner. The last
 column is the hold slack that the path would have without the cells, taken as
-its slack less the cells' delay at ff. The 24 inputs have 110 delay cells
-between them. ``res_valid`` and ``res_last`` share the three behind the gate
-in front of ``u_input.ready_q`` (a ``clkdlybuf4s50_1`` and two
-``dlygate4sd3_1``), and each has cells of its own ahead of that gate.
+its slack less the cells' delay at ff. Each input ends at the port register
+of its own name (``res_i[0]`` at ``u_input.port_i[0]``), and ``res_valid``
+and ``res_last`` also at ``u_input.ready_q``. The 24 inputs have 48 delay
+cells between them. ``res_valid`` and ``res_last`` share the three behind the
+gate in front of ``u_input.ready_q``.
 
-.. list-table:: Delay cells on the residual inputs (func mode, run r31, ns)
+.. list-table:: Delay cells on the residual inputs (func mode, run r36, ns)
    :header-rows: 1
-   :widths: 20 26 9 10 9 9 17
+   :widths: 22 28 9 10 9 9 13
 
-   * - inputs and register
-     - delay cells on each path
+   * - input and register
+     - delay cells on the path
      - delay at ss
      - setup slack at ss
      - delay at ff
      - hold slack at ff
      - hold slack at ff without the cells
-   * - ``res_i``, ``res_q`` (16 inputs)
-     - 4 ``dlygate4sd3_1`` (3 inputs), 3 ``dlygate4sd3_1`` with 1 to 3 of
-       ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``clkdlybuf4s25_1``,
-       ``clkdlybuf4s50_1`` and ``clkbuf_1`` (11 inputs), or 2
-       ``dlygate4sd3_1`` with 2 ``buf_1`` or 2 ``clkdlybuf4s50_1`` (2 inputs)
-     - 2.94 to 4.79
-     - +0.665 to +1.295
-     - 0.87 to 1.43
-     - +0.448 to +0.575
-     - -0.857 to -0.351
-   * - ``res_signal`` (4 inputs)
-     - 3 ``dlygate4sd3_1``, or 2 with one ``clkbuf_1`` (``res_signal[2]``)
-     - 2.60 to 3.61
-     - +1.169 to +1.385
-     - 0.77 to 1.04
-     - +0.397 to +0.461
-     - -0.577 to -0.372
-   * - ``res_valid`` into ``port_valid``
-     - 3 ``dlygate4sd3_1``, 1 ``clkdlybuf4s25_2``, 1 ``dlygate4sd1_1``
-     - 4.615
-     - +0.845
-     - 1.336
-     - +0.485
-     - -0.851
-   * - ``res_valid`` into ``ready_q``
-     - the three shared cells, with 1 ``dlygate4sd1_1`` ahead of them on the
-       path of the setup figures
-     - 3.484
-     - +0.734
-     - 0.934
-     - +0.520
-     - -0.414
-   * - ``res_first``
+   * - ``res_i[0]``
      - 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
-     - 2.746
-     - +1.324
-     - 0.786
-     - +0.406
-     - -0.380
-   * - ``res_last`` into ``port_last``
-     - 3 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``, 1 ``clkdlybuf4s25_1``
-     - 4.600
-     - +0.836
-     - 1.339
-     - +0.497
-     - -0.842
-   * - ``res_last`` into ``ready_q``
-     - 1 ``clkbuf_1`` and the three shared cells
-     - 3.311
-     - +0.825
-     - 1.007
-     - +0.526
-     - -0.480
-   * - ``res_packet``
-     - 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
-     - 2.579
+     - 2.581
      - +1.296
-     - 0.745
-     - +0.444
-     - -0.301
+     - 0.766
+     - +0.238
+     - -0.528
+   * - ``res_i[1]``
+     - 1 ``dlygate4sd3_1``
+     - 1.189
+     - +1.484
+     - 0.357
+     - +0.227
+     - -0.130
+   * - ``res_i[2]``
+     - 1 ``dlygate4sd3_1``, 1 ``dlygate4sd2_1``
+     - 1.660
+     - +1.432
+     - 0.514
+     - +0.225
+     - -0.289
+   * - ``res_i[3]``
+     - 1 ``dlygate4sd3_1``
+     - 1.199
+     - +1.468
+     - 0.359
+     - +0.232
+     - -0.127
+   * - ``res_i[4]``
+     - 2 ``dlygate4sd3_1``
+     - 2.406
+     - +1.386
+     - 0.726
+     - +0.218
+     - -0.508
+   * - ``res_i[5]``
+     - 2 ``dlygate4sd3_1``
+     - 2.405
+     - +1.386
+     - 0.725
+     - +0.217
+     - -0.508
+   * - ``res_i[6]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.517
+     - +1.805
+     - 0.528
+     - +0.224
+     - -0.304
+   * - ``res_i[7]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.527
+     - +1.822
+     - 0.536
+     - +0.216
+     - -0.320
+   * - ``res_q[0]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.510
+     - +1.826
+     - 0.527
+     - +0.218
+     - -0.309
+   * - ``res_q[1]``
+     - 2 ``dlygate4sd3_1``
+     - 2.408
+     - +1.391
+     - 0.726
+     - +0.215
+     - -0.511
+   * - ``res_q[2]``
+     - 2 ``dlygate4sd3_1``
+     - 2.393
+     - +1.429
+     - 0.713
+     - +0.204
+     - -0.509
+   * - ``res_q[3]``
+     - 2 ``dlygate4sd3_1``
+     - 2.405
+     - +1.386
+     - 0.725
+     - +0.219
+     - -0.506
+   * - ``res_q[4]``
+     - 2 ``dlygate4sd3_1``
+     - 2.405
+     - +1.396
+     - 0.725
+     - +0.212
+     - -0.513
+   * - ``res_q[5]``
+     - 1 ``dlygate4sd3_1``
+     - 1.196
+     - +1.421
+     - 0.359
+     - +0.236
+     - -0.122
+   * - ``res_q[6]``
+     - 1 ``dlygate4sd3_1``
+     - 1.189
+     - +1.523
+     - 0.357
+     - +0.206
+     - -0.151
+   * - ``res_q[7]``
+     - 2 ``dlygate4sd3_1``
+     - 2.409
+     - +1.391
+     - 0.726
+     - +0.215
+     - -0.511
+   * - ``res_signal[0]``
+     - 1 ``dlygate4sd3_1``, 1 ``dlygate4sd1_1``
+     - 1.711
+     - +1.485
+     - 0.476
+     - +0.194
+     - -0.282
+   * - ``res_signal[1]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.522
+     - +1.747
+     - 0.531
+     - +0.248
+     - -0.282
+   * - ``res_signal[2]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.507
+     - +1.847
+     - 0.526
+     - +0.206
+     - -0.320
+   * - ``res_signal[3]``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.513
+     - +1.805
+     - 0.527
+     - +0.217
+     - -0.310
+   * - ``res_valid`` into ``port_valid``
+     - 2 ``dlygate4sd3_1``
+     - 2.385
+     - +1.256
+     - 0.710
+     - +0.219
+     - -0.491
+   * - ``res_valid`` into ``ready_q``
+     - the three shared cells, 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
+     - 2.554
+     - +0.849
+     - 0.762
+     - +0.274
+     - -0.488
+   * - ``res_first``
+     - 2 ``clkdlybuf4s50_1``
+     - 1.546
+     - +1.824
+     - 0.542
+     - +0.218
+     - -0.324
+   * - ``res_last`` into ``port_last``
+     - 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
+     - 2.580
+     - +1.426
+     - 0.765
+     - +0.202
+     - -0.563
+   * - ``res_last`` into ``ready_q``
+     - the three shared cells, 2 ``dlygate4sd3_1``, 1 ``clkbuf_1``
+     - 2.554
+     - +0.866
+     - 0.762
+     - +0.285
+     - -0.477
+   * - ``res_packet``
+     - 1 ``dlygate4sd3_1``
+     - 1.195
+     - +1.499
+     - 0.358
+     - +0.213
+     - -0.145
 
 The 0 ns minimum asks nothing of the bank's hold timing. Its outputs may
 change at the very edge at the pin, and the block absorbs its own clock
-insertion at ff (0.901 ns on average), its hold time and the 0.05 ns
-uncertainty. Without the cells every residual input would miss hold at ff, by
-up to 0.857 ns (``res_i[2]``).
+insertion at ff, its hold time and the 0.05 ns uncertainty. Without the cells
+every residual input would miss hold at ff, by up to 0.563 ns (``res_last``
+into ``u_input.port_last``).
 
 A larger minimum input delay, agreed with the bank, means that the bank's
 outputs keep their old value for at least that long after the clock edge at
@@ -365,61 +544,62 @@ the block's pin, and that time no longer has to come from delay cells. The
 next table estimates how many cells could go, longest first, while every hold
 path at ff keeps the hold repair's margin of 0.15 ns, and what the residual
 inputs would gain in setup slack at ss. These are estimates derived from the
-timing of run r31, not a re-run. Each path's slack is moved by the delay of
+timing of run r36, not a re-run. Each path's slack is moved by the delay of
 the cells taken out, whereas a new hold repair would place and size its cells
 anew, and removing a cell also changes the load and slew of its neighbours.
 
-.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r31, ns)
+.. list-table:: Estimate for a larger minimum input delay on the residual inputs (from run r36, ns)
    :header-rows: 1
    :widths: 22 26 30 22
 
    * - minimum input delay
-     - delay cells that can go (of 110)
+     - delay cells that can go (of 48)
      - worst setup slack of the residual inputs at ss
      - gain at ss
    * - 0 (as constrained)
-     - 32
-     - +1.169
-     - +0.504
+     - 3
+     - +1.038
+     - +0.189
    * - 0.5
-     - 62
-     - +3.070
-     - +2.405
+     - 31
+     - +2.209
+     - +1.360
    * - 1.0
-     - 104
-     - +3.875
-     - +3.210
+     - 48
+     - +2.618
+     - +1.769
    * - 1.5
-     - 110
-     - +3.875
-     - +3.210
+     - 48
+     - +2.618
+     - +1.769
 
-Even at 0 ns more than a quarter of the cells are more than the margin needs,
-because the routed paths keep +0.397 to +0.575 ns of hold slack at ff. From
-1.01 ns on (0.857 ns and the margin) every cell can go. From 1.0 ns on, the
-worst residual path is ``res_packet`` into ``u_input.port_packet`` at
-+3.88 ns, with its cells gone. The block's worst setup slack would not gain
-at all, however. It is set by ``res_ready`` (+0.657 ns), whose budget the
-minimum input delay does not touch.
+Even at 0 ns three cells are more than the margin needs. From 0.713 ns on
+(0.563 ns and the margin) every cell can go, and the worst residual path is
+then ``res_q[5]`` into ``u_input.port_q[5]`` at +2.618 ns. The block's worst
+setup slack would not gain at all, however. It is set by ``res_ready``
+(+0.138 ns), whose budget the minimum input delay does not touch.
 
 ``make port-figures`` writes these figures and those of the next section to
 ``port_figures.txt`` in the checks' build folder, with one timing session for
 each corner (``CHECK_ODB`` and ``PORT_SPEF_DIR`` name the layout and its
-extraction). On run r31 its slacks agree with sign-off's for the same paths
-within 3 ps. OpenROAD on the routed netlist of r22 gave the same figures
-within 3 ps.
+extraction). On the layout of run r36 its slacks agree with sign-off's for
+the same paths within 2 ps.
 
 scan_en timing
 --------------
 
 ``scan_en`` drives the SCE pin of every scan flip-flop and the test enable
-(SCE) of every clock gate (``sdlclkp``). Its tree starts at the south pin with
-a delay cell (``scan_en_delay``, a ``dlygate4sd3_1``), followed by six levels
-of buffers, built as ``buf_16`` above ``buf_4`` leaves. The clock-tree stage
-repairs the ``test_mode`` net alone and leaves this tree as it was built,
-because a repair there brings ``scan_en`` to the nearest flip-flops earlier
-and takes away the hold margin at the clock pin's edge (see below). The
-repair after global routing then resizes the tree and adds buffers to it.
+(SCE) of every clock gate (``sdlclkp``). The flip-flops' tree starts at the
+south pin with a delay cell (``scan_en_delay``, a ``dlygate4sd3_1``),
+followed by six levels of buffers, built as ``buf_16`` above ``buf_4``
+leaves. The clock-tree stage repairs the ``test_mode`` net alone and leaves
+this tree as it was built, because a repair there brings ``scan_en`` to the
+nearest flip-flops earlier and takes away the hold margin at the clock pin's
+edge (see below). The repair after global routing then resizes the tree and
+adds buffers to it. The 74 clock gates have a branch of their own, built at
+the clock-tree step and kept from repair. It starts at the pin with a
+``clkdlybuf4s50_2`` and carries ``scan_en`` on ``buf_16`` repeaters to
+``buf_8`` leaves beside the gates (Sulafat-TRK floorplan, Clocking).
 
 The functional mode holds ``scan_en`` at 0. The shift mode times it as a port,
 like the other test pins. It may change up to 20 ns after a clock edge and at
@@ -427,7 +607,7 @@ the earliest right at it, counted from the mean arrival of the clock at its
 registers. It is timed against core_clk and against obs_clk, since it reaches
 registers of both.
 
-.. list-table:: scan_en in the shift mode, sign-off slack (run r31, ns)
+.. list-table:: scan_en in the shift mode, sign-off slack (run r36, ns)
    :header-rows: 1
    :widths: 20 9 12 12 47
 
@@ -438,25 +618,24 @@ registers of both.
      - worst hold pin
    * - core_clk flip-flops
      - 7,784
-     - +22.192
-     - +0.764
-     - ``u_spectral.candidate_b5[21]``
+     - +21.607
+     - +0.701
+     - ``u_spectral.count2[4]``
    * - core_clk clock gates
      - 74
-     - +16.734
-     - +2.037
-     - ``u_input.u_clock_gate.u_icg``
+     - +23.476
+     - +0.803
+     - ``u_fft.u_stage1.g_word[23].u_clock_gate.u_icg``
    * - obs_clk flip-flops
      - 237
-     - +21.609
-     - +1.510
-     - ``u_fifo.u_ram.rdata_b[18]``
+     - +21.572
+     - +1.441
+     - ``u_fifo.u_read.entry_data[3][14]``
 
 The 74 clock gates are the 11 unit gates and the FFT's 63 word gates.
 ``scan_en`` also reaches the chip selects of the SRAMs (12 pins). Its worst
-setup slack there is +19.421 ns (``csb1`` of the spectral unit's odd RAM),
-and the chip selects' hold slack at ff is +0.527 ns or more, whatever the
-start point.
+setup slack there is +18.685 ns (``csb1`` of the FIFO RAM), and the chip
+selects' hold slack at ff is +0.548 ns or more, whatever the start point.
 
 Because these budgets count from the mean clock arrival, they do not describe
 a tester that changes ``scan_en`` at the clock edge at the block's pin. For
@@ -469,10 +648,10 @@ pin. The hold margin is the earliest arrival of ``scan_en`` at the SCE pin,
 less the latest arrival of the clock at the same cell's clock pin, less the
 cell's hold time. Release 1.1's tree, which started at its root buffer, kept
 only 0.042 ns (run r23), and the check fails on release 1.2's layout and
-extraction with that figure (run r24). The delay cell at the root of the tree
-was added for this.
+extraction with that figure (run r24). The delay cell ahead of each tree was
+added for this.
 
-.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (run r31, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, setup at ss_100C_1v60 (run r36, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -485,27 +664,27 @@ was added for this.
      - settle before the edge
    * - core_clk flip-flops
      - 7,784
-     - ``u_input.port_valid``
-     - 6.665
-     - 2.277
-     - 0.509
-     - 4.897
+     - ``u_input.port_last``
+     - 6.377
+     - 1.514
+     - 0.534
+     - 5.397
    * - core_clk clock gates
      - 74
      - ``u_fft.u_clock_gate.u_icg``
-     - 10.631
-     - 0.604
-     - 0.331
-     - 10.357
+     - 3.688
+     - 0.602
+     - 0.442
+     - 3.529
    * - obs_clk flip-flops
      - 237
-     - ``u_fifo.u_write_up_sync.q``
-     - 5.848
-     - 0.952
-     - 0.584
-     - 5.480
+     - ``u_fifo.u_read.entry_last[0]``
+     - 5.742
+     - 0.895
+     - 0.585
+     - 5.432
 
-.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (run r31, ns)
+.. list-table:: scan_en from the clock edge at the clock pin, hold at ff_n40C_1v95 (run r36, ns)
    :header-rows: 1
    :widths: 17 8 29 10 9 9 10
 
@@ -518,42 +697,41 @@ was added for this.
      - hold margin
    * - core_clk flip-flops
      - 7,784
-     - ``u_spectral.candidate_b5[21]``
-     - 1.363
-     - 0.983
-     - -0.048
-     - +0.428
+     - ``u_spectral.count2[4]``
+     - 1.356
+     - 1.061
+     - -0.096
+     - +0.391
    * - core_clk clock gates
      - 74
-     - ``u_input.u_clock_gate.u_icg``
-     - 2.125
-     - 0.533
-     - -0.109
-     - +1.701
+     - ``u_fft.u_stage1.g_word[23].u_clock_gate.u_icg``
+     - 1.159
+     - 0.707
+     - -0.041
+     - +0.493
    * - obs_clk flip-flops
      - 237
-     - ``u_fifo.u_ram.rdata_b[18]``
-     - 1.507
-     - 0.426
-     - -0.094
-     - +1.174
+     - ``u_fifo.u_read.entry_data[3][14]``
+     - 1.433
+     - 0.398
+     - -0.095
+     - +1.130
 
-So ``scan_en`` must settle 10.357 ns before the core_clk edge at the core_clk
-pin, and 5.480 ns before the obs_clk edge at the obs_clk pin. It may change
-at the edge itself, and then reaches every pin at least 0.428 ns after that
-pin's own edge at ff. The core_clk figure is set by the FFT's unit clock
-gate, whose ``SCE`` is reached through an inverter and a chain of 19 buffers
-and inverters that the setup repairs of placement and of the clock-tree stage
-added. The scan flip-flops on core_clk need only 4.897 ns. In release 1.3
-(run r25) it had to settle 7.266 ns and 5.436 ns before the edges and kept
-0.445 ns, and in release 1.1 (run r23) it had to settle 7.965 ns and 5.025 ns
-before them.
+So ``scan_en`` must settle 5.397 ns before the core_clk edge at the core_clk
+pin, and 5.432 ns before the obs_clk edge at the obs_clk pin. It may change
+at the edge itself, and then reaches every pin at least 0.391 ns after that
+pin's own edge at ff. The core_clk figure is now set by the scan flip-flops,
+at an input register of the residual port (``u_input.port_last``), whose
+clock comes early. The clock gates need only 3.529 ns on their own branch.
+In release 1.4 (run r31) the FFT's gate had needed 10.357 ns, behind a chain
+of 19 cells that repair had added on the old net.
 
 A scan capture at the functional period is not timed by either mode. The
 functional mode holds ``scan_en`` at 0, and the shift mode runs both clocks at
-50 ns. At the functional core_clk period of 13.333 ns the figures above leave
-``scan_en`` 2.976 ns after an edge to change, and the chip's test logic has to
-be timed to them by hand.
+50 ns. At the functional core_clk period of 12.5 ns the figures above leave
+``scan_en`` 7.103 ns after a core_clk edge to change (12.5 ns less 5.397 ns),
+and at obs_clk's 20 ns they leave 14.568 ns. The chip's test logic has to be
+timed to them by hand.
 
 The hand-off's Liberty views model the functional mode only, so they give no
 arc for ``scan_en``. The chip times it from the figures here, or on the
@@ -562,11 +740,11 @@ netlist with the shift mode's stand-alone SDC.
 Timing model
 ------------
 
-The Liberty views model the functional mode at the three sign-off corners.
-Sign-off timed both modes at each corner with extracted parasitics of the
-same corner.
+The Liberty views model the functional mode at the three sign-off corners,
+with core_clk at 12.5 ns. Sign-off timed both modes at each corner with
+extracted parasitics of the same corner.
 
-.. list-table:: Corners (sign-off's timing, run r31, func mode)
+.. list-table:: Corners (sign-off's timing, run r36, func mode)
    :header-rows: 1
    :widths: 22 18 30 15 15
 
@@ -578,24 +756,26 @@ same corner.
    * - ss_100C_1v60
      - max
      - setup, IR drop, power
-     - +0.657
-     - +0.658
+     - +0.138
+     - +0.641
    * - tt_025C_1v80
      - nom
      - clock slew
-     - +2.270
-     - +0.310
+     - +1.648
+     - +0.314
    * - ff_n40C_1v95
      - min
      - hold
-     - +2.908
-     - +0.171
+     - +2.231
+     - +0.172
 
-The shift mode has no view. Sign-off's timing gives it setup +5.834 ns at ss
-and hold +0.171 ns at ff, and the chip times it on the netlist with the shift
-mode's stand-alone SDC. Release 1.3 (run r25) signed off with setup +0.481 ns
-and hold +0.177 ns in the func mode, and release 1.1 (run r23) with setup
-+0.432 ns and hold +0.034 ns.
+The worst setup path at every corner is ``res_ready``. The worst register
+path at ss keeps +0.737 ns (into the FFT's second multiplier). The shift
+mode has no view. Sign-off's timing gives it setup +5.435 ns at ss (the
+reset bound from ``core_rst_n`` to the spectral unit's clock gate) and hold
++0.124 ns at ff (``res_ready``), and the chip times it on the netlist with
+the shift mode's stand-alone SDC. Release 1.4 (run r31) signed off at
+13.333 ns with setup +0.657 ns and hold +0.171 ns in the func mode.
 
 Each view is written from its corner's stand-alone SDC and sign-off's own
 extraction of that corner, with the clocks propagated, so its arcs include
@@ -611,12 +791,11 @@ view (hold, with the early delay of ``res_ready``) are compared with the flat
 figures under the view's own constraints. Every figure must agree within
 5 ps. ``make handoff-views-test`` shows that the check fails with the ff cell
 views for setup, the ss cell views for hold, the flow's SPEF, the ff view for
-setup and the ss view for hold. On the layout of run r31 the flat figures
-agreed with sign-off within 0.3 ps for setup and 0.1 ps for hold, in both
-modes, and the views with the flat figures within 2.6 ps (ss) and 0.9 ps
-(ff).
+setup and the ss view for hold. On the layout of run r36 the flat figures
+agreed with sign-off within 0.1 ps for setup and for hold, in both modes,
+and the views with the flat figures within 0.7 ps (ss) and 0.6 ps (ff).
 
-.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r31)
+.. list-table:: Port hold slack at ff_n40C_1v95 from the hand-off files (ns, run r36)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -624,21 +803,17 @@ modes, and the views with the flat figures within 2.6 ps (ss) and 0.9 ps
      - func
      - shift
    * - ``res_ready``
-     - +1.1309
-     - +0.2748
+     - +1.0075
+     - +0.1238
    * - worst residual input
-     - +0.3966
-     - +1.2527
+     - +0.1943
+     - +1.0780
    * - ``obs_ready``
-     - +0.2781
-     - +0.2781
+     - +0.2394
+     - +0.2394
    * - worst observable output
-     - +0.2547
-     - +0.2547
-
-The views that r20 handed off were older: they had ideal clocks and the
-flow's own single-corner SPEF, and put ``res_ready`` 0.97 ns after core_clk
-where sign-off times it at 3.97 ns.
+     - +0.2578
+     - +0.2578
 
 The kit's SRAMs have a typical view only, which the set-up scales to each
 corner with a derate (late 2.00 at ss, early 0.59 at ff, Sulafat-TRK set-up,
@@ -648,9 +823,69 @@ port path passes through an SRAM. The residual inputs end at flip-flops of
 the input unit, ``res_ready`` leaves from one, and the observable port is
 served by the FIFO's four output registers. The estimates are the block's
 internal paths through its six SRAMs, among them the FIFO RAM's read into
-its wrapper register on obs_clk (+6.75 ns at ss in run r31), a view's minimum
-period wherever such a path sets it, and the power and IR drop, for which the
-SRAMs are counted at the 3 mW and 4 mW of the specification.
+its wrapper register on obs_clk (+7.10 ns at ss in run r36), a view's
+minimum period wherever such a path sets it, and the power and IR drop, for
+which the SRAMs are counted at the 3 mW and 4 mW of the specification.
+
+Parts run at 75 MHz
+-------------------
+
+A chip that runs core_clk at 75 MHz (13.333 ns) takes the same layout, with
+the residual port's budgets still at 8.7 ns, which leaves the block 4.633 ns
+at each end of the port. S9-6 at 13.333 ns is release 1.5's layout (trial S9-6's build, whose
+layout digest is run r36's) timed with core_clk at 13.333 ns, in both modes
+at the three corners and with sign-off's extraction. Only sign-off's slack and
+clock checks were run at that period, and both passed.
+
+.. list-table:: Worst slack at 13.333 ns against 12.5 ns (sign-off's timing, ns)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - mode, corner and check
+     - S9-6 at 13.333 ns
+     - run r36 at 12.5 ns
+     - difference
+   * - func, ss_100C_1v60, setup
+     - +0.971
+     - +0.138
+     - +0.833
+   * - func, tt_025C_1v80, setup
+     - +2.481
+     - +1.648
+     - +0.833
+   * - func, ff_n40C_1v95, setup
+     - +3.064
+     - +2.231
+     - +0.833
+   * - func, ss_100C_1v60, hold
+     - +0.641
+     - +0.641
+     - 0
+   * - func, tt_025C_1v80, hold
+     - +0.314
+     - +0.314
+     - 0
+   * - func, ff_n40C_1v95, hold
+     - +0.172
+     - +0.172
+     - 0
+   * - shift, ss_100C_1v60, setup
+     - +6.268
+     - +5.435
+     - +0.833
+   * - shift, ff_n40C_1v95, hold
+     - +0.124
+     - +0.124
+     - 0
+
+Every worst setup path gains the whole 0.833 ns between the two periods.
+In the func mode it is ``res_ready`` at every corner, whose budget counts
+from the edge at the pin, and in the shift mode it is the reset bound of one
+core_clk period. Hold does not change, so ``res_ready``'s shift-mode hold
+stays at +0.124 ns. At 75 MHz the block keeps +0.971 ns of setup at ss,
+where release 1.4 kept +0.657 ns (run r31). The power and IR drop figures
+above were analyzed at 80 MHz only. The hand-off's SDC files carry 12.5 ns,
+and no view was written or checked at 13.333 ns.
 
 Test
 ----
@@ -661,23 +896,22 @@ and the matching outputs on core_clk, ``scan_in[7]`` and ``scan_out[7]`` on
 obs_clk. The SRAMs are deselected while ``scan_en`` is high, so shifting never
 writes them, and every clock gate is open. With ``test_mode`` high the reset
 synchronizers pass the port resets straight through. The longest chain holds
-1,123 flip-flops (chain 6 in run r31), so a full load takes 1,123 shift
+1,123 flip-flops (chain 6 in run r36), so a full load takes 1,123 shift
 cycles. The length of each chain is in the Sulafat-TRK floorplan, section
 Scan chains.
 
 Metal-only changes
 ------------------
 
-Release 1.4 carries 990 spare cells in 66 clusters (run r31), all of them
+Release 1.5 carries 1,020 spare cells in 68 clusters (run r36), all of them
 free, so that a late change can be made in metal alone once the chip's base
 masks are made (the floorplan document's Spare cells section gives the mix and
 the reasons, and ``sulafat_trk_spares.csv`` lists them). The clusters follow
-the reach and the spread of the logic, with 37 on the band grid and 29 outside
-it in run r31. Release 1.3 carried 1,065 in 71 clusters, and release 1.1 990
-in 66. The procedure below is the one that
-made release 1.2, the settings-changed flag (index 0x07 of the interface's
-settings table) on release 1.1's routed layout, in release run r24. Commit
-66b9caf is the worked example: it holds the change's folder
+the reach and the spread of the logic, with 37 on the band grid and 31 outside
+it in run r36. Release 1.4 carried 990 in 66 clusters (run r31). The procedure
+below is the one that made release 1.2, the settings-changed flag (index 0x07
+of the interface's settings table) on release 1.1's routed layout, in release
+run r24. Commit 66b9caf is the worked example: it holds the change's folder
 ``eco/settings_changed/``, its make targets (``eco/eco.mk``), its sign-off
 configuration and ``runs/eco_settings_changed_r24.rst`` with the figures, and
 ``make finish eco-all`` at that commit rebuilds release 1.2. From release 1.3
@@ -755,7 +989,7 @@ In release 1.2 the flag register was the spare ``sdfrtp_2`` of c17, on the
 ungated core_clk, clocked from the leaf net ``clknet_leaf_62_core_clk`` and
 joined to chain 3 between ``u_config.resp_data[12]`` and
 ``u_output.record_ctx[58]``. From release 1.3 it is an ordinary register of
-the scan chains, on chain 5 in run r25 and on chain 4 in run r31.
+the scan chains, on chain 4 in run r36.
 
 A change that needs more than the nearby spares, or any new cell, is not a
 metal-only change and takes a new placement, which moves the clock tree.

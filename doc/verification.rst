@@ -43,10 +43,15 @@ Top-level testbench runs
      - resets at every cycle of a transfer between the clocks from a random
        start state, at the minimum reset length
 
-The FIFO's crossings are checked by a testbench of their own (``make
-fifo-bench``, see Sulafat-TRK observable FIFO, Crossing testbench), because
-the top-level runs give each synchronizer one fixed delay. The four-state run
-(``make xcheck``) shows that no control output is unknown after reset, and
+The testbench takes core_clk's period from ``design.json``, so from release
+1.5 on every run is at 12.5 ns (80 MHz); the workload still measures a block
+every 64 cycles and a latency of 151 cycles (release run r36). The FIFO's
+crossings are checked by a testbench of their own (``make fifo-bench``, see
+Sulafat-TRK observable FIFO, Crossing testbench), because the top-level runs
+give each synchronizer one fixed delay. That testbench is locked with its
+core clock at 75 MHz, so its runs are at 75 MHz only. The four-state run
+(``make xcheck``, run at 12.5 ns at commit a2dc41f, whose RTL is release 1.5's, passed)
+shows that no control output is unknown after reset, and
 ``make scan-shift`` flushes a pattern through every chain of the routed
 netlist.
 
@@ -107,6 +112,12 @@ fail there:
 
 Mutants and coverage
 --------------------
+
+Release 1.5 changed no RTL, so its draw is release 1.4's, run at 12.5 ns.
+In release run r36 the testbench caught 28 of 30 and 19 of 20 again (5
+others proved equivalent and one set aside by sign-off's rule; 2 proved in
+control), with 99.47% of lines and 98.90% of branches covered, and the
+three survivors below are the same.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
 draw follows the RTL's text, so release 1.4's change (a clock gate for each

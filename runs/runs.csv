@@ -58,3 +58,14 @@ r31-P40,uncommitted,3,routed,0.396,,,0.168,,,,closure_r31.rst,,,
 r31-P44,uncommitted,3,routed,0.601,,,0.177,,,,closure_r31.rst,,,
 r31-release,d26e9dc,3,signoff,0.657,6.745,0.000,0.171,0,0,,closure_r31.rst,6ff7103498a1d9a5926468dcac524b2f7030dd8d4309216e77b45ee1d519e2a5,77486aefce8bf77dccf73db1d0b68af5217edca0d7b66b72e9ed840cdefacdf2,af027c12dfa3b3049b085bd34595d692d3da5265d9869a772d40e4b256861a45
 r32-release,2cd2bb3,3,signoff,0.657,6.745,0.000,0.171,0,0,,closure_r31.rst,6ff7103498a1d9a5926468dcac524b2f7030dd8d4309216e77b45ee1d519e2a5,77486aefce8bf77dccf73db1d0b68af5217edca0d7b66b72e9ed840cdefacdf2,af027c12dfa3b3049b085bd34595d692d3da5265d9869a772d40e4b256861a45
+S9-1,uncommitted,3,global route (stopped),0.218,,,0.005,,,,closure_r36.rst,,,
+S9-2,uncommitted,3,routed,0.151,,,0.139,,,,closure_r36.rst,,,
+S9-3,uncommitted,3,clock tree,,,,,,,,closure_r36.rst,,,
+S9-4,uncommitted,3,routed,0.129,,,0.127,,,,closure_r36.rst,,,
+S9-5,uncommitted,3,routed,0.143,,,0.123,,,,closure_r36.rst,,,
+S9-5-P40,uncommitted,3,routed,0.234,,,0.010,,,,closure_r36.rst,,,
+S9-5-P44,uncommitted,3,routed,0.118,,,0.091,,,,closure_r36.rst,,,
+S9-6,uncommitted,3,routed,0.138,,,0.124,,,,closure_r36.rst,,,
+r33-candidate,a2dc41f,3,signoff,0.143,,0.000,0.123,0,0,,closure_r36.rst,4b769ae3160d20a944652e32a0f2612792cae6b5d32075c8e0a5374b50026909,ca257e376eecb7a0f80d84cef2b2675fa4c04d9576de924a415c5f9cc21a8722,59175917a27e5d2429ac7813f9b021b37cb45f2c5abf9dbad0362dc2fbab8a8f
+r34-candidate,ef5b36d,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
+r36-release,aa4f040,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
