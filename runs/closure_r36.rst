@@ -19,6 +19,25 @@ and data paths, hold repair, the stage margins and scan_en's tree to the
 clock gates. The trials ran the flow of their commit in a build folder of
 their own.
 
+.. list-table:: The release bars (run r37, a second clean clone of the release commit 1382ee1)
+   :header-rows: 1
+
+   * - bar
+     - result
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks; project checks 24 of 24; hand-off views
+       checked (49 minutes)
+   * - tree after ``make signoff``
+     - clean: runs/signoff.csv and runs/stage_margins.rst written again with
+       the committed content
+   * - ``make layout-digest``
+     - DEF 03c72e45..., netlist 11f95604..., GDS 66f44924..., as in the run
+       table for r36
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 checks, the comparison with the recorded figures
+       (record, 19 of 19) among them; run beside ``make signoff`` once the
+       layout was built
+
 .. list-table:: Run r36 against the order's targets
    :header-rows: 1
    :widths: 40 60

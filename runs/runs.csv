@@ -69,3 +69,4 @@ S9-6,uncommitted,3,routed,0.138,,,0.124,,,,closure_r36.rst,,,
 r33-candidate,a2dc41f,3,signoff,0.143,,0.000,0.123,0,0,,closure_r36.rst,4b769ae3160d20a944652e32a0f2612792cae6b5d32075c8e0a5374b50026909,ca257e376eecb7a0f80d84cef2b2675fa4c04d9576de924a415c5f9cc21a8722,59175917a27e5d2429ac7813f9b021b37cb45f2c5abf9dbad0362dc2fbab8a8f
 r34-candidate,ef5b36d,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
 r36-release,aa4f040,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
+r37-release,1382ee1,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
