@@ -15,15 +15,15 @@ eqcheck:
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 	    text = re.sub(r',\s*scan_out\)', ')', text, count=1).replace('output [7:0] scan_out;', 'wire [7:0] scan_out;'); \
 	    open(sys.argv[2], 'w').write(text)" $(INPUTS)/placed_full.v $(INPUTS)/placed.v
-	$(SYNTH_REF) --top sulafat_trk -G LANES=$(LANES) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(abspath $(lib))) \
+	$(SYNTH_REF) --top $(TOP) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(abspath $(lib))) \
 	    --remove-port scan_out -o $(INPUTS)/ref.v $(abspath $(RTL_FILES)) > $(WORK)/ref.log 2>&1
 	cp -r $(realpath $(BUILD))/synth/stages $(INPUTS)/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/placed.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'sulafat_trk'" \
-	    "verilog_design2_top: 'sulafat_trk'" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(SRAM_LIBS),, '$(abspath $(lib))')]" \
 	    "mode: replace" \
 	    "golden_x: dont_care" \

@@ -1,7 +1,6 @@
-# Synthesis of sulafat_trk with gatesyn: gatesyn tools/synth.tcl, settings from the environment
+# Synthesis of a level with gatesyn: gatesyn tools/synth.tcl, settings from the environment
 set top       $::env(DESIGN_NAME)
 set out_dir   $::env(SYNTH_OUT)
-set lanes     $::env(LANES)
 
 # Libraries
 read_liberty -dont_use [split [string trim [read [open $::env(SYNTH_DONT_USE_FILE)]]] "\n"] $::env(SLOW_LIB)
@@ -21,7 +20,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 foreach file $::env(RTL_FILES) {
-    read_rtl -top $top -parameter LANES=$lanes $file
+    read_rtl -top $top $file
 }
 set_thread_count $::env(NUM_CORES)
 
