@@ -1,20 +1,31 @@
-# sulafat_trk: set-up, synthesis, layout and sign-off on sky130hd
+# Sulafat-TRK: set-up, synthesis, layout and sign-off on sky130hd, for one level at a time
+#   sulafat_trk   the base, three lanes (design.json)
+#   sulafat_trk4  four lanes (designs/sulafat_trk4.json)
+LEVELS    = sulafat_trk sulafat_trk4
+LEVEL    ?= sulafat_trk
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+DESIGN_FILE = $(if $(filter sulafat_trk,$(LEVEL)),design.json,designs/$(LEVEL).json)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+# The constraints read core_clk's period from the level's design file.
+export TRK_DESIGN_FILE = $(DESIGN_FILE)
+
 include tools/tools.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+include flow/levels.mk
 
-LANES     ?= 3
-NUM_CORES ?= 8
-BUILD     ?= build/flow
+LEVEL_BUILD = build/$(LEVEL)
+BUILD     ?= $(LEVEL_BUILD)/flow
 PYTHON    ?= python3
-RTL_LIST   = $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(RTL_LIST))
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 SETUP     = $(BUILD)/setup
 SYNTH_DIR = $(BUILD)/synth
 PLAN_DIR  = $(BUILD)/floorplan
 ORFS_WORK = $(abspath $(BUILD)/orfs)
-RESULTS   = $(ORFS_WORK)/results/sky130hd/sulafat_trk/base
+RESULTS   = $(ORFS_WORK)/results/sky130hd/$(LEVEL)/base
 REPORTS   = $(BUILD)/reports
 PLACED_DEF = $(BUILD)/placed.def
 
@@ -25,28 +36,40 @@ SRAM_LIBS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lib)
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SETUP)/sram/$(sram).lef)
 TECH_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/period.tcl design.json
+CONSTRAINTS = constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/period.tcl $(DESIGN_FILE)
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-       FLOW_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" \
+       FLOW_BUILD=$(abspath $(BUILD)) FLOW_LEVEL=$(LEVEL) NUM_CORES=$(NUM_CORES) LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" \
        SLOW_LIB_FILES="$(SLOW_LIB) $(abspath $(SRAM_LIBS))" FAST_LIB_FILES="$(FAST_LIB) $(abspath $(SRAM_LIBS))" \
        $(FLOW_TOOL_ARGS)
 # The flow would otherwise redo synthesis at every call. Since make then takes the netlist as old,
 # a netlist or flow constraints of new content remove the flow's databases by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
+.PHONY: FORCE all test signoff-level $(addprefix signoff-,$(LEVELS)) early-synth derived-rtl derived-rtl-check layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
 test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
 
+# The derived level's top, generated from the base's
+derived-rtl:
+	$(PYTHON) scripts/derive_level.py --name sulafat_trk4 --lanes 4 --out rtl/sulafat_trk4.sv
+
+# It must fail on a copy whose lane count is the base's.
+derived-rtl-check:
+	$(PYTHON) scripts/derive_level.py --name sulafat_trk4 --lanes 4 --out rtl/sulafat_trk4.sv --check
+	mkdir -p build
+	sed 's/^\(  parameter int LANES = \)4/\13/' rtl/sulafat_trk4.sv > build/sulafat_trk4_bad.sv
+	! cmp -s rtl/sulafat_trk4.sv build/sulafat_trk4_bad.sv
+	! $(PYTHON) scripts/derive_level.py --name sulafat_trk4 --lanes 4 --out build/sulafat_trk4_bad.sv --check
+
 model-test:
 	$(PYTHON) -m pytest -q model
 
 function-checks:
-	signoff run signoff/sulafat_trk.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)
 
 # The observable FIFO alone, with a synchronizer model whose first stage settles late or early, in both
 # simulators, and the same testbench on broken copies of the RTL, each of which must fail it
@@ -96,18 +119,13 @@ $(SETUP)/setup.json: $(SETUP)/inputs
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
 
-# The lane count in force, rewritten only when it changes
-$(SYNTH_DIR)/lanes: FORCE
-	mkdir -p $(SYNTH_DIR)
-	echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
-
-$(SYNTH_DIR)/inputs: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SETUP)/setup.json $(SYNTH_DIR)/lanes FORCE
+$(SYNTH_DIR)/inputs: $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SETUP)/setup.json FORCE
 	$(call content_stamp)
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
-	DESIGN_NAME=sulafat_trk SYNTH_OUT=$(SYNTH_DIR) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
 	SYNTH_DONT_USE_FILE=$(SETUP)/cells/synth_dont_use.txt SLOW_LIB=$(SLOW_LIB) \
 	MACRO_LIBS="$(SRAM_LIBS)" MACRO_LEFS="$(SRAM_LEFS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
 	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
@@ -116,9 +134,12 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs
 	$(PYTHON) tools/flow_log.py --synthesis $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
 
 # Floorplan: outline and SRAM rows from the netlist, then the flow's floorplan steps
-$(PLAN_DIR)/floorplan.json: $(SYNTH_DIR)/synth.v flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
-	    --setup $(SETUP)/setup.json --out $(PLAN_DIR)
+$(PLAN_DIR)/inputs: $(SYNTH_DIR)/synth.v flow/floorplan.py flow/levels.mk FORCE
+	$(call content_stamp)
+
+$(PLAN_DIR)/floorplan.json: $(PLAN_DIR)/inputs
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/synth.v --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	    --setup $(SETUP)/setup.json --level $(LEVEL) $(if $(FROZEN_CORE),--frozen-core $(FROZEN_CORE)) --out $(PLAN_DIR)
 
 $(BUILD)/flow.sdc: constraints/func.sdc
 	echo "# Generated by the Makefile: the functional constraints for the flow" > $@
@@ -208,28 +229,37 @@ FINAL = $(BUILD)/final
 finish: route
 	$(FLOW) $(FLOW_KEEP) finish
 	mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.def $(FINAL)/sulafat_trk.def
-	cp $(RESULTS)/6_final.v $(FINAL)/sulafat_trk.v
-	$(PYTHON) flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/sulafat_trk.gds
+	cp $(RESULTS)/6_final.def $(FINAL)/$(LEVEL).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(LEVEL).v
+	$(PYTHON) flow/gds_pins.py $(RESULTS)/6_final.gds $(FINAL)/$(LEVEL).gds
 
 # Whole sign-off of the finished layout, then the project's own layout checks and the hand-off
-SIGNOFF_OUT ?= build/signoff/sulafat_trk
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 # The project's checks run whatever the verdict, and make fails if either does.
-signoff: finish
+# Both levels side by side, each with its output kept together; runs/signoff.csv holds a row set for
+# each level, and sign-off replaces only its own level's rows, under a file lock.
+signoff:
+	$(MAKE) -j2 --output-sync=recurse $(addprefix signoff-,$(LEVELS))
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(MAKE) signoff-level LEVEL=$*
+
+signoff-level: finish
 	$(MAKE) layout-digest
 	status=0; \
-	signoff run signoff/sulafat_trk.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-views-test || status=1; \
+	echo "$(LEVEL): sign-off, project checks and hand-off $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Checksums of the finished layout, for the run table: the DEF and netlist as written, the GDS
 # with its dates zeroed
 layout-digest:
-	$(PYTHON) scripts/layout_digest.py --def $(FINAL)/sulafat_trk.def --netlist $(FINAL)/sulafat_trk.v \
-	    --gds $(FINAL)/sulafat_trk.gds | tee $(FINAL)/digest.txt
+	$(PYTHON) scripts/layout_digest.py --def $(FINAL)/$(LEVEL).def --netlist $(FINAL)/$(LEVEL).v \
+	    --gds $(FINAL)/$(LEVEL).gds | tee $(FINAL)/digest.txt
 
 # The placed checks must fail on constraints with an exception that matches nothing.
 flow-checks-test:
@@ -250,7 +280,7 @@ picture:
 	    PLACED_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_splash flow/picture.tcl
 
 # Gcell edges over the global router's adjusted capacity at its first route, over the floorplan
-CONGESTION_REPORT ?= $(ORFS_WORK)/reports/sky130hd/sulafat_trk/base/congestion.rpt
+CONGESTION_REPORT ?= $(ORFS_WORK)/reports/sky130hd/$(LEVEL)/base/congestion.rpt
 CONGESTION_MAP    ?= $(REPORTS)/congestion.png
 
 congestion-map:
@@ -291,10 +321,14 @@ xcheck-test:
 	$(PYTHON) scripts/xcheck --self-test --build $(XCHECK_BUILD)/broken
 
 early:
-	signoff run signoff/sulafat_trk.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# A level that CI does not place, held to its limits on its synthesized netlist
+early-synth: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/synth.v
 
 equivalence:
-	$(MAKE) -f tools/equivalence.mk PLACED_ODB=$(RESULTS)/3_place.odb RTL_FILES="$(RTL_FILES)" LANES=$(LANES) \
+	$(MAKE) -f tools/equivalence.mk PLACED_ODB=$(RESULTS)/3_place.odb RTL_FILES="$(RTL_FILES)" TOP=$(LEVEL) \
 	    SLOW_LIB=$(SLOW_LIB) SRAM_LIBS="$(SRAM_LIBS)" BUILD=$(BUILD)
 
 ci-flow: place flow-checks-test equivalence early check-placed check-placed-test

@@ -38,6 +38,7 @@
     "files": ["tb/sulafat_trk_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "defines": {"TRK_TOP": "sulafat_trk", "TRK_LANES": 3},
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

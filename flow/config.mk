@@ -1,11 +1,12 @@
-# Flow settings for sulafat_trk on sky130hd, by stage
-FLOW_BUILD    ?= $(abspath build/flow)
+# Flow settings for both levels on sky130hd, by stage
+FLOW_LEVEL    ?= sulafat_trk
+FLOW_BUILD    ?= $(abspath build/$(FLOW_LEVEL)/flow)
 SETUP_DIR      = $(FLOW_BUILD)/setup
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 FLOW_DIR       = $(abspath flow)
 
-export DESIGN_NAME     = sulafat_trk
-export DESIGN_NICKNAME = sulafat_trk
+export DESIGN_NAME     = $(FLOW_LEVEL)
+export DESIGN_NICKNAME = $(FLOW_LEVEL)
 export PLATFORM        = sky130hd
 export PLATFORM_DIR    = $(SETUP_DIR)/platform
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of sulafat_trk from its synthesized netlist: outline, SRAM rows, channels, blockages and pins."""
+"""Floorplan of a level from its synthesized netlist: outline, SRAM rows, channels, blockages and pins."""
 
 import argparse
 import json
@@ -10,9 +10,6 @@ from pathlib import Path
 
 UTILIZATION = 0.45
 ASPECT = 1.5
-# Core size fixed at RTL freeze (commit 276fcf6), where the netlist filled 45% of it. Later netlists are
-# placed in the same outline, so that sign-off's outline goals hold, and their utilization is reported.
-FROZEN_CORE = (2479.98, 1653.76)
 CHANNEL = 60.0
 CORE_MARGIN = 10.0
 SITE_WIDTH = 0.46
@@ -90,7 +87,7 @@ def aligned_bottom(top_target, height, down=True):
     return round(line * TOP_EDGE_GRID + TOP_EDGE_OFFSET - height, 3)
 
 
-def plan(netlist, lefs, scan_twins):
+def plan(netlist, lefs, scan_twins, frozen_core=None):
     sizes = lef_sizes(lefs)
     instances = netlist_instances(netlist)
 
@@ -116,10 +113,12 @@ def plan(netlist, lefs, scan_twins):
     width = snap(width, SITE_WIDTH, up=True)
     height = snap(width / ASPECT, ROW_HEIGHT, up=True)
     sized = (width, height)
-    if FROZEN_CORE:
-        if FROZEN_CORE[0] < max(south_width, north_width):
+    # A level's core is fixed once its first netlist has sized it (flow/levels.mk), so that later
+    # netlists are placed in the same outline and sign-off's outline goals hold.
+    if frozen_core:
+        if frozen_core[0] < max(south_width, north_width):
             sys.exit(f"floorplan: the SRAM rows need {max(south_width, north_width):.2f} um, more than the frozen core")
-        width, height = FROZEN_CORE
+        width, height = frozen_core
     core = (CORE_MARGIN, CORE_MARGIN, snap(CORE_MARGIN + width, SITE_WIDTH), snap(CORE_MARGIN + height, 0.01))
     die = (0.0, 0.0, round(core[2] + CORE_MARGIN, 2), round(core[3] + CORE_MARGIN, 2))
 
@@ -175,7 +174,7 @@ def plan(netlist, lefs, scan_twins):
     return {"generated_by": "flow/floorplan.py", "die": die, "core": core, "band": band,
             "cell_area_um2": round(cell_area, 1), "macro_area_um2": round(macro_area, 1),
             "utilization_target": UTILIZATION, "widened": widened, "sized_core": sized,
-            "frozen_core": FROZEN_CORE, "lefs": [str(p) for p in lefs[1:]],
+            "frozen_core": frozen_core, "lefs": [str(p) for p in lefs[1:]],
             "utilization_planned": round((cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])), 4),
             "channel_um": CHANNEL, "halo_um": HALO, "macros": macros, "mouths": mouths, "narrow_strips": strips,
             "pins": {"west": WEST_PORTS + ["core_clk"], "east": EAST_PORTS + ["obs_clk"], "south": SOUTH_PORTS},
@@ -253,11 +252,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--setup", required=True, help="setup.json of flow/setup.py")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--frozen-core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     setup = json.loads(Path(args.setup).read_text())
-    floorplan = plan(args.netlist, args.lef, setup["scan_twins"])
+    floorplan = plan(args.netlist, args.lef, setup["scan_twins"], args.frozen_core)
+    floorplan["level"] = args.level
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "floorplan.json").write_text(json.dumps(floorplan, indent=2) + "\n")

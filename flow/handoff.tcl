@@ -5,13 +5,13 @@ set out $::env(HANDOFF_DIR)
 # LEF abstract and netlist
 # Fill and tap cells carry no signal and have no timing view, so the netlist leaves them out.
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out/sulafat_trk.lef
+  write_abstract_lef -bloat_occupied_layers $out/$::env(HANDOFF_TOP).lef
   set physical {}
   foreach master [[ord::get_db_block] getMasters] {
     set signals [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]
     if {![llength $signals]} { lappend physical [$master getName] }
   }
-  write_verilog -remove_cells $physical $out/sulafat_trk.v
+  write_verilog -remove_cells $physical $out/$::env(HANDOFF_TOP).v
   exit
 }
 
@@ -34,4 +34,4 @@ if {$::env(VIEW) eq "sdc"} {
 
 # Liberty
 read_sdc $::env(VIEW_SDC)
-write_timing_model -library_name sulafat_trk_$::env(CORNER) $out/sulafat_trk_$::env(CORNER).lib
+write_timing_model -library_name $::env(HANDOFF_TOP)_$::env(CORNER) $out/$::env(HANDOFF_TOP)_$::env(CORNER).lib

@@ -14,8 +14,8 @@ foreach lib [glob $handoff/setup/sram/*.lib] {
 }
 
 # Block
-read_verilog $handoff/sulafat_trk.v
-link_design sulafat_trk
+read_verilog $handoff/$::env(HANDOFF_TOP).v
+link_design $::env(HANDOFF_TOP)
 read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 

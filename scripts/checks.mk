@@ -6,10 +6,10 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # Layout under check; each can be given on the command line (make layer-rc CHECK_ODB=...).
 # CHECK_GUIDES names the route guides of a layout that is globally routed only.
-CHECKS_BUILD  ?= build/checks
+CHECKS_BUILD  ?= $(LEVEL_BUILD)/checks
 CHECK_ODB     ?= $(RESULTS)/6_final.odb
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
-CHECK_CHAINS  ?= $(ORFS_WORK)/reports/sky130hd/sulafat_trk/base/scan_chains.txt
+CHECK_CHAINS  ?= $(ORFS_WORK)/reports/sky130hd/$(LEVEL)/base/scan_chains.txt
 CHECK_GUIDES  ?=
 GRT_ODB       ?= $(RESULTS)/5_1_grt.odb
 GRT_GUIDES    ?= $(RESULTS)/route.guide
@@ -217,10 +217,12 @@ class-timing:
 	grep -q "^class timing done" $(CLASS_REPORT).log
 	grep -E "^(class|window) " $(CLASS_REPORT).log | tee $(CLASS_REPORT)
 
-# Stage margins of the last run, written to runs/
+# Stage margins of the last run, written to the level's record under runs/
+STAGE_MARGINS = runs/stage_margins_$(LEVEL).rst
+
 stage-margins: stage-reports
 	$(PYTHON) scripts/stage_margins.py $(STAGE_ARGS) --reports $(STAGE_REPORTS) \
-	    --routed $(CHECKS_BUILD)/route_correlation.json --out runs/stage_margins.rst
+	    --routed $(CHECKS_BUILD)/route_correlation.json --out $(STAGE_MARGINS)
 
 # A run that holds must pass, and its broken copies (figures and class margins, and margins without the
 # class lines) must each fail on their own fault. Run r31, with release 1.4's margin of each stage given to
@@ -258,7 +260,7 @@ PORT_SPEF_DIR    ?= $(SIGNOFF_OUT)/parasitics
 PORT_CELL_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PORT_SRAM_LIBS   ?= $(SRAM_LIBS)
 PORT_HOLD_MARGIN  = $$(sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
-PORT_SESSION      = timeout 1800 env PORT_DESIGN=$(CHECK_ODB) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+PORT_SESSION      = timeout 1800 env PORT_DESIGN=$(CHECK_ODB) PORT_TOP=$(LEVEL) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
                     MODE_SDC=constraints/func.sdc HOLD_MARGIN=$(PORT_HOLD_MARGIN)
 
 port-figures:
@@ -301,9 +303,9 @@ port-figures-test:
 
 # Workload power at the limits' corner by group and by unit, and clock-gating coverage. The activity is
 # the one that sign-off's gate-level workload run leaves, and the SRAMs count at the limits' fixed figures.
-POWER_LIMITS   ?= signoff/sulafat_trk.limits.toml
+POWER_LIMITS   ?= signoff/$(LEVEL).limits.toml
 # The standard cells' bound is sign-off's goal standard_cell_power_mw in this configuration
-POWER_CONFIG   ?= signoff/sulafat_trk.toml
+POWER_CONFIG   ?= $(SIGNOFF_CONFIG)
 POWER_CORNER    = $(shell sed -n 's/^corner *= *"\(.*\)"/\1/p' $(POWER_LIMITS))
 POWER_LOAD_PF   = $(shell awk '/^load_ff *=/ { print $$3 / 1000; exit }' $(POWER_LIMITS))
 POWER_ODB      ?= $(CHECK_ODB)
@@ -375,7 +377,7 @@ worst-paths:
 
 # Distance from each chain's last flip-flop to its scan_out pin, for the run record
 scan-out-distance:
-	$(PYTHON) scripts/scan_out_distance.py --def $(FINAL)/sulafat_trk.def --run $(WORST_RUN) \
+	$(PYTHON) scripts/scan_out_distance.py --def $(FINAL)/$(LEVEL).def --run $(WORST_RUN) \
 	    > $(CHECKS_BUILD)/scan_out_distance.txt
 	cat $(CHECKS_BUILD)/scan_out_distance.txt
 

@@ -17,6 +17,7 @@ def lines(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", required=True, help="the set-up's output folder of the run handed off")
+    parser.add_argument("--stage-margins", required=True, help="the level's stage-margin record under runs/")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     setup = Path(args.setup)
@@ -57,7 +58,7 @@ def main():
                       "Run-time copy of the SRAM's LEF with ``ANTENNAGATEAREA 0.06`` on every input pin."))
     files += [
         (setup / "margins.mk", "margins.mk", "Setup margin of each stage from synthesis to global route (ns)."),
-        (repository / "runs/stage_margins.rst", "stage_margins.rst",
+        (Path(args.stage_margins), "stage_margins.rst",
          "Run record of the stage margins on this block: each stage's slack against its margin, and "
          "whether the next stage stayed positive."),
     ]

@@ -17,7 +17,7 @@ if {$design_kind eq ".odb"} {
         read_def $::env(PORT_DESIGN)
     } else {
         read_verilog $::env(PORT_DESIGN)
-        link_design sulafat_trk
+        link_design $::env(PORT_TOP)
     }
 }
 set ::clock_tree_built 1
@@ -149,16 +149,17 @@ if {$slow} {
 }
 
 # scan_en with its case analysis lifted, from the clock edge at the clock pin, against the clock at each
-# scan flip-flop (SCE) and clock gate (sdlclkp SCE). The uncertainty is left out, so the figures are
-# the tester's own.
+# scan flip-flop (SCE), clock gate (sdlclkp SCE) and SRAM chip select, which scan_en holds off in shift.
+# The uncertainty is left out, so the figures are the tester's own.
 # SCAN_EN_LEAD moves the change ahead of the edge, for the check's own test.
 unset_case_analysis [get_ports scan_en]
 set_clock_uncertainty 0 [all_clocks]
-set scan_enables [get_pins */SCE]
+set scan_enables [concat [get_pins */SCE] [get_pins -quiet {*/csb0 */csb1}]]
 set edge [expr {$slow ? "latest" : "earliest"}]
 set need [expr {$slow ? "settle" : "held"}]
 set lead [expr {[info exists ::env(SCAN_EN_LEAD)] ? $::env(SCAN_EN_LEAD) : 0.0}]
 set least_held ""
+set sram_selects 0
 puts "table scan_en at $corner, $check (ns)"
 puts "table [format {%-9s %-5s %6s %9s  %-44s %8s %8s %8s %9s} clock kind pins $edge {worst pin} arrival clock $check $need]"
 foreach clock {core_clk obs_clk} {
@@ -178,7 +179,8 @@ foreach clock {core_clk obs_clk} {
     array unset worst
     foreach {name data clock_arrival margin} $ends {
         set pin [get_pins $name]
-        set kind [expr {[string match *sdlclkp* [get_property [get_cells -of_objects $pin] ref_name]] ? "gate" : "flop"}]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set kind [expr {[string match *sdlclkp* $master] ? "gate" : [string match sky130_sram* $master] ? "sram" : "flop"}]
         incr pins($kind)
         if {$slow} {
             set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
@@ -200,14 +202,20 @@ foreach clock {core_clk obs_clk} {
     if {![info exists pins(flop)]} {
         error "no timed path from scan_en to a scan flip-flop on $clock"
     }
+    if {[info exists pins(sram)]} {
+        incr sram_selects $pins(sram)
+    }
     foreach kind [lsort [array names pins]] {
         puts "table [format {%-9s %-5s %6d %9.3f  %-44s %8.3f %8.3f %8.3f %9.3f} $clock $kind $pins($kind) \
                          $extreme($kind) {*}$worst($kind)]"
     }
 }
 puts "table"
+if {$sram_selects != 12} {
+    error "scan_en reaches $sram_selects of the 12 SRAM chip selects"
+}
 
-# Hold of scan_en at the fast corner: at every SCE pin, scan_en's earliest arrival less the clock's
+# Hold of scan_en at the fast corner: at every SCE pin and chip select, scan_en's earliest arrival less the clock's
 # latest arrival at the same cell's clock pin and less the cell's hold time must be 0.05 ns or more.
 if {!$slow} {
     lassign $least_held held pin

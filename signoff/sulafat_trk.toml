@@ -3,9 +3,9 @@ include = "signoff/sulafat_trk.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/final/sulafat_trk.def"
-gds = "build/flow/final/sulafat_trk.gds"
+synth = "build/sulafat_trk/flow/synth/synth.v"
+def = "build/sulafat_trk/flow/final/sulafat_trk.def"
+gds = "build/sulafat_trk/flow/final/sulafat_trk.gds"
 
 [[mode]]
 name = "func"
@@ -17,11 +17,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/setup/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/sulafat_trk/flow/setup/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/setup/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/sulafat_trk/flow/setup/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
