@@ -1,5 +1,6 @@
 # Simulator command lines of the project's own layout checks
 SCAN_TOP     := sulafat_trk_scan_tb
+SCAN_DUT     ?= sulafat_trk
 SCAN_BENCH   := tb/sulafat_trk_scan_tb.sv
 SCAN_BUILD   ?= build/checks/scan_shift
 SCAN_THREADS ?= 4
@@ -17,7 +18,7 @@ SCAN_CELLS   := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v -v $(KIT_
 scan-shift-sim:
 	@mkdir -p $(SCAN_BUILD)
 	@poppy sim $(SCAN_CELLS) -v $(word 1,$(SRAM_MODELS)) -v $(word 2,$(SRAM_MODELS)) $(SCAN_NETLIST) $(SCAN_BENCH) \
-	    --top $(SCAN_TOP) --timescale 1ns/1ps -nospecify --seed 1 --threads $(SCAN_THREADS) \
+	    +define+TRK_TOP=$(SCAN_DUT) --top $(SCAN_TOP) --timescale 1ns/1ps -nospecify --seed 1 --threads $(SCAN_THREADS) \
 	    --build-threads $(SCAN_THREADS) $(SCAN_LENGTHS) > $(SCAN_LOG).all 2>&1; \
 	status=$$?; \
 	grep -v -E '^ *[0-9]+ (Reading|Writing) ' $(SCAN_LOG).all > $(SCAN_LOG); \

@@ -1,10 +1,18 @@
-# Testbench runs in Verilator and Poppy
+# Testbench runs in Verilator and Poppy, for the level whose design file is DESIGN_FILE
+DESIGN_FILE ?= design.json
 TB_TOP     := sulafat_trk_tb
 TB_FILES   := tb/files.f
-TB_BUILD   ?= build/tb
 TB_THREADS ?= 2
-# core_clk's period, from the design file
-TB_PERIOD  := +period_ns=$(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
+
+# The level's top, core_clk period, bench defines, RTL and case folder, from its design file
+DESIGN_JSON := import json; design = json.load(open("$(DESIGN_FILE)"))
+LEVEL      := $(shell python3 -c '$(DESIGN_JSON); print(design["top"])')
+TB_PERIOD  := +period_ns=$(shell python3 -c '$(DESIGN_JSON); print(next(c["period_ns"] for c in design["clocks"] if c["port"] == "core_clk"))')
+TB_DEFINES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(f"+define+{name}={value}" for name, value in design["bench"]["defines"].items()))')
+TB_RTL     := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(design["files"]))')
+TB_CASES   := +cases=$(shell python3 -c '$(DESIGN_JSON); print(design["bench"]["data"][0])')/
+TB_BUILD   ?= build/tb/$(LEVEL)
+TB_LIST     = $(TB_BUILD)/files.f
 
 # The clock gate cell comes from the kit's functional models.
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -28,7 +36,7 @@ TB_ARGS_both_resets  := +test=both_resets +seed=10
 TB_ARGS_xfer_resets  := +test=xfer_resets +seed=11 +verilator+rand+reset+2
 
 # Poppy takes the random start state as an option instead of a plusarg.
-TB_POPPY_xfer_resets := --two-state=random:11 --two-state-module sulafat_trk
+TB_POPPY_xfer_resets := --two-state=random:11 --two-state-module $(LEVEL)
 
 # The kit's SRAM models print every access; those lines are left out of the logs.
 TB_QUIET    := grep -v -E '^ *[0-9]+ (Reading|Writing) '
@@ -36,34 +44,44 @@ TB_QUIET    := grep -v -E '^ *[0-9]+ (Reading|Writing) '
 # A run passes when its last line, before the simulator's own summary, is BENCH PASS.
 TB_VERDICT  = sh -c 'grep -v -e "^- " -e "^poppy: " "$$0" | tail -n 1 | grep -x "BENCH PASS" || echo FAIL'
 
-TB_SOURCES  := $(TB_FILES) $(shell sed -n '/^\(rtl\|tb\)\//p' $(TB_FILES))
+TB_SOURCES  := $(DESIGN_FILE) $(TB_FILES) $(TB_RTL) $(shell sed -n '/^tb\//p' $(TB_FILES))
 VERILATOR_DIR := $(TB_BUILD)/verilator
 VERILATOR_BIN := $(VERILATOR_DIR)/V$(TB_TOP)
 
 .PHONY: bench-verilator bench-poppy
 
-$(VERILATOR_BIN): $(TB_SOURCES)
+# The level's RTL, then the SRAM models and the bench
+$(TB_LIST): $(DESIGN_FILE) $(TB_FILES)
+	@test -n "$(LEVEL)" -a -n "$(TB_RTL)" -a -n "$(TB_DEFINES)" \
+	    || { echo "sim: $(DESIGN_FILE) gives no top, RTL or bench defines"; exit 1; }
+	@mkdir -p $(TB_BUILD)
+	@printf '%s\n' $(TB_RTL) > $@
+	@cat $(TB_FILES) >> $@
+
+$(VERILATOR_BIN): $(TB_SOURCES) $(TB_LIST)
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-assign unique --x-initial unique -j $(TB_THREADS) --Mdir $(VERILATOR_DIR) --top-module $(TB_TOP) \
-	    -f $(TB_FILES) $(TB_CELLS) > $(TB_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
+	    $(TB_DEFINES) -f $(TB_LIST) $(TB_CELLS) > $(TB_BUILD)/verilator.log 2>&1 || { tail -30 $(TB_BUILD)/verilator.log; exit 1; }
 
 bench-verilator: $(VERILATOR_BIN)
 	@mkdir -p $(TB_BUILD)/logs
+	@echo "$(LEVEL): $(DESIGN_FILE), $(TB_DEFINES), $(TB_CASES)"
 	@failed=0; \
 	$(foreach run,$(TB_RUNS),start=$$(date +%s.%N); \
-	    $(VERILATOR_BIN) $(TB_ARGS_$(run)) $(TB_PERIOD) 2>&1 | $(TB_QUIET) > $(TB_BUILD)/logs/$(run).verilator.log; \
+	    $(VERILATOR_BIN) $(TB_ARGS_$(run)) $(TB_CASES) $(TB_PERIOD) 2>&1 | $(TB_QUIET) > $(TB_BUILD)/logs/$(run).verilator.log; \
 	    verdict=$$($(TB_VERDICT) $(TB_BUILD)/logs/$(run).verilator.log); \
 	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    test "$$verdict" = "BENCH PASS" || failed=1;) \
 	exit $$failed
 
-bench-poppy:
+bench-poppy: $(TB_LIST)
 	@mkdir -p $(TB_BUILD)/logs
+	@echo "$(LEVEL): $(DESIGN_FILE), $(TB_DEFINES), $(TB_CASES)"
 	@failed=0; \
 	$(foreach run,$(TB_RUNS),start=$$(date +%s.%N); \
-	    poppy sim -f $(TB_FILES) $(TB_CELLS) --top $(TB_TOP) --seed 1 --threads $(TB_THREADS) \
-	        --build-threads $(TB_THREADS) $(TB_POPPY_$(run)) $(TB_ARGS_$(run)) $(TB_PERIOD) \
+	    poppy sim -f $(TB_LIST) $(TB_DEFINES) $(TB_CELLS) --top $(TB_TOP) --seed 1 --threads $(TB_THREADS) \
+	        --build-threads $(TB_THREADS) $(TB_POPPY_$(run)) $(TB_ARGS_$(run)) $(TB_CASES) $(TB_PERIOD) \
 	        2>&1 | $(TB_QUIET) > $(TB_BUILD)/logs/$(run).poppy.log; \
 	    verdict=$$($(TB_VERDICT) $(TB_BUILD)/logs/$(run).poppy.log); \
 	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
@@ -81,13 +99,14 @@ XCHECK_LOG   = $(TB_BUILD)/xcheck.log
 # It fails on a failed assertion too, for which the simulator exits with 1.
 xcheck:
 	@mkdir -p $(TB_BUILD)
-	@poppy sim -f $(XCHECK_LIST) $(TB_CELLS) --top $(XCHECK_TOP) --seed 1 --threads $(TB_THREADS) \
-	    --build-threads $(TB_THREADS) +case=$(XCHECK_CASE) $(TB_PERIOD) > $(XCHECK_LOG).all 2>&1; \
+	@poppy sim -f $(XCHECK_LIST) $(TB_DEFINES) $(TB_CELLS) --top $(XCHECK_TOP) --seed 1 --threads $(TB_THREADS) \
+	    --build-threads $(TB_THREADS) +case=$(XCHECK_CASE) $(TB_CASES) $(TB_PERIOD) > $(XCHECK_LOG).all 2>&1; \
 	status=$$?; \
 	$(TB_QUIET) $(XCHECK_LOG).all > $(XCHECK_LOG); \
 	test $$status -eq 0 && grep -v -e "^- " -e "^poppy: " $(XCHECK_LOG) | tail -n 1 | grep -qx "XCHECK PASS"
 
-# FIFO crossing testbench, with the settling synchronizer model in place of trk_sync
+# FIFO crossing testbench, with the settling synchronizer model in place of trk_sync, at the design
+# file's core_clk period
 FIFO_TOP    := trk_fifo_tb
 FIFO_FILES  := tb/fifo_files.f
 FIFO_BUILD  ?= build/fifo_xing
@@ -116,13 +135,14 @@ fifo-bench: $(FIFO_BIN)
 	@mkdir -p $(FIFO_BUILD)/logs
 	@failed=0; \
 	$(foreach run,$(FIFO_RUNS),start=$$(date +%s.%N); \
-	    $(FIFO_BIN) $(FIFO_ARGS_$(run)) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).log; \
+	    $(FIFO_BIN) $(FIFO_ARGS_$(run)) $(TB_PERIOD) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).log; \
 	    verdict=$$($(TB_VERDICT) $(FIFO_BUILD)/logs/$(run).log); \
 	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    test "$$verdict" = "BENCH PASS" || failed=1;) \
 	exit $$failed
 
-# Each broken copy of the RTL must fail the bench, and on the check named here.
+# Each broken copy of the RTL must fail the bench, and on every check named here. A copy runs as the
+# random run does unless FIFO_TEST_ARGS gives its own plusargs.
 FIFO_BROKEN := pointer_early no_flag_gate publish_each_word short_queue pop_without_ready no_drop_pulse
 
 FIFO_EDIT_pointer_early      := trk_gray_sync.sv
@@ -135,7 +155,10 @@ FIFO_CHECK_no_flag_gate      := ram_read_unpublished
 
 FIFO_EDIT_publish_each_word  := trk_fifo_write.sv
 FIFO_SED_publish_each_word   := "s/if (wr_last) begin/if (1'b1) begin/"
-FIFO_CHECK_publish_each_word := ram_read_incomplete
+FIFO_CHECK_publish_each_word := publication ram_read_incomplete
+# The publication check stops the run within the first 20 words written. At 12.5 ns seed 1 writes short
+# records first, so the port meets no record in progress before then; seed 4 writes a long one.
+FIFO_TEST_ARGS_publish_each_word := +seed=4 +settle=random +verilator+rand+reset+2 +verilator+seed+4
 
 FIFO_EDIT_short_queue        := trk_fifo_read.sv
 FIFO_SED_short_queue         := "s/in_flight\[3:0\]) < 4'd4;/in_flight[3:0]) < 4'd3;/"
@@ -160,13 +183,18 @@ fifo-bench-test:
 	    elif ! $(FIFO_VERILATOR) --Mdir $$dir/verilator -f $$dir/files.f > $$dir/verilator.log 2>&1; then \
 	        verdict="build failed"; failed=1; \
 	    else \
-	        $$dir/verilator/V$(FIFO_TOP) $(FIFO_ARGS_random) 2>&1 | $(TB_QUIET) > $$dir/bench.log; \
+	        $$dir/verilator/V$(FIFO_TOP) $(or $(FIFO_TEST_ARGS_$(copy)),$(FIFO_ARGS_random)) $(TB_PERIOD) 2>&1 \
+	            | $(TB_QUIET) > $$dir/bench.log; \
+	        missing=""; \
+	        for check in $(FIFO_CHECK_$(copy)); do \
+	            grep -q "ERROR \[$$check\]" $$dir/bench.log || missing="$$missing $$check"; \
+	        done; \
 	        if test "$$($(TB_VERDICT) $$dir/bench.log)" = "BENCH PASS"; then \
 	            verdict="NOT CAUGHT"; failed=1; \
-	        elif grep -q 'ERROR \[$(FIFO_CHECK_$(copy))\]' $$dir/bench.log; then \
+	        elif test -z "$$missing"; then \
 	            verdict="caught by $(FIFO_CHECK_$(copy)), first $$(grep -m 1 -o 'ERROR \[[a-z_]*\]' $$dir/bench.log)"; \
 	        else \
-	            verdict="failed without $(FIFO_CHECK_$(copy))"; failed=1; \
+	            verdict="failed without$$missing"; failed=1; \
 	        fi; \
 	    fi; \
 	    printf "%-18s %6.1f s  %s\n" $(copy) $$(awk "BEGIN { print $$(date +%s.%N) - $$start }") "$$verdict";) \
@@ -181,8 +209,29 @@ fifo-bench-poppy:
 	@failed=0; \
 	$(foreach run,$(FIFO_RUNS),start=$$(date +%s.%N); \
 	    poppy sim -f $(FIFO_FILES) --top $(FIFO_TOP) --seed 1 --threads $(TB_THREADS) --build-threads $(TB_THREADS) \
-	        $(call FIFO_POPPY_ARGS,$(run)) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).poppy.log; \
+	        $(call FIFO_POPPY_ARGS,$(run)) $(TB_PERIOD) 2>&1 | $(TB_QUIET) > $(FIFO_BUILD)/logs/$(run).poppy.log; \
 	    verdict=$$($(TB_VERDICT) $(FIFO_BUILD)/logs/$(run).poppy.log); \
 	    printf "%-14s %-10s %6.1f s\n" $(run) "$$verdict" $$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	    test "$$verdict" = "BENCH PASS" || failed=1;) \
 	exit $$failed
+
+# Release 1.5's testbench, with its own file list and runs, on the current RTL and the locked cases of the
+# base. Its files come from the release commit into a folder of their own, where rtl, tests and design.json
+# are links to the checkout's. RELEASE_RTL can name another RTL folder, such as a broken copy.
+RELEASE_COMMIT ?= 1382ee1
+RELEASE_BENCH  ?= build/release_bench
+RELEASE_RTL    ?= $(CURDIR)/rtl
+RELEASE_FILES  := tb/sulafat_trk_tb.sv tb/files.f tools/sim.mk
+
+.PHONY: bench-release
+
+bench-release:
+	@rm -rf $(RELEASE_BENCH)
+	@mkdir -p $(RELEASE_BENCH)/tb $(RELEASE_BENCH)/tools
+	@for file in $(RELEASE_FILES); do \
+	    git show $(RELEASE_COMMIT):$$file > $(RELEASE_BENCH)/$$file || { echo "bench-release: no $$file at $(RELEASE_COMMIT)"; exit 1; }; \
+	done
+	@ln -s $(abspath $(RELEASE_RTL)) $(RELEASE_BENCH)/rtl
+	@for link in tests design.json; do ln -s $(CURDIR)/$$link $(RELEASE_BENCH)/$$link; done
+	@echo "bench-release: the testbench of $(RELEASE_COMMIT) on the RTL of the checkout"
+	$(MAKE) --no-print-directory -C $(RELEASE_BENCH) -f tools/sim.mk bench-verilator TB_BUILD=out TB_THREADS=$(TB_THREADS)
