@@ -7,7 +7,7 @@ design must deliver. It is written from the Sulafat-TRK interface and the
 Sulafat-TRK specification (Arithmetic, Track table), not from the RTL, and the
 testbench compares the design with it word for word. The case generator
 (``model/gen_cases.py``) builds the stimuli, runs the model and writes the case
-files in ``tests/cases``.
+files of a level.
 
 Organization
 ------------
@@ -87,20 +87,21 @@ beats.
      - last beat + 16
      - ``LANE_WRITE``
    * - association writes status and generations
-     - last beat + 118
-     - ``ASSOC_WRITE``
+     - last beat + P - T + L
+     - ``assoc_write`` of the level
    * - track read samples the table
      - packet's last beat + 1
      -
 
 A snapshot in the same cycle as an association write still sees the old
 generation. The design's exact cycles may differ from these constants, so the
-generator runs every case again with ``ASSOC_WRITE`` at 104 and 134,
+generator runs every case again with the association write at 104 and 134,
 ``LANE_WRITE`` at 1 and 32, and with random extra stalls where the testbench
 or the design may add them. It stops with an error if any record or response
 changes. Every case except collide is therefore valid for any design whose
 association writes between +104 and +134 and whose lanes write back within 32
-cycles. Collide is valid only for an association write at exactly +118.
+cycles. Collide is valid only for an association write at exactly P + L
+(+118 at L = 3, +119 at L = 4).
 
 The stalls tried depend on the case.
 
@@ -118,6 +119,51 @@ The stalls tried depend on the case.
      - as above, and up to 300 cycles before any beat
    * - none
      - only the constants are varied
+
+Levels
+------
+
+The block is built at two lane counts: ``sulafat_trk`` with L = 3 and
+``sulafat_trk4`` with L = 4. The model and the generator take L from the
+level's design file (``design.json`` or ``designs/sulafat_trk4.json``), whose
+bench defines ``TRK_LANES``, and the case folder from the bench's data folder
+(``tests/cases`` and ``tests/cases/sulafat_trk4``). Everything that L moves is
+worked out from it in ``Level``: the record of 1 + 3L words, the L ranked
+peaks and slots, and the association's cycles below. The peaks are ranked at
+P = T + 115 at both levels, and the cycles that follow are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - cycle after the last beat T
+     - formula
+     - L = 3
+     - L = 4
+   * - model's association write (``assoc_write``)
+     - P + L
+     - +118
+     - +119
+   * - first beat of a block that sees a birth (``first_use``)
+     - P + L + 1
+     - +119
+     - +120
+   * - generation and birth-bin flip-flops written
+     - P + L + 2
+     - +120
+     - +121
+   * - status words written
+     - P + L + 3 to P + 3L + 2
+     - +121 to +126
+     - +122 to +129
+   * - status word 0 of slot 1 written, read by the gaps case
+     - P + L + 4
+     - +122
+     - +123
+   * - record's last word in the FIFO (``record_done``)
+     - P + 3L + 2
+     - +126
+     - +129
 
 Case files
 ----------
@@ -166,8 +212,9 @@ and a noise of 3 LSB.
 Cases
 ~~~~~
 
-Every case starts from reset settings. The figures below are for the default
-seed, 2026, with each case's generator seeded by (seed, CRC-32 of its name).
+Every case starts from reset settings. Both levels use the same generator
+and seeds. The figures below are for ``sulafat_trk`` and the default seed,
+2026, with each case's generator seeded by (seed, CRC-32 of its name).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +301,13 @@ The ``_post`` cases expect the state fresh from reset in both domains (cleared
 RAMs, reset settings and counters). A reset case and its ``_post`` case use
 different signals.
 
+At L = 4 the beats are the same except in the cases whose reads and points
+depend on L. Every record has 13 words, the reads of every slot cover four
+slots, and collide has 105 points (10,406 beats) because its ranges of x
+follow the status writes. Packets has 10 more rounds at the end, of signal
+15 alone, so that a slot above 1 claims the strongest peak (4,549 beats, 116
+records, 418 responses). The generator prints these sizes.
+
 In onesignal the settings make the lanes swing across bins, so that a slot is
 born, merged away or dies every few blocks while the next two blocks of the
 signal are already in flight. Their lane write-backs to the changed slot are
@@ -265,7 +319,8 @@ bins, so malformed reads back the claimed sums (status word 1) of each signal
 right after its first good block. At the end of gaps a signal with one ray
 sends 13 blocks, each followed by a track read of slot 1's status word 0 whose
 read cycle moves from +116 to +128 after the block's last beat, across the
-association's write of that word at +122. The slot stays idle and its word
+association's write of that word at +122 (at L = 4 from +117 to +129 across
++123). The slot stays idle and its word
 zero, so the answer does not depend on which comes first, while the design
 must still hold the read off the written word.
 
@@ -280,8 +335,15 @@ cycles after A's last beat. The points with x from 12 to 23 are repeated three
 times and those with C at 118 and 119 eight times, and the generator tries
 seeds until at least four of each kind follow a change at A. The
 case sits on the association's write on purpose, so its records change when
-``ASSOC_WRITE`` moves by one cycle, and only ``LANE_WRITE`` and the stalls
-after packets are varied for it.
+the association write moves by one cycle, and only ``LANE_WRITE`` and the
+stalls after packets are varied for it.
+
+These figures are for L = 3. The ranges follow the level: x runs from the
+largest value at which B's write-back starts after A's last status write up
+to 33, the repeated x run up to the last at which B's write-back ends during
+A's status writes, and C runs from 8 cycles before the first use to 8 after
+it. At L = 4 that gives x from 10 to 33, repeated x from 10 to 25, the
+generation write at +121 and C from 111 to 127, repeated at 119 and 120.
 
 The scripted rounds at the end of packets set up association cases that
 random rays seldom reach, with the gate at 7 and a zero leak shift so that a
@@ -296,6 +358,15 @@ the first beat after the 62 idle cycles are taken in the cycle they are
 offered, and the lane results of signal 12 arrive a few cycles before the
 peaks of signal 14. Claimed powers are exact spectral sums, so their reads
 here and at the end of workload show even a one-bit error of the FFT.
+
+At L = 4 the random rays almost never leave the strongest peak on slot 2 or
+3, because births take the lowest free slot in rank order. The 10 rounds of
+signal 15 at the end of packets therefore fill all four slots with rays at
+bins 5, 50, 30 and 34, and from its fifth block the ray in slot 2 is the
+strongest. Slot 2 then claims the first peak while slot 3, 4 bins away, is a
+candidate too, and its claimed power is read back after each round. The
+rounds are added for L = 4 only, so the cases of ``sulafat_trk`` stay as
+they were.
 
 Release 1.2 adds two cases, in the change's copy only (``eco/settings_changed``),
 and the workload there ends with a read of the settings-changed flag (5218
@@ -334,17 +405,22 @@ Regenerating
 The case files are committed and must be regenerated whenever the model or
 the generator changes::
 
-   python3 model/gen_cases.py              # every case
+   python3 model/gen_cases.py              # every case of sulafat_trk
+   python3 model/gen_cases.py --design designs/sulafat_trk4.json
    python3 model/gen_cases.py gaps packets # some cases
    python3 model/gen_cases.py --seed 7 --out build/model/cases
 
-The generator prints the size of every case. The model's own tests, which
-also check that the committed case files are current, run with::
+The generator prints the size of every case. The first line of a derived
+level's files names its ``--design`` option. The model's own tests, which also
+check that the committed case files of both levels are current, run with::
 
-   python3 -m pytest model/test_model.py
+   python3 -m pytest -q model
 
-To add a case, write a function that returns a ``Stimulus`` and its stall
-kind, and add it to ``CASES``. ``Stimulus`` has helpers for blocks (with
+Every test whose outcome depends on L runs once for each level.
+
+To add a case, write a function of the generator's random numbers and the
+level that returns a ``Stimulus`` and its stall kind, and add it to
+``CASES``. ``Stimulus`` has helpers for blocks (with
 gaps, length and per-beat flag changes), packets (with changed flags or a
 single beat), stray beats and idle time.
 
@@ -367,4 +443,5 @@ unknown at any falling clock edge after the resets were asserted, if
 ``obs_data`` is unknown while ``obs_valid`` is high, if an assertion fails, or
 if the number of words that arrive differs from the case. ``make xcheck-test``
 runs it on a copy of the FIFO read side whose queue flags have no reset, where
-it must fail.
+it must fail. ``scripts/xcheck --top sulafat_trk4`` (or ``--design``) runs
+either at the derived level, with that level's case.

@@ -4,10 +4,16 @@ Sulafat-TRK verification record
 The block is verified at its ports against the reference model, which was
 written from the specification before the RTL. The top-level testbench
 (``tb/sulafat_trk_tb.sv``) was written from the interface and the
-specification without reading the RTL. It replays the generated cases in ``tests/cases``,
-compares every record and response bit for bit, and checks the port rules,
-pacing and latency itself. The RTL's own assertions (SRAM port use, the
-spectral unit's bookings, the association's order) are on in every run.
+specification without reading the RTL. It replays the generated cases of the
+level under test, compares every record and response bit for bit, and checks
+the port rules, pacing and latency itself. The RTL's own assertions (SRAM port
+use, the spectral unit's bookings, the association's order) are on in every
+run.
+
+The same testbench, model and checks serve both levels of the block:
+``sulafat_trk`` with three lanes and ``sulafat_trk4`` with four. Each level
+has its design file (``design.json`` and ``designs/sulafat_trk4.json``), and
+everything that differs between the two is taken from there.
 
 Top-level testbench runs
 ------------------------
@@ -43,17 +49,135 @@ Top-level testbench runs
      - resets at every cycle of a transfer between the clocks from a random
        start state, at the minimum reset length
 
-The testbench takes core_clk's period from ``design.json``, so from release
-1.5 on every run is at 12.5 ns (80 MHz); the workload still measures a block
-every 64 cycles and a latency of 151 cycles (release run r36). The FIFO's
-crossings are checked by a testbench of their own (``make fifo-bench``, see
-Sulafat-TRK observable FIFO, Crossing testbench), because the top-level runs
-give each synchronizer one fixed delay. That testbench is locked with its
-core clock at 75 MHz, so its runs are at 75 MHz only. The four-state run
-(``make xcheck``, run at 12.5 ns at commit a2dc41f, whose RTL is release 1.5's, passed)
-shows that no control output is unknown after reset, and
-``make scan-shift`` flushes a pattern through every chain of the routed
-netlist.
+The testbench takes core_clk's period from the design file, so from release
+1.5 on every run is at 12.5 ns (80 MHz). The FIFO's crossings are checked by a
+testbench of their own (``make fifo-bench``, see Sulafat-TRK observable FIFO,
+Crossing testbench), because the top-level runs give each synchronizer one
+fixed delay. The four-state run (``make xcheck``) shows that no control output
+is unknown after reset, and ``make scan-shift`` flushes a pattern through
+every chain of the routed netlist.
+
+Levels
+------
+
+A level's design file gives its top, its RTL list, core_clk's period, its case
+folder and two bench defines, ``TRK_TOP`` and ``TRK_LANES``. Sign-off passes
+the defines to Verilator, and ``tools/sim.mk`` passes them to both simulators
+for the level that ``DESIGN_FILE`` names (``design.json`` by default). The
+testbench instantiates ```TRK_TOP`` as ``dut`` and sizes its records from
+``TRK_LANES``, so it overrides no parameter and needs nothing from inside the
+design. It reads its cases from ``tests/cases`` for ``sulafat_trk`` and from
+``tests/cases/TOP`` for a derived level, which the same generator writes with
+the same seeds (Sulafat-TRK reference model, Levels). For example::
+
+   make -f tools/sim.mk bench-verilator DESIGN_FILE=designs/sulafat_trk4.json
+
+A run checks the lane count as well. A record whose header gives another
+word count than 1 + 3L is an error, so the bench of one level fails on the
+other level's top or cases (the onesignal run fails at its first header both
+ways).
+
+.. list-table:: Function checks of each level at 12.5 ns
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``sulafat_trk``
+     - ``sulafat_trk4``
+   * - block interval, workload (cycles)
+     - 64
+     - 64
+   * - largest latency, workload (cycles, at most 180)
+     - 151
+     - 159
+   * - the twelve runs in Verilator, together (s)
+     - 4.0
+     - 5.4
+   * - sign-off's bench check with the build (s)
+     - 40
+     - 49
+   * - lines covered
+     - 99.47% (1693 of 1702)
+     - 99.47% (1693 of 1702)
+   * - branches covered
+     - 98.90% (717 of 725)
+     - 98.90% (717 of 725)
+   * - mutants caught, all modules (bar 26)
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+
+The figures of ``sulafat_trk`` come from the sign-off run in
+``build/signoff/function_base`` (``--only lock,design,bench,coverage,mutants``)
+and those of ``sulafat_trk4`` from the one in ``build/signoff/function_trk4``
+(``--only design,bench,coverage,mutants``). Both passed. The run times are
+the simulator's own, summed over the runs. The twelve runs also pass in both
+simulators at both levels through ``tools/sim.mk``.
+
+The latency is 8 cycles longer at L = 4 because the association's status
+writes and the record both grow by 3 words (P + 3L + 2, +129 against +126),
+and the three extra words leave the observable port on obs_clk.
+
+Changes to the testbench since release 1.5
+------------------------------------------
+
+Release 1.5's testbench (commit 1382ee1) served ``sulafat_trk`` alone. Its
+checks are kept whole, and only the level's identity moved into defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - file and line
+     - change
+     - reason
+   * - ``tb/sulafat_trk_tb.sv``, ``localparam int LANES = 3``
+     - ``LANES = `TRK_LANES``
+     - the record's 1 + 3L words and the track reads follow the level, and
+       sign-off forbids overriding the design's parameter from the bench
+   * - ``tb/sulafat_trk_tb.sv``, ``sulafat_trk dut (``
+     - ```TRK_TOP dut (``
+     - each level has a top of its own name
+   * - ``tb/sulafat_trk_tb.sv``, new ``TRK_STRING`` macro and ``TOP_NAME``
+     - the top's name as a string
+     - for the case folder and the log
+   * - ``tb/sulafat_trk_tb.sv``, ``case_dir = "tests/cases/"``
+     - ``tests/cases/`` for ``sulafat_trk``, else ``tests/cases/TOP/``
+     - sign-off runs the bench without ``+cases``, and the base's cases are
+       locked where they are
+   * - ``tb/sulafat_trk_tb.sv``, after the first line of the log
+     - a line with the top, L and the case folder
+     - so that every log says which level ran
+   * - ``tb/files.f``
+     - the RTL lines are gone
+     - ``tools/sim.mk`` writes the level's RTL list from its design file
+       ahead of the SRAM models and the bench
+   * - ``tools/sim.mk``, the bench runs
+     - ``DESIGN_FILE`` gives the period, defines, RTL, case folder
+       (``+cases``) and the random start state's module; builds go to
+       ``build/tb/TOP``
+     - one make file for both levels
+
+With ``TRK_TOP=sulafat_trk`` and ``TRK_LANES=3`` the testbench is release
+1.5's, line for line where it checks. ``make -f tools/sim.mk bench-release``
+takes release 1.5's testbench, file list and make file out of commit 1382ee1
+into ``build/release_bench`` and runs its twelve runs on the current RTL with
+the locked cases. All twelve passed there, and with the copy of the RTL that
+keeps a signal's old half after a flagged block (``RELEASE_RTL``) its
+malformed run failed.
+
+The four-state bench (``tb/sulafat_trk_xcheck_tb.sv``) and the scan shift
+bench (``tb/sulafat_trk_scan_tb.sv``) instantiate ```TRK_TOP`` in the same
+way. ``scripts/xcheck``, ``scripts/scan_shift.py`` and
+``scripts/sync_stitch.py`` take ``--top NAME`` or ``--design FILE`` and default
+to ``sulafat_trk``. The four-state run passed at both levels and failed at
+both on the copy without the queue's reset. No routed netlist of
+``sulafat_trk4`` exists yet, so the scan shift and the stitch check ran on
+release 1.5's netlist (run r36), where both passed and their self-tests
+failed as they must, and on a copy of it whose top was renamed
+``sulafat_trk4``, where both passed with ``--design designs/sulafat_trk4.json``.
 
 The settings-changed flag
 -------------------------
@@ -95,7 +219,9 @@ fail there:
      - an RTL copy that keeps a signal's old half after a flagged block (the
        malformed run fails on a claimed sum), and one whose status reads
        ignore a write of the same word (the gaps run stops on the status
-       RAM's assertion)
+       RAM's assertion), at each level
+   * - ``bench-release`` in ``tools/sim.mk``
+     - the first of those copies, and a commit that does not exist
    * - ``fifo-bench-test``
      - six broken copies of the FIFO RTL, each failing on its own check
    * - ``xcheck-test``
@@ -110,14 +236,101 @@ fail there:
        estimate at three times the capacitance, and a clock-tree stage 1 ns
        worse
 
+The FIFO testbench at 12.5 ns
+-----------------------------
+
+The crossing testbench takes core_clk's period from the design file
+(``+period_ns``, which ``tools/sim.mk`` adds to every run) and fails when none
+is given. The settle window defaults to one core_clk period, and the notice
+window after an observable reset is 4.5 periods (60 ns at 75 MHz, 56.25 ns at
+80 MHz). Its three runs pass at 12.5 ns in both simulators, with the same
+counts (``fifo-bench-all`` on the change that added ``sulafat_trk4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - run
+     - window
+     - mixed samples, stalled records
+     - resets with the flag late and the pointer early at O1
+   * - ``random``, seed 1
+     - 12.5 ns
+     - 468
+     - 147 of 240
+   * - ``late_flag``, seed 2
+     - 12.5 ns
+     - 458
+     - 147 of 240
+   * - ``short_window``, seed 3
+     - 5 ns
+     - 190
+     - 57 of 240
+
+The six broken copies still fail. The copy that loads ``write_gray`` at every
+word must now show both of its checks, the publication at a record's last word
+and the fetch of an unfinished record. The publication check stops the run
+after 20 errors, and at 12.5 ns seed 1 writes only short records before then,
+so the port never meets a record in progress. That copy therefore runs with
+seed 4, where both checks fail.
+
 Mutants and coverage
 --------------------
+
+The two levels were drawn and run on the RTL of release 1.5 (sign-off runs
+``build/signoff/function_base`` and ``build/signoff/function_trk4``, figures
+in the table under Levels). At ``sulafat_trk`` the draw and the verdicts are
+release 1.5's: 28 of 30 and 19 of 20 caught, 5 and 2 others proved
+equivalent, one set aside by sign-off's rule, and the same three survivors.
+At ``sulafat_trk4`` sign-off drew 30 and 20 again, since the top's text
+differs, and 7 and 1 others proved equivalent.
+
+The first run of ``sulafat_trk4`` (``build/signoff/function_trk4_before``), on
+the cases as the base's generator wrote them for four lanes, caught 27 of 30.
+Two of its survivors lie in the association and need a fourth slot: ``claim_power`` of slot 2 when it claims
+the first peak stuck at zero, and ``better_next[11]`` stuck at 0, the order of
+slots 2 and 3 for the first peak. Neither is reached while the strongest peak
+stays on slot 0 or 1, which is where the random rays put it. The packets case
+of ``sulafat_trk4`` now ends with 10 rounds of a signal whose ray in slot 2
+becomes the strongest with slot 3 inside the gate (Sulafat-TRK reference
+model, Cases), and the packets run catches both. ``sulafat_trk``'s cases did
+not change.
+
+The three survivors of release 1.5 cannot be reached from the ports, so their
+arguments stand. Two of them are in the draw of ``sulafat_trk4`` as well and
+survive there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - survivor
+     - levels
+     - why no output changes
+   * - ``~we_a`` stuck at 1 in ``u_assoc.u_ram.read_a_q``
+     - both
+     - the status RAM's read-data register then also loads after each write
+       on port 0. A read's word is in the register one edge after the read,
+       and the association takes it at the next edge, before a later load can
+       replace it, so what a write leaves there is never taken.
+   * - ``u_lanes.g_lane[2].u_lane.valid_a`` never reset
+     - base draw only
+     - a pipeline valid that every edge loads from ``in_valid``, which the
+       reset clears, and the lane's clock gate is open during a reset. It is
+       zero after the reset's first edge, and a reset lasts at least four
+       cycles. What it loads before then waits for the block's first sample.
+   * - ``u_fifo.u_read_up_sync.stage1`` never reset
+     - both
+     - the first stage then follows ``read_up`` through a core reset, so
+       after the release the write side sees a read side that is still up one
+       cycle early. Its handshake ends one cycle sooner, well inside the
+       512-cycle sweep, and ``res_ready`` stays low until the sweep is over.
 
 Release 1.5 changed no RTL, so its draw is release 1.4's, run at 12.5 ns.
 In release run r36 the testbench caught 28 of 30 and 19 of 20 again (5
 others proved equivalent and one set aside by sign-off's rule; 2 proved in
 control), with 99.47% of lines and 98.90% of branches covered, and the
-three survivors below are the same.
+three survivors above are the same.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, and the
 draw follows the RTL's text, so release 1.4's change (a clock gate for each
@@ -131,39 +344,17 @@ RTL in run r20 and on release 1.2's patched copy in run r24.
 
 The three survivors of release 1.4 lie in files that the change did not
 touch, and each survived release 1.3's draw too; none lies in the changed RTL,
-so no assertion was added for them. The testbench is locked for release 1.4,
-so they cannot get new stimulus either. They change nothing that any port
-shows, for the reasons below, so no test can catch them. The fourth survivor
-of release 1.3, ``u_spectral.u_ram_even.read_a_q`` stuck at 1, is not in
-release 1.4's draw; the reason given for it stands.
+so no assertion was added for them. They change nothing that any port shows,
+for the reasons above. The fourth survivor of release 1.3,
+``u_spectral.u_ram_even.read_a_q`` stuck at 1, is not in release 1.4's draw.
+The wrapper's read-data register then also loads while port 0 writes, and the
+spectral unit takes read data only two cycles after a read.
 
 A first version of the change wrote each word of an unpacked array from a
 clock of its own. Synthesis for the mutants' prover then kept the delay line
 as a memory, which the prover cannot model, so it tried no survivor for
 equivalence, and the check failed with 23 of 30. The words are packed vectors
 in the release.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - survivor
-     - why no output changes
-   * - ``~we_a`` stuck at 1 in ``u_assoc.u_ram.read_a_q`` (releases 1.3 and
-       1.4)
-     - the status RAM's wrapper read-data register also loads while port 0
-       writes, and the association takes read data only two cycles after a
-       read
-   * - ``u_lanes.g_lane[2].u_lane.valid_a`` never reset (releases 1.3 and
-       1.4)
-     - a pipeline valid that every cycle overwrites, and whose results wait
-       for the block's first sample
-   * - ``u_fifo.u_read_up_sync.stage1`` never reset (releases 1.3 and 1.4)
-     - the synchronizer's second stage is reset, and its first stage is
-       overwritten on the first clock edge
-   * - ``u_spectral.u_ram_even.read_a_q`` stuck at 1 (release 1.3)
-     - the wrapper's read-data register also loads while port 0 writes,
-       and the spectral unit takes read data only two cycles after a read
 
 The uncovered lines are ``default`` arms of complete case statements, the
 saturation of a lock and a miss count at their maximum, the dropped-record
@@ -180,6 +371,8 @@ Known weaknesses
 - The top-level testbench gives each synchronizer one fixed delay. Mixed
   samples of the Gray pointers are shown only by the FIFO's own testbench
   (``make fifo-bench``, in both simulators).
+- ``sulafat_trk4`` has no synthesized or routed netlist yet, so its gate-level
+  runs, scan shift and stitch check have not run on a netlist of its own.
 - Sign-off's RTL-to-netlist check leaves 774 of 24,443 compare points (SRAM
   selects and a few multiplier bits) to 20,000 random cycles rather than a
   proof. The equivalence checker proves the placed netlist equal to the RTL in

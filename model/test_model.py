@@ -7,6 +7,7 @@ import pytest
 
 import gen_cases
 import trk_model as model
+from conftest import LEVELS
 from gen_cases import Ray, Signal, Stimulus
 
 
@@ -20,11 +21,46 @@ def tone_stimulus(blocks, amplitude=60, bin_position=20.1, signal=5, gains=None,
     return stimulus, source
 
 
-def track_reads(stimulus, signal):
+def track_reads(stimulus, signal, level):
     stimulus.idle(200)
-    for slot in range(model.LANES):
+    for slot in range(level.lanes):
         for word in range(4):
             stimulus.packet(model.READ_TRACK, slot << 2 | word, signal=signal)
+
+
+# Levels
+
+def test_levels_come_from_the_design_files():
+    assert [(level.top, level.lanes, level.cases) for level in LEVELS] == [
+        ("sulafat_trk", 3, "tests/cases"), ("sulafat_trk4", 4, "tests/cases/sulafat_trk4")]
+    assert LEVELS[0] == model.base_level()
+
+
+def test_level_cycles_at_three_lanes():
+    """The association's schedule at L = 3, as the control section tables it."""
+    level = LEVELS[0]
+    assert level.record_words == 10
+    assert level.assoc_write == 118 and level.first_use == 119 and level.generation_write == 120
+    assert list(level.status_writes) == list(range(121, 127)) and level.status_write(1, 0) == 122
+    assert list(level.lane_writes) == list(range(19, 25))
+    assert level.record_done == 126
+
+
+def test_level_cycles_grow_with_the_lanes():
+    base, four = LEVELS
+    assert four.record_words == 13
+    assert (four.assoc_write, four.generation_write, four.record_done) == (119, 121, 129)
+    assert list(four.status_writes) == list(range(122, 130)) and four.status_write(1, 0) == 123
+    assert list(four.lane_writes) == list(range(19, 27))
+
+
+def test_design_file_without_lanes_is_refused(tmp_path):
+    design = model.json.loads(model.DESIGN_FILE.read_text())
+    del design["bench"]["defines"]["TRK_LANES"]
+    path = tmp_path / "design.json"
+    path.write_text(model.json.dumps(design))
+    with pytest.raises(ValueError):
+        model.load_level(path)
 
 
 # FFT
@@ -103,9 +139,9 @@ def test_output_order_even_bins_first():
 
 # Tone tracking
 
-def test_tone_is_a_peak_in_its_bin_and_tracked():
+def test_tone_is_a_peak_in_its_bin_and_tracked(level):
     stimulus, _ = tone_stimulus(24)
-    _, _, tracker = model.run(stimulus.beats)
+    _, _, tracker = model.run(stimulus.beats, level=level)
     for block in tracker.blocks:
         assert block.peaks[0][0] == 20
         assert len(block.peaks) == 1
@@ -124,14 +160,14 @@ def test_loop_converges_on_a_steady_tone():
         assert abs(model.signed16(lane.frequency) / 1024 - 20.3) < 0.02
 
 
-def test_workload_rays_are_tracked():
+def test_workload_rays_are_tracked(level):
     rng = np.random.default_rng(11)
     signals = [gen_cases.random_signal(s, rng, 3) for s in range(4)]
     stimulus = Stimulus()
     for _ in range(10):
         for signal in signals:
             stimulus.block(signal)
-    _, _, tracker = model.run(stimulus.beats)
+    _, _, tracker = model.run(stimulus.beats, level=level)
     for signal in signals:
         slots = tracker.status[signal.number]
         for ray in signal.rays:
@@ -185,37 +221,38 @@ def test_stray_beats_and_bad_packets_are_counted():
 
 # Generations
 
-def generation_pair(gap):
+def generation_pair(gap, level):
     """A birth on block 0 of one signal, then block 1 offered `gap` cycles after block 0."""
     source = Signal(2, [Ray(60, 12.0, phase=0.2)], noise=1.0, seed=4)
     stimulus = Stimulus()
     stimulus.block(source)
     stimulus.block(source, gaps={0: gap})
-    _, _, tracker = model.run(stimulus.beats)
+    _, _, tracker = model.run(stimulus.beats, level=level)
     return tracker
 
 
-def test_generation_applies_after_the_association_write():
-    on_time = generation_pair(model.ASSOC_WRITE - 1)
-    assert on_time.blocks[1].first_cycle == on_time.blocks[0].last_cycle + model.ASSOC_WRITE
+def test_generation_applies_after_the_association_write(level):
+    on_time = generation_pair(level.assoc_write - 1, level)
+    assert on_time.blocks[1].first_cycle == on_time.blocks[0].last_cycle + level.assoc_write
     assert on_time.blocks[1].snapshot[0] == 0
 
-    late = generation_pair(model.ASSOC_WRITE)
+    late = generation_pair(level.assoc_write, level)
+    assert late.blocks[1].first_cycle == late.blocks[0].last_cycle + level.first_use
     assert late.blocks[1].snapshot[0] == 1
     assert late.blocks[1].lanes[0].frequency == (12 * 1024 + (late.blocks[1].lanes[0].error >> 6)) & 0xFFFF
 
 
-def test_lane_write_dropped_for_blocks_in_flight():
+def test_lane_write_dropped_for_blocks_in_flight(level):
     stimulus, _ = tone_stimulus(5, amplitude=60, bin_position=12.0, signal=2)
-    track_reads(stimulus, 2)
-    _, responses, tracker = model.run(stimulus.beats)
+    track_reads(stimulus, 2, level)
+    _, responses, tracker = model.run(stimulus.beats, level=level)
     blocks = tracker.blocks
     assert blocks[0].events == [("birth", 0)]
     assert [block.snapshot[0] for block in blocks] == [0, 0, 0, 1, 1]
 
     # block 1 writes with the old generation, block 2 is dropped, block 3 restarts the loop
-    assert blocks[1].last_cycle + model.LANE_WRITE < blocks[0].last_cycle + model.ASSOC_WRITE
-    assert blocks[2].last_cycle + model.LANE_WRITE > blocks[0].last_cycle + model.ASSOC_WRITE
+    assert blocks[1].last_cycle + model.LANE_WRITE < blocks[0].last_cycle + level.assoc_write
+    assert blocks[2].last_cycle + model.LANE_WRITE > blocks[0].last_cycle + level.assoc_write
     carrier = tracker.carrier[2][0]
     assert (carrier.phase, carrier.frequency, carrier.generation) == (blocks[4].lanes[0].phase,
                                                                       blocks[4].lanes[0].frequency, 1)
@@ -360,12 +397,12 @@ def test_blocks_strays_and_track_reads_leave_the_flag():
     stimulus, _ = tone_stimulus(4)
     stimulus.stray(count=2)
     stimulus.block(Signal(6, [Ray(40, 9.0)], noise=2.0, seed=3), length=12)
-    track_reads(stimulus, 5)
+    track_reads(stimulus, 5, model.base_level())
     stimulus.packet(model.READ, 0x07)
     stimulus.packet(model.WRITE_SETTING, 0x05, 0x0001)
     stimulus.block(Signal(6, [Ray(40, 9.0)], noise=2.0, seed=3))
     stimulus.stray(count=1)
-    track_reads(stimulus, 5)
+    track_reads(stimulus, 5, model.base_level())
     stimulus.packet(model.READ, 0x07)
     _, responses, _ = model.run(stimulus.beats)
     assert flag_reads(responses) == [0, 1]
@@ -387,15 +424,24 @@ def test_core_reset_clears_the_flag():
 
 # Case files
 
-def test_case_files_are_current(tmp_path):
+def test_case_files_are_current(tmp_path, level):
+    command = "model/gen_cases.py" if level == model.base_level() else f"model/gen_cases.py --design {level.design}"
     for name in gen_cases.CASES:
-        beats, records, responses, _ = gen_cases.generate(name, 2026)
+        beats, records, responses, _ = gen_cases.generate(name, 2026, level)
         for suffix, words, digits in (("stim", [beat.encode() for beat in beats], 10),
                                       ("rec", records, 8), ("rsp", responses, 8)):
             fresh = tmp_path / f"{name}.{suffix}"
-            gen_cases.write_words(fresh, words, digits)
-            committed = gen_cases.CASES_DIR / f"{name}.{suffix}"
-            assert committed.read_text() == fresh.read_text(), f"{committed} is stale; run model/gen_cases.py"
+            gen_cases.write_words(fresh, words, digits, level)
+            committed = gen_cases.case_folder(level) / f"{name}.{suffix}"
+            assert committed.read_text() == fresh.read_text(), f"{committed} is stale; run {command}"
+
+
+def test_case_headers_name_the_command(level):
+    first = (gen_cases.case_folder(level) / "workload.rec").read_text().splitlines()[0]
+    if level == model.base_level():
+        assert first == gen_cases.HEADER
+    else:
+        assert f"--design {level.design};" in first
 
 
 def test_stimulus_encoding_round_trip():
@@ -406,15 +452,9 @@ def test_stimulus_encoding_round_trip():
 
 # Lanes and association near the generation write
 
-# Edges after a block's last beat at L = 3: lane write-back of slot r word w
-# at +19 + 2r + w, status writes from P + L + 3 to P + 3L + 2 with P = +115.
-LANE_WRITE_EDGES = range(19, 19 + 2 * model.LANES)
-STATUS_WRITE_EDGES = range(115 + model.LANES + 3, 115 + 3 * model.LANES + 3)
-
-
 @pytest.fixture(scope="module")
-def collide():
-    beats, records, responses, tracker = gen_cases.generate("collide", 2026)
+def collide(level):
+    beats, records, responses, tracker = gen_cases.generate("collide", 2026, level)
     return beats, records, responses, tracker
 
 
@@ -426,6 +466,7 @@ def collide_triples(tracker):
 
 def test_collide_reaches_every_offset(collide):
     _, _, _, tracker = collide
+    level = tracker.level
     x_hit = set()
     c_hit = set()
     for a, b, c in collide_triples(tracker):
@@ -433,20 +474,21 @@ def test_collide_reaches_every_offset(collide):
         assert a.last_cycle - a.first_cycle == 31
         assert b.first_cycle == a.last_cycle + model.BLOCK_PAUSE
         assert c.first_cycle >= b.last_cycle + model.BLOCK_PAUSE
-        x_hit.add(a.last_cycle + gen_cases.GENERATION_WRITE - b.last_cycle)
+        x_hit.add(a.last_cycle + level.generation_write - b.last_cycle)
         c_hit.add(c.first_cycle - a.last_cycle)
-    assert set(gen_cases.COLLIDE_X) <= x_hit
-    assert set(gen_cases.COLLIDE_C) <= c_hit
+    assert set(gen_cases.collide_x(level)) <= x_hit
+    assert set(gen_cases.collide_c(level)) <= c_hit
 
     # the next point starts after C's association has landed
     triples = collide_triples(tracker)
     for (_, _, c), (a, _, _) in zip(triples, triples[1:]):
-        assert a.first_cycle > c.last_cycle + max(STATUS_WRITE_EDGES)
+        assert a.first_cycle > c.last_cycle + level.record_done
 
 
 def test_collide_crosses_the_generation_boundary(collide):
     _, _, _, tracker = collide
-    crossed = {118: 0, 119: 0}
+    before, after = gen_cases.collide_boundary(tracker.level)
+    crossed = {before: 0, after: 0}
     for a, b, c in collide_triples(tracker):
         offset = c.first_cycle - a.last_cycle
         if offset not in crossed or not a.events:
@@ -457,23 +499,25 @@ def test_collide_crosses_the_generation_boundary(collide):
         new_generation = list(b.snapshot)
         for _, slot in a.events:
             new_generation[slot] = (new_generation[slot] + 1) % 8
-        assert c.snapshot == (b.snapshot if offset == 118 else new_generation)
+        assert c.snapshot == (b.snapshot if offset == before else new_generation)
     assert min(crossed.values()) >= 4
 
 
 def test_collide_records_depend_on_the_association_write(collide):
-    beats, records, responses, _ = collide
-    for assoc_write in (model.ASSOC_WRITE - 1, model.ASSOC_WRITE + 1):
-        other_records, _, _ = model.run(beats, model.Timing(assoc_write=assoc_write))
+    beats, records, responses, tracker = collide
+    level = tracker.level
+    for assoc_write in (level.assoc_write - 1, level.assoc_write + 1):
+        other_records, _, _ = model.run(beats, model.Timing(assoc_write=assoc_write), level)
         assert other_records != records
 
 
 def test_collide_lane_writes_meet_status_writes(collide):
     _, _, _, tracker = collide
+    level = tracker.level
     placements = set()
     for a, b, _ in collide_triples(tracker):
-        lane_edges = {b.last_cycle + edge for edge in LANE_WRITE_EDGES}
-        status_edges = {a.last_cycle + edge for edge in STATUS_WRITE_EDGES}
+        lane_edges = {b.last_cycle + edge for edge in level.lane_writes}
+        status_edges = {a.last_cycle + edge for edge in level.status_writes}
         if max(lane_edges) < min(status_edges):
             placements.add("before")
         elif min(lane_edges) > max(status_edges):
@@ -482,6 +526,6 @@ def test_collide_lane_writes_meet_status_writes(collide):
             placements.add("overlapping")
             if a.events:
                 placements.add("overlapping with a change")
-        if a.events and min(lane_edges) > a.last_cycle + gen_cases.GENERATION_WRITE:
+        if a.events and min(lane_edges) > a.last_cycle + level.generation_write:
             placements.add("after a change")
     assert placements == {"before", "after", "overlapping", "overlapping with a change", "after a change"}

@@ -6,18 +6,95 @@ and association, and returns the records and the responses, each stream in
 the order in which the observable port delivers it.
 """
 
+import json
 import math
 from dataclasses import dataclass, field, replace
+from functools import lru_cache
+from pathlib import Path
 
-LANES = 3
 SIGNALS = 16
 BLOCK_SAMPLES = 32
-RECORD_WORDS = 1 + 3 * LANES
 
 # Cycles counted from a block's last beat
 BLOCK_PAUSE = 33
-ASSOC_WRITE = 118
 LANE_WRITE = 16
+PEAKS_READY = 115
+
+# The design reads the track table this many edges after a track read's last beat.
+TRACK_READ_DELAY = 4
+
+ROOT = Path(__file__).resolve().parent.parent
+DESIGN_FILE = ROOT / "design.json"
+
+
+@dataclass(frozen=True)
+class Level:
+    """One level of the block: its top, its lane count L and where its cases live.
+
+    The association's schedule grows with L, so the cycles of its writes, of a
+    birth's first use and of the record's end are worked out here."""
+    top: str
+    lanes: int
+    cases: str
+    design: str
+
+    @property
+    def record_words(self):
+        return 1 + 3 * self.lanes
+
+    @property
+    def generation_write(self):
+        """Edge P + L + 2, where the generation and birth-bin flip-flops are written."""
+        return PEAKS_READY + self.lanes + 2
+
+    @property
+    def assoc_write(self):
+        """The model's association write, P + L: a block whose first beat comes
+        later sees the change, because its snapshot is taken two edges after that beat."""
+        return PEAKS_READY + self.lanes
+
+    @property
+    def first_use(self):
+        """Earliest first beat of a block that sees a birth, merge or death."""
+        return self.assoc_write + 1
+
+    def status_write(self, slot, word):
+        """Edge of the association's write of one status word."""
+        return PEAKS_READY + self.lanes + 3 + word * self.lanes + slot
+
+    @property
+    def status_writes(self):
+        return range(self.status_write(0, 0), self.record_done + 1)
+
+    @property
+    def lane_writes(self):
+        """Edges of the lanes' carrier write-back, slot r word w at +19 + 2r + w."""
+        return range(19, 19 + 2 * self.lanes)
+
+    @property
+    def record_done(self):
+        """Edge P + 3L + 2 of the record's last word in the FIFO."""
+        return PEAKS_READY + 3 * self.lanes + 2
+
+
+def load_level(design_file=DESIGN_FILE):
+    """The level of a design file, from its bench's TRK_TOP and TRK_LANES defines."""
+    design = json.loads(Path(design_file).read_text())
+    bench = design.get("bench") or {}
+    defines = bench.get("defines") or {}
+    if "TRK_LANES" not in defines or defines.get("TRK_TOP") != design.get("top"):
+        raise ValueError(f"{design_file}: the bench defines no TRK_LANES, or a TRK_TOP other than {design.get('top')}")
+    if not bench.get("data"):
+        raise ValueError(f"{design_file}: the bench names no case folder")
+    path = Path(design_file).resolve()
+    name = str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+    return Level(top=design["top"], lanes=int(defines["TRK_LANES"]), cases=bench["data"][0], design=name)
+
+
+@lru_cache(maxsize=None)
+def base_level():
+    return load_level(DESIGN_FILE)
+
 
 # Header types
 OBSERVABLE_RECORD = 0x1
@@ -146,15 +223,15 @@ def leaky_sum(sums, powers, leak_shift):
     return [(s - (s >> leak_shift) + (p >> leak_shift)) & 0xFFFFFFFF for s, p in zip(sums, powers)]
 
 
-def find_peaks(sums, peak_threshold):
-    """Ranked (bin, sum) of the strongest local peaks, at most LANES."""
+def find_peaks(sums, peak_threshold, lanes):
+    """Ranked (bin, sum) of the strongest local peaks, at most one per lane."""
     limit = peak_threshold * 1024
     peaks = [
         b for b in range(64)
         if sums[b] > sums[(b - 1) % 64] and sums[b] > sums[(b + 1) % 64] and sums[b] >= limit
     ]
     peaks.sort(key=lambda b: (-sums[b], b))
-    return [(b, sums[b]) for b in peaks[:LANES]]
+    return [(b, sums[b]) for b in peaks[:lanes]]
 
 
 # Lanes
@@ -230,17 +307,18 @@ def bin_distance(a, b):
 
 def associate(status, generation, track_bins, peaks, settings):
     """Returns the new status list and generation list of one signal, and the events."""
+    lanes = len(status)
     status = [replace(slot) for slot in status]
     generation = list(generation)
     events = []
 
     # match
-    claimed = [None] * LANES
+    claimed = [None] * lanes
     matched = [False] * len(peaks)
     for i, (peak_bin, peak_sum) in enumerate(peaks):
         best = None
         best_distance = None
-        for r in range(LANES):
+        for r in range(lanes):
             if not status[r].active or claimed[r] is not None:
                 continue
             distance = bin_distance(peak_bin, track_bins[r])
@@ -252,7 +330,7 @@ def associate(status, generation, track_bins, peaks, settings):
             matched[i] = True
 
     # misses and deaths
-    for r in range(LANES):
+    for r in range(lanes):
         slot = status[r]
         if not slot.active:
             continue
@@ -269,7 +347,7 @@ def associate(status, generation, track_bins, peaks, settings):
                 events.append(("death", r))
 
     # merges
-    alive = [r for r in range(LANES) if status[r].active]
+    alive = [r for r in range(lanes) if status[r].active]
     merged = []
     for r in alive:
         for other in alive:
@@ -292,7 +370,7 @@ def associate(status, generation, track_bins, peaks, settings):
     for i, (peak_bin, peak_sum) in enumerate(peaks):
         if matched[i] or peak_sum < settings["birth_threshold"] * 1024:
             continue
-        free = [r for r in range(LANES) if not status[r].active]
+        free = [r for r in range(lanes) if not status[r].active]
         if not free:
             break
         r = free[0]
@@ -351,8 +429,9 @@ def signed8(value):
 
 @dataclass
 class Timing:
-    """Cycle constants and extra stalls, varied to show that a case does not depend on them."""
-    assoc_write: int = ASSOC_WRITE
+    """Cycle constants and extra stalls, varied to show that a case does not depend on them.
+    The association write defaults to the level's."""
+    assoc_write: int = None
     lane_write: int = LANE_WRITE
     stall: object = None
 
@@ -366,6 +445,7 @@ class Block:
     number: int
     settings: dict
     first_cycle: int
+    record_words: int
     samples: list = field(default_factory=list)
     last_cycle: int = 0
     short: bool = False
@@ -384,7 +464,7 @@ class Block:
 
     def header(self):
         kind = ERROR_RECORD if self.flagged else OBSERVABLE_RECORD
-        words = 1 if self.flagged else RECORD_WORDS
+        words = 1 if self.flagged else self.record_words
         fault = (int(self.short) << 2) | (int(self.long) << 1) | int(self.framing)
         return (kind << 28) | (self.signal << 24) | (words << 19) | (fault << 16) | self.number
 
@@ -418,17 +498,21 @@ class Packet:
 class Tracker:
     """Design state and the run of one stimulus from a fresh reset."""
 
-    def __init__(self, timing=None):
+    def __init__(self, timing=None, level=None):
+        self.level = level or base_level()
         self.timing = timing or Timing()
+        if self.timing.assoc_write is None:
+            self.timing = replace(self.timing, assoc_write=self.level.assoc_write)
+        lanes = self.level.lanes
         self.settings = {name: reset for name, _, reset in SETTINGS.values()}
         self.counters = {name: 0 for name in COUNTERS.values()}
         self.settings_changed = False
         self.block_number = 0
         self.old_half = [[(0, 0)] * BLOCK_SAMPLES for _ in range(SIGNALS)]
         self.sums = [[0] * 64 for _ in range(SIGNALS)]
-        self.carrier = [[Carrier() for _ in range(LANES)] for _ in range(SIGNALS)]
-        self.status = [[Status() for _ in range(LANES)] for _ in range(SIGNALS)]
-        self.generation = [[0] * LANES for _ in range(SIGNALS)]
+        self.carrier = [[Carrier() for _ in range(lanes)] for _ in range(SIGNALS)]
+        self.status = [[Status() for _ in range(lanes)] for _ in range(SIGNALS)]
+        self.generation = [[0] * lanes for _ in range(SIGNALS)]
         self.blocks = []
         self.packets = []
         self.events = []
@@ -477,7 +561,7 @@ class Tracker:
         return self.records(), self.responses()
 
     def open_block(self, beat, cycle):
-        block = Block(beat.signal, self.block_number, dict(self.settings), cycle)
+        block = Block(beat.signal, self.block_number, dict(self.settings), cycle, self.level.record_words)
         block.samples.append((beat.i, beat.q))
         self.block_number = (self.block_number + 1) & 0xFFFF
         self.counters["blocks"] = saturate(self.counters["blocks"])
@@ -512,7 +596,7 @@ class Tracker:
         self.old_half[signal] = block.samples
         spectrum = fft64(taper(window))
         self.sums[signal] = leaky_sum(self.sums[signal], power(spectrum), block.settings["leak_shift"])
-        block.peaks = find_peaks(self.sums[signal], block.settings["peak_threshold"])
+        block.peaks = find_peaks(self.sums[signal], block.settings["peak_threshold"], self.level.lanes)
 
     # configuration unit
 
@@ -548,7 +632,7 @@ class Tracker:
             else:
                 return False
         elif opcode == READ_TRACK:
-            if index >> 2 >= LANES:
+            if index >> 2 >= self.level.lanes:
                 return False
             # filled in by the track side, in time order
         elif opcode == CLEAR_COUNTERS:
@@ -589,7 +673,7 @@ class Tracker:
     def lanes(self, block, cycle):
         settings = block.settings
         block.lanes = []
-        for r in range(LANES):
+        for r in range(self.level.lanes):
             carrier = self.carrier[block.signal][r]
             if carrier.generation == block.snapshot[r]:
                 phase, frequency = carrier.phase, carrier.frequency
@@ -607,7 +691,7 @@ class Tracker:
         signal = block.signal
         track_bins = [
             block.lanes[r].bin if block.snapshot[r] == self.generation[signal][r] else self.status[signal][r].birth_bin
-            for r in range(LANES)
+            for r in range(self.level.lanes)
         ]
         status, generation, events = associate(self.status[signal], self.generation[signal], track_bins,
                                                block.peaks, block.settings)
@@ -634,8 +718,8 @@ class Tracker:
         return [word for packet in self.packets for word in packet.response()]
 
 
-def run(beats, timing=None):
+def run(beats, timing=None, level=None):
     """Expected (records, responses) of a stimulus from a fresh reset, and the tracker."""
-    tracker = Tracker(timing)
+    tracker = Tracker(timing, level)
     records, responses = tracker.run(beats)
     return records, responses, tracker

@@ -2,12 +2,14 @@
 """Scan shift simulation of a layout netlist: a pattern through every chain, checked at every scan_out."""
 
 import argparse
+import json
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+BASE_DESIGN = ROOT / "design.json"
 CHAINS = 8
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO"}
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate\w+|dlymetal\w+)_\d+$")
@@ -20,12 +22,21 @@ def net_name(text):
     return text.strip().lstrip("\\").strip()
 
 
-def read_netlist(path):
+def level_top(top, design):
+    """The top module: the one given, the design file's, or the base's."""
+    if design:
+        if not Path(design).is_file():
+            sys.exit(f"scan_shift: {design} is missing")
+        return json.loads(Path(design).read_text())["top"]
+    return top or json.loads(BASE_DESIGN.read_text())["top"]
+
+
+def read_netlist(path, top):
     """Cells and their single-bit connections, with the loads of each net."""
     text = Path(path).read_text()
-    body = re.search(r"^module\s+sulafat_trk\b(.*?)^endmodule", text, re.S | re.M)
+    body = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
     if not body:
-        sys.exit(f"scan_shift: no module sulafat_trk in {path}")
+        sys.exit(f"scan_shift: no module {top} in {path}")
     cells = {}
     loads = {}
     for statement in body.group(1).split(";"):
@@ -107,10 +118,11 @@ def break_copy(text, cells, chains, build):
     return path
 
 
-def simulate(build, netlist, chains, threads, timeout):
+def simulate(build, netlist, top, chains, threads, timeout):
     lengths = " ".join(f"+length{index}={len(flops)}" for index, flops in enumerate(chains))
     command = ["make", "--no-print-directory", "-f", "tools/checks.mk", "scan-shift-sim", f"SCAN_BUILD={build}",
-               f"SCAN_NETLIST={Path(netlist).resolve()}", f"SCAN_LENGTHS={lengths}", f"SCAN_THREADS={threads}"]
+               f"SCAN_NETLIST={Path(netlist).resolve()}", f"SCAN_DUT={top}", f"SCAN_LENGTHS={lengths}",
+               f"SCAN_THREADS={threads}"]
     try:
         result = subprocess.run(command, cwd=ROOT, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -128,6 +140,8 @@ def simulate(build, netlist, chains, threads, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist of the layout (6_final.v)")
+    parser.add_argument("--top", help="top module of the netlist (default: the base's, sulafat_trk)")
+    parser.add_argument("--design", help="design file of the level, whose top is taken in place of --top")
     parser.add_argument("--chains", help="the flow's chain report, whose lengths must agree")
     parser.add_argument("--build", type=Path, default=Path("build/checks/scan_shift"))
     parser.add_argument("--threads", type=int, default=4)
@@ -141,7 +155,8 @@ def main():
     build = (ROOT / args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
 
-    text, cells, loads = read_netlist(args.netlist)
+    top = level_top(args.top, args.design)
+    text, cells, loads = read_netlist(args.netlist, top)
     chains, faults = trace_chains(cells, loads)
     print("scan_shift: chain lengths " + " ".join(str(len(flops)) for flops in chains))
     if args.chains:
@@ -165,7 +180,7 @@ def main():
         sys.exit("scan_shift: FAIL")
 
     netlist = break_copy(text, cells, chains, build) if args.self_test else args.netlist
-    passed = simulate(build, netlist, chains, args.threads, args.timeout)
+    passed = simulate(build, netlist, top, chains, args.threads, args.timeout)
 
     if args.self_test:
         if passed:

@@ -2,11 +2,13 @@
 """Fan-out of every synchronizer stage but the last in a layout netlist, scan connections included."""
 
 import argparse
+import json
 import re
 import subprocess
 import sys
 from pathlib import Path
 
+BASE_DESIGN = Path(__file__).resolve().parent.parent / "design.json"
 FLIP_FLOP = re.compile(r"sky130_fd_sc_hd__(s|e|se)?df\w+$")
 STAGE = re.compile(r"^(?P<synchronizer>.+)\.stage(?P<index>\d+)(?!\d)(?P<bit>\[\d+\])?")
 OUTPUTS = ("Q", "Q_N")
@@ -24,12 +26,12 @@ def net_name(text):
     return text.strip().lstrip("\\").strip()
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     """Cells with every pin's net, the connections of each net, and the port names."""
     text = Path(path).read_text()
-    body = re.search(r"^module\s+sulafat_trk\b(.*?)^endmodule", text, re.S | re.M)
+    body = re.search(rf"^module\s+{re.escape(top)}\b(.*?)^endmodule", text, re.S | re.M)
     if not body:
-        raise NetlistError("no module sulafat_trk")
+        raise NetlistError(f"no module {top}")
     header, _, statements = body.group(1).partition(";")
     ports = {net_name(port) for port in header.strip().strip("()").split(",")}
     cells = {}
@@ -104,9 +106,9 @@ def check_stage(name, key, cells, nets, ports, stages):
     return listed, follower, None
 
 
-def run_check(netlist):
+def run_check(netlist, top):
     try:
-        _, cells, nets, ports = read_netlist(netlist)
+        _, cells, nets, ports = read_netlist(netlist, top)
     except (OSError, UnicodeDecodeError, NetlistError) as error:
         print(f"sync_stitch: cannot read {netlist}: {error}")
         return 1
@@ -137,9 +139,9 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
 
 
-def broken_copies(netlist, build):
+def broken_copies(netlist, top, build):
     """Three copies that must fail, each with what was broken and the line that must appear in its output."""
-    text, cells, nets, ports = read_netlist(netlist)
+    text, cells, nets, ports = read_netlist(netlist, top)
     stages = find_stages(cells)
     first = sorted((name, key) for key, name in stages.items() if key[1] == 1)
     if not first:
@@ -183,16 +185,17 @@ def broken_copies(netlist, build):
     return copies
 
 
-def self_test(netlist, build):
+def self_test(netlist, top, build):
     try:
-        copies = broken_copies(netlist, build)
+        copies = broken_copies(netlist, top, build)
     except (OSError, UnicodeDecodeError, NetlistError) as error:
         print(f"sync_stitch: self-test cannot read {netlist}: {error}")
         return 1
 
     missed = 0
     for path, what, expected in copies:
-        result = subprocess.run([sys.executable, __file__, "--netlist", str(path)], capture_output=True, text=True)
+        result = subprocess.run([sys.executable, __file__, "--netlist", str(path), "--top", top],
+                                capture_output=True, text=True)
         path.with_suffix(".log").write_text(result.stdout + result.stderr)
         if result.returncode == 1 and expected.search(result.stdout):
             print(f"sync_stitch: self-test fails as it must with {what}")
@@ -206,6 +209,8 @@ def self_test(netlist, build):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist of the layout (6_final.v)")
+    parser.add_argument("--top", help="top module of the netlist (default: the base's, sulafat_trk)")
+    parser.add_argument("--design", help="design file of the level, whose top is taken in place of --top")
     parser.add_argument("--self-test", action="store_true", help="expect failures on broken copies of the netlist")
     parser.add_argument("--build", type=Path, default=Path("build/checks/sync_stitch_test"))
     args = parser.parse_args()
@@ -213,9 +218,14 @@ def main():
     if not Path(args.netlist).is_file():
         print(f"sync_stitch: {args.netlist} is missing")
         return 1
+    design = Path(args.design) if args.design else None
+    if design and not design.is_file():
+        print(f"sync_stitch: {design} is missing")
+        return 1
+    top = json.loads(design.read_text())["top"] if design else args.top or json.loads(BASE_DESIGN.read_text())["top"]
     if args.self_test:
-        return self_test(args.netlist, args.build)
-    return run_check(args.netlist)
+        return self_test(args.netlist, top, args.build)
+    return run_check(args.netlist, top)
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 // Scan shift through every chain of the netlist, both clocks at the shift period
 `timescale 1ns/1ps
 
+// TRK_TOP names the netlist's top module.
 module sulafat_trk_scan_tb;
 
   localparam int CHAINS = 8;
@@ -29,7 +30,7 @@ module sulafat_trk_scan_tb;
   logic        obs_last;
   logic        obs_ready = 1'b0;
 
-  sulafat_trk dut (
+  `TRK_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .res_valid  (res_valid),

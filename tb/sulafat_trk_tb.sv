@@ -1,9 +1,14 @@
 // Self-checking top-level testbench of the tracker
 `timescale 1ns/1ps
 
+// The level under test comes from its design file's bench defines: TRK_TOP names
+// the top module and TRK_LANES its lane count.
+`define TRK_STRING(text) `"text`"
+
 module sulafat_trk_tb;
 
-  localparam int LANES = 3;
+  localparam string TOP_NAME = `TRK_STRING(`TRK_TOP);
+  localparam int LANES = `TRK_LANES;
   localparam int RECORD_WORDS = 1 + 3 * LANES;
   localparam int STIM_DEPTH = 32768;
   localparam int WORD_DEPTH = 16384;
@@ -47,7 +52,7 @@ module sulafat_trk_tb;
   logic [7:0]  scan_in = 8'd0;
   wire  [7:0]  scan_out;
 
-  sulafat_trk dut (
+  `TRK_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .res_valid  (res_valid),
@@ -70,9 +75,9 @@ module sulafat_trk_tb;
     .scan_out   (scan_out)
   );
 
-  // run settings
+  // run settings; a derived level keeps its cases in a folder named after its top
   string       test_name = "workload";
-  string       case_dir = "tests/cases/";
+  string       case_dir = TOP_NAME == "sulafat_trk" ? "tests/cases/" : {"tests/cases/", TOP_NAME, "/"};
   int unsigned seed = 1;
   real         core_period = 13.333;
   real         obs_offset = 0.0;
@@ -1084,6 +1089,7 @@ module sulafat_trk_tb;
     configured = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, obs_clk 20 ns offset by %0.2f ns", test_name, seed, core_period,
              obs_offset);
+    $display("top %s with %0d lanes, cases in %s", TOP_NAME, LANES, case_dir);
 
     case (test_name)
       "workload": run_workload();

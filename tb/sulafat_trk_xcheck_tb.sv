@@ -1,7 +1,12 @@
 // Four-state check that no control output of the tracker is unknown after reset
 `timescale 1ns/1ps
 
+// TRK_TOP names the level's top, as in the top-level testbench.
+`define TRK_STRING(text) `"text`"
+
 module sulafat_trk_xcheck_tb;
+
+  localparam string TOP_NAME = `TRK_STRING(`TRK_TOP);
 
   localparam real OBS_PERIOD = 20.0;
   localparam int RESET_CYCLES = 10;
@@ -27,7 +32,7 @@ module sulafat_trk_xcheck_tb;
   logic        obs_ready = 1'b0;
   wire  [7:0]  scan_out;
 
-  sulafat_trk dut (
+  `TRK_TOP dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .res_valid  (res_valid),
@@ -51,6 +56,7 @@ module sulafat_trk_xcheck_tb;
   );
 
   string case_name = "core_reset_post";
+  string case_dir = TOP_NAME == "sulafat_trk" ? "tests/cases/" : {"tests/cases/", TOP_NAME, "/"};
   real   core_period = 13.333;
   int    error_count = 0;
 
@@ -130,7 +136,7 @@ module sulafat_trk_xcheck_tb;
 
   task automatic load_case();
     string path;
-    path = {"tests/cases/", case_name, ".stim"};
+    path = {case_dir, case_name, ".stim"};
     stim_memory[0] = 40'hff_ffff_ffff;
     $readmemh(path, stim_memory);
     stim_count = int'(stim_memory[0][31:0]);
@@ -138,8 +144,7 @@ module sulafat_trk_xcheck_tb;
       report_error($sformatf("cannot read %s", path));
       stim_count = 0;
     end
-    words_expected = word_total({"tests/cases/", case_name, ".rec"})
-                     + word_total({"tests/cases/", case_name, ".rsp"});
+    words_expected = word_total({case_dir, case_name, ".rec"}) + word_total({case_dir, case_name, ".rsp"});
   endtask
 
   // Beat fields are unknown while no beat is offered.
@@ -175,9 +180,10 @@ module sulafat_trk_xcheck_tb;
 
   initial begin
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", case_dir));
     load_case();
-    $display("four-state check with case %s: %0d beats, %0d words expected", case_name, stim_count,
-             words_expected);
+    $display("four-state check of %s with case %s%s: %0d beats, %0d words expected", TOP_NAME, case_dir, case_name,
+             stim_count, words_expected);
 
     // Both resets are asserted before the first clock edge and released together.
     #1;

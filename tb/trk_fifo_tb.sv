@@ -5,8 +5,6 @@ module trk_fifo_tb;
 
   import trk_settle_pkg::*;
 
-  localparam realtime CORE_HIGH = 6.667;
-  localparam realtime CORE_LOW = 6.666;
   localparam realtime OBS_PERIOD = 20.0;
   localparam realtime MIN_RESET_NS = 80.0;
   localparam int RECORD_LIMIT = 1 << 19;
@@ -14,8 +12,9 @@ module trk_fifo_tb;
   localparam int IDLE_CYCLES = 40;
 
   // A record completed this soon after the observable reset falls can be lost
-  // without a drop pulse (notice window of 2 to 3 core cycles plus the state edge).
-  localparam realtime NOTICE_NS = 60.0;
+  // without a drop pulse (notice window of 2 to 3 core cycles plus the state edge,
+  // taken as 4.5 core cycles).
+  localparam real NOTICE_CYCLES = 4.5;
 
   localparam byte STATE_NONE = 0;
   localparam byte STATE_STARTED = 1;
@@ -82,14 +81,18 @@ module trk_fifo_tb;
     .obs_ready       (obs_ready)
   );
 
-  // Clocks
+  // Clocks. core_clk's period comes from the design file (+period_ns), and the
+  // clock stays still until the sequence has read it.
+  realtime core_period = 0.0;
+  realtime notice_ns = 0.0;
   realtime obs_phase = 3.1;
   realtime obs_shift = 0.0;
 
   initial begin
+    wait (core_period > 0.0);
     forever begin
-      #(CORE_HIGH) core_clk = 1'b1;
-      #(CORE_LOW) core_clk = 1'b0;
+      #(core_period / 2) core_clk = 1'b1;
+      #(core_period / 2) core_clk = 1'b0;
     end
   end
 
@@ -192,7 +195,7 @@ module trk_fifo_tb;
     if (record_state[id] != STATE_COMPLETE) begin
       return 1'b1;
     end
-    return core_reset_fall_at > record_done_at[id] || obs_reset_fall_at > record_done_at[id] - NOTICE_NS;
+    return core_reset_fall_at > record_done_at[id] || obs_reset_fall_at > record_done_at[id] - notice_ns;
   endfunction
 
   // Record driver
@@ -825,6 +828,11 @@ module trk_fifo_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
+    void'($value$plusargs("period_ns=%f", core_period));
+    notice_ns = NOTICE_CYCLES * core_period;
+
+    // A first stage settles late within one core_clk period of its input's change, unless +settle_ns says otherwise.
+    window_ns = core_period;
     if ($value$plusargs("settle_ns=%f", window_arg)) begin
       window_ns = window_arg;
     end
@@ -843,8 +851,12 @@ module trk_fifo_tb;
     void'($value$plusargs("stall_phases=%d", stall_phases));
     void'($value$plusargs("idle_reset_steps=%d", idle_reset_steps));
     policy = default_policy;
-    $display("seed %0d, settle policy %s, window %.3f ns, obs_clk phase %.3f ns", seed, policy_arg, window_ns,
-             obs_phase);
+    $display("seed %0d, settle policy %s, core_clk %.3f ns, window %.3f ns, obs_clk phase %.3f ns", seed, policy_arg,
+             core_period, window_ns, obs_phase);
+    if (core_period <= 0.0) begin
+      fail("plusarg", "no core_clk period given (+period_ns)");
+      finish_bench();
+    end
 
     // Both resets fall before the first clock edge. A flip-flop whose random start
     // value already matched its reset sees no reset edge, so the checks start once

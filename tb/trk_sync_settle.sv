@@ -7,7 +7,7 @@ package trk_settle_pkg;
   localparam int POLICY_LATE_FLAG = 1;
 
   int          policy = POLICY_RANDOM;
-  realtime     window_ns = 13.333;
+  realtime     window_ns = 0.0;
   int unsigned random_state = 32'h1234_5678;
 
   // event counts, read by the testbench
