@@ -134,26 +134,37 @@ foreach gate $gates {
 }
 
 # Gates and taps on the middle net, and far gates on their branches
+# Far gates beyond the middle, on the side away from the port, share one branch inverter at the end of
+# the root's way, so that the root's net stops at the middle. With an inverter for each of sulafat_trk4's
+# four lane gates at its gate, the root's net reached 1.9 mm with seven inverters on it, 0.50 pF, and
+# its slew at ss was 0.746 ns against sign-off's 0.5 (trial S10-D1).
 set tree_nets [list obs_clk]
 set branch_index 0
+set way_y [expr {([lindex [$root getLocation] 1] + [lindex $middle_place 1]) / 2}]
+set beyond_net ""
 foreach gate $gates {
     $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
     if {[dict exists $branches [$gate getName]]} {
         set place [dict get $branches [$gate getName]]
-        # The branch inverter stands on the root's way to the middle, level with its gate, so that the
-        # root's net gains only a short stub: with the inverters at their gates the stubs took the root's
-        # net to 1,630 um and the slew at the middle inverter's input to 0.576 ns at ss (run r27).
-        set way_y [expr {([lindex [$root getLocation] 1] + [lindex $middle_place 1]) / 2}]
-        set branch [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_branch_$branch_index \
-            [list [lindex $place 0] $way_y]]
-        [$branch findITerm A] connect $root_net
-        set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
-        [$branch findITerm Y] connect $branch_net
+        set beyond [expr {[lindex $place 0] > [lindex $middle_place 0]}]
+        if {!$beyond || $beyond_net eq ""} {
+            # The branch inverter stands on the root's way to the middle, level with its gate, so that the
+            # root's net gains only a short stub: with the inverters at their gates the stubs took the
+            # root's net to 1,630 um and the slew at the middle inverter's input to 0.576 ns at ss (run r27).
+            set branch_x [expr {$beyond ? [lindex $middle_place 0] : [lindex $place 0]}]
+            set branch [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_branch_$branch_index [list $branch_x $way_y]]
+            [$branch findITerm A] connect $root_net
+            set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
+            [$branch findITerm Y] connect $branch_net
+            if {$beyond} { set beyond_net $branch_net }
+            incr branch_index
+        } else {
+            set branch_net $beyond_net
+        }
         $gate setLocation {*}$place
         [$gate findITerm CLK] connect $branch_net
-        puts "clock trunk: branch $branch_index for [$gate getName] at ([expr {[lindex $place 0] / $units}],\
+        puts "clock trunk: branch [$branch_net getName] for [$gate getName] at ([expr {[lindex $place 0] / $units}],\
             [expr {[lindex $place 1] / $units}]) um"
-        incr branch_index
     } else {
         $gate setLocation {*}$middle_place
         [$gate findITerm CLK] connect $middle_net
