@@ -46,12 +46,16 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a netlist or flow constraints of new content remove the flow's databases by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test signoff-level $(addprefix signoff-,$(LEVELS)) early-synth derived-rtl derived-rtl-check layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
+.PHONY: FORCE all test ci-derivative bench-release signoff-level $(addprefix signoff-,$(LEVELS)) early-synth derived-rtl derived-rtl-check layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow
+test: derived-rtl-check model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow ci-derivative
+
+# The four-lane level in CI: its function checks, and its constraints on its synthesized netlist
+ci-derivative:
+	$(MAKE) function-checks bench-bad-inputs early-synth LEVEL=sulafat_trk4
 
 # The derived level's top, generated from the base's
 derived-rtl:
@@ -68,35 +72,43 @@ derived-rtl-check:
 model-test:
 	$(PYTHON) -m pytest -q model
 
+# The lock is the project's, so it is compared in the base's run alone.
+FUNCTION_ONLY_sulafat_trk  = lock,design,bench,coverage,mutants
+FUNCTION_ONLY_sulafat_trk4 = design,bench,coverage,mutants
+
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_ONLY_$(LEVEL)) -j 4 --out build/signoff/function_$(LEVEL)
 
 # The observable FIFO alone, with a synchronizer model whose first stage settles late or early, in both
 # simulators, and the same testbench on broken copies of the RTL, each of which must fail it
 fifo-bench:
-	$(MAKE) -f tools/sim.mk fifo-bench-all
+	$(MAKE) -f tools/sim.mk fifo-bench-all DESIGN_FILE=$(DESIGN_FILE)
 
 fifo-bench-test:
-	$(MAKE) -f tools/sim.mk fifo-bench-test
+	$(MAKE) -f tools/sim.mk fifo-bench-test DESIGN_FILE=$(DESIGN_FILE)
+
+# Release 1.5's testbench, taken from its commit, on the base's RTL as it is now
+bench-release:
+	$(MAKE) -f tools/sim.mk bench-release
 
 # The bench must fail on a copy of the RTL that keeps a signal's old half after a flagged block, and
 # on one whose track reads of a status word ignore a write of that word in the same cycle.
-BENCH_BAD = build/bench_bad
+BENCH_BAD = build/bench_bad/$(LEVEL)
 
 bench-bad-inputs:
 	rm -rf $(BENCH_BAD)
 	for copy in keep_half read_during_write; do \
 	    mkdir -p $(BENCH_BAD)/$$copy && cp -r rtl $(BENCH_BAD)/$$copy/ && \
-	    for folder in tb tests tools design.json; do ln -s $(abspath $$folder) $(BENCH_BAD)/$$copy/$$folder; done; \
+	    for folder in tb tests tools design.json designs; do ln -s $(abspath $$folder) $(BENCH_BAD)/$$copy/$$folder; done; \
 	done
 	sed -i 's/stored_valid\[smp_signal\] <= !smp_ctx.flagged;/stored_valid[smp_signal] <= 1'"'"'b1;/' \
 	    $(BENCH_BAD)/keep_half/rtl/trk_window.sv
 	sed -i "s/^  assign status_rd_grant = .*/  assign status_rd_grant = 1'b1;/" $(BENCH_BAD)/read_during_write/rtl/trk_assoc.sv
 	! cmp -s rtl/trk_window.sv $(BENCH_BAD)/keep_half/rtl/trk_window.sv
 	! cmp -s rtl/trk_assoc.sv $(BENCH_BAD)/read_during_write/rtl/trk_assoc.sv
-	! $(MAKE) -C $(BENCH_BAD)/keep_half -f tools/sim.mk bench-verilator TB_BUILD=out TB_RUNS=malformed
+	! $(MAKE) -C $(BENCH_BAD)/keep_half -f tools/sim.mk bench-verilator DESIGN_FILE=$(DESIGN_FILE) TB_BUILD=out TB_RUNS=malformed
 	grep -q "^BENCH FAIL" $(BENCH_BAD)/keep_half/out/logs/malformed.verilator.log
-	! $(MAKE) -C $(BENCH_BAD)/read_during_write -f tools/sim.mk bench-verilator TB_BUILD=out TB_RUNS=gaps
+	! $(MAKE) -C $(BENCH_BAD)/read_during_write -f tools/sim.mk bench-verilator DESIGN_FILE=$(DESIGN_FILE) TB_BUILD=out TB_RUNS=gaps
 	grep -q "status RAM word read and written in one cycle" $(BENCH_BAD)/read_during_write/out/logs/gaps.verilator.log
 
 # Set-up over the kit
@@ -311,14 +323,14 @@ check-placed-test:
 	    --config flow/config.mk
 
 # Four-state simulation: no control output unknown after reset
-XCHECK_BUILD ?= build/xcheck
+XCHECK_BUILD ?= $(LEVEL_BUILD)/xcheck
 
 xcheck:
-	$(PYTHON) scripts/xcheck --build $(XCHECK_BUILD)
+	$(PYTHON) scripts/xcheck --design $(DESIGN_FILE) --build $(XCHECK_BUILD)
 
 # The check must fail when the observable queue's valid flags have no reset.
 xcheck-test:
-	$(PYTHON) scripts/xcheck --self-test --build $(XCHECK_BUILD)/broken
+	$(PYTHON) scripts/xcheck --design $(DESIGN_FILE) --self-test --build $(XCHECK_BUILD)/broken
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

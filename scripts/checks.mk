@@ -30,7 +30,7 @@ STAGE_ARGS     = --margins $(SETUP)/margins.mk
 STAGE_CASES    = tests/cases/stage_margins
 STAGE_R31_CASE = tests/cases/stage_margins_r31
 
-PROJECT_CHECKS = scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach \
+PROJECT_CHECKS = xcheck scan-shift clock-insertion clock-slew outline pin-sides layer-rc route-correlation stage-margins spare-reach \
                  port-figures power-groups
 
 .PHONY: project-checks layout-def rcx-extract stage-reports spare-drive $(PROJECT_CHECKS) $(addsuffix -test,$(PROJECT_CHECKS))
@@ -78,12 +78,12 @@ rcx-extract: layout-def
 
 # Scan shift through every chain of the layout's netlist
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
+	$(PYTHON) scripts/scan_shift.py --design $(DESIGN_FILE) --netlist $(CHECK_NETLIST) $(if $(CHECK_CHAINS),--chains $(CHECK_CHAINS)) \
 	    --threads $(CHECK_THREADS) --build $(CHECKS_BUILD)/scan_shift
 
 # It must fail with the scan enable of one flip-flop tied low.
 scan-shift-test:
-	$(PYTHON) scripts/scan_shift.py --self-test --netlist $(CHECK_NETLIST) --threads $(CHECK_THREADS) \
+	$(PYTHON) scripts/scan_shift.py --design $(DESIGN_FILE) --self-test --netlist $(CHECK_NETLIST) --threads $(CHECK_THREADS) \
 	    --build $(CHECKS_BUILD)/scan_shift_test
 
 # Synchronizer stages whose Q reaches anything but their own next stage, scan inputs included
@@ -91,11 +91,11 @@ PROJECT_CHECKS += sync-stitch
 .PHONY: sync-stitch sync-stitch-test
 
 sync-stitch:
-	$(PYTHON) scripts/sync_stitch.py --netlist $(CHECK_NETLIST)
+	$(PYTHON) scripts/sync_stitch.py --design $(DESIGN_FILE) --netlist $(CHECK_NETLIST)
 
 # It must fail with another flip-flop's SCD on a first stage's Q, with no stage names, and with an assign.
 sync-stitch-test:
-	$(PYTHON) scripts/sync_stitch.py --self-test --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/sync_stitch_test
+	$(PYTHON) scripts/sync_stitch.py --design $(DESIGN_FILE) --self-test --netlist $(CHECK_NETLIST) --build $(CHECKS_BUILD)/sync_stitch_test
 
 # core_clk insertion delay at ss_100C_1v60, and the spread at the residual port's registers
 clock-insertion:
@@ -117,12 +117,13 @@ clock-slew-test:
 
 # Outline and utilization
 outline: layout-def
-	$(PYTHON) scripts/layout_figures.py outline --def $(CHECK_DEF) --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS)
+	$(PYTHON) scripts/layout_figures.py outline --def $(CHECK_DEF) --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS) \
+	    --core $(FROZEN_CORE)
 
 # It must fail when a tenth of the rows is taken away.
 outline-test: layout-def
 	$(PYTHON) scripts/layout_figures.py outline --self-test $(CHECKS_BUILD)/outline_test --def $(CHECK_DEF) \
-	    --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS)
+	    --netlist $(SYNTH_DIR)/synth.v $(SRAM_LEF_ARGS) --core $(FROZEN_CORE)
 
 # Pin sides
 pin-sides: layout-def

@@ -90,6 +90,15 @@ foreach unit $units {
     if {![llength $clocked]} { continue }
     worst_line "registers to $unit" slow max -from $registers -to $clocked
 }
+# Each tracker lane on its own, as many as the level has
+for {set lane 0} {1} {incr lane} {
+    set clocked {}
+    foreach cell [get_cells -quiet -hierarchical "u_lanes.g_lane\\\[$lane\\\].*"] {
+        if {[get_property $cell is_sequential]} { lappend clocked $cell }
+    }
+    if {![llength $clocked]} { break }
+    worst_line "registers to u_lanes.g_lane\[$lane\]" slow max -from $registers -to $clocked
+}
 # SRAMs: read data (from the macros' clocks) and the write side (to their pins)
 set macros [get_cells -hierarchical *u_macro]
 worst_line "SRAM read" slow max -from $macros

@@ -12,6 +12,8 @@ CELL_LEF = FLOW_HOME / "platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 0.45
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
 UTILIZATION_TOLERANCE = 0.005
 EDGE_TOLERANCE_UM = 1.0
 SCAN_TWINS = re.compile(r"sky130_fd_sc_hd__(df[xrs]tp_\d+)$")
@@ -96,6 +98,12 @@ def outline(args):
           f"aspect {aspect:.4f} (3:2 within {100 * ASPECT_TOLERANCE:.0f}%)")
     if width <= height or abs(aspect - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         failures.append(f"outline: core aspect {aspect:.4f}, not 3:2 wider than tall")
+    # The rows fill the level's frozen core to within a site across and a row up
+    if args.core:
+        print(f"frozen core {args.core[0]:.2f} x {args.core[1]:.2f} um")
+        if abs(width - args.core[0]) > SITE_WIDTH + 0.005 or abs(height - args.core[1]) > ROW_HEIGHT + 0.005:
+            failures.append(f"outline: rows {width:.2f} x {height:.2f} um, not the level's frozen core "
+                            f"{args.core[0]:.2f} x {args.core[1]:.2f} um")
 
     # Utilization of the layout: cells, taps and macros over the core
     core_area = width * height
@@ -184,6 +192,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, for the utilization at RTL freeze")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="the level's frozen core")
     parser.add_argument("--self-test", type=Path, metavar="FOLDER",
                         help="expect a failure on a copy with a pin moved north or a tenth of the rows removed")
     args = parser.parse_args()

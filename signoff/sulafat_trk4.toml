@@ -95,3 +95,24 @@ reason = "in test mode the reset ports drive the registers directly, so that sca
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 42.5
+
+# Outline, fixed from the level's first netlist at LANES = 4 (45% utilization, 3:2, wider than tall)
+[[goal]]
+figure = "die_width_um"
+min = 2530.79
+max = 2530.81
+
+[[goal]]
+figure = "die_height_um"
+min = 1695.51
+max = 1695.53
+
+[[goal]]
+figure = "core_width_um"
+min = 2510.67
+max = 2510.69
+
+[[goal]]
+figure = "core_height_um"
+min = 1672.79
+max = 1672.81
