@@ -2,10 +2,13 @@
 # Antenna repair after detailed routing hangs gates with an open output on nets that the last
 # slew repair left close to the limit, so slew is repaired once more here, on OpenRCX parasitics,
 # then hold in both modes at the fast corner, and only the nets that changed are routed again.
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
+
+# Each scene names its own libraries (load_corner_modes), so no corners are defined.
+set libraries {}
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    if {$lib ni $libraries} {
+        read_liberty $lib
+        lappend libraries $lib
     }
 }
 read_db $::env(ROUTED_ODB)
@@ -13,12 +16,36 @@ source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start eco $::env(ECO_DIR)/eco.repairs
 
-# Extraction at the max rules for the slow scenes and the min rules for the fast ones, as sign-off
+# Extraction by OpenRCX, at the max rules for the slow scenes and the min rules for the fast ones
+# The router's own extraction read 4% more capacitance than OpenRCX on r36's wires, and put this
+# stage's hold at ff up to 0.05 ns off sign-off's. OpenRCX runs in openroad on a DEF of the layout, as
+# sign-off runs it, with the via resistances that the layer parasitics file gave the cut layers.
 proc extract {name} {
+    set def $::env(ECO_DIR)/$name.def
+    write_def $def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            lappend cuts [$layer getName] [format %.6g [$layer getResistance]]
+        }
+    }
     foreach rc {max min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $rc])
-        write_spef $::env(ECO_DIR)/$name.$rc.spef
+        set spef $::env(ECO_DIR)/$name.$rc.spef
+        set script $::env(ECO_DIR)/$name.$rc.rcx.tcl
+        set log $::env(ECO_DIR)/$name.$rc.rcx.log
+        file delete $spef
+        set file [open $script w]
+        puts $file [join [list \
+            "foreach lef {$::env(ECO_LEFS)} { read_lef \$lef }" \
+            "read_def $def" \
+            "dict for {layer ohms} {$cuts} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }" \
+            "define_process_corner -ext_model_index 0 X" \
+            "extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $rc])" \
+            "write_spef $spef"] "\n"]
+        close $file
+        if {[catch {exec openroad -exit -no_splash -threads 4 $script > $log 2>@1} message] || ![file exists $spef]} {
+            error "extraction of $def at the $rc rules gave no SPEF ($message), see $log"
+        }
     }
 }
 
@@ -30,12 +57,23 @@ proc read_extracted {name} {
 
 extract before
 set ::clock_tree_built 1
-load_modes $::env(ECO_SDC) $::env(ECO_SHIFT_SDC) {read_extracted before}
+load_corner_modes $::env(ECO_SDC) $::env(ECO_SHIFT_SDC) {read_extracted before}
 
 # Sign-off checks slew on every net in both modes, so the test pins' case analysis is lifted in the
-# functional mode while slew is repaired.
+# functional mode, at both corners, while slew is repaired.
 set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
+proc functional_test_pins {state} {
+    foreach mode {func func_fast} {
+        set_mode $mode
+        if {$state eq "free"} {
+            unset_case_analysis $::test_pins
+        } else {
+            set_case_analysis $state $::test_pins
+        }
+    }
+    set_mode func
+}
+functional_test_pins free
 puts "ECO slew before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -70,11 +108,13 @@ source [file join [file dirname [info script]] clock_rebalance.tcl]
 # Slew, then hold last, then legalize the new and resized cells alone
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 journal_step eco.slew
-set_case_analysis 0 $test_pins
-# Hold here is repaired 0.06 ns past the flow's margin: this stage's extraction read hold at ff up to
-# 0.05 ns above sign-off's (0.011 ns on the mean, trial S9-5), and the repair keeps nothing past its
-# margin. With 0.03 ns, sign-off found scan-data ends at +0.130 ns (S9-4) and +0.141 ns (S9-5).
-repair_hold_eco [expr {$::env(ECO_HOLD_MARGIN) + 0.06}]
+functional_test_pins 0
+# Hold is repaired to the flow's margin plus 0.001 ns, the traced residual rounded up. On OpenRCX
+# parasitics this stage read r36's final layout at most 0.0003 ns above sign-off at any end under 0.3 ns.
+# Where the two differ more, this stage reads lower: at outputs timed from a reference register, whose
+# hold the timer takes from the late arrival at the reference less the pessimism credit (0.018 ns at
+# obs_data, 0.076 ns at res_ready in shift), and at o22ai_1 rising outputs (up to 0.032 ns).
+repair_hold_eco [expr {$::env(ECO_HOLD_MARGIN) + 0.001}]
 journal_step eco.hold
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
@@ -176,18 +216,16 @@ for {set round 1} {1} {incr round} {
 # Slew and hold after the ECO, on a new extraction of the final wires
 extract after
 read_extracted after
-unset_case_analysis $test_pins
+functional_test_pins free
 puts "ECO slew after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set_case_analysis 0 $test_pins
+functional_test_pins 0
 check_hold eco
 report_hold_steps 5
-foreach mode {func shift} {
-    foreach scene [get_scenes -modes $mode] {
-        puts [format "ECO %s %s setup %+.3f hold %+.3f" $mode [get_name $scene] \
-            [get_property [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0] slack] \
-            [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0] slack]]
-    }
+foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
+    puts [format "ECO %s %s setup %+.3f hold %+.3f" $mode $scene \
+        [get_property [lindex [find_timing_paths -scenes $scene -path_delay max -sort_by_slack] 0] slack] \
+        [get_property [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack] 0] slack]]
 }
 
 write_db $::env(ECO_ODB)

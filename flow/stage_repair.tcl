@@ -33,6 +33,31 @@ proc load_modes {func_sdc shift_sdc parasitics} {
     set_mode func
 }
 
+# Both modes at each corner apart, as sign-off reads them
+# Sign-off reads each mode's constraints in a session of one corner, so every scene here gets a mode of
+# its own, read with its corner as SIGNOFF_ROLE for the SRAM derate. The port budgets count from the
+# register nearest the mean clock arrival in all scenes that already have clocks, so the fast modes are
+# read first, which gives them the reference registers of sign-off's fast corner. The slow modes then
+# take one that is near the mean at both corners. The parasitics script runs once every scene exists.
+proc load_corner_modes {func_sdc shift_sdc parasitics} {
+    set scenes {func_fast fast fast shift_fast shift_fast fast func slow slow shift shift_slow slow}
+    foreach {mode scene corner} $scenes {
+        set_mode $mode
+        define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+    uplevel #0 $parasitics
+    set role_given [info exists ::env(SIGNOFF_ROLE)]
+    if {$role_given} { set role $::env(SIGNOFF_ROLE) }
+    foreach {mode scene corner} $scenes {
+        set ::env(SIGNOFF_ROLE) $corner
+        read_sdc -mode $mode [expr {[string match func* $mode] ? $func_sdc : $shift_sdc}]
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    if {$role_given} { set ::env(SIGNOFF_ROLE) $role } else { unset ::env(SIGNOFF_ROLE) }
+    set_mode func
+}
+
 # Cell journal
 # Each step stamps the cells that it added or resized with its name and their master (odb properties, kept in
 # the stage databases) and lists them in the stage's journal. A cell's stamp names the last step that touched it.
