@@ -120,6 +120,56 @@ while {[llength $loads] > 1 || $level == 0} {
     incr level
 }
 
+# Repeaters on long nets above the leaves
+# A net above the leaves whose loads spread over more than 1,000 um gets a repeater half way to its far
+# half, which then hangs from the repeater. On sulafat_trk4's wider die a net of three buffers over
+# 1,191 um took 0.505 ns at ss in sign-off against its 0.5 (trial S10-D3), where every net within
+# 1,000 um stayed under 0.37 ns in both levels. Grouping every level within that reach instead made the
+# tree a level deeper, and its top net then reached 0.481 ns on the placement estimates (S10-D4).
+set top_buffer $buffer
+set split_index 0
+foreach net [lrange $branch_nets 0 end] {
+    set driver [$net getFirstOutput]
+    if {![string match test_enable_buffer_* [[$driver getInst] getName]] ||
+        [string match test_enable_buffer_0_* [[$driver getInst] getName]]} continue
+    set net_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend net_loads [list $iterm {*}[centre [$iterm getInst]]] }
+    }
+    set xs [lmap load $net_loads { lindex $load 1 }]
+    set ys [lmap load $net_loads { lindex $load 2 }]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $net_loads] < 2 || $spread <= 1000 * $units} continue
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set halves [split_groups $net_loads [expr {[llength $net_loads] - 1}] Inf]
+    set far {}
+    set far_distance -1
+    foreach half $halves {
+        set half_x [expr {[tcl::mathop::+ {*}[lmap load $half { lindex $load 1 }]] / double([llength $half])}]
+        set half_y [expr {[tcl::mathop::+ {*}[lmap load $half { lindex $load 2 }]] / double([llength $half])}]
+        set distance [expr {abs($half_x - $driver_x) + abs($half_y - $driver_y)}]
+        if {$distance > $far_distance} {
+            lassign [list $half $distance $half_x $half_y] far far_distance far_x far_y
+        }
+    }
+    set repeater [odb::dbInst_create $block $trunk_master test_enable_split_$split_index]
+    set split_net [odb::dbNet_create $block test_enable_split_net_$split_index]
+    [$repeater findITerm X] connect $split_net
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $split_net
+    }
+    [$repeater findITerm A] connect $net
+    # Half way from the driver to the far half, so that neither net carries the whole spread
+    $repeater setLocation [expr {round(($driver_x + $far_x) / 2)}] [expr {round(($driver_y + $far_y) / 2)}]
+    $repeater setPlacementStatus PLACED
+    lappend branch_cells $repeater
+    lappend branch_nets $split_net
+    puts "scan_en: [$net getName] spreads over [expr {$spread / $units}] um; [llength $far] of its loads behind [$repeater getName]"
+    incr split_index
+}
+set buffer $top_buffer
+
 # Way from the pin to the top buffer
 # The scan pins are on the south edge, where an SRAM may stand between the pin and the band. The way
 # then runs along the SRAM's lower side to its nearer end and up past it.
