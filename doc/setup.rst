@@ -4,7 +4,7 @@ Sulafat-TRK set-up
 The set-up is the layer between the installed sky130A kit and our flow. It is
 one script, ``flow/setup.py``, which reads the kit where it is installed, and
 the capacitance fit of a routed layout in ``flow/layer_capacitance.json``, and
-writes run-time copies and lists under ``build/flow/setup``. It only tightens
+writes run-time copies and lists under ``build/LEVEL/flow/setup``. It only tightens
 or removes: no cell, limit or view of the kit is made looser, and nothing of
 the kit is copied into the repository. It fails when the SRAM derates typed
 into the constraints differ from what the kit gives.
@@ -19,7 +19,7 @@ Running the set-up
 ``make setup`` runs it whenever the script, the capacitance fit or
 ``constraints/common.sdc`` changes. By hand it is::
 
-    python3 flow/setup.py --out build/flow/setup --sdc constraints/common.sdc
+    python3 flow/setup.py --out build/sulafat_trk/flow/setup --sdc constraints/common.sdc
 
 ``--out`` is the folder to write. ``--sdc`` names the constraints whose SRAM
 derate table must match the kit, and can be left out to skip that check. The
@@ -267,11 +267,13 @@ block, plus 0.10 ns, rounded up to 0.05 ns. A gain counts as no loss. The
 synthesis estimate times core_clk alone, and the shift mode has margins from
 placement on, where its chains and the ``scan_en`` tree are made.
 
-The margins were derived at release 1.5's period of 12.5 ns from trials S9-2
-and S9-4, the first two layouts of this block closed at that period. Each
-class takes the larger of the two trials' losses. The losses are kept in
-``LOSS_TO_NEXT`` in ``flow/setup.py``, one row for each stage and class, with
-the trial that measured it.
+The margins were derived at release 1.5's period of 12.5 ns from trials S9-2,
+S9-4 and S9-6, layouts of ``sulafat_trk`` closed at that period (S9-6 ran
+release 1.5's flow), and from trial S10-D5, the first layout of
+``sulafat_trk4`` with the set-up as handed over. Each class takes the largest
+of the trials' losses. The losses are kept in ``LOSS_TO_NEXT`` in
+``flow/setup.py``, one row for each stage and class, with the trial that
+measured it.
 
 .. list-table:: Losses to the next stage and margins (ns) at ss_100C_1v60
    :header-rows: 1
@@ -290,13 +292,13 @@ the trial that measured it.
      -
      -
    * - floorplan
-     - 0.139 (S9-4), margin 0.25
+     - 0.502 (S10-D5), margin 0.65
      - gain, margin 0.10
      - 1.294 (S9-2), margin 1.40
      - 0.801 (S9-4), margin 0.95
      -
    * - placement
-     - 0.814 (S9-2), margin 0.95
+     - 0.835 (S9-6), margin 0.95
      - 1.483 (S9-2), margin 1.60
      - gain, margin 0.10
      - gain, margin 0.10
@@ -304,17 +306,24 @@ the trial that measured it.
    * - clock tree
      - 0.535 (S9-2), margin 0.65
      - 0.034 (S9-4), margin 0.15
-     - 0.031 (S9-2), margin 0.15
-     - 0.071 (S9-4), margin 0.20
-     - gain, margin 0.10
+     - 0.033 (S10-D5), margin 0.15
+     - 0.085 (S10-D5), margin 0.20
+     - 0.416 (S10-D5), margin 0.55
    * - global route
      - gain, margin 0.10
      - gain, margin 0.10
-     - 0.023 (S9-2), margin 0.15
+     - 0.033 (S9-6), margin 0.15
      - gain, margin 0.10
-     - 0.036 (S9-2), margin 0.15
+     - 0.135 (S10-D5), margin 0.25
 
-"Gain" means that neither trial lost setup on that class to the next stage.
+"Gain" means that no trial lost setup on that class to the next stage.
+``sulafat_trk4``'s check (runs/derivative_r38.rst, The set-up inherited) found
+five rows over the losses of release 1.5: the floorplan estimate of its core_clk
+registers, +2.140 ns against +1.638 ns at placement (the base read +1.650
+and +1.511 ns), two obs_clk rows by 2 and 14 ps, and the shift mode after the
+tree, where ``scan_en``'s nets to the FIFO RAM's chip select lose 0.416 ns to
+global route and 0.135 ns to routing. None of the margins that the repair
+uses changed.
 The synthesis margins are raised to the synthesis aim (below).
 The large losses have three causes. The floorplan has no wires, and placed
 wires cost obs_clk's paths up to 1.294 ns. Before the tree the clocks are
@@ -387,8 +396,8 @@ the check fails there on those two losses.
 The losses of a new run are printed in the form that ``LOSS_TO_NEXT`` takes,
 one row for each stage and class, by::
 
-    python3 scripts/stage_margins.py --losses build/flow/reports \
-        build/checks/route_correlation.json --run NAME
+    python3 scripts/stage_margins.py --losses build/sulafat_trk/flow/reports \
+        build/sulafat_trk/checks/route_correlation.json --run NAME
 
 The rows replace the table in ``flow/setup.py``. Their last field gives the
 class's slack at the two stages, which can be replaced by the cause once it is

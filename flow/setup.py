@@ -267,8 +267,9 @@ STAGE_CLASSES = {
 # Setup loss of each class from each stage to the next, in ns at the slow corner, with the run that measured
 # it. A gain counts as no loss. The rows of a new run are printed by
 #   python3 scripts/stage_margins.py --losses REPORTS ROUTED --run NAME
-# Each row is the largest loss of trials S9-2, S9-4 and S9-6, layouts of this block closed at core_clk 12.5 ns
-# (the record of release 1.5); S9-6 ran the release's flow. The larger losses come from the ideal clocks before the tree
+# Each row is the largest loss of trials S9-2, S9-4 and S9-6, layouts of sulafat_trk closed at core_clk 12.5 ns
+# (the record of release 1.5; S9-6 ran that release's flow), and of trial S10-D5, sulafat_trk4's first layout
+# with the set-up as handed over, whose check found five rows over. The larger losses come from the ideal clocks before the tree
 # (core_clk ports, timed from the clock root, lose the tree's depth at placement), from placed wires on
 # obs_clk's paths, from global route's wires and test-pin buffers on core_clk's registers, and, for the
 # shift mode, from scan_en's tree to the flip-flops, which global route buffers.
@@ -276,7 +277,7 @@ LOSS_TO_NEXT = [
     # stage, class, loss (ns), run, where it comes from
     ("synthesis", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("synthesis", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("floorplan", "core_clk registers", 0.139, "S9-4", "+1.650 at the floorplan, +1.511 at placement; S9-2 lost 0.0; S9-6 lost 0.139"),
+    ("floorplan", "core_clk registers", 0.502, "S10-D5", "sulafat_trk4's floorplan estimate, +2.140, against +1.638 at placement, where sulafat_trk read +1.650 and +1.511 (S9-4); S9-2 lost 0.0; S9-6 lost 0.139"),
     ("floorplan", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("floorplan", "obs_clk registers", 1.294, "S9-2", "placed wires on obs_clk's registers; +8.108 at the floorplan, +6.814 at placement; S9-4 lost 1.201; S9-6 lost 1.201"),
     ("floorplan", "obs_clk ports", 0.801, "S9-4", "placed wires on obs_clk's port paths; +7.252 at the floorplan, +6.451 at placement; S9-2 lost 0.218; S9-6 lost 0.801"),
@@ -287,14 +288,14 @@ LOSS_TO_NEXT = [
     ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376; S9-6 lost 0.0"),
     ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262; S9-6 lost 0.028"),
     ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0; S9-6 lost 0.021"),
-    ("clock_tree", "obs_clk registers", 0.031, "S9-2", "+7.428 at the clock tree, +7.397 at global route; S9-4 lost 0.0; S9-6 lost 0.0"),
-    ("clock_tree", "obs_clk ports", 0.071, "S9-4", "+7.199 at the clock tree, +7.128 at global route; S9-2 lost 0.064; S9-6 lost 0.07"),
-    ("clock_tree", "shift setup", 0.341, "S9-6", "scan_en's flip-flop tree, buffered at global route; +5.748 at the clock tree, +5.407 at global route; S9-2 lost 0.0; S9-4 lost 0.0"),
+    ("clock_tree", "obs_clk registers", 0.033, "S10-D5", "+7.235 at the clock tree, +7.202 at global route; S9-2 lost 0.031; S9-4 lost 0.0; S9-6 lost 0.0"),
+    ("clock_tree", "obs_clk ports", 0.085, "S10-D5", "+7.507 at the clock tree, +7.422 at global route; S9-2 lost 0.064; S9-4 lost 0.071; S9-6 lost 0.07"),
+    ("clock_tree", "shift setup", 0.416, "S10-D5", "scan_en's nets, buffered at global route, to the FIFO RAM's chip select on sulafat_trk4's wider die; +5.089 at the clock tree, +4.673 at global route; S9-6 lost 0.341 on scan_en's flip-flop tree; S9-2 lost 0.0; S9-4 lost 0.0"),
     ("global_route", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("global_route", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("global_route", "obs_clk registers", 0.033, "S9-6", "+7.130 at global route, +7.097 at the routed layout; S9-2 lost 0.023; S9-4 lost 0.007"),
     ("global_route", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("global_route", "shift setup", 0.036, "S9-2", "+5.606 at global route, +5.570 at the routed layout; S9-4 lost 0.012; S9-6 lost 0.0"),
+    ("global_route", "shift setup", 0.135, "S10-D5", "routed wires from scan_en to the FIFO RAM's chip select; +4.673 at global route, +4.538 at the routed layout; S9-2 lost 0.036; S9-4 lost 0.012; S9-6 lost 0.0"),
 ]
 MARGIN_HEADROOM = 0.10
 
