@@ -10,8 +10,9 @@ was left open. A third review (R14 to R18) took the order for spare cells and
 the findings on release 1.0, a fourth (R19 to R23) the order for the first
 metal-only change, the settings-changed flag of release 1.2, a fifth (R24
 to R28) the order for the next base, release 1.3, a sixth (R29 to R31)
-the order for power recovery, release 1.4, and a seventh (R32 to R34) the
-order for an 80 MHz speed grade, release 1.5. The last column names the
+the order for power recovery, release 1.4, a seventh (R32 to R34) the
+order for an 80 MHz speed grade, release 1.5, and an eighth (R35 to R38) the
+order for the four-lane level ``sulafat_trk4``, release 1.6. The last column names the
 testbench run, assertion or flow check that covers the finding, and its state
 in the run named in the README's results table. The make targets of R19 to R23
 (``eco-*``) belong to release 1.2 and are in commit 66b9caf.
@@ -419,3 +420,52 @@ in the run named in the README's results table. The make targets of R19 to R23
        r31's table (tests/cases/stage_margins_r31).
      - ``make stage-margins`` on the release layout, and
        ``make stage-margins-test``
+   * - R35
+     - A change to the shared flow or set-up rebuilds the base, which closed
+       at 12.5 ns with little in hand (``res_ready`` +0.138 ns setup and
+       +0.124 ns shift-mode hold, the standard cells 0.018 mW inside their
+       bound), so the derivative's work could cost the base its release.
+     - high
+     - The shared changes (the ECO stage's extraction and per-corner modes,
+       the trunk's shared branch for gates beyond the middle, repeaters on
+       long nets of ``scan_en``'s branch, the set-up's stage margins) are
+       made and signed off on the base first, beside r36. Those that reach
+       the base's layout were checked to leave it byte-identical up to the
+       ECO stage. The SRAM chip selects' ``scan_en`` settle figure is
+       measured and given in the integration notes, and their net is not
+       built on purpose, since the figure leaves 5.8 ns of the 12.5 ns
+       period.
+     - the base's sign-off in release run r38, with its class table, hold
+       cells by step, power and the tree on three placements
+       (runs/closure_r38.rst)
+   * - R36
+     - CI would run past its 20-minute aim with a second level placed.
+     - medium
+     - CI runs both levels' function checks, the flow through placement with
+       its checks and equivalence on the base, and ``signoff run --early`` on
+       the four-lane level's synthesized netlist.
+     - CI's time in the README
+   * - R37
+     - With both levels run by ``make signoff``, files that a run writes into
+       the tree (the stage-margin table, the sign-off record) would hold the
+       last level's figures, and a hand-off could carry the other level's
+       tables.
+     - medium
+     - Each level writes its own stage-margin table
+       (runs/stage_margins_LEVEL.rst), which its hand-off copies. The
+       sign-off record (runs/signoff.csv) holds a row set for each level,
+       and sign-off replaces only its own level's rows, under a file lock.
+     - the second clean clone of the release commit (run r39) left clean,
+       and both hand-offs checked
+   * - R38
+     - core_clk's period was read from design.json alone, so both levels had
+       to share it, and a four-lane fallback to 13.333 ns could not be built,
+       nor its power bound given.
+     - medium
+     - Each level's clocks come from its own design file (design.json,
+       designs/sulafat_trk4.json), which the constraints (by the linked top,
+       or ``TRK_DESIGN_FILE``), synthesis, the flow, the benches and the
+       hand-off read. The fallback's bound would keep the same energy per
+       cycle (39.85 mW).
+     - sulafat_trk4's sign-off at its design file's 12.5 ns in release run
+       r38

@@ -25,7 +25,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout to
-``build/flow/handoff/``. ``make signoff`` writes them as well, after the
+``build/LEVEL/flow/handoff/``. ``make signoff`` writes them as well, after the
 sign-off.
 
 .. list-table::

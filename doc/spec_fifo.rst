@@ -528,9 +528,10 @@ pointers at 48 and the read side idle, at 240 offsets across O1 to O3, once
 with late flags and once with random settling, and ``obs_valid`` must then stay
 low until a record written after the restart leaves. A run fails if a directed part saw no mixed sample or no late flag.
 
-The crossing testbench (``tb/trk_fifo_tb.sv``) is locked and fixes its core
-clock at 75 MHz (13.333 ns). Its runs below were made at 75 MHz only, and none
-of them at release 1.5's 12.5 ns.
+The crossing testbench (``tb/trk_fifo_tb.sv``) takes its core clock from the
+level's design file. The runs below are release 1.5's, made with the core
+clock then fixed at 75 MHz (13.333 ns). The same runs at 12.5 ns are given in
+Sulafat-TRK verification record, The FIFO testbench at 12.5 ns.
 
 .. list-table::
    :header-rows: 1
