@@ -50,13 +50,7 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 # overflowed below the track RAMs and where the channels between the SRAMs open into the band (117
 # tracks at the first route of r20). At 0.42 the cells reach the east third, and with the placer's
 # final density overflow held to 5% no bin is left packed above the target.
-# sulafat_trk4 at 0.42 took 42.63 mW in its standard cells against its 42.5 mW bound, 9.94 mW of it in
-# the clock network (trial S10-D5). At 0.44 its registers lie closer under their gates, and the clock
-# network took 9.33 mW and the standard cells 41.77 mW, with setup +0.252 ns and hold +0.151 ns at ff
-# (S10-D6). At 0.46 setup fell to +0.048 ns on the ECO stage's own extraction (S10-D7).
-PLACE_DENSITY_sulafat_trk  = 0.42
-PLACE_DENSITY_sulafat_trk4 = 0.44
-export PLACE_DENSITY         = $(PLACE_DENSITY_$(FLOW_LEVEL))
+export PLACE_DENSITY         = 0.42
 # Timing-driven placement keeps none of its own buffering: in r25 it left 18,299 rebuffer cells (+16% of
 # cell area), of which the finished layout kept 15,288, taking 8.1 mW on the workload. Left alone, the
 # netlist gets its buffers from repair_design and the stages' setup repair instead.
