@@ -254,8 +254,9 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 signoff:
 	$(MAKE) -j2 --output-sync=recurse $(addprefix signoff-,$(LEVELS))
 
+# Each level's own steps run one at a time, since the stock flow's steps are not safe in parallel.
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(MAKE) signoff-level LEVEL=$*
+	$(MAKE) -j1 signoff-level LEVEL=$*
 
 signoff-level: finish
 	$(MAKE) layout-digest
