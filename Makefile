@@ -46,16 +46,23 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) 
 # a netlist or flow constraints of new content remove the flow's databases by hand.
 FLOW_KEEP = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: FORCE all test ci-derivative bench-release signoff-level $(addprefix signoff-,$(LEVELS)) early-synth derived-rtl derived-rtl-check layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
+.PHONY: FORCE all test test-function test-layout bench-release signoff-level $(addprefix signoff-,$(LEVELS)) early-synth derived-rtl derived-rtl-check layout-digest model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test setup synth floorplan place cts global-route route finish signoff flow-checks-test picture congestion-map clock-stages check-placed check-placed-test xcheck xcheck-test early equivalence ci-flow clean-flow
 
 all: place
 
 # The checks that CI runs on every landing
-test: derived-rtl-check model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test ci-flow ci-derivative
+# The function checks of both levels beside the base's flow through placement and the four-lane level's
+# early check on its synthesized netlist; each side runs its own steps one at a time.
+test:
+	$(MAKE) -j2 --output-sync=recurse test-function test-layout
 
-# The four-lane level in CI: its function checks, and its constraints on its synthesized netlist
-ci-derivative:
-	$(MAKE) function-checks bench-bad-inputs early-synth LEVEL=sulafat_trk4
+test-function:
+	$(MAKE) -j1 derived-rtl-check model-test function-checks bench-bad-inputs fifo-bench fifo-bench-test
+	$(MAKE) -j1 function-checks bench-bad-inputs LEVEL=sulafat_trk4
+
+test-layout:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 early-synth LEVEL=sulafat_trk4
 
 # The derived level's top, generated from the base's
 derived-rtl:
