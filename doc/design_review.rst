@@ -435,16 +435,16 @@ in the run named in the README's results table. The make targets of R19 to R23
        measured and given in the integration notes, and their net is not
        built on purpose, since the figure leaves 5.8 ns of the 12.5 ns
        period.
-     - the base's sign-off in release run r38, with its class table, hold
-       cells by step, power and the tree on three placements
-       (runs/closure_r38.rst)
+     - the base's sign-off in run r38 (SIGNOFF PASS, project checks 26 of
+       26), with its class table, hold cells by step, power and the tree on
+       three placements (runs/closure_r38.rst)
    * - R36
      - CI would run past its 20-minute aim with a second level placed.
      - medium
      - CI runs both levels' function checks, the flow through placement with
        its checks and equivalence on the base, and ``signoff run --early`` on
        the four-lane level's synthesized netlist.
-     - CI's time in the README
+     - CI's time in the README (22 min 16 s beside run r38)
    * - R37
      - With both levels run by ``make signoff``, files that a run writes into
        the tree (the stage-margin table, the sign-off record) would hold the
@@ -455,8 +455,9 @@ in the run named in the README's results table. The make targets of R19 to R23
        (runs/stage_margins_LEVEL.rst), which its hand-off copies. The
        sign-off record (runs/signoff.csv) holds a row set for each level,
        and sign-off replaces only its own level's rows, under a file lock.
-     - the second clean clone of the release commit (run r39) left clean,
-       and both hand-offs checked
+     - run r38 wrote each level's own table and both levels' rows, and both
+       hand-offs passed their checks; the second clean clone, which must
+       leave the tree clean, waits for release 1.6
    * - R38
      - core_clk's period was read from design.json alone, so both levels had
        to share it, and a four-lane fallback to 13.333 ns could not be built,
@@ -467,5 +468,5 @@ in the run named in the README's results table. The make targets of R19 to R23
        or ``TRK_DESIGN_FILE``), synthesis, the flow, the benches and the
        hand-off read. The fallback's bound would keep the same energy per
        cycle (39.85 mW).
-     - sulafat_trk4's sign-off at its design file's 12.5 ns in release run
-       r38
+     - sulafat_trk4's sign-off at its design file's 12.5 ns in run r38,
+       whose timing checks passed

@@ -827,6 +827,83 @@ its wrapper register on obs_clk (+7.10 ns at ss in run r36), a view's
 minimum period wherever such a path sets it, and the power and IR drop, for
 which the SRAMs are counted at the 3 mW and 4 mW of the specification.
 
+The four-lane level, sulafat_trk4
+---------------------------------
+
+``sulafat_trk4`` is the block at ``LANES`` = 4, for soundings with more rays
+than three lanes resolve. Its ports, edges, clocks, resets, modes, scan
+chains and SRAMs are the base's, by name, and so are its port budgets. It is
+not released: in run r38 its standard cells took 42.628 mW against their
+42.5 mW bound, and one scan input's hold at ff stood at +0.149 ns against the
+flow's 0.15 ns (runs/derivative_r38.rst). Every figure below is run r38's.
+
+.. list-table:: What differs from sulafat_trk (run r38)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - sulafat_trk
+     - sulafat_trk4
+   * - record (1 + 3L words)
+     - 10 words
+     - 13 words
+   * - largest records in the FIFO
+     - 25
+     - 19
+   * - association's match, peak by peak (P+1 to P+L)
+     - T+116 to T+118
+     - T+116 to T+119
+   * - status words written (P+L+3 to P+3L+2), last word into the FIFO
+     - T+121 to T+126
+     - T+122 to T+129
+   * - block latency, workload run (at most 180)
+     - 151 cycles
+     - 159 cycles
+   * - die
+     - 2499.98 x 1673.76 um
+     - 2530.80 x 1695.52 um
+   * - residual port pins, west edge (y)
+     - 600.1 to 696.7 um
+     - 964.6 to 1164.5 um
+   * - observable port pins, east edge (y)
+     - 1095.1 to 1142.7 um
+     - 1116.9 to 1164.5 um
+   * - scan outputs, south edge (x)
+     - 200.33 to 2,331.51 um
+     - 375.59 to 2,383.03 um
+   * - residual inputs: setup at ss, hold at ff
+     - +0.846, +0.200 ns
+     - +0.723, +0.217 ns
+   * - ``res_ready``: setup at ss, shift-mode hold at ff
+     - +0.138, +0.105 ns
+     - +0.199, +0.124 ns
+   * - core_clk at its registers, ss
+     - 1.619 to 2.811 ns
+     - 1.765 to 2.658 ns
+   * - ``scan_en`` settle before a core_clk / obs_clk edge
+     - 6.719 / 8.347 ns
+     - 5.014 / 6.359 ns
+   * - ``scan_en`` hold at the clock pin's edge, ff
+     - +0.433 ns
+     - +0.415 ns
+   * - standard cells' power, workload at ss (SRAMs at the limits' figures)
+     - 39.283 mW (bound 39.36)
+     - 42.628 mW (bound 42.5)
+
+The cycles follow the formulas of the Sulafat-TRK control section with
+L = 4. The residual figures are sign-off's for ``res_ready`` and the class
+script's for the inputs. The pins of sulafat_trk4 are in
+doc/integration_pins_trk4.rst, generated from its LEF of run r38. Its
+hand-off is written by ``make handoff LEVEL=sulafat_trk4`` into
+``build/sulafat_trk4/flow/handoff/``.
+
+In both levels the SRAM chip selects set ``scan_en``'s settle figure. They
+take ``scan_en`` through a gate of each SRAM wrapper, on a net that the tree
+step's repair buffers, and were not built on purpose, since the figure leaves
+5.78 ns of the 12.5 ns period on the base. The flip-flops and clock gates
+need less (the table of scan_en timing above gives the base's r36 figures
+without the chip selects).
+
 Parts run at 75 MHz
 -------------------
 

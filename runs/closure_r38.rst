@@ -199,3 +199,226 @@ In trial S10-B3 (the base in the development build with the fixed ECO stage
 at 0.001 ns; sign-off's timing, power and goal checks only) setup at ss was +0.138 ns
 (``res_ready``), hold at ff +0.153 ns in the functional mode and +0.105 ns at
 ``res_ready`` in the shift mode, and the standard cells took 39.283 mW.
+
+The base's sign-off in run r38
+------------------------------
+
+Run r38 is ``make signoff`` in a clean clone of commit 738fcc8 with an empty
+build folder, both levels side by side (67 minutes). For the base it ended
+with SIGNOFF PASS (29 checks), the project checks passed 26 of 26, and the
+hand-off was written and checked against sign-off. The base's netlist,
+floorplan, placement, tree, global route and detailed route are
+byte-identical to r36's; only the ECO stage differs. Excerpt:
+runs/signoff_r38_sulafat_trk.txt.
+
+.. image:: route_r38_sulafat_trk.png
+   :width: 600
+
+.. list-table:: Worst slack by class (ns), functional mode unless named: r36 and r38 at 12.5 ns
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - class
+     - r36
+     - r38
+   * - residual inputs, setup at ss
+     - +0.849
+     - +0.846 (``res_valid``)
+   * - residual inputs, hold at ff
+     - +0.194
+     - +0.200 (``res_signal[0]``)
+   * - ``res_ready``, setup at ss (sign-off)
+     - +0.138
+     - +0.138
+   * - ``res_ready``, shift-mode hold at ff (sign-off)
+     - +0.124
+     - +0.105
+   * - register paths into the FFT
+     - +0.735
+     - +0.764
+   * - into the spectral unit
+     - +1.219
+     - +1.219
+   * - into the tracker lanes
+     - +0.892
+     - +0.892
+   * - into the association unit
+     - +1.693
+     - +1.832
+   * - into the output unit
+     - +1.403
+     - +1.408
+   * - into the input, configuration and window units
+     - +0.898, +1.945, +1.394
+     - +0.905, +2.095, +1.395
+   * - SRAM read data, SRAM write side
+     - +3.055, +1.109
+     - +3.055, +1.118
+   * - observable input and outputs, setup
+     - +7.206, +9.097
+     - +7.206, +9.098
+   * - crossings and reset ports, to their bounds
+     - +10.632, +10.575
+     - +10.632, +10.578
+   * - shift mode, setup at ss (sign-off)
+     - +5.436
+     - +5.438
+   * - hold at ff, functional mode (sign-off)
+     - +0.172
+     - +0.161
+
+The rows are the class script (``make class-timing`` on the routed layout
+with the checks' OpenRCX extraction) except those marked sign-off. On r38
+the script reads ``res_ready``'s setup at +0.145 ns against sign-off's
++0.138 ns. The worst register path is now in the FFT
+(``u_fft.u_stage2.out_re[2]`` to ``u_fft.u_multiply1.re_cos_low[26]``,
++0.765 ns in sign-off).
+
+``res_ready``'s shift-mode hold fell from +0.124 to +0.105 ns. The ECO stage
+no longer takes the trunk's pads out (above), so the tree keeps the pads
+that the tree step placed, and core_clk's mean arrival, from which that hold
+counts, is later against ``res_ready``'s register (0.520 ns before the mean
+at ss, against 0.458 ns in r36). The hold stays under the flow's 0.15 ns
+margin and over sign-off's bar, as the order allows for this end.
+
+.. list-table:: Hold cells by step, and on the 200 worst setup paths (``make hold-cells``)
+   :header-rows: 1
+
+   * - run
+     - placement
+     - tree
+     - global route
+     - ECO
+     - stamped by another step
+     - in all
+     - on the 200 worst setup paths
+   * - r36
+     - 0
+     - 113
+     - 12
+     - 643
+     - 3
+     - 771
+     - 34
+   * - r38
+     - 0
+     - 113
+     - 12
+     - 24
+     - 3
+     - 152
+     - 34
+
+The 34 cells on the worst setup paths are the tree step's, on the residual
+inputs' paths (setup +0.85 to +1.52 ns), in both runs
+(runs/hold_cells_r38_sulafat_trk.txt).
+
+.. list-table:: Workload power at ss (mW, ``make power-groups``), SRAMs at the limits' fixed figures
+   :header-rows: 1
+
+   * - group
+     - r36
+     - r38
+   * - clock network
+     - 8.834
+     - 8.842
+   * - registers
+     - 12.841
+     - 12.837
+   * - logic
+     - 17.280
+     - 17.221
+   * - leakage
+     - 0.387
+     - 0.384
+   * - standard cells, against 39.36
+     - 39.342
+     - 39.284 (sign-off's goal 39.283)
+
+The tree on three placements (extracted, ``make clock-insertion``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - core_clk pins at ss
+     - inside 3.0 ns
+     - residual input registers
+     - ``res_ready``'s register from the mean
+   * - r38 (density 0.42)
+     - 1.619 to 2.811 ns
+     - 0.189 ns
+     - within 38 ps
+     - -0.520 ns
+   * - S10-B-P40 (0.40)
+     - 1.716 to 2.696 ns
+     - 0.304 ns
+     - within 42 ps
+     - -0.580 ns
+   * - S10-B-P44 (0.44)
+     - 1.651 to 2.545 ns
+     - 0.455 ns
+     - within 25 ps
+     - -0.370 ns
+   * - r36 (0.42)
+     - 1.619 to 2.700 ns
+     - 0.300 ns
+     - within 38 ps
+     - -0.458 ns
+
+On S10-B-P40 the ECO stage's own reading of ``res_ready``'s shift-mode hold
+was +0.004 ns, and on S10-B-P44 +0.087 ns; that stage reads this end about
+0.076 ns under sign-off (above), and sign-off was not run on those
+placements.
+
+Other figures of r38: clock slew 120.6 ps at tt; ``scan_en``'s hold at the
+clock pin's edge +0.433 ns; layer C within 4.6% of OpenRCX (met2 at max),
+R within 1.0%; global-route delay within +1.3% of extracted on the mean
+(-1.5% to +3.5%); stage margins met in every class and both modes
+(runs/stage_margins_sulafat_trk.rst); spares 1,020 in 68 clusters, the
+farthest logic cell 195 um from a free spare; IR drop 0.051%; cell area
+624,906 um2, utilization 48.9%; 42,052 cells at sign-off.
+
+``scan_en`` and the SRAM chip selects
+-------------------------------------
+
+``make port-figures`` now also times ``scan_en`` to the 12 chip selects of
+the six SRAMs. From the clock edge at the clock pin, at ss, in r38:
+
+.. list-table:: scan_en settle before the clock edge at the clock pin (ns, ss)
+   :header-rows: 1
+
+   * - pins
+     - sulafat_trk
+     - sulafat_trk4
+   * - core_clk flip-flops
+     - 5.131
+     - 4.200
+   * - core_clk clock gates
+     - 3.528
+     - 4.132
+   * - SRAM chip selects on core_clk (11)
+     - 6.719 (``u_fifo.u_ram``, ``csb0``)
+     - 5.014 (``u_spectral.u_ram_odd``, ``csb1``)
+   * - obs_clk flip-flops
+     - 5.463
+     - 4.261
+   * - the FIFO RAM's chip select on obs_clk
+     - 8.347
+     - 6.359
+
+The chip selects set the block's figure: ``scan_en`` must settle 6.719 ns
+before a core_clk edge and 8.347 ns before an obs_clk edge on the base. That
+leaves 5.78 ns of the 12.5 ns period and 11.65 ns of obs_clk's 20 ns, so the
+net was not built on purpose.
+Their hold at the pin's edge is +1.055 ns or more on the base.
+
+What stays open on the base
+---------------------------
+
+- ``res_ready``'s shift-mode hold at ff, +0.105 ns in r38, under the flow's
+  margin and over sign-off's bar.
+- The latest core_clk register at 2.811 ns, 0.189 ns inside 3.0 ns, where r36
+  had 0.300 ns.
+- Release 1.6 is not made: the four-lane level misses its bars
+  (runs/derivative_r38.rst), and the second clean clone was not run.

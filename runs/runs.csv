@@ -70,3 +70,16 @@ r33-candidate,a2dc41f,3,signoff,0.143,,0.000,0.123,0,0,,closure_r36.rst,4b769ae3
 r34-candidate,ef5b36d,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
 r36-release,aa4f040,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
 r37-release,1382ee1,3,signoff,0.138,7.097,0.000,0.124,0,0,,closure_r36.rst,03c72e45cdcfb3771e84f795b8ea08cf69bfcc49b814bf0f7b6aaaa74fc9ef0e,66f44924fa80c1315663058f3ca9917de4c83f34e445e5d43e48789e8e96d055,11f95604bfbbd5d07df1176dbd0bab6138d94f8867e74b534ba8182395f49f47
+S10-B3,uncommitted,3,routed,0.138,,,0.105,,,,closure_r38.rst,,,
+S10-B-P40,uncommitted,3,routed,,,,,,,,closure_r38.rst,,,
+S10-B-P44,uncommitted,3,routed,,,,,,,,closure_r38.rst,,,
+S10-D1,uncommitted,4,routed,0.160,,,0.100,,,715173,derivative_r38.rst,,,
+S10-D3,uncommitted,4,routed,0.206,,,0.119,,,714888,derivative_r38.rst,,,
+S10-D4,uncommitted,4,clock_tree,,,,,,,,derivative_r38.rst,,,
+S10-D5,uncommitted,4,routed,0.199,,,0.124,,,714936,derivative_r38.rst,,,
+S10-D6,uncommitted,4,routed,0.252,,,0.097,,,715352,derivative_r38.rst,,,
+S10-D7,uncommitted,4,routed,0.048,,,0.151,,,713583,derivative_r38.rst,,,
+S10-D8,uncommitted,4,clock_tree,,,,,,,,derivative_r38.rst,,,
+S10-D9,uncommitted,4,global_route,,,,,,,,derivative_r38.rst,,,
+r38-sulafat_trk,738fcc8,3,signoff,0.138,7.096,0.000,0.105,0,0,624906,closure_r38.rst,0b3482ccd5bd3a141bb6cbbcbfc656edf6647cd5c174f1450d5b8fd59d9491cd,77aa7717b51c9ebafd597cd2c6a282c6b9e4dc48b601af9dfe294e596b8762f4,5820101c3592a2fff73ad377a19343fd31141796f3bb429498c53233ee32957e
+r38-sulafat_trk4,738fcc8,4,signoff,0.199,7.236,0.000,0.124,0,0,715051,derivative_r38.rst,77589269f50010b80b6e712fdb422ee2943536be08bd35b5a5fec396d359b7dc,1caeebf5ec1043e29455891cc41442d494b0c8342afe38229e61649649769718,e4fb5d816db84e1ca35f2d02b62c5d124c678e8489a93216db4a16b3d90a41cb
