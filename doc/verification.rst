@@ -109,10 +109,10 @@ ways).
      - 19 of 20
      - 19 of 20
 
-The figures of ``sulafat_trk`` come from the sign-off run in
-``build/signoff/function_base`` (``--only lock,design,bench,coverage,mutants``)
-and those of ``sulafat_trk4`` from the one in ``build/signoff/function_trk4``
-(``--only design,bench,coverage,mutants``). Both passed. The run times are
+The figures come from sign-off's function checks of both levels while the
+testbench was changed (trials S10-V1 for ``sulafat_trk`` and S10-V2 for
+``sulafat_trk4``), and run r38's whole sign-off gave the same coverage and
+mutant figures at both levels. All passed. The run times are
 the simulator's own, summed over the runs. The twelve runs also pass in both
 simulators at both levels through ``tools/sim.mk``.
 
@@ -244,7 +244,7 @@ The crossing testbench takes core_clk's period from the design file
 is given. The settle window defaults to one core_clk period, and the notice
 window after an observable reset is 4.5 periods (60 ns at 75 MHz, 56.25 ns at
 80 MHz). Its three runs pass at 12.5 ns in both simulators, with the same
-counts (``fifo-bench-all`` on the change that added ``sulafat_trk4``):
+counts (``fifo-bench-all`` in trial S10-V1):
 
 .. list-table::
    :header-rows: 1
@@ -277,15 +277,14 @@ seed 4, where both checks fail.
 Mutants and coverage
 --------------------
 
-The two levels were drawn and run on the RTL of release 1.5 (sign-off runs
-``build/signoff/function_base`` and ``build/signoff/function_trk4``, figures
-in the table under Levels). At ``sulafat_trk`` the draw and the verdicts are
+The two levels were drawn and run on the RTL of release 1.5 (trials S10-V1
+and S10-V2 and run r38, figures in the table under Levels). At ``sulafat_trk`` the draw and the verdicts are
 release 1.5's: 28 of 30 and 19 of 20 caught, 5 and 2 others proved
 equivalent, one set aside by sign-off's rule, and the same three survivors.
 At ``sulafat_trk4`` sign-off drew 30 and 20 again, since the top's text
 differs, and 7 and 1 others proved equivalent.
 
-The first run of ``sulafat_trk4`` (``build/signoff/function_trk4_before``), on
+The first run of ``sulafat_trk4`` (trial S10-V0), on
 the cases as the base's generator wrote them for four lanes, caught 27 of 30.
 Two of its survivors lie in the association and need a fourth slot: ``claim_power`` of slot 2 when it claims
 the first peak stuck at zero, and ``better_next[11]`` stuck at 0, the order of
