@@ -112,7 +112,10 @@ functional_test_pins 0
 # Hold is repaired to the flow's margin plus 0.01 ns, the traced residual rounded up. On OpenRCX
 # parasitics this stage read r36's final layout at most 0.0003 ns above sign-off at any end under 0.3 ns,
 # but on sulafat_trk4 it read scan_in[0]'s functional path into the FFT, an input timed from a reference
-# register, at +0.153 ns or more where sign-off found +0.1495 ns (trial S10-D5). Where the two differ
+# register, at +0.153 ns or more where sign-off found +0.1495 ns (trial S10-D5). That reading came from
+# the reference register, which is resolved when the constraints are read, before the clock rebalance
+# below takes pads out and moves the mean arrival (run r38); the constraints are not read again yet,
+# and the 0.01 ns does not cover it. Where the two differ
 # more, this stage reads lower: at outputs timed from a reference register, whose hold the timer takes
 # from the late arrival at the reference less the pessimism credit (0.018 ns at obs_data, 0.076 ns at
 # res_ready in shift), and at o22ai_1 rising outputs (up to 0.032 ns).

@@ -118,7 +118,11 @@ above sign-off, so at first the ECO stage repaired hold to the margin plus
 0.001 ns. On ``sulafat_trk4`` (trial S10-D5) that left one end at +0.1495 ns
 in sign-off: the functional path from ``scan_in[0]`` into the FFT, an input
 timed from a reference register, which the stage had read at +0.153 ns or
-more. The stage now repairs to the margin plus 0.01 ns.
+more. The stage now repairs to the margin plus 0.01 ns, which r38 showed was
+not the cause: the stage resolves the reference register once, before its
+clock rebalance takes trunk pads out, and so timed that end from a register
+0.013 ns later than the one sign-off takes on the final layout
+(runs/derivative_r38.rst). On the base the rebalance takes no pad out.
 We kept one mode a corner although, with the tool's own extraction, it alone
 left the lowest end lower (-0.0825 against -0.0499 ns), and with OpenRCX it
 leaves 79 ends off where sign-off's SPEF in r36's set-up left 13. With both

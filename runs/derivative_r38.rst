@@ -318,11 +318,21 @@ runs/worst_paths_r38_sulafat_trk4.txt.
 
 The hold miss is a scan input timed in the functional mode from a register
 near the mean clock arrival: ``scan_in[0]`` into an FFT register's scan-data
-pin, +0.1495 ns in sign-off in both modes. The ECO stage repaired hold to
-0.16 ns on its own reading and read every end at +0.161 ns or more, and the
-class script reads this end at +0.154 ns, so the place-and-route tool's
-timer reads it 0.005 to 0.012 ns above OpenSTA. On r36 inputs timed from a
-reference register agreed within 0.0003 ns; this one was not traced.
+pin, +0.1495 ns in sign-off in both modes. It was traced after r38 on its
+final database. In the ECO stage's own set-up, with sign-off's ff SPEF, the
+path reads +0.1494 ns, stage by stage within 0.0003 ns of sign-off's: the
+timer agrees. The ECO stage resolves ``at_mean_arrival`` once, when it reads
+the constraints on the database before its repair, and there the scan
+inputs' reference was ``u_lanes.g_lane[0].u_lane.word0[22]`` (early arrival
+0.8825 ns at ff). The clock rebalance then took three trunk pads out (the
+``u_lanes``, ``u_assoc`` and ``g_lane[2]`` gates), which moved the mean
+arrival at ff from 0.9290 to 0.9151 ns, and sign-off, reading the final
+layout, takes ``u_fft.u_stage4.line_re[74]`` (0.8695 ns). With the stale
+reference the stage read this end at +0.163 ns and left it. The mend is to
+read the constraints again after the rebalance and after the final
+extraction; it was not made or tried in this record. The class script
+(+0.154 ns) picks its reference over both corners in one mode, 0.0034 ns
+later than sign-off's.
 
 .. list-table:: Hold cells by step, and on the 200 worst setup paths (``make hold-cells``)
    :header-rows: 1
@@ -413,7 +423,7 @@ What stays open
 
 - Standard cells 42.628 mW against the 42.5 mW bound (signoff/pending).
 - ``scan_in[0]``'s hold at ff +0.149 ns against the flow's 0.15 ns, from the
-  tool's timer reading that end 0.005 to 0.012 ns above sign-off; not traced.
+  ECO stage's stale reference register (above); the mend is not made.
 - The set-up's met2 capacitance 5.1% over OpenRCX at the max corner.
 - Tried, not taken: densities 0.43, 0.44 and 0.46 and repair margins of 10%
   (trials above).
