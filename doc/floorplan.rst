@@ -296,9 +296,12 @@ pads sees the clock at the same time whatever the placement.
      - the unit gates without a branch, and the three taps
    * - branch
      - ``clkinv_8``
-     - on the root's way to the middle, level with its gate
+     - on the root's way to the middle, level with its gate; for gates
+       beyond the middle, one shared inverter at the end of the way
      - a unit gate whose registers lie over 600 um from the middle (the
-       FFT's and the window's), placed at the middle of its registers
+       FFT's and the window's; in ``sulafat_trk4`` also the four lane gates,
+       which lie beyond the middle and share their inverter), placed at the
+       middle of its registers
    * - unit gates
      - ``sdlclkp_4``
      - beside the middle inverter, or on a branch
@@ -387,7 +390,11 @@ step, once the gates stand where the trunk put them, ``flow/scan_enable.tcl``
 takes the enables off that net and builds a branch of ``scan_en`` for them
 alone. Leaves of at most 8 gates within 300 um hang under a ``buf_8``, and at
 most 3 of those under each ``buf_16`` above them, each buffer at the middle of
-its loads. ``buf_16`` repeaters at most 700 um apart carry ``scan_en`` from
+its loads. A net above the leaves whose loads spread over more than 1,000 um
+gets a further ``buf_16`` half way to its far half, which then hangs from it:
+on ``sulafat_trk4``'s wider die one such net took 0.505 ns at ss against the
+0.5 ns limit (trial S10-D3), and none of the base's spreads that far.
+``buf_16`` repeaters at most 700 um apart carry ``scan_en`` from
 the south edge, round a SRAM that stands in the way, to the top of the
 branch. A ``clkdlybuf4s50_2`` at the pin gives the hold that a tester needs
 when it changes ``scan_en`` at the clock edge at the block's pin.
