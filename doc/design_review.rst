@@ -456,8 +456,8 @@ in the run named in the README's results table. The make targets of R19 to R23
        sign-off record (runs/signoff.csv) holds a row set for each level,
        and sign-off replaces only its own level's rows, under a file lock.
      - run r38 wrote each level's own table and both levels' rows, and both
-       hand-offs passed their checks; the second clean clone, which must
-       leave the tree clean, waits for release 1.6
+       hand-offs passed their checks; in the second clean clone (run r39)
+       ``make signoff`` left the tree clean
    * - R38
      - core_clk's period was read from design.json alone, so both levels had
        to share it, and a four-lane fallback to 13.333 ns could not be built,

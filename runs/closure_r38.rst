@@ -425,4 +425,6 @@ What stays open on the base
 - The latest core_clk register at 2.811 ns, 0.189 ns inside 3.0 ns, where r36
   had 0.300 ns.
 - Release 1.6 is not made: the four-lane level misses its bars
-  (runs/derivative_r38.rst), and the second clean clone was not run.
+  (runs/derivative_r38.rst). In the second clean clone of a4ffe7f (run r39)
+  ``make signoff`` left the tree clean, the base again passed sign-off and
+  its project checks, and both levels' checksums equalled r38's.

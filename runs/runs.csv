@@ -83,3 +83,5 @@ S10-D8,uncommitted,4,clock_tree,,,,,,,,derivative_r38.rst,,,
 S10-D9,uncommitted,4,global_route,,,,,,,,derivative_r38.rst,,,
 r38-sulafat_trk,738fcc8,3,signoff,0.138,7.096,0.000,0.105,0,0,624906,closure_r38.rst,0b3482ccd5bd3a141bb6cbbcbfc656edf6647cd5c174f1450d5b8fd59d9491cd,77aa7717b51c9ebafd597cd2c6a282c6b9e4dc48b601af9dfe294e596b8762f4,5820101c3592a2fff73ad377a19343fd31141796f3bb429498c53233ee32957e
 r38-sulafat_trk4,738fcc8,4,signoff,0.199,7.236,0.000,0.124,0,0,715051,derivative_r38.rst,77589269f50010b80b6e712fdb422ee2943536be08bd35b5a5fec396d359b7dc,1caeebf5ec1043e29455891cc41442d494b0c8342afe38229e61649649769718,e4fb5d816db84e1ca35f2d02b62c5d124c678e8489a93216db4a16b3d90a41cb
+r39-sulafat_trk,a4ffe7f,3,signoff,0.138,7.096,0.000,0.105,0,0,624906,closure_r38.rst,0b3482ccd5bd3a141bb6cbbcbfc656edf6647cd5c174f1450d5b8fd59d9491cd,77aa7717b51c9ebafd597cd2c6a282c6b9e4dc48b601af9dfe294e596b8762f4,5820101c3592a2fff73ad377a19343fd31141796f3bb429498c53233ee32957e
+r39-sulafat_trk4,a4ffe7f,4,signoff,0.199,7.236,0.000,0.124,0,0,715051,derivative_r38.rst,77589269f50010b80b6e712fdb422ee2943536be08bd35b5a5fec396d359b7dc,1caeebf5ec1043e29455891cc41442d494b0c8342afe38229e61649649769718,e4fb5d816db84e1ca35f2d02b62c5d124c678e8489a93216db4a16b3d90a41cb
