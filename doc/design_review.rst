@@ -444,7 +444,8 @@ in the run named in the README's results table. The make targets of R19 to R23
      - CI runs both levels' function checks, the flow through placement with
        its checks and equivalence on the base, and ``signoff run --early`` on
        the four-lane level's synthesized netlist.
-     - CI's time in the README (22 min 16 s beside run r38)
+     - CI's time in the README (21 min 23 s alone at 0a3f9c8, over the
+       20-minute aim)
    * - R37
      - With both levels run by ``make signoff``, files that a run writes into
        the tree (the stage-margin table, the sign-off record) would hold the
