@@ -247,6 +247,8 @@ module sulafat_trk4 #(
   // lanes
   logic [16*LANES*3-1:0]    gen_table;
   logic [16*LANES*6-1:0]    birth_table;
+  logic [LANES-1:0]         slot_change;
+  logic [3:0]               slot_change_signal;
   logic                     lane_valid;
   logic [3:0]               lane_signal;
   logic [LANES-1:0][5:0]    lane_bin;
@@ -270,6 +272,8 @@ module sulafat_trk4 #(
     .smp_ctx            (smp_ctx),
     .gen_table          (gen_table),
     .birth_table        (birth_table),
+    .slot_change        (slot_change),
+    .slot_change_signal (slot_change_signal),
     .carrier_rd_request (carrier_rd_request),
     .carrier_rd_addr    (carrier_rd_addr),
     .carrier_rd_grant   (carrier_rd_grant),
@@ -289,29 +293,31 @@ module sulafat_trk4 #(
   trk_assoc #(
     .LANES (LANES)
   ) u_assoc (
-    .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .sweep_active    (sweep_active),
-    .sweep_addr      (sweep_addr),
-    .lane_valid      (lane_valid),
-    .lane_signal     (lane_signal),
-    .lane_bin        (lane_bin),
-    .lane_gen        (lane_gen),
-    .pk_valid        (pk_valid),
-    .pk_ctx          (pk_ctx),
-    .pk_count        (pk_count),
-    .pk_bin          (pk_bin),
-    .pk_power        (pk_power),
-    .gen_table       (gen_table),
-    .birth_table     (birth_table),
-    .status_rd_en    (status_rd_en),
-    .status_rd_addr  (status_rd_addr),
-    .status_rd_grant (status_rd_grant),
-    .status_rd_data  (status_rd_data),
-    .rec_start       (rec_start),
-    .rec_ctx         (rec_ctx),
-    .rec_status      (rec_status)
+    .clk                (core_clk),
+    .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
+    .sweep_active       (sweep_active),
+    .sweep_addr         (sweep_addr),
+    .lane_valid         (lane_valid),
+    .lane_signal        (lane_signal),
+    .lane_bin           (lane_bin),
+    .lane_gen           (lane_gen),
+    .pk_valid           (pk_valid),
+    .pk_ctx             (pk_ctx),
+    .pk_count           (pk_count),
+    .pk_bin             (pk_bin),
+    .pk_power           (pk_power),
+    .gen_table          (gen_table),
+    .birth_table        (birth_table),
+    .slot_change        (slot_change),
+    .slot_change_signal (slot_change_signal),
+    .status_rd_en       (status_rd_en),
+    .status_rd_addr     (status_rd_addr),
+    .status_rd_grant    (status_rd_grant),
+    .status_rd_data     (status_rd_data),
+    .rec_start          (rec_start),
+    .rec_ctx            (rec_ctx),
+    .rec_status         (rec_status)
   );
 
   // output

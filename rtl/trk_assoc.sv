@@ -34,6 +34,8 @@ module trk_assoc
   // generations and birth bins
   output logic [16*LANES*3-1:0]       gen_table,
   output logic [16*LANES*6-1:0]       birth_table,
+  output logic [LANES-1:0]            slot_change,
+  output logic [3:0]                  slot_change_signal,
 
   // track reads on port 1
   input  logic                        status_rd_en,
@@ -533,17 +535,20 @@ module trk_assoc
   logic [LANES-1:0][31:0] new_status;
   logic [LANES-1:0][31:0] new_power;
   logic [LANES-1:0]       power_write;
+  logic [LANES-1:0]       changed;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_status  <= '0;
       new_power   <= '0;
       power_write <= '0;
+      changed     <= '0;
       gen         <= '0;
       birth_bin   <= '0;
     end else if (step == STEP_W'(STEP_BIRTH)) begin
       for (int r = 0; r < LANES; r++) begin
         power_write[r] <= old_active[r] | born[r];
+        changed[r]     <= ended[r] | born[r];
         if (born[r]) begin
           new_status[r]            <= {1'b1, rank[r], 4'h0, 1'b0, replaced[r], born_bin[r], 8'h00, 8'h00};
           new_power[r]             <= born_power[r];
@@ -558,6 +563,11 @@ module trk_assoc
   end
 
   assign rec_status = new_status;
+
+  // Slots that this association ended or gave a new track, one cycle after the
+  // generation write, so that the lanes can mark their carrier words out of date
+  assign slot_change        = (step == STEP_W'(STEP_WRITE)) ? changed : '0;
+  assign slot_change_signal = ctx.signal;
 
   // port 0: sweep, prefetch reads and status writes
   logic              writing;

@@ -33,6 +33,7 @@ module trk_fifo_write (
   logic [8:0] read_pointer;
   logic [8:0] used;
   logic       word_kept;
+  logic [7:0] write_address;
   logic       word_lost;
   logic       clear;
 
@@ -43,7 +44,7 @@ module trk_fifo_write (
   assign clear = ~write_up & ~record_open;
 
   assign ram_write = word_kept;
-  assign ram_addr = write_pointer[7:0];
+  assign ram_addr = write_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,6 +67,17 @@ module trk_fifo_write (
       if (wr_last) begin
         write_gray <= next_pointer ^ (next_pointer >> 1);
       end
+    end
+  end
+
+  // The RAM's address follows the write pointer, but is cleared only at an edge:
+  // an asserting core reset clears the pointer at once, while the chip select
+  // can still be on, and must not move the write to another word.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_address <= '0;
+    end else if (word_kept) begin
+      write_address <= next_pointer[7:0];
     end
   end
 

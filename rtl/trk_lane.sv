@@ -13,6 +13,7 @@ module trk_lane (
   input  logic [31:0]        carrier_word,
   input  logic [2:0]         snapshot_gen,
   input  logic [5:0]         snapshot_birth_bin,
+  input  logic               snapshot_current,
 
   // samples from the delay line
   input  logic               in_valid,
@@ -82,11 +83,11 @@ module trk_lane (
       if (load_word0) begin
         word0 <= carrier_word;
       end
-      // A generation that differs from the lane's last write means the slot was
-      // reborn, so the loop restarts at the birth bin.
+      // A slot changed since the lanes last wrote it has been reborn, so the
+      // loop restarts at the birth bin.
       if (load_word1) begin
         gen <= snapshot_gen;
-        if (carrier_word[18:16] == snapshot_gen) begin
+        if (snapshot_current && (carrier_word[18:16] == snapshot_gen)) begin
           start_phase <= word0[31:16];
           freq        <= word0[15:0];
         end else begin

@@ -30,6 +30,8 @@ module trk_lanes
   // generations and birth bins kept by the association
   input  logic [16*LANES*3-1:0]       gen_table,
   input  logic [16*LANES*6-1:0]       birth_table,
+  input  logic [LANES-1:0]            slot_change,
+  input  logic [3:0]                  slot_change_signal,
 
   // track reads on port 1
   input  logic                        carrier_rd_request,
@@ -99,18 +101,22 @@ module trk_lanes
   logic [3:0]            read_signal;
   logic [LANES-1:0][2:0] snapshot_gen;
   logic [LANES-1:0][5:0] snapshot_birth_bin;
+  logic [LANES-1:0]      snapshot_current;
+  logic [15:0][LANES-1:0] carrier_current;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_signal        <= '0;
       snapshot_gen       <= '0;
       snapshot_birth_bin <= '0;
+      snapshot_current   <= '0;
       block_ctx          <= '0;
     end else begin
       if (smp_valid && smp_first) begin
         read_signal        <= smp_signal;
         snapshot_gen       <= first_gen;
         snapshot_birth_bin <= first_birth_bin;
+        snapshot_current   <= carrier_current[smp_signal];
       end
       if (smp_valid && smp_last) begin
         block_ctx <= smp_ctx;
@@ -199,6 +205,7 @@ module trk_lanes
       .carrier_word       (port1_data),
       .snapshot_gen       (snapshot_gen[r]),
       .snapshot_birth_bin (snapshot_birth_bin[r]),
+      .snapshot_current   (snapshot_current[r]),
       .in_valid           (delay_valid[DELAY-1]),
       .in_first           (delay_first[DELAY-1]),
       .in_last            (delay_last[DELAY-1]),
@@ -257,6 +264,37 @@ module trk_lanes
   assign write_word    = write_index[0] ? {13'b0, result_gen[write_slot], result_error[write_slot]}
                                         : {result_phase[write_slot], result_freq[write_slot]};
 
+  // Carrier words kept current: a slot's bit is set when its word 1 is written
+  // back and cleared when the association ends the slot's track or gives it a
+  // new one. The 3-bit generation alone can come round to the carrier word's
+  // again after eight changes with every write-back dropped.
+  logic                   current_clk;
+  logic                   current_set;
+
+  assign current_set = write_allowed & write_index[0];
+
+  trk_clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (current_set | (|slot_change)),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_current <= '1;
+    end else begin
+      if (current_set) begin
+        carrier_current[block_ctx.signal][write_slot] <= 1'b1;
+      end
+      for (int r = 0; r < LANES; r++) begin
+        if (slot_change[r]) begin
+          carrier_current[slot_change_signal][r] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // port 0: sweep or write-back
   logic        port0_en;
   logic [7:0]  port0_addr;
@@ -289,5 +327,10 @@ module trk_lanes
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(write_active && sweep_active))
     else $error("lane write-back during the RAM sweep");
+
+  // The carrier bits taken at a first sample count every earlier write-back.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(smp_valid && smp_first && (write_active || lane_valid)))
+    else $error("first sample of a block while a write-back is still due");
 
 endmodule

@@ -227,16 +227,21 @@ module trk_output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_data  <= '0;
       wr_first <= 1'b0;
       wr_last  <= 1'b0;
     end else begin
       wr_valid <= emit;
       wr_first <= emit_first;
       wr_last  <= emit_last;
-      if (emit) begin
-        wr_data <= emit_data;
-      end
+    end
+  end
+
+  // The FIFO RAM registers its data input with no reset of its own. Left out of
+  // the reset, a core reset that falls just before an edge can't change the word
+  // written there while the chip select is still on.
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      wr_data <= emit_data;
     end
   end
 
@@ -262,7 +267,9 @@ module trk_output
     end
   end
 
-  assign room_needed = {1'b0, reserved_next} + 11'(RECORD_WORDS);
+  // wr_free still counts this cycle's word as free, because the write pointer
+  // moves at the same edge, so that word is counted here.
+  assign room_needed = {1'b0, reserved_next} + 11'(RECORD_WORDS) + 11'(wr_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
