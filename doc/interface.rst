@@ -184,9 +184,9 @@ as a sample, whatever its flags, until one of these ends the block:
      - flagged; the beat is taken as a sample of the open block
 
 A flagged block produces an error record (one word) instead of an observable
-record. It changes no spectral sum and no track. Its signal's stored half
-window is marked empty, so the signal's next window starts from a zero old
-half, as after a reset. The malformed-block counter counts it.
+record. It changes no spectral sum and no track. The stored half window of the
+first beat's signal is marked empty, so the signal's next window starts from a
+zero old half, as after a reset. The malformed-block counter counts it.
 
 A beat with ``res_first`` low that arrives while no block or packet is open is
 a stray beat. It is taken, discarded and counted.
@@ -234,9 +234,10 @@ A packet is two beats with ``res_packet`` high. The first beat has
      - the response carries setting or counter ``index``
    * - 0x03
      - read track
-     - ``index`` = {slot[2:0], word[1:0]}; the response carries one word of
-       that slot of the packet's signal: 0 carrier word 0, 1 carrier word 1,
-       2 status word 0, 3 status word 1
+     - ``index`` = {slot[2:0], word[1:0]}, with slot 0 to L-1 and bits [7:5]
+       zero (any other index is a bad packet); the response carries one word
+       of that slot of the packet's signal: 0 carrier word 0, 1 carrier
+       word 1, 2 status word 0, 3 status word 1
    * - 0x04
      - clear counters
      - counters 0x08 to 0x0C return to zero, and from release 1.2 the
@@ -356,7 +357,7 @@ word of every record with ``obs_last``.
      - type: 0x1 observable record, 0x2 error record, 0x3 response,
        0x4 error response
    * - [27:24]
-     - signal
+     - signal of the block's or packet's first beat
    * - [23:19]
      - number of words in the record, header included
    * - [18:16]
@@ -387,9 +388,11 @@ each slot r = 0 to L-1, then one status word for each slot.
      - {NCO phase [31:16], NCO frequency [15:0]} of slot r after this block's
        loop update
    * - 1 + 2L + r
-     - status word 0 of slot r after this block's association; its replaced
-       bit [22] is set when the lane words of slot r in this record were
-       measured on a track that the slot no longer holds
+     - status word 0 of slot r after this block's association. Its replaced
+       bit [22] is set when an earlier block's association gave the slot a
+       birth, merge or death after this block's lanes took their snapshot. A
+       change made by this block's own association is not marked, and shows
+       in the status word itself (active 0, or age 0 with the new birth bin)
 
 Status word 0 and the carrier words are given in the specification (Track
 table). Every slot appears, active or not.
@@ -469,9 +472,9 @@ core_clk cycles, and ``res_ready`` stays low until the sweep has ended and the
 FIFO's two sides have restarted their pointers. The observable side finishes
 every record whose header it has already fetched from the FIFO RAM (the record
 at the port and up to three words queued behind it), with ``obs_valid`` and
-``obs_last`` as normal, and then discards every record that it has not
-started. If ``obs_ready`` stays low, the core waits for that record to leave
-before its pointers restart.
+``obs_last`` as normal except that ``obs_valid`` may drop between its words,
+and then discards every record that it has not started. If ``obs_ready`` stays
+low, the core waits for that record to leave before its pointers restart.
 
 ``obs_rst_n`` alone clears the observable side. ``obs_valid`` is low during the
 reset and until the two sides have restarted their pointers. A record that was
@@ -479,9 +482,11 @@ partly transferred is not resumed. The core keeps taking blocks and packets,
 and drops each record and response that it completes while the observable
 side is down, counting each in the dropped-records counter. A record or
 response completed in the two or three core_clk cycles before the core sees
-the observable reset is lost without being counted. Once the
-observable side is up again, the next record or response that the core
-completes is the first to be delivered.
+the observable reset is lost without being counted. The FIFO's write side
+restarts at most 3L core_clk cycles after ``obs_rst_n`` rises (9 at L = 3).
+The first record or response that the core starts writing after the restart
+is the first to be delivered, and one started before it is dropped and
+counted.
 
 No port takes a transfer while the logic behind it is in reset.
 

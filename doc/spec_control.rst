@@ -124,7 +124,7 @@ Each lane has four stages per sample: NCO and table, partial products (the
 table value split into nibbles, so each 8 x 8 product spans two stages), the
 rotated sample, and the integrator. One more stage after the last sample
 makes the loop update. The results of all lanes are registered together at
-+17 and stay until the next block.
+T+9+2L (+15 at L = 3) and stay until the next block.
 
 The write-back uses port 0, one word per edge, word 0 then word 1 of each
 slot. A word is written only if the block is not flagged and the slot's
@@ -144,15 +144,15 @@ generation still equals g in the cycle of the write.
      - any other edge
      - track reads
    * - 0
-     - T+19 to T+18+2L (T+24 at L = 3)
-     - lane write-back
+     - T+11+2L to T+10+4L (T+17 to T+22 at L = 3)
+     - lane write-back, slot r word w at T+11+2L+2r+w
    * - 0
      - 512 edges after core reset
      - sweep, zero at every address
 
 The next block of the same signal reads its carriers at T+36 at the earliest,
-ten edges after the last write-back. The write-back therefore never meets a
-read of the same slot, whatever the idle cycles inside the blocks.
+fourteen edges after the last write-back. The write-back therefore never meets
+a read of the same slot, whatever the idle cycles inside the blocks.
 
 Association and the status RAM
 ------------------------------
@@ -253,9 +253,11 @@ cycles at most.
 The output unit also keeps the FIFO reservation. Every block accepted adds
 1 + 3L words and every packet adds 2. Each word that reaches the FIFO takes
 one off, and an error record gives back its 3L unused words. ``room_ok`` is
-high while the FIFO's free count covers the reservation plus one more record
-of 1 + 3L words. Because the reservation is counted down as the FIFO counts
-up, the two always agree.
+high while the FIFO's free count, less the word written in that cycle, covers
+the reservation plus one more record of 1 + 3L words. The free count comes
+from the write pointer, which moves only at the edge that writes the word, so
+the word is taken off both sides in the same cycle. Because the reservation
+is counted down as the FIFO counts up, the two always agree.
 
 Latency budget
 --------------
@@ -270,7 +272,7 @@ Latency budget
      - note
    * - lane write-back done
      - +33
-     - +24
+     - +22
      -
    * - peaks ranked (``pk_valid``)
      - +112

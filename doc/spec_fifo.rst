@@ -262,7 +262,10 @@ Resets
 ------
 
 Each side is cleared asynchronously by its own synchronized reset, and the
-raw resets are not used. A side learns that the other has been reset from the
+raw resets are not used. The registers that drive port 0's address and data
+are the exception: they are cleared at the first core_clk edge of the reset,
+so that a reset falling during a write can only turn the chip select off
+(see Where the two sides meet). A side learns that the other has been reset from the
 other side's ``up`` flag. Each side is in one of three states, held in two
 flip-flops:
 
@@ -343,7 +346,8 @@ Times are from the fall of ``core_rst_n``.
 Records that were published but not started are discarded by the restart. The
 read side finishes every record whose header it had fetched before the reset
 reached it, which includes the record at the port and any that are already in
-the queue, with ``obs_valid`` and ``obs_last`` as usual. If ``obs_ready`` stays
+the queue, with ``obs_valid`` and ``obs_last`` as usual except that
+``obs_valid`` may drop between its words. If ``obs_ready`` stays
 low the read side cannot drain, ``wr_settled`` stays low and the core waits. In
 a simulation with core_clk at 75 MHz and a 1.8 us reset, ``read_up`` fell
 43 ns after ``core_rst_n``, and ``wr_settled`` rose 69 ns after its release.
@@ -461,6 +465,11 @@ Where the two sides meet
    * - the core reset falls while the read side is fetching a record
      - the read side fetches the rest by count. The RAM still holds it,
        because the write side writes nothing until both sides run again
+   * - the core reset falls during a write, just before a core_clk edge
+     - the macro registers port 0 at that edge with its address and data as
+       they were, since their registers are not yet cleared. The chip select
+       is either still on, and the word in progress is written at the free
+       word under the write pointer, or already off, and nothing is written
    * - the core reset falls while the read side is idle
      - nothing more is fetched, as above
    * - the observable reset falls while the write side writes a record

@@ -103,7 +103,7 @@ nearest to 40,000 cells (Sulafat-TRK run records, lane count).
    * - record
      - 1 + 3L words (13 at L = 4, 16 at L = 5)
    * - FIFO
-     - 256 words, 19 largest records
+     - 256 words, floor(256 / (1 + 3L)) records
 
 Arithmetic
 ----------
@@ -221,8 +221,10 @@ the generation counters and nothing else. Both RAMs are addressed by
      - misses in a row, stops at 15
    * - status 0
      - [22]
-     - replaced: this block's lane words of the slot were measured on the
-       track that the slot held before its last birth, merge or death
+     - replaced: an earlier block's association gave the slot a birth,
+       merge or death after this block's lanes took their snapshot. A change
+       made by this block's own association is not marked, and shows as
+       active 0, or age 0 with the new birth bin
    * - status 0
      - [21:16]
      - birth bin
@@ -237,7 +239,8 @@ the generation counters and nothing else. Both RAMs are addressed by
      - sum S' of the peak claimed in the last association, zero if none
 
 Unlisted bits are zero. The generation counter of each slot (3 bits) and a
-copy of its birth bin are kept in flip-flops by the association unit.
+copy of its birth bin are kept in flip-flops by the association unit, and
+each slot's carrier bit (below) by the lane unit.
 
 Generations
 ~~~~~~~~~~~
@@ -266,13 +269,34 @@ At most two associations of the same signal can fall between a lane's
 snapshot and its write-back, each advancing a slot's generation by at most two
 (a death and a birth in one block), so a 3-bit count cannot wrap back to g.
 
+The carrier words can be much older than that. When every write-back of a
+slot is dropped, because each association changes the slot again, the slot's
+generation keeps moving while its carrier words stay, and after eight changes
+the 3-bit count equals the words' generation again. The lane unit therefore
+keeps a carrier bit for each slot, which is set when the slot's word 1 is
+written back and cleared when an association ends the slot's track or gives
+it a new one, one cycle after that association's generation write. The
+snapshot takes the bit together with g, and a lane continues from the
+carrier words only if the bit was set and the words' generation equals g.
+
+The two tests together decide exactly. A block's write-back ends at T+10+4L
+and the signal's next first beat is taken at T+33 at the earliest, so every
+earlier write-back has finished when a snapshot is taken (the lane unit
+asserts this). The bit is then clear whenever the association has changed
+the slot since its carrier words were written, whatever the number of
+changes, except for a change written in the cycle just before the snapshot.
+That change alone moved the generation by one or two, so the generation test
+shows it.
+
 Lanes
 ~~~~~
 
 Lane r handles slot r of the block's signal. When the block's first sample is
-taken, the lane reads the two carrier words. If their generation equals g it
-starts from phi = phase and f = frequency, otherwise the slot has been reborn
-and it starts from phi = 0 and f = 1024 x birth bin (modulo 2^16).
+taken, the lane reads the two carrier words. If the slot's carrier bit was
+set at the snapshot and the words' generation equals g, it starts from
+phi = phase and f = frequency. Otherwise the slot has been reborn since the
+lanes last wrote it, and the lane starts from phi = 0 and
+f = 1024 x birth bin (modulo 2^16).
 
 For n = 0 to 31::
 
@@ -306,7 +330,8 @@ bins, at most 32.
    ties going to the lower slot. This is the one-cycle recurrence.
 2. Misses and deaths: a claimed slot gets miss = 0, lock + 1 and the peak's
    sum as its power. An unclaimed active slot gets miss + 1 and power 0, and
-   dies (inactive, generation + 1) when miss reaches the death limit.
+   dies (inactive, generation + 1) when its miss count, this miss included, is
+   at or above the death limit.
 3. Merges: an active slot dies (generation + 1) when another active slot has
    the same bin and a higher lock count, or the same lock count and a lower
    slot number.

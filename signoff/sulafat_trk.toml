@@ -51,7 +51,7 @@ driver = "sky130_fd_sc_hd__buf_2"
 [[timing.offset]]
 name = ["u_input.port_valid*", "u_input.port_i*", "u_input.port_q*", "u_input.port_signal*", "u_input.port_first*",
         "u_input.port_last*", "u_input.port_packet*"]
-reason = "pin-timed input registers of the residual port, clocked about 0.6 ns before the mean so that each input's hold at ff needs less delay, which would cost about three times as much at ss"
+reason = "pin-timed input registers of the residual port, clocked about 0.9 ns before the mean so that each input's hold at ff needs less delay, which would cost about three times as much at ss"
 
 # res_ready's register, on a tap of its own placed between two ends: its setup at ss counts from the
 # clock root, and its hold in the shift mode from the mean arrival. In trial S9-4 it was clocked 0.476 ns
