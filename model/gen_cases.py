@@ -651,6 +651,68 @@ def obsfull(rng, level):
     return stimulus, "any"
 
 
+def fifo_room(rng, level):
+    """A few words ahead of a fill of full records, which keeps the FIFO's free
+    count one word off a multiple of the record length: one error record at
+    L = 3, seven responses at L = 4 and five error records at L = 5. The
+    testbench holds obs_ready low from reset until the core stops taking
+    blocks, then lets the FIFO drain."""
+    kind, count = ROOM_LEAD[level.lanes]
+    signals = [random_signal(int(s), rng, 2) for s in rng.choice(model.SIGNALS, 8, replace=False)]
+    stimulus = Stimulus()
+    for n in range(count):
+        if kind == "responses":
+            stimulus.packet(model.READ, 0x08, signal=n)
+        else:
+            stimulus.block(signals[n % len(signals)], length=1)
+    for _ in range(ROOM_ROUNDS):
+        for signal in signals:
+            stimulus.block(signal)
+    return stimulus, "any"
+
+
+def rebirths(rng, level):
+    """Slot 0 of one signal changed eight times between two lane writes. The
+    tone moves from bin 8 by 12 bins four times, each time after a one-beat
+    block, and every move ends the track (death limit 1, gate 0) and starts a
+    new one at the tone, which advances the generation by two. Every write-back
+    in between is dropped, because the association two blocks back changed the
+    slot. The tone then stays at bin 56, and the first block taken after the
+    fourth move's association must start the lane afresh at bin 56."""
+    moves = (20, 32, 44, 56)
+    rays = [Ray(100, 8.0, phase=0.6, end_block=6)]
+    for k, position in enumerate(moves):
+        first = 7 + 2 * k
+        rays.append(Ray(100, float(position), phase=0.6, first_block=first,
+                        end_block=first + 1 if position != moves[-1] else 1 << 30))
+    signal = Signal(3, rays, noise=2.0, seed=10)
+    stimulus = Stimulus()
+    for index, value in ((0x00, 0), (0x03, 0), (0x04, 1), (0x01, 16), (0x02, 1000)):
+        stimulus.packet(model.WRITE_SETTING, index, value)
+    for _ in range(6):
+        stimulus.block(signal)
+
+    # The design fills a short block with zero samples up to sample 31 and
+    # starts the pause from there, so it takes the next first beat 64 cycles
+    # after the one beat. Offering it two cycles later lets the model, which
+    # counts the pause from the beat, take it in the same cycle.
+    for _ in moves:
+        stimulus.block(signal, length=1)
+        stimulus.idle(REBIRTH_SHORT_IDLE)
+        stimulus.block(signal)
+
+    # A block right after the fourth move would still write back under the
+    # third move's generation, so the tail starts after the association.
+    stimulus.idle(REBIRTH_TAIL_IDLE)
+    for _ in range(REBIRTH_TAIL_BLOCKS):
+        stimulus.block(signal)
+    stimulus.idle(150)
+    for slot in range(level.lanes):
+        for word in range(4):
+            stimulus.packet(model.READ_TRACK, slot << 2 | word, signal=signal.number)
+    return stimulus, "packet"
+
+
 def reset_pre(rng, level):
     return mixed(rng, 6, 6), "any"
 
@@ -674,6 +736,11 @@ ONESIGNAL_BLOCKS = 24
 STATUS_READ_OFFSETS = range(-6, 7)
 COLLIDE_BOUNDARY_REPEATS = 8
 COLLIDE_OVERLAP_REPEATS = 3
+ROOM_LEAD = {3: ("error records", 1), 4: ("responses", 7), 5: ("error records", 5)}
+ROOM_ROUNDS = 5
+REBIRTH_SHORT_IDLE = 65
+REBIRTH_TAIL_IDLE = 150
+REBIRTH_TAIL_BLOCKS = 8
 
 
 def status_read_gap(level):
@@ -726,6 +793,8 @@ CASES = {
     "xfer_resets_post": reset_post,
     "settings_flag": settings_flag,
     "settings_flag_post": settings_flag_post,
+    "fifo_room": fifo_room,
+    "rebirths": rebirths,
 }
 
 # The collide case puts blocks on both sides of the association's write on

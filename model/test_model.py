@@ -270,6 +270,36 @@ def test_carrier_keeps_the_last_write_before_the_change():
     assert (carrier.phase, carrier.frequency) == (blocks[1].lanes[0].phase, blocks[1].lanes[0].frequency)
 
 
+def test_slot_reborn_eight_times_restarts_its_lane(level):
+    """The rebirths case: each of four moves of the tone ends slot 0's track and
+    starts a new one, and every lane write in between is dropped. The slot's
+    generation then equals the carrier words' again in three bits, and the
+    first block taken after the fourth move must still restart its lane."""
+    beats, records, responses, tracker = gen_cases.generate("rebirths", 2026, level)
+    blocks = [block for block in tracker.blocks if not block.flagged]
+    moves, tail = blocks[6:10], blocks[10:]
+    assert [block.events for block in moves] == [[("death", 0), ("birth", 0)]] * 4
+    assert [block.snapshot[0] for block in moves] == [1, 1, 3, 5]
+
+    first = tail[0]
+    settings = first.settings
+    assert first.lanes[0] == model.run_lane(first.samples, 0, 56 * 1024, settings["phase_shift"],
+                                            settings["frequency_shift"])
+    assert first.snapshot[0] == 9 and first.birth_bins[0] == 56
+
+    # the track table just before the tail: eight changes since the carrier words were written
+    before = model.Tracker(level=level)
+    before.run(beats[:len(beats) - 32 * len(tail) - 8 * level.lanes])
+    assert before.generation[3][0] == 9 and before.carrier[3][0].generation == 1
+    assert [block.status_words[0] >> 8 & 0xFF for block in tail] == list(range(1, len(tail) + 1))
+    assert all(block.status_words[0] >> 22 & 1 == 0 for block in tail)
+
+    # carrier word 1 keeps the generation in three bits
+    carrier_word1 = next(data for header, data in zip(responses[0::2], responses[1::2]) if header & 0xFFFF == 0x0301)
+    assert carrier_word1 >> 16 & 7 == tracker.carrier[3][0].generation % 8 == 1
+    assert tracker.carrier[3][0].generation == 9
+
+
 # Counters
 
 def test_counters_stop_at_maximum():
@@ -498,7 +528,7 @@ def test_collide_crosses_the_generation_boundary(collide):
         # B was taken before A's write, and A's is the only association between the two snapshots.
         new_generation = list(b.snapshot)
         for _, slot in a.events:
-            new_generation[slot] = (new_generation[slot] + 1) % 8
+            new_generation[slot] += 1
         assert c.snapshot == (b.snapshot if offset == before else new_generation)
     assert min(crossed.values()) >= 4
 

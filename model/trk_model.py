@@ -280,7 +280,7 @@ class Carrier:
     def words(self):
         return [
             (self.phase << 16) | self.frequency,
-            (self.generation << 16) | (self.error & 0xFFFF),
+            ((self.generation & 7) << 16) | (self.error & 0xFFFF),
         ]
 
 
@@ -343,7 +343,7 @@ def associate(status, generation, track_bins, peaks, settings):
             slot.power = 0
             if slot.miss >= settings["death_limit"]:
                 slot.active = False
-                generation[r] = (generation[r] + 1) % 8
+                generation[r] += 1
                 events.append(("death", r))
 
     # merges
@@ -358,7 +358,7 @@ def associate(status, generation, track_bins, peaks, settings):
                 break
     for r in merged:
         status[r].active = False
-        generation[r] = (generation[r] + 1) % 8
+        generation[r] += 1
         events.append(("merge", r))
 
     # ageing
@@ -375,7 +375,7 @@ def associate(status, generation, track_bins, peaks, settings):
             break
         r = free[0]
         status[r] = Status(active=True, birth_bin=peak_bin, power=peak_sum)
-        generation[r] = (generation[r] + 1) % 8
+        generation[r] += 1
         events.append(("birth", r))
 
     # ranks

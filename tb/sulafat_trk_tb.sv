@@ -14,6 +14,7 @@ module sulafat_trk_tb;
   localparam int WORD_DEPTH = 16384;
   localparam int BLOCK_DEPTH = 4096;
   localparam int FIFO_WORDS = 256;
+  localparam int QUEUE_WORDS = 4;
   localparam int PACING_CYCLES = 33;
   localparam int SWEEP_CYCLES = 512;
   localparam int LATENCY_LIMIT = 180;
@@ -169,6 +170,16 @@ module sulafat_trk_tb;
   string       store_case [2];
   int          stim_count = 0;
 
+  // Words owed at the observable port: every record and response of the
+  // blocks and packets taken, less the words transferred
+  int          owed_words [2];
+  int          owed_record_pointer [2];
+  int          owed_response_pointer [2];
+  int          words_delivered [2];
+  bit          room_reported [2];
+  int          room_checks = 0;
+  int          room_largest = 0;
+
   // core side state
   longint core_cycle = 0;
   bit     judge = 1'b0;
@@ -304,6 +315,9 @@ module sulafat_trk_tb;
     if (first_beat_after_release < 0) begin
       first_beat_after_release = core_cycle - release_cycle;
     end
+    if (!block_open && !packet_open) begin
+      check_room();
+    end
     if (block_open) begin
       block_beats++;
       if (core_cycle != previous_beat_cycle + 1 && blocks_taken < BLOCK_DEPTH) begin
@@ -315,6 +329,7 @@ module sulafat_trk_tb;
       end
     end else if (packet_open) begin
       packet_open = 1'b0;
+      owe_response();
       if (show_cycles) begin
         $display("packet %0d taken from cycle %0d to %0d", packets_taken, packet_first_cycle - case_start_cycle,
                  core_cycle - case_start_cycle);
@@ -335,6 +350,7 @@ module sulafat_trk_tb;
       packet_first_cycle = core_cycle;
       if (res_last) begin
         packets_taken++;
+        owe_response();
       end else begin
         packet_open = 1'b1;
       end
@@ -346,6 +362,7 @@ module sulafat_trk_tb;
   function automatic void close_block();
     block_open = 1'b0;
     block_end_cycle = core_cycle;
+    owe_record();
     if (blocks_taken < BLOCK_DEPTH) begin
       block_end_time[blocks_taken] = $realtime;
       if (show_cycles) begin
@@ -354,6 +371,55 @@ module sulafat_trk_tb;
       end
     end
     blocks_taken++;
+  endfunction
+
+  // Room check of the interface's pacing rule. A beat outside a block or
+  // packet may be taken only while the FIFO can hold every owed word plus one
+  // more record of 1 + 3L words. Words in the read side's queue have already
+  // left the RAM, so up to FIFO_WORDS + QUEUE_WORDS words may be owed. A word
+  // counts as transferred at once, before the core can know of it, so a design
+  // that keeps the rule never fails here. A reset ends the check for its case.
+  function automatic void check_room();
+    int store;
+    int owed;
+    store = current_store;
+    if (!store_exact[store] || store_skip[store]) begin
+      return;
+    end
+    owed = owed_words[store] - words_delivered[store];
+    room_checks++;
+    if (owed > room_largest) begin
+      room_largest = owed;
+    end
+    if (owed + RECORD_WORDS > FIFO_WORDS + QUEUE_WORDS && !room_reported[store]) begin
+      room_reported[store] = 1'b1;
+      report_error($sformatf("%s: beat taken outside a block with %0d words owed at the observable port, where the FIFO (%0d words and a %0d-word read queue) has no room for one more %0d-word record",
+                             store_case[store], owed, FIFO_WORDS, QUEUE_WORDS, RECORD_WORDS));
+    end
+  endfunction
+
+  // Records leave in block order and responses in packet order, so the
+  // next expected one belongs to the block or packet just taken.
+  function automatic void owe_record();
+    int store;
+    int length;
+    store = current_store;
+    if (owed_record_pointer[store] < record_total[store]) begin
+      length = word_count(record_memory[store][owed_record_pointer[store]]);
+      owed_record_pointer[store] += length;
+      owed_words[store] += length;
+    end
+  endfunction
+
+  function automatic void owe_response();
+    int store;
+    int length;
+    store = current_store;
+    if (owed_response_pointer[store] < response_total[store]) begin
+      length = word_count(response_memory[store][owed_response_pointer[store]]);
+      owed_response_pointer[store] += length;
+      owed_words[store] += length;
+    end
   endfunction
 
   // observable port checks
@@ -412,6 +478,7 @@ module sulafat_trk_tb;
     if (!in_record) begin
       start_record(data);
     end
+    words_delivered[record_store]++;
     if (record_checked && data !== record_expect[record_index]) begin
       report_error($sformatf("%s: word %0d of record %08h is %08h, expected %08h%s",
                              store_case[record_store], record_index, record_expect[0], data,
@@ -633,6 +700,11 @@ module sulafat_trk_tb;
     response_pointer[store] = 0;
     records_seen[store] = 0;
     flag_reads_matched[store] = 0;
+    owed_words[store] = 0;
+    owed_record_pointer[store] = 0;
+    owed_response_pointer[store] = 0;
+    words_delivered[store] = 0;
+    room_reported[store] = 1'b0;
     store_exact[store] = exact;
     store_skip[store] = 1'b0;
     store_closed_at[store] = 1.0e30;
@@ -930,6 +1002,29 @@ module sulafat_trk_tb;
     drain(60000);
   endtask
 
+  // obs_ready low from reset until the core holds the bank off, then a drain
+  // in which every record must come out whole
+  task automatic run_room(string name);
+    int stalled;
+    obs_mode = OBS_LOW;
+    initial_reset(10 * core_period);
+    start_case(name, 1'b1);
+    core_rst_n = 1'b1;
+    obs_rst_n = 1'b1;
+    stalled = 0;
+    while (stim_running && stalled < 3000) begin
+      @(posedge core_clk);
+      stalled = res_valid && ready_sample !== 1'b1 ? stalled + 1 : 0;
+    end
+    if (!stim_running) begin
+      report_error($sformatf("%s: every beat was taken with obs_ready low, so the core never held the bank off", name));
+    end
+    $display("%s: held off after %0d blocks and %0d packets, %0d words owed", name, blocks_taken, packets_taken,
+             owed_words[current_store] - words_delivered[current_store]);
+    obs_mode = OBS_HIGH;
+    drain(60000);
+  endtask
+
   // Each reset alone, mid-record with obs_ready low and then high
   task automatic reset_mid_record(bit core, bit obs, bit ready_low, string next_case);
     wait_mid_record(6, 1'b1, 40000);
@@ -1085,6 +1180,11 @@ module sulafat_trk_tb;
       response_pointer[store] = 0;
       records_seen[store] = 0;
       flag_reads_matched[store] = 0;
+      owed_words[store] = 0;
+      owed_record_pointer[store] = 0;
+      owed_response_pointer[store] = 0;
+      words_delivered[store] = 0;
+      room_reported[store] = 1'b0;
     end
     configured = 1'b1;
     $display("test %s, seed %0d, core_clk %0.3f ns, obs_clk 20 ns offset by %0.2f ns", test_name, seed, core_period,
@@ -1096,19 +1196,28 @@ module sulafat_trk_tb;
       "backpressure": run_backpressure();
       "packets": run_packets();
       "malformed": run_latency_case("malformed");
-      "onesignal": run_latency_case("onesignal");
+      "onesignal": begin
+        run_latency_case("onesignal");
+        run_latency_case("rebirths");
+      end
+      "rebirths": run_latency_case("rebirths");
       "gaps": begin
         run_latency_case("gaps");
         run_latency_case("collide");
       end
       "collide": run_latency_case("collide");
-      "obsfull": run_obsfull();
+      "obsfull": begin
+        run_obsfull();
+        run_room("fifo_room");
+      end
+      "fifo_room": run_room("fifo_room");
       "core_reset": run_core_reset();
       "obs_reset": run_obs_reset();
       "both_resets": run_both_resets();
       "xfer_resets": run_xfer_resets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
+    $display("room check: %0d beats taken outside a block, at most %0d words owed", room_checks, room_largest);
     finish_run();
   end
 

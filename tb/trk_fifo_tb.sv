@@ -779,6 +779,134 @@ module trk_fifo_tb;
     end
   endtask
 
+  // FIFO RAM port 0 with its chip select and write enable arriving late. The
+  // bench keeps its own copy of the wrapper's two pins, checks it against the
+  // macro while it is not forced, and then forces the macro's pins to the copy
+  // delayed by SELECT_LAG_NS. The force is made again at every change, because
+  // not every simulator lets a force follow a variable on its right-hand side.
+  localparam realtime SELECT_LAG_NS = 0.5;
+  localparam realtime RESET_LEAD_NS = 0.2;
+
+  logic select_copy;
+  logic write_copy;
+  logic select_late = 1'b1;
+  logic write_late = 1'b1;
+  bit   pins_forced = 1'b0;
+
+  assign select_copy = ~u_fifo.u_ram.en_a | u_fifo.u_ram.scan_en;
+  assign write_copy = ~u_fifo.u_ram.we_a;
+
+  always @(select_copy) begin
+    select_late <= #(SELECT_LAG_NS) select_copy;
+  end
+
+  always @(write_copy) begin
+    write_late <= #(SELECT_LAG_NS) write_copy;
+  end
+
+  always @(select_late or write_late or pins_forced) begin
+    if (pins_forced) begin
+      force u_fifo.u_ram.u_macro.csb0 = select_late;
+      force u_fifo.u_ram.u_macro.web0 = write_late;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (checks_on && !pins_forced && (u_fifo.u_ram.u_macro.csb0 !== select_copy
+                                      || u_fifo.u_ram.u_macro.web0 !== write_copy)) begin
+      fail("pin_copy", $sformatf("the bench's copy of csb0 and web0 (%b %b) differs from the macro's pins (%b %b)",
+           select_copy, write_copy, u_fifo.u_ram.u_macro.csb0, u_fifo.u_ram.u_macro.web0));
+    end
+  end
+
+  // A core reset falls 0.2 ns before the edge that writes word 3 of a record, while
+  // the record before it, which wraps the RAM's end (words 250 to 255 and 0 to 3),
+  // is held at the port with its header and three words in the read queue. The
+  // macro may take that write only at the free word under the write pointer, and
+  // the held record must then leave whole.
+  task automatic reset_write();
+    int         length = 10;
+    int         start = 250;
+    int         moving_word = 3;
+    int         held_id;
+    int         moving_id;
+    int         cycles;
+    logic [7:0] free_word;
+
+    ready_mode = READY_HIGH;
+    repeat (start / length) send_queue.push_back(length);
+    drain();
+    check_losses();
+    if (u_fifo.u_write.write_pointer != 9'(start) || u_fifo.u_read.fetch_pointer != 9'(start)) begin
+      fail("reset_write_setup", $sformatf("pointers at %0d and %0d instead of %0d", u_fifo.u_write.write_pointer,
+           u_fifo.u_read.fetch_pointer, start));
+    end
+
+    pins_forced = 1'b1;
+
+    // held record at the port, its header and three words fetched
+    ready_mode = READY_LOW;
+    wait_obs(2);
+    held_id = next_record;
+    send_queue.push_back(length);
+    wait_driver();
+    cycles = 0;
+    while (!(obs_valid && obs_data == record_word(held_id, 0, length) && u_fifo.u_read.fetch_pointer == 9'(start + 4))
+           && cycles < 100) begin
+      @(posedge obs_clk);
+      cycles++;
+    end
+    wait_obs(4);
+    if (!(obs_valid && obs_data == record_word(held_id, 0, length)) || u_fifo.u_read.fetch_pointer != 9'(start + 4)) begin
+      fail("reset_write_setup", $sformatf("record %0d not held at the port with fetch pointer %0d (valid %b, data %h, fetch pointer %0d)",
+           held_id, start + 4, obs_valid, obs_data, u_fifo.u_read.fetch_pointer));
+    end
+
+    // next record on the bus, the reset just before the edge that writes its word 3
+    moving_id = next_record;
+    free_word = 8'(start + length + moving_word);
+    send_queue.push_back(length);
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      #(1.5);
+      cycles++;
+    end while (!(wr_valid && wr_data == record_word(moving_id, moving_word, length)) && cycles < 100);
+    if (cycles >= 100) begin
+      fail("reset_write_setup", $sformatf("word %0d of record %0d never reached the write port", moving_word, moving_id));
+    end
+    #(core_period - 1.5 - RESET_LEAD_NS);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(0.1);
+
+    // The macro registered its port at that edge.
+    $display("reset %.1f ns before the edge: macro took csb0 %b, web0 %b, address %0d; the free word under the write pointer is %0d",
+             RESET_LEAD_NS, u_fifo.u_ram.u_macro.csb0_reg, u_fifo.u_ram.u_macro.web0_reg,
+             u_fifo.u_ram.u_macro.addr0_reg, free_word);
+    if (u_fifo.u_ram.u_macro.csb0_reg !== 1'b0 || u_fifo.u_ram.u_macro.web0_reg !== 1'b0) begin
+      fail("coverage", "the macro took no write at the edge after the core reset fell, so the late chip select had no effect");
+    end else if (u_fifo.u_ram.u_macro.addr0_reg !== free_word) begin
+      fail("reset_write_address", $sformatf("the write in progress at the core reset went to RAM word %0d, not to the free word %0d under the write pointer",
+           u_fifo.u_ram.u_macro.addr0_reg, free_word));
+    end
+
+    #(200.0);
+    core_rst_n = 1'b1;
+    #(300.0);
+    ready_mode = READY_HIGH;
+    wait_settled();
+    drain();
+    if (next_id <= held_id) begin
+      fail("reset_write_held", $sformatf("record %0d, held at the port through the core reset, did not leave", held_id));
+    end
+    check_losses();
+
+    pins_forced = 1'b0;
+    release u_fifo.u_ram.u_macro.csb0;
+    release u_fifo.u_ram.u_macro.web0;
+  endtask
+
   // Resets alone and together in mid-record
   task automatic reset_part();
     realtime lengths [4] = '{MIN_RESET_NS, MIN_RESET_NS, 160.0, 1000.0};
@@ -822,6 +950,36 @@ module trk_fifo_tb;
   int      stall_phases = 12;
   int      idle_reset_steps = 240;
   int      default_policy;
+  string   part = "all";
+
+  // Every part in turn
+  task automatic whole_sequence();
+    random_traffic(records);
+    backlog(4);
+    stalled_records(stall_phases);
+    idle_reset(POLICY_LATE_FLAG, idle_reset_steps, 3 * OBS_PERIOD);
+    idle_reset(POLICY_RANDOM, idle_reset_steps, 3 * OBS_PERIOD);
+    policy = default_policy;
+    reset_part();
+    random_traffic(records / 4);
+
+    // A directed part that saw none of its events proves nothing.
+    if (stall_iterations == 0 || stall_mixed == 0) begin
+      fail("coverage", "the stalled records saw no mixed write_gray sample");
+    end
+    if (idle_late_iterations == 0 || idle_late_hits == 0) begin
+      fail("coverage", "the idle core reset saw no late flag");
+    end
+    if (idle_random_iterations == 0 || idle_random_settles == 0) begin
+      fail("coverage", "the idle core reset with random settling saw no settle event");
+    end
+    if (core_mid_record == 0 || obs_mid_record == 0 || joint_resets == 0) begin
+      fail("coverage", "no reset in mid-record on both sides, or no joint reset");
+    end
+    if (throughput_words == 0 || drops == 0 || delivered == 0) begin
+      fail("coverage", "no backlog, drop or delivery");
+    end
+  endtask
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -850,6 +1008,7 @@ module trk_fifo_tb;
     void'($value$plusargs("records=%d", records));
     void'($value$plusargs("stall_phases=%d", stall_phases));
     void'($value$plusargs("idle_reset_steps=%d", idle_reset_steps));
+    void'($value$plusargs("part=%s", part));
     policy = default_policy;
     $display("seed %0d, settle policy %s, core_clk %.3f ns, window %.3f ns, obs_clk phase %.3f ns", seed, policy_arg,
              core_period, window_ns, obs_phase);
@@ -872,31 +1031,16 @@ module trk_fifo_tb;
     ready_mode = READY_HIGH;
     wait_settled();
 
-    random_traffic(records);
-    backlog(4);
-    stalled_records(stall_phases);
-    idle_reset(POLICY_LATE_FLAG, idle_reset_steps, 3 * OBS_PERIOD);
-    idle_reset(POLICY_RANDOM, idle_reset_steps, 3 * OBS_PERIOD);
-    policy = default_policy;
-    reset_part();
-    random_traffic(records / 4);
-
-    // A directed part that saw none of its events proves nothing.
-    if (stall_iterations == 0 || stall_mixed == 0) begin
-      fail("coverage", "the stalled records saw no mixed write_gray sample");
-    end
-    if (idle_late_iterations == 0 || idle_late_hits == 0) begin
-      fail("coverage", "the idle core reset saw no late flag");
-    end
-    if (idle_random_iterations == 0 || idle_random_settles == 0) begin
-      fail("coverage", "the idle core reset with random settling saw no settle event");
-    end
-    if (core_mid_record == 0 || obs_mid_record == 0 || joint_resets == 0) begin
-      fail("coverage", "no reset in mid-record on both sides, or no joint reset");
-    end
-    if (throughput_words == 0 || drops == 0 || delivered == 0) begin
-      fail("coverage", "no backlog, drop or delivery");
-    end
+    case (part)
+      "all": whole_sequence();
+      "reset_write": begin
+        reset_write();
+        if (delivered == 0) begin
+          fail("coverage", "no record delivered");
+        end
+      end
+      default: fail("plusarg", $sformatf("unknown part %s", part));
+    endcase
     finish_bench();
   end
 
