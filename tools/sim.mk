@@ -113,10 +113,12 @@ FIFO_BUILD  ?= build/fifo_xing
 FIFO_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --x-assign unique --x-initial unique -j $(TB_THREADS) --top-module $(FIFO_TOP)
 
-FIFO_RUNS := random late_flag short_window
+FIFO_RUNS := random late_flag short_window reset_write
 FIFO_ARGS_random       := +seed=1 +settle=random +verilator+rand+reset+2 +verilator+seed+1
 FIFO_ARGS_late_flag    := +seed=2 +settle=late_flag +obs_phase_ns=7.45 +verilator+rand+reset+2 +verilator+seed+2
 FIFO_ARGS_short_window := +seed=3 +settle=random +settle_ns=5 +obs_phase_ns=11.7 +verilator+rand+reset+2 +verilator+seed+3
+# A core reset during a RAM write, with the macro's chip select and write enable late
+FIFO_ARGS_reset_write  := +seed=5 +settle=random +part=reset_write +verilator+rand+reset+2 +verilator+seed+5
 
 FIFO_SOURCES := $(FIFO_FILES) $(shell sed -n '/^\(rtl\|tb\)\//p' $(FIFO_FILES))
 FIFO_BIN     := $(FIFO_BUILD)/verilator/V$(FIFO_TOP)
@@ -143,7 +145,8 @@ fifo-bench: $(FIFO_BIN)
 
 # Each broken copy of the RTL must fail the bench, and on every check named here. A copy runs as the
 # random run does unless FIFO_TEST_ARGS gives its own plusargs.
-FIFO_BROKEN := pointer_early no_flag_gate publish_each_word short_queue pop_without_ready no_drop_pulse
+FIFO_BROKEN := pointer_early no_flag_gate publish_each_word short_queue pop_without_ready no_drop_pulse \
+               address_reset
 
 FIFO_EDIT_pointer_early      := trk_gray_sync.sv
 FIFO_SED_pointer_early       := '/^  always_ff/,/^  end$$/c\  assign gray_out = synced;'
@@ -171,6 +174,12 @@ FIFO_CHECK_pop_without_ready := valid_ready
 FIFO_EDIT_no_drop_pulse      := trk_fifo_write.sv
 FIFO_SED_no_drop_pulse       := 's/assign word_lost = .*;/assign word_lost = 1'"'"'b0;/'
 FIFO_CHECK_no_drop_pulse     := wr_dropped
+
+# The RAM address cleared at once by the reset, as the write pointer is
+FIFO_EDIT_address_reset      := trk_fifo_write.sv
+FIFO_SED_address_reset       := 's/^  always_ff @(posedge clk) begin$$/  always_ff @(posedge clk or negedge rst_n) begin/'
+FIFO_CHECK_address_reset     := reset_write_address port_record
+FIFO_TEST_ARGS_address_reset := $(FIFO_ARGS_reset_write)
 
 fifo-bench-test:
 	@failed=0; \
