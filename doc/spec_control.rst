@@ -306,8 +306,10 @@ Core reset
 ``core_rst_n`` clears every register of the control units asynchronously
 through the synchronized core reset: the input state and port registers,
 settings (to their reset values), counters, block number, pending response,
-lane pipelines, generation and birth bin flip-flops, the association
-pipeline, the lane result store and the reservation. ``res_ready`` is low
+lane pipelines, generation and birth bin flip-flops, the carrier bits (to 1),
+the association pipeline, the lane result store and the reservation. The
+output unit's FIFO write data register alone has no reset (see the FIFO
+section, Resets). ``res_ready`` is low
 from the reset until the 512-cycle sweep has ended and the FIFO reports
 ``wr_settled``. The sweep writes zero into every word of the carrier and
 status RAMs, so every slot is inactive with generation 0, and its carrier
@@ -323,7 +325,9 @@ Each unit has one clock gate, and each lane its own. The gate is open while
 the unit has work: the input unit while samples go out, the configuration
 unit from a packet to its response, the lanes from the first sample until the
 write-back ends, the association from the lane results to its last write, and
-the output unit's lane store when results arrive or leave. Port registers,
+the output unit's lane store when results arrive or leave. The lane unit's
+carrier bits have a second gate, open only in the cycles that set or clear
+one. Port registers,
 the ready logic, counters and the write sequencers run on the free clock.
 ``scan_en`` opens every gate.
 

@@ -263,9 +263,10 @@ Resets
 
 Each side is cleared asynchronously by its own synchronized reset, and the
 raw resets are not used. The registers that drive port 0's address and data
-are the exception: they are cleared at the first core_clk edge of the reset,
-so that a reset falling during a write can only turn the chip select off
-(see Where the two sides meet). A side learns that the other has been reset from the
+are the exception: the address register is cleared at the first core_clk
+edge of the reset and the data register has no reset, so that a reset
+falling during a write can only turn the chip select off (see Where the two
+sides meet). A side learns that the other has been reset from the
 other side's ``up`` flag. Each side is in one of three states, held in two
 flip-flops:
 
@@ -467,7 +468,8 @@ Where the two sides meet
        because the write side writes nothing until both sides run again
    * - the core reset falls during a write, just before a core_clk edge
      - the macro registers port 0 at that edge with its address and data as
-       they were, since their registers are not yet cleared. The chip select
+       they were, since the address register is cleared only at that edge and
+       the data register not at all. The chip select
        is either still on, and the word in progress is written at the free
        word under the write pointer, or already off, and nothing is written
    * - the core reset falls while the read side is idle

@@ -280,7 +280,8 @@ snapshot takes the bit together with g, and a lane continues from the
 carrier words only if the bit was set and the words' generation equals g.
 
 The two tests together decide exactly. A block's write-back ends at T+10+4L
-and the signal's next first beat is taken at T+33 at the earliest, so every
+after its last sample and the next first beat is taken 33 cycles after that
+sample at the earliest, so every
 earlier write-back has finished when a snapshot is taken (the lane unit
 asserts this). The bit is then clear whenever the association has changed
 the slot since its carrier words were written, whatever the number of

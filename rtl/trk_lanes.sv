@@ -275,7 +275,7 @@ module trk_lanes
 
   trk_clock_gate u_current_gate (
     .clk     (clk),
-    .enable  (current_set | (|slot_change)),
+    .enable  (wake | current_set | (|slot_change)),
     .scan_en (scan_en),
     .gclk    (current_clk)
   );
