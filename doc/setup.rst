@@ -93,16 +93,15 @@ written one cell a line.
      - every other cell
    * - ``synth_dont_use.txt``
      - 144
-     - ``dont_use.txt`` plus the clock-tree and delay cells, which synthesis
-       must leave to the tree builder and hold repair
+     - ``dont_use.txt`` plus every ``clkbuf``, ``clkinv``, ``clkinvlp``,
+       ``clkdlybuf``, ``dlygate`` and ``dlymetal`` cell, which synthesis must
+       leave to the clock tree and hold repair
    * - ``clock_tree.txt``
-     - 10
-     - ``clkbuf_1`` to ``clkbuf_16`` and ``clkinv_1`` to ``clkinv_16``
+     - 6
+     - the cells of the clock network (see Clock-tree cells below)
    * - ``hold_fix.txt``
-     - 8
-     - ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``,
-       ``dlymetal6s2s_1``, ``dlymetal6s4s_1``, ``dlymetal6s6s_1``, ``buf_1``,
-       ``buf_2``
+     - 11
+     - the only cells that hold repair is given (see Hold-fix cells below)
 
 Synthesis may use only ``dfxtp``, ``dfrtp`` and ``dfstp`` flip-flops, because
 each has a scan twin of the same drive (``sdfxtp``, ``sdfrtp``, ``sdfstp``)
@@ -111,6 +110,63 @@ out as well, since their scan twin (``sedfxtp``) costs about 0.4 ns a path at
 the slow corner against 0.18 ns for a scan mux in front of a plain flip-flop.
 The clock gates are instantiated in the RTL (``sdlclkp``) and are not on any
 list.
+
+Clock-tree cells
+~~~~~~~~~~~~~~~~
+
+The clock-tree list holds every buffer and inverter that the flow puts on a
+clock, and each has its place in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place in the clock tree
+   * - ``inv_16``
+     - the trunk's root at the ``core_clk`` pin, and the tree builder
+   * - ``clkinv_8``
+     - the trunk's middle and branch inverters, and the tree builder
+   * - ``clkinv_16``, ``inv_12``
+     - the tree builder
+   * - ``clkbuf_16``
+     - the trunk's three taps, and the two buffers beside each of the FFT's
+       word gates
+   * - ``clkbuf_2``
+     - the delay pads ahead of the early clock gates and taps
+
+The tree builder is given the list's inverters and nothing else (Sulafat-TRK
+floorplan, Clocking). With the buffers left out, the clock network's power at
+the tree step fell from 8.51 to 7.83 mW in trial S7-12, and with the small
+inverter sizes as well the builder padded the branches with weak stages. The
+trunk, the pads and the builder take their cells from this list, and the
+clock-tree stage stops before it changes anything when one of the cells it
+wants is not on it. After the clock-tree stage, after global routing and
+after the ECO the flow follows each clock from its pin through buffers,
+inverters and clock gates to the registers, and stops if a buffer or inverter
+on that way is not on the list. The clock-tree stage sizes the clock gates to
+``sdlclkp_4``.
+
+Hold-fix cells
+~~~~~~~~~~~~~~
+
+Hold repair is given the hold-fix list alone, at the placement, clock-tree
+and global-route stages and in the ECO: the delay cells ``dlygate4sd1_1``,
+``dlygate4sd2_1``, ``dlygate4sd3_1``, ``clkdlybuf4s25_1``,
+``clkdlybuf4s25_2`` and ``clkdlybuf4s50_1``, and the buffers ``buf_1``,
+``buf_2``, ``buf_4``, ``clkbuf_1`` and ``clkbuf_4``. The delay cells make the
+larger steps, and the buffers the fine ones and those into a heavy load.
+These are the cells that hold repair picked at the clock-tree and global-route
+stages of both levels while every allowed cell was open to it, less
+``clkbuf_2``, which is left to the pads because the two lists share no cell.
+On ``sulafat_trk4``, the one level where the repair took ``clkbuf_2``, it
+takes ``buf_2`` and ``clkbuf_4`` in its place. The ``dlymetal6s`` cells were
+never picked and are left out.
+
+The router's hold repair takes no list of cells, so every other buffer and
+inverter is put on the don't-use list for the call, and only those entries are
+taken off again after it. The set-up's don't-use list is set with them and
+stays, since the placement and ECO sessions set none of their own. A cell
+that the repair adds outside the list stops the stage.
 
 Layer RC
 --------
@@ -471,10 +527,12 @@ project-checks``.
 Using the set-up on a new block
 -------------------------------
 
-Most of the set-up holds for any block on this kit: the cell lists, the
-resistance, the SRAM views and the derate follow from the kit alone. Two parts
-were measured on Sulafat-TRK and hold only as far as the next block resembles
-it.
+Most of the set-up holds for any block on this kit: the allowed and don't-use
+lists, the resistance, the SRAM views and the derate follow from the kit
+alone. The clock-tree and hold-fix lists hold the cells that this block's
+clock tree and hold repair use, and a block whose flow needs other cells
+changes them in the set-up. Two parts were measured on Sulafat-TRK and hold
+only as far as the next block resembles it.
 
 The capacitance per micron is what OpenRCX found on this block's routed wiring
 (run r17). It depends on how densely the router packs neighbouring wires, so a

@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pad_master sky130_fd_sc_hd__clkbuf_2
+if {$pad_master ni [setup_cells clock_tree]} { error "clock pads: $pad_master is not on the set-up's clock-tree list" }
 set pad_delay 0.18
 set pad_rounds 8
 # res_ready's setup kept on placement parasitics; r25's res_ready lost 0.08 ns from here to extraction

@@ -1,5 +1,6 @@
 # core_clk trunk: every clock gate and tap on one net, with the tree builder below them
 source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] stage_repair.tcl]
 
 # The flow sources this inside a procedure, and the procedures below share these
 global block units
@@ -15,6 +16,22 @@ proc place_cell {master_name name location} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     return $inst
+}
+
+# The stock tree step sets the set-up's don't-use list only after this hook, whose repair comes first
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Cells of the trunk and the builder, all from the set-up's clock-tree list
+set tree_cells [setup_cells clock_tree]
+set root_master sky130_fd_sc_hd__inv_16
+set inverter_master sky130_fd_sc_hd__clkinv_8
+set tap_master sky130_fd_sc_hd__clkbuf_16
+set buf_list_at [lsearch -exact $::env(CTS_ARGS) -buf_list]
+if {$buf_list_at < 0} { error "clock trunk: CTS_ARGS gives the tree builder no -buf_list" }
+set builder_cells [lindex $::env(CTS_ARGS) $buf_list_at+1]
+if {![llength $builder_cells]} { error "clock trunk: the tree builder's -buf_list is empty" }
+foreach master [lsort -unique [list $root_master $inverter_master $tap_master {*}$builder_cells]] {
+    if {$master ni $tree_cells} { error "clock trunk: $master is not on the set-up's clock-tree list" }
 }
 
 # Nets take names of their own, since a net named like a cell breaks the netlist that sign-off reads.
@@ -88,7 +105,7 @@ set middle_place [list [expr {round($sum_x / $sink_count)}] [expr {round($sum_y 
 # placement. A longer trunk of four inverters out to eight columns, with the gates copied into
 # compact groups beside their registers, was 0.3 ns later at the latest register.
 set port_box [[$clock_net get1stBTerm] getBBox]
-set root [place_cell sky130_fd_sc_hd__inv_16 clock_trunk_root \
+set root [place_cell $root_master clock_trunk_root \
     [list [expr {[$core xMin] + 2 * $units}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal]} { $iterm disconnect }
@@ -101,7 +118,7 @@ set root_net [new_clock_net clknet_trunk_root]
 # runs some 1.2 mm to them, so their input capacitance counts. With clkinv_16 (0.038 pF an input at ss,
 # 0.115 pF of the root net's 0.35) the slew at the middle inverter's input was 0.502 to 0.543 ns at ss
 # against sign-off's 0.5 (trials S8-1 and S8-2).
-set middle [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_middle $middle_place]
+set middle [place_cell $inverter_master clock_trunk_middle $middle_place]
 [$middle findITerm A] connect $root_net
 set middle_net [new_clock_net clknet_trunk_middle]
 [$middle findITerm Y] connect $middle_net
@@ -152,7 +169,7 @@ foreach gate $gates {
             # root's net gains only a short stub: with the inverters at their gates the stubs took the
             # root's net to 1,630 um and the slew at the middle inverter's input to 0.576 ns at ss (run r27).
             set branch_x [expr {$beyond ? [lindex $middle_place 0] : [lindex $place 0]}]
-            set branch [place_cell sky130_fd_sc_hd__clkinv_8 clock_trunk_branch_$branch_index [list $branch_x $way_y]]
+            set branch [place_cell $inverter_master clock_trunk_branch_$branch_index [list $branch_x $way_y]]
             [$branch findITerm A] connect $root_net
             set branch_net [new_clock_net clknet_trunk_branch_$branch_index]
             [$branch findITerm Y] connect $branch_net
@@ -174,7 +191,7 @@ foreach gate $gates {
 
 foreach name {clock_tap_ungated clock_tap_residual clock_tap_ready} sinks [list $ungated $residual $ready] {
     if {![llength $sinks]} { error "clock trunk: $name has no sinks" }
-    set tap [place_cell sky130_fd_sc_hd__clkbuf_16 $name $middle_place]
+    set tap [place_cell $tap_master $name $middle_place]
     [$tap findITerm A] connect $middle_net
     set net [new_clock_net [string map {clock_ clknet_} $name]]
     [$tap findITerm X] connect $net
@@ -224,7 +241,7 @@ foreach unit_net_name [lrange $tree_nets 1 end] {
         set half [expr {([llength $loads] + 1) / 2}]
         foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
             if {![llength $part]} { continue }
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [lmap load $part { lindex $load 2 }]] \
+            insert_buffer -buffer_cell $tap_master -load_pins [get_pins [lmap load $part { lindex $load 2 }]] \
                 -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
                 -buffer_name clock_word_buffer -net_name clknet_word
             incr word_buffers

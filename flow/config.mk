@@ -17,7 +17,6 @@ export ADDITIONAL_LEFS  = $(foreach sram,$(SRAMS),$(SETUP_DIR)/sram/$(sram).lef)
 export ADDITIONAL_GDS   = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 export LAYER_PARASITICS_FILE = $(SETUP_DIR)/rc/max.tcl
 export DONT_USE_CELLS   = $(shell cat $(SETUP_DIR)/cells/dont_use.txt 2>/dev/null)
-export CTS_BUF_LIST     = $(shell grep clkbuf $(SETUP_DIR)/cells/clock_tree.txt 2>/dev/null)
 
 # Synthesis is run ahead of the flow, which takes its netlist
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/synth.v
@@ -84,12 +83,15 @@ export HOLD_SLACK_MARGIN     = 0.15
 # slow corner, and whose internal power is too: in trial S7-11 a clkbuf_16 at a leaf took 6.8 uW on the
 # workload and a buf_12 8.8 uW, against 3.4 uW for a clkinv_16 and 1.0 uW for a clkinv_8. With the
 # buffers left out (trial S7-12) the clock network's power at the tree step fell from 8.51 to 7.83 mW,
-# and the latest register came 19 ps later. Only the strong sizes are offered: with the small ones as
-# well, the builder padded the branches with weak stages. CTS_TOOL_ARGS comes from the make command
-# line with the tool's own options, among them the bound on skew.
-CLOCK_INVERTERS = sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
-CLOCK_BUFFERS   =
-export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS) $(CLOCK_BUFFERS)}
+# and the latest register came 19 ps later. The builder is given the inverters of the set-up's
+# clock-tree list, which holds only the strong sizes: with the small ones as well, the builder padded
+# the branches with weak stages. The trunk and the pads take their cells from the same list. CTS_ARGS
+# replaces the stock step's whole option list, CTS_BUF_LIST included, so the list is given here.
+# CTS_TOOL_ARGS comes from the make command line with the tool's own options, among them the bound on
+# skew.
+CLOCK_TREE_CELLS = $(shell cat $(SETUP_DIR)/cells/clock_tree.txt 2>/dev/null)
+CLOCK_INVERTERS  = $(foreach cell,$(CLOCK_TREE_CELLS),$(if $(findstring inv_,$(cell)),$(cell)))
+export CTS_ARGS  = $(CTS_TOOL_ARGS) -buf_list {$(CLOCK_INVERTERS)}
 export PRE_CTS_TCL           = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl

@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] clock_rebalance.tcl]
 
 # Slew, then hold last, then legalize the new and resized cells alone
+set_dont_use [setup_cells dont_use]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 journal_step eco.slew
 functional_test_pins 0
@@ -226,6 +227,7 @@ puts "ECO slew after"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 functional_test_pins 0
 check_hold eco
+check_clock_cells eco
 report_hold_steps 5
 foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
     puts [format "ECO %s %s setup %+.3f hold %+.3f" $mode $scene \

@@ -5,10 +5,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # core_clk trunk: pads ahead of the early gates and taps
+source [file join [file dirname [info script]] stage_repair.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Cell journal
-source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start clock_tree $::env(RESULTS_DIR)/4_cts.repairs
 
 # scan_en's branch to the clock gates, before the tree step's repairs
@@ -46,6 +46,7 @@ detailed_placement
 estimate_parasitics -placement
 journal_step clock_tree.hold
 check_hold clock_tree
+check_clock_cells clock_tree
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

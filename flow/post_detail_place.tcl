@@ -4,6 +4,10 @@
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start placement $::env(RESULTS_DIR)/3_place.repairs
 
+# The stock detailed-placement step sets no cell list, so the set-up's don't-use list is set here
+# before any repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # res_ready's path
 # ready_q drives the port buffer beside the pin, and repair keeps off both nets and the buffer: a hold
 # buffer there costs about three times its ff delay at ss, where the port has no time to give, and the

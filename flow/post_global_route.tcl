@@ -50,6 +50,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 journal_step global_route.hold
 check_hold global_route
+check_clock_cells global_route
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -36,10 +36,25 @@ DONT_USE_PATTERNS = [
     r".*_0",
     r"decap.*", r"fill.*", r"tapvpwrvgnd.*", r"diode.*",
 ]
-CLOCK_TREE_PATTERNS = [r"clkbuf_(1|2|4|8|16)", r"clkinv_(1|2|4|8|16)"]
-HOLD_FIX_PATTERNS = [r"dlygate4sd[123]_1", r"dlymetal6s[246]s_1", r"buf_(1|2)"]
+# The cells of the clock network, each with its place in it. The flow fails on a cell that it wants for
+# the trunk, the pads or the builder and does not find here.
+CLOCK_TREE_CELLS = {
+    "clkbuf_2": "the delay pads ahead of the early clock gates and taps",
+    "clkbuf_16": "the trunk's taps and the buffers beside the FFT's word gates",
+    "clkinv_8": "the trunk's middle and branch inverters and the tree builder",
+    "clkinv_16": "the tree builder",
+    "inv_12": "the tree builder",
+    "inv_16": "the trunk's root at the clock pin and the tree builder",
+}
+# The only cells that hold repair is given: those it picks on both levels when it may take any cell,
+# less clkbuf_2, which is left to the pads so that the two lists share no cell. Delay cells make the
+# larger steps, and the buffers the fine ones and those into a heavy load.
+HOLD_FIX_CELLS = [
+    "dlygate4sd1_1", "dlygate4sd2_1", "dlygate4sd3_1", "clkdlybuf4s25_1", "clkdlybuf4s25_2", "clkdlybuf4s50_1",
+    "buf_1", "buf_2", "buf_4", "clkbuf_1", "clkbuf_4",
+]
 # Kept out of logic synthesis only: the flow uses them where their own job needs them.
-FLOW_ONLY_PATTERNS = CLOCK_TREE_PATTERNS + [r"clkinvlp.*", r"clkdlybuf.*", r"dlygate.*", r"dlymetal.*"]
+FLOW_ONLY_PATTERNS = [r"clkbuf_\d+", r"clkinv_\d+", r"clkinvlp.*", r"clkdlybuf.*", r"dlygate.*", r"dlymetal.*"]
 # Scan twins of the flip-flops that synthesis may use
 SCAN_TWINS = {"dfxtp": "sdfxtp", "dfrtp": "sdfrtp", "dfstp": "sdfstp"}
 
@@ -54,6 +69,16 @@ def cell_names(lib_text):
 
 def matching(names, patterns):
     return sorted(n for n in names if any(re.fullmatch(p, n) for p in patterns))
+
+
+def listed(names, dont_use, cells, what):
+    """A list's cells, each of which must be a cell of the kit that the don't-use list leaves."""
+    for cell in cells:
+        if cell not in names:
+            sys.exit(f"set-up: {cell} of the {what} list is not a cell of the kit")
+        if cell in dont_use:
+            sys.exit(f"set-up: {cell} of the {what} list is on the don't-use list")
+    return sorted(cells)
 
 
 def write_list(path, names):
@@ -377,8 +402,8 @@ def main():
     libs = {role: lib_path(corner).read_text() for role, corner in CORNERS.items()}
     names = cell_names(libs["slow"])
     dont_use = matching(names, DONT_USE_PATTERNS)
-    clock_tree = matching(names, CLOCK_TREE_PATTERNS)
-    hold_fix = matching(names, HOLD_FIX_PATTERNS)
+    clock_tree = listed(names, dont_use, CLOCK_TREE_CELLS, "clock-tree")
+    hold_fix = listed(names, dont_use, HOLD_FIX_CELLS, "hold-fix")
     synth_dont_use = sorted(set(dont_use) | set(matching(names, FLOW_ONLY_PATTERNS)) - {"sdlclkp_1", "sdlclkp_2", "sdlclkp_4"})
     allowed = sorted(set(names) - set(dont_use))
     write_list(out / "cells/allowed.txt", allowed)
@@ -416,7 +441,8 @@ def main():
 
     margins = stage_margins()
     summary = {"generated_by": "flow/setup.py", "cells": {"allowed": len(allowed), "dont_use": len(dont_use),
-               "synth_dont_use": len(synth_dont_use), "clock_tree": clock_tree, "hold_fix": hold_fix},
+               "synth_dont_use": len(synth_dont_use), "clock_tree": clock_tree, "hold_fix": hold_fix,
+               "clock_tree_places": {cell: CLOCK_TREE_CELLS[cell] for cell in clock_tree}},
                "scan_twins": SCAN_TWINS, "corner_ratios": ratios, "sram_derates": derates, "sram_views": views,
                "layer_rc": rc, "stage_margins": margins}
     (out / "setup.json").write_text(json.dumps(summary, indent=2) + "\n")

@@ -1,5 +1,127 @@
-# Both modes, hold repair and the cell journal, for the stage hooks and the ECO stage
+# Set-up cell lists, both modes, hold repair and the cell journal, for the stage hooks and the ECO stage
 source [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
+
+# A cell list of the set-up, which writes its lists beside the RC tables that every stage and the ECO read
+proc setup_cells {name} {
+    set file [file join [file dirname [file dirname $::env(LAYER_PARASITICS_FILE)]] cells $name.txt]
+    if {![file readable $file]} { error "set-up: no cell list $file" }
+    set handle [open $file]
+    set cells [string trim [read $handle]]
+    close $handle
+    if {![llength $cells]} { error "set-up: $file lists no cells" }
+    return $cells
+}
+
+# Library cells on the don't-use list of this session, by full name
+proc dont_use_cells {} {
+    lsort -unique [lmap cell [get_lib_cells */*] { expr {[get_property $cell dont_use] ? [get_full_name $cell] : [continue]} }]
+}
+
+# Hold repair with the set-up's hold-fix cells alone
+# Every other buffer and inverter is barred for the call, and only those bars are lifted after it. The
+# set-up's don't-use list is set again as well, and stays set. A new cell outside the list, or a
+# don't-use list other than the one before with the set-up's added, stops the stage.
+proc with_hold_fix_cells {args} {
+    set fix_cells [setup_cells hold_fix]
+    set setup_dont_use [setup_cells dont_use]
+    set expected [dont_use_cells]
+    foreach name $setup_dont_use {
+        foreach cell [get_lib_cells -quiet */$name] { lappend expected [get_full_name $cell] }
+    }
+    set expected [lsort -unique $expected]
+    set found {}
+    set barred {}
+    foreach cell [get_lib_cells */*] {
+        set name [get_name $cell]
+        if {$name in $fix_cells} {
+            if {[get_property $cell dont_use] || $name in $setup_dont_use} {
+                error "hold repair: $name of the hold-fix list is on the dont-use list"
+            }
+            lappend found $name
+            continue
+        }
+        set repeater [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+        if {$repeater && [get_full_name $cell] ni $expected} { lappend barred $cell }
+    }
+    foreach name $fix_cells {
+        if {$name ni $found} { error "hold repair: $name of the hold-fix list is in no library that was read" }
+    }
+
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    set_dont_use $setup_dont_use
+    set_dont_use $barred
+    set failed [catch {{*}$args} message options]
+    unset_dont_use $barred
+    if {$failed} { return -options $options $message }
+    if {[dont_use_cells] ne $expected} { error "hold repair: the don't-use list was not restored" }
+
+    set added 0
+    set strays {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        incr added
+        set master [[$inst getMaster] getName]
+        if {$master ni $fix_cells} { lappend strays "[$inst getName] ($master)" }
+    }
+    if {[llength $strays]} {
+        error "hold repair added [llength $strays] cells outside the hold-fix list: [join [lrange $strays 0 9] {, }]"
+    }
+    puts "hold repair: $added cells added, all from the hold-fix list; [llength $barred] library cells barred for it"
+}
+
+# Every buffer and inverter on a clock's way from its pin to the registers must be on the set-up's
+# clock-tree list. The way is followed through buffers, inverters and clock gates.
+proc check_clock_cells {stage} {
+    set tree_cells [setup_cells clock_tree]
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend nets [$bterm getNet] }
+        }
+    }
+    if {![llength $nets]} { error "clock cells $stage: no clock comes from a pin of the block" }
+    set kinds [dict create]
+    set seen [dict create]
+    set counts [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $kinds $master]} {
+                set cell [lindex [get_lib_cells -quiet $master] 0]
+                set kind end
+                if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                    set kind repeater
+                } elseif {$cell ne "" && [get_property $cell is_clock_gate]} {
+                    set kind gate
+                }
+                dict set kinds $master $kind
+            }
+            set kind [dict get $kinds $master]
+            if {$kind eq "end" || ($kind eq "gate" && [[$iterm getMTerm] getName] ne "CLK")} continue
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {$kind eq "repeater"} { dict incr counts $master }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    set outside {}
+    dict for {master count} $counts {
+        puts "clock cells $stage: $count $master"
+        if {$master ni $tree_cells} { lappend outside "$count $master" }
+    }
+    if {[llength $outside]} {
+        error "clock cells $stage: not on the set-up's clock-tree list: [join $outside {, }]"
+    }
+}
 
 # Repair steps in flow order; each stage's first step covers what the flow did before the hook
 set ::repair_steps {

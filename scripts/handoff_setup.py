@@ -40,11 +40,21 @@ def main():
          "Summary of the set-up: cell counts, corner ratios of comparable cells, SRAM derates, layer RC "
          "and the stage margins with the losses they come from."),
     ]
+    if not (setup / "setup.json").is_file():
+        sys.exit(f"handoff setup: missing {setup / 'setup.json'}")
+    summary = json.loads((setup / "setup.json").read_text())
+    places = summary["cells"].get("clock_tree_places")
+    if not places:
+        sys.exit(f"handoff setup: {setup / 'setup.json'} gives no place for the clock-tree cells")
+    clock_tree = ", ".join(f"``{cell}`` for {place}" for cell, place in places.items())
     for name, text in [("allowed", "every cell that the flow may place"),
                        ("dont_use", "cells that neither synthesis nor repair may use"),
-                       ("synth_dont_use", "the don't-use list plus the clock-tree and delay cells, for synthesis"),
-                       ("clock_tree", "buffers and inverters of the clock tree"),
-                       ("hold_fix", "delay cells and buffers for hold repair")]:
+                       ("synth_dont_use", "the don't-use list plus every clock buffer, clock inverter and delay "
+                                          "cell, which synthesis leaves to the clock tree and hold repair"),
+                       ("clock_tree", "the cells of the clock network, and the only ones that the trunk, the "
+                                      f"pads and the tree builder may take. Their places are these: {clock_tree}"),
+                       ("hold_fix", "delay cells and buffers of drive 1 to 4, the only cells that hold repair is "
+                                    "given at every stage and in the ECO")]:
         source = setup / f"cells/{name}.txt"
         files.append((source, f"cells/{name}.txt", f"{lines(source)} cells: {text}."))
     for corner, text in [("max", "used by the flow at the slow corner"), ("nom", "typical"), ("min", "fast")]:
