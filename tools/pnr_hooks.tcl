@@ -6,11 +6,13 @@ proc route_net_on_layers {net_name layers} {
 }
 
 # Hold repair to the margin and no further: by default laypnr's repair_timing -hold also pads ends that
-# already meet the margin (in r31 the ECO stage added 461 cells, where 3 ends missed the margin).
+# already meet the margin (in r31 the ECO stage added 461 cells, where 3 ends missed the margin). laypnr's
+# repair_timing takes no list of hold cells, so the set-up's hold-fix list is given through the
+# don't-use bars of with_hold_fix_cells (flow/stage_repair.tcl).
 proc repair_hold_stage {} {
-    repair_timing_helper -hold -hold_missed_only
+    with_hold_fix_cells repair_timing_helper -hold -hold_missed_only
 }
 
 proc repair_hold_eco {margin} {
-    repair_timing -hold -hold_margin $margin -match_cell_footprint -hold_missed_only -verbose
+    with_hold_fix_cells repair_timing -hold -hold_margin $margin -match_cell_footprint -hold_missed_only -verbose
 }
