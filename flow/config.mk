@@ -39,10 +39,12 @@ export IO_PLACER_V           = met2
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Placement weights (flow/net_weights.tcl): the nets behind the FFT's word gates, so that each
-# word's registers lie within reach of their two clock buffers, and each synchronizer's first-stage net
+# word's registers lie within reach of their two clock buffers, each synchronizer's first-stage net, and
+# the output unit's write nets into the FIFO RAM, which keep the lanes and the output unit at the east end
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/net_weights.tcl
 export WORD_CLOCK_WEIGHT     = 4
 export SYNC_STAGE_WEIGHT     = 16
+export FIFO_WRITE_WEIGHT     = 8
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_region.tcl
 export PRE_IO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/pins.tcl
 # At a target density of 0.50 the logic filled the west two thirds of the band, and global routing

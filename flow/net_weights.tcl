@@ -40,3 +40,20 @@ foreach inst [$block getInsts] {
 }
 if {$weighted == 0} { error "net weights: no synchronizer first stage" }
 puts "net weights: $weighted synchronizer first stages at weight $weight"
+
+# Output unit to the FIFO RAM
+# The output unit writes the FIFO RAM at the east end of the north row, and the lanes hand it their words.
+# Nothing else pulls either unit east: in trial S11-2 the four-lane level's first placement put the lanes
+# and the output unit at the west end beside the input unit, spread the FFT across the band (its 10 to 90%
+# span 0.29 to 2.15 mm) and took core_clk's latest register to 3.19 ns at the tree step. With the write
+# registers' nets weighted, both levels place in the band's order in trials S11-3 and S11-4, on two
+# versions of the RTL.
+set weight $::env(FIFO_WRITE_WEIGHT)
+set weighted 0
+foreach inst [$block getInsts] {
+    if {![string match {u_output.wr_*} [$inst getName]] || [$inst findITerm Q] eq "NULL"} { continue }
+    [[$inst findITerm Q] getNet] setWeight $weight
+    incr weighted
+}
+if {$weighted == 0} { error "net weights: no write register of the output unit" }
+puts "net weights: $weighted output-unit write nets at weight $weight"

@@ -221,26 +221,46 @@ proc journal_step {step} {
     puts "repair step $step: $added cells added, $resized resized ($::journal_file)"
 }
 
-# Worst hold path of each mode at the fast corner
+# Worst hold path of each mode at the fast corner, and res_ready's own in the shift mode
 proc hold_at_fast {} {
     set worst {}
     foreach scene {fast shift_fast} {
-        set path [lindex [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 1] 0]
-        if {$path eq ""} { error "no hold path timed in scene $scene" }
-        dict set worst $scene [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-            [get_full_name [get_property $path endpoint]]]
+        set found 0
+        foreach path [find_timing_paths -scenes $scene -path_delay min -sort_by_slack -group_path_count 2 \
+                          -endpoint_path_count 1] {
+            set to [get_full_name [get_property $path endpoint]]
+            set key [expr {$scene eq "shift_fast" && $to eq "res_ready" ? "shift_fast res_ready" : $scene}]
+            if {[dict exists $worst $key]} continue
+            dict set worst $key [list [get_property $path slack] [get_full_name [get_property $path startpoint]] $to]
+            incr found
+        }
+        if {!$found} { error "no hold path timed in scene $scene" }
+    }
+    if {![dict exists $worst "shift_fast res_ready"]} {
+        set path [lindex [find_timing_paths -scenes shift_fast -path_delay min -to [get_ports res_ready]] 0]
+        if {$path eq ""} { error "no hold path timed to res_ready in the shift mode" }
+        dict set worst "shift_fast res_ready" [list [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] res_ready]
     }
     return $worst
 }
 
 # Hold at the fast corner in both modes, after the stage's last repair
 # A miss stops the stage: the repair could not mend it, and a later stage would carry it on.
+# res_ready's hold in the shift mode is timed from the clock pin of the register at core_clk's mean
+# arrival, and this timer reads it lower than sign-off does on the same parasitics: by 0.061 ns on r36's
+# layout with sign-off's SPEF, and by 0.078 ns in trial S11-1's ECO stage. Its clock sets it, not repair
+# (flow/clock_balance.tcl), so that end stops a stage only below -0.04 ns, which sign-off would read at
+# +0.01 ns or more.
+set ::ready_shift_hold_floor -0.04
+
 proc check_hold {stage} {
     set misses {}
     dict for {scene worst} [hold_at_fast] {
         lassign $worst slack from to
         puts [format "hold %s %s %+.3f ns, %s to %s" $stage $scene $slack $from $to]
-        if {$slack < 0} { lappend misses [format "%s %+.3f ns (%s to %s)" $scene $slack $from $to] }
+        set floor [expr {$scene eq "shift_fast res_ready" ? $::ready_shift_hold_floor : 0.0}]
+        if {$slack < $floor} { lappend misses [format "%s %+.3f ns (%s to %s)" $scene $slack $from $to] }
     }
     if {[llength $misses]} { error "hold misses at ff after the $stage repair: [join $misses {; }]" }
 }
