@@ -82,20 +82,23 @@ written one cell a line.
      - Cells
      - Contents
    * - ``dont_use.txt``
-     - 118
+     - 103
      - Probe and power-management cells (``lpflow``), flip-flops that have no
        plain scan twin (``dfbb*``, ``dfrbp``, ``dfsbp``, ``dfxbp``, ``dfrtn``,
-       ``edf*``), scan flip-flops (added by the scan step only), latches and
-       ``dlclkp``, tri-state buffers, the ``_0`` drives, and decap, fill, tap
-       and diode cells (placed by the flow itself)
+       ``edf*``) and their scan versions, latches and ``dlclkp``, tri-state
+       buffers, and decap, fill, tap and diode cells (placed by the flow
+       itself). Every repair step of the flow sets this list first.
    * - ``allowed.txt``
-     - 310
+     - 325
      - every other cell
    * - ``synth_dont_use.txt``
      - 144
      - ``dont_use.txt`` plus every ``clkbuf``, ``clkinv``, ``clkinvlp``,
        ``clkdlybuf``, ``dlygate`` and ``dlymetal`` cell, which synthesis must
-       leave to the clock tree and hold repair
+       leave to the clock tree and hold repair, the scan flip-flops
+       (``sdfxtp``, ``sdfrtp``, ``sdfstp``), which the scan step swaps in and
+       repair may size, and the ``_0`` drives, which repair takes for cells
+       with slack to spare
    * - ``clock_tree.txt``
      - 6
      - the cells of the clock network (see Clock-tree cells below)
@@ -129,8 +132,9 @@ clock, and each has its place in the tree.
    * - ``clkinv_16``, ``inv_12``
      - the tree builder
    * - ``clkbuf_16``
-     - the trunk's three taps, and the two buffers beside each of the FFT's
-       word gates
+     - the trunk's three taps, the buffer of the far gates beyond the middle
+       (``sulafat_trk4``), and the two buffers beside each of the FFT's word
+       gates
    * - ``clkbuf_2``
      - the delay pads ahead of the early clock gates and taps
 
@@ -164,9 +168,9 @@ never picked and are left out.
 
 The router's hold repair takes no list of cells, so every other buffer and
 inverter is put on the don't-use list for the call, and only those entries are
-taken off again after it. The set-up's don't-use list is set with them and
-stays, since the placement and ECO sessions set none of their own. A cell
-that the repair adds outside the list stops the stage.
+taken off again after it. The set-up's don't-use list is set again with
+them and stays. A cell that the repair adds outside the list stops the
+stage.
 
 Layer RC
 --------

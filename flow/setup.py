@@ -25,22 +25,21 @@ SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Cell lists
 
-# Cells with flip-flops that have no plain scan twin, latches, tri-states, power-management cells and
-# the weakest drives are left out of synthesis and repair.
+# Flip-flops that have no plain scan twin and their scan versions, latches, tri-states and power-management
+# cells are left out of synthesis and repair.
 DONT_USE_PATTERNS = [
     r"probe.*", r"lpflow_.*", r"macro_sparecell",
     r"dfbb.*", r"dfrbp.*", r"dfsbp.*", r"dfxbp.*", r"dfrtn.*", r"edf.*",
-    r"sdf.*", r"sedf.*",
+    r"sdfbb.*", r"sdfrbp.*", r"sdfsbp.*", r"sdfxbp.*", r"sdfrtn.*", r"sedf.*",
     r"dl[rx].*", r"dlclkp.*",
     r"ebufn.*", r"einv.*",
-    r".*_0",
     r"decap.*", r"fill.*", r"tapvpwrvgnd.*", r"diode.*",
 ]
 # The cells of the clock network, each with its place in it. The flow fails on a cell that it wants for
 # the trunk, the pads or the builder and does not find here.
 CLOCK_TREE_CELLS = {
     "clkbuf_2": "the delay pads ahead of the early clock gates and taps",
-    "clkbuf_16": "the trunk's taps and the buffers beside the FFT's word gates",
+    "clkbuf_16": "the trunk's taps, the buffer of the far gates and the buffers beside the FFT's word gates",
     "clkinv_8": "the trunk's middle and branch inverters and the tree builder",
     "clkinv_16": "the tree builder",
     "inv_12": "the tree builder",
@@ -53,8 +52,13 @@ HOLD_FIX_CELLS = [
     "dlygate4sd1_1", "dlygate4sd2_1", "dlygate4sd3_1", "clkdlybuf4s25_1", "clkdlybuf4s25_2", "clkdlybuf4s50_1",
     "buf_1", "buf_2", "buf_4", "clkbuf_1", "clkbuf_4",
 ]
-# Kept out of logic synthesis only: the flow uses them where their own job needs them.
-FLOW_ONLY_PATTERNS = [r"clkbuf_\d+", r"clkinv_\d+", r"clkinvlp.*", r"clkdlybuf.*", r"dlygate.*", r"dlymetal.*"]
+# Kept out of logic synthesis only: the flow uses them where their own job needs them. Besides the clock
+# and delay cells, these are the scan twins, which scan insertion puts in and repair may size, and the
+# weakest drives, which repair takes for cells off the critical paths.
+FLOW_ONLY_PATTERNS = [
+    r"clkbuf_\d+", r"clkinv_\d+", r"clkinvlp.*", r"clkdlybuf.*", r"dlygate.*", r"dlymetal.*",
+    r"sdfxtp.*", r"sdfrtp.*", r"sdfstp.*", r".*_0",
+]
 # Scan twins of the flip-flops that synthesis may use
 SCAN_TWINS = {"dfxtp": "sdfxtp", "dfrtp": "sdfrtp", "dfstp": "sdfstp"}
 
