@@ -59,7 +59,8 @@ proc latest_arrival {pins} {
 set heads {}
 set trunk_loads {}
 foreach net [$block getNets] {
-    if {[string match clknet_trunk_middle [$net getName]] || [string match clknet_trunk_branch_* [$net getName]]} {
+    if {[$net getName] eq "clknet_trunk_middle" || [string match clknet_trunk_branch_* [$net getName]] ||
+        [string match clknet_trunk_far* [$net getName]]} {
         lappend trunk_loads {*}[$net getITerms]
     }
 }

@@ -42,7 +42,8 @@ proc rebalance_latest {pins} {
 # Each head: the chain of pads from the trunk's net to the gate or tap, nearest the trunk first
 set rebalance_heads {}
 foreach net [$rebalance_block getNets] {
-    if {!([$net getName] eq "clknet_trunk_middle" || [string match clknet_trunk_branch_* [$net getName]])} { continue }
+    if {!([$net getName] eq "clknet_trunk_middle" || [string match clknet_trunk_branch_* [$net getName]] ||
+          [string match clknet_trunk_far* [$net getName]])} { continue }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
         set pads {}

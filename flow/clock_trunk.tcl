@@ -189,6 +189,32 @@ foreach gate $gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
+# Far gates beyond the middle
+# Sharing the branch inverter, sulafat_trk4's output and four lane gates stand 500 to 650 um east of it,
+# spread over 140 x 380 um. Driven from the inverter, their net had a slew of 0.533 ns at ss at the pads'
+# inputs against sign-off's 0.5 (trial S11-6). With more than one gate there, a clock buffer at their
+# middle drives them, and the inverter drives it alone. The buffer takes the place of about one pad, since
+# those gates are early and padded.
+if {$beyond_net ne ""} {
+    set far_pins {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach load [$beyond_net getITerms] {
+        if {![$load isInputSignal]} { continue }
+        lassign [[$load getInst] getLocation] x y
+        set far_x [expr {$far_x + $x}]
+        set far_y [expr {$far_y + $y}]
+        lappend far_pins "[string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]"
+    }
+    if {[llength $far_pins] > 1} {
+        set far_x [expr {$far_x / [llength $far_pins] / $units}]
+        set far_y [expr {$far_y / [llength $far_pins] / $units}]
+        insert_buffer -buffer_cell $tap_master -load_pins [get_pins $far_pins] -location [list $far_x $far_y] \
+            -buffer_name clock_trunk_far -net_name clknet_trunk_far
+        puts "clock trunk: [llength $far_pins] far gates behind a buffer at ([format %.0f $far_x], [format %.0f $far_y]) um"
+    }
+}
+
 foreach name {clock_tap_ungated clock_tap_residual clock_tap_ready} sinks [list $ungated $residual $ready] {
     if {![llength $sinks]} { error "clock trunk: $name has no sinks" }
     set tap [place_cell $tap_master $name $middle_place]
