@@ -64,8 +64,9 @@ foreach net [$block getNets] {
         lappend trunk_loads {*}[$net getITerms]
     }
 }
+# The far gates' buffer passes the branch on to its gates, which are heads of their own.
 foreach iterm $trunk_loads {
-    if {[$iterm isOutputSignal]} { continue }
+    if {[$iterm isOutputSignal] || [string match clock_trunk_far* [[$iterm getInst] getName]]} { continue }
     foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal]} { set tree [$output getNet] }
     }

@@ -45,7 +45,7 @@ foreach net [$rebalance_block getNets] {
     if {!([$net getName] eq "clknet_trunk_middle" || [string match clknet_trunk_branch_* [$net getName]] ||
           [string match clknet_trunk_far* [$net getName]])} { continue }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
+        if {[$iterm isOutputSignal] || [string match clock_trunk_far* [[$iterm getInst] getName]]} { continue }
         set pads {}
         set inst [$iterm getInst]
         while {[string match clock_pad_* [$inst getName]]} {
