@@ -254,8 +254,9 @@ Clocking
 middle of the east edge. ``obs_clk`` serves only the read side of the FIFO and
 the output, at the east end of the band and in the FIFO's channel, and its
 tree is the builder's own. Each core_clk unit and lane has its own clock gate
-(``sdlclkp`` behind ``trk_clock_gate``), and behind the FFT's gate each word
-of its delay lines has one more, 74 gates in all. Every gate's test enable is
+(``sdlclkp`` behind ``trk_clock_gate``), the lane unit a second one for its
+carrier bits, and behind the FFT's gate each word of its delay lines has one
+more, 75 gates in all at ``LANES`` = 3 (76 in ``sulafat_trk4``). Every gate's test enable is
 ``scan_en``. Until the trees are built, timing uses ideal clocks. After the
 tree, the constraints are read again (``flow/post_cts.tcl``), so that the port
 budgets count from the mean clock arrival, and the timing is repaired once
@@ -381,7 +382,7 @@ clock-to-output into that light load.
 Clock gates' test enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis drives the 74 gates' test enables from ``scan_en`` through two
+Synthesis drives the gates' test enables from ``scan_en`` through two
 inverters, which hang as one load on a leaf of the stitched ``scan_en`` tree
 (Scan chains, below). Nothing times that net in the functional mode, and the
 shift mode leaves it a lot of slack, so repair had buffered it for its load

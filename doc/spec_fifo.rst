@@ -569,7 +569,15 @@ Sulafat-TRK verification record, The FIFO testbench at 12.5 ns.
      - 167
      - 57 of 240
 
-All three runs pass on the RTL, and each broken copy below must fail the
+A fourth run, ``reset_write`` (seed 5), drives one directed part alone. The
+macro's ``csb0`` and ``web0`` reach the SRAM model 0.5 ns after its address
+and data, a ten-word record that wraps the RAM's end is held at the port by a
+low ``obs_ready`` with its header and three words queued, and ``core_rst_n``
+falls 0.2 ns before the edge that writes word 3 of the next record. The write
+in progress may land only on the free word under the write pointer, and the
+held record must then leave whole.
+
+All four runs pass on the RTL, and each broken copy below must fail the
 testbench on the check named.
 
 .. list-table::
@@ -592,3 +600,6 @@ testbench on the check named.
    * - no ``wr_dropped`` pulse
      - drop pulse after each record that starts or ends while the write side
        is not running
+   * - port 0's address register cleared with the write pointer
+     - the write in progress at a core reset lands on the free word
+       (``reset_write`` run), and the held record leaves whole

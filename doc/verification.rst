@@ -35,13 +35,15 @@ Top-level testbench runs
      - short, long and framing faults, stray beats, then good blocks of the
        same signals with their claimed sums read back
    * - onesignal
-     - one signal back to back through births, merges and deaths
+     - one signal back to back through births, merges and deaths, then the
+       rebirths case
    * - gaps
      - pauses inside blocks, then the collide case (lane write-backs,
        status writes and first beats on top of each other around the
        generation write) and status reads swept across their word's rewrite
    * - obsfull
-     - the observable port held until the core refuses more
+     - the observable port held until the core refuses more, then the
+       fifo_room case
    * - core_reset, obs_reset, both_resets
      - each reset alone and together in mid-record, ``obs_ready`` low and
        high, and an access in the first cycle after each reset
@@ -97,23 +99,24 @@ ways).
      - 40
      - 49
    * - lines covered
-     - 99.47% (1693 of 1702)
-     - 99.47% (1693 of 1702)
+     - 99.48% (1712 of 1721)
+     - 99.48% (1712 of 1721)
    * - branches covered
-     - 98.90% (717 of 725)
-     - 98.90% (717 of 725)
+     - 98.91% (728 of 736)
+     - 98.91% (728 of 736)
    * - mutants caught, all modules (bar 26)
-     - 28 of 30
+     - 27 of 30
      - 29 of 30
    * - mutants caught, control logic (bar 14)
      - 19 of 20
      - 19 of 20
 
-The figures come from sign-off's function checks of both levels while the
-testbench was changed (trials S10-V1 for ``sulafat_trk`` and S10-V2 for
-``sulafat_trk4``), and run r38's whole sign-off gave the same coverage and
-mutant figures at both levels. All passed. The run times are
-the simulator's own, summed over the runs. The twelve runs also pass in both
+The block interval, latency and run times come from sign-off's function
+checks of both levels while the testbench was changed for the levels
+(trials S10-V1 and S10-V2), and the coverage and mutant figures from run
+r40's whole sign-off, on the RTL with the three mends and the testbench with
+their tests. All passed. The run times are the simulator's own, summed over
+the runs. The twelve runs also pass in both
 simulators at both levels through ``tools/sim.mk``.
 
 The latency is 8 cycles longer at L = 4 because the association's status
@@ -179,6 +182,62 @@ release 1.5's netlist (run r36), where both passed and their self-tests
 failed as they must, and on a copy of it whose top was renamed
 ``sulafat_trk4``, where both passed with ``--design designs/sulafat_trk4.json``.
 
+Room, rebirths and the FIFO write at a core reset
+-------------------------------------------------
+
+Three tests were written from the interface and the specification for three
+faults of release 1.5's RTL. Each fails on the RTL before its mend and passes
+after it, at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - test
+     - what it drives and checks
+     - on the RTL before the mend
+   * - room check, every run
+     - a beat outside a block or packet may be taken only while the words
+       owed at the observable port, plus one more record of 1 + 3L words,
+       fit the FIFO's 256 words and the read side's four-word queue; the
+       owed words are counted from the ports alone
+     - at L = 3 a beat was taken with 251 words owed, at L = 4 with 248
+   * - ``fifo_room``, in the obsfull run
+     - ``obs_ready`` low from reset, one error record (L = 3) or seven
+       responses (L = 4) ahead of good blocks at full rate, then a drain in
+       which every record must equal the model's
+     - the core took the bank's beat with no room, and record words came out
+       zero (word 3 of record 1d500001 read 00000000)
+   * - ``rebirths``, in the onesignal run
+     - four deaths with births of slot 0 in a row, each write-back dropped,
+       then the tone stays at bin 56; the first block after the moves must
+       restart its lane at 56 x 1024 and the track must be claimed from then
+       on
+     - the block continued the old track's carrier (word 1 of record
+       1350000e read fffbffd5, expected 28fb1bb8), eight records differ
+   * - ``reset_write``, in the FIFO testbench
+     - the macro's ``csb0`` and ``web0`` forced 0.5 ns behind its address and
+       data, a record wrapping the RAM's end held by ``obs_ready`` low, and
+       a core reset 0.2 ns before the edge that writes word 3 of the next
+       record; the write may land only on the free word under the write
+       pointer, and the held record must leave whole
+     - the macro wrote RAM word 0, and word 6 of the held record came out
+       wrong
+
+The rebirths case adds an idle of 150 cycles before its tail, so that the
+fourth move's association has written the generation before the tail's first
+snapshot. Without it the tail's first block was taken before that write, its
+write-back landed, and the next block restarted correctly, so the old RTL
+passed. With the delay left at zero the FIFO run fails on its own check that
+the late chip select took effect.
+
+The model takes generations as counts without a bound, so it follows the
+specification's rule for a reborn slot, and carrier word 1 keeps the count
+modulo 8. Every existing case of both levels comes out of the generator
+byte-identical. ``fifo-bench-test`` has a seventh broken copy,
+``address_reset``, whose RAM address is cleared with the pointer, and the
+``reset_write`` run catches it.
+
 The settings-changed flag
 -------------------------
 
@@ -223,7 +282,7 @@ fail there:
    * - ``bench-release`` in ``tools/sim.mk``
      - the first of those copies, and a commit that does not exist
    * - ``fifo-bench-test``
-     - six broken copies of the FIFO RTL, each failing on its own check
+     - seven broken copies of the FIFO RTL, each failing on its own check
    * - ``xcheck-test``
      - a copy with one reset of the output queue removed
    * - ``check-placed-test``, ``flow-checks-test``
@@ -277,10 +336,14 @@ seed 4, where both checks fail.
 Mutants and coverage
 --------------------
 
-The two levels were drawn and run on the RTL of release 1.5 (trials S10-V1
-and S10-V2 and run r38, figures in the table under Levels). At ``sulafat_trk`` the draw and the verdicts are
-release 1.5's: 28 of 30 and 19 of 20 caught, 5 and 2 others proved
-equivalent, one set aside by sign-off's rule, and the same three survivors.
+The draw follows the RTL's text, so the three mends drew again at both
+levels (run r40, figures in the table under Levels). At ``sulafat_trk`` the
+testbench caught 27 of 30 and 19 of 20, and the four survivors are those of
+release 1.3's draw, each explained below: the three of release 1.5 and
+``u_spectral.u_ram_even.read_a_q`` stuck at 1. None lies in the mended RTL.
+On release 1.5's RTL (trials S10-V1 and S10-V2 and run r38) it had caught 28
+of 30 and 19 of 20, 5 and 2 others proved equivalent, one set aside by
+sign-off's rule, and the same three survivors.
 At ``sulafat_trk4`` sign-off drew 30 and 20 again, since the top's text
 differs, and 7 and 1 others proved equivalent.
 
@@ -370,8 +433,20 @@ Known weaknesses
 - The top-level testbench gives each synchronizer one fixed delay. Mixed
   samples of the Gray pointers are shown only by the FIFO's own testbench
   (``make fifo-bench``, in both simulators).
-- ``sulafat_trk4`` has no synthesized or routed netlist yet, so its gate-level
-  runs, scan shift and stitch check have not run on a netlist of its own.
+- The obsfull run's own check, that the FIFO fills before the core refuses
+  more, counts 256 owed words as full. A design may hold 260 (the RAM and
+  the read side's queue); the committed case stops at 252 (L = 3) because a
+  packet comes first, so the check has not been met at its bound.
+- The model's lane write-back cycles (``Level.lane_writes``, +19+2r+w) are
+  right at L = 4 only; the RTL writes at T+11+2L+2r+w. The collide case's
+  sweep of offsets is built on the model's figure, so at L = 3 and 5 it is
+  placed two cycles off the write-backs it means to cover. The model's test
+  asserts the model's figure, and the case still crosses the generation
+  write on both sides.
+- The model lets the next block start 33 cycles after a one-beat block's
+  beat, where the input unit counts the pause from the block's last fill
+  sample (Sulafat-TRK control units). The rebirths case works round it with
+  an explicit idle.
 - Sign-off's RTL-to-netlist check leaves 774 of 24,443 compare points (SRAM
   selects and a few multiplier bits) to 20,000 random cycles rather than a
   proof. The equivalence checker proves the placed netlist equal to the RTL in
