@@ -11,8 +11,10 @@ the findings on release 1.0, a fourth (R19 to R23) the order for the first
 metal-only change, the settings-changed flag of release 1.2, a fifth (R24
 to R28) the order for the next base, release 1.3, a sixth (R29 to R31)
 the order for power recovery, release 1.4, a seventh (R32 to R34) the
-order for an 80 MHz speed grade, release 1.5, and an eighth (R35 to R38) the
-order for the four-lane level ``sulafat_trk4``, release 1.6. The last column names the
+order for an 80 MHz speed grade, release 1.5, an eighth (R35 to R38) the
+order for the four-lane level ``sulafat_trk4``, release 1.6, and a ninth (R39
+to R44) three faults found in release 1.5's RTL and the set-up's cell lists,
+with a review of their mends. The last column names the
 testbench run, assertion or flow check that covers the finding, and its state
 in the run named in the README's results table. The make targets of R19 to R23
 (``eco-*``) belong to release 1.2 and are in commit 66b9caf.
@@ -471,3 +473,74 @@ in the run named in the README's results table. The make targets of R19 to R23
        cycle (39.85 mW).
      - sulafat_trk4's sign-off at its design file's 12.5 ns in run r38,
        whose timing checks passed
+   * - R39
+     - With ``obs_ready`` low, one error record ahead and full-rate blocks
+       behind it, the FIFO's free count stays one word off a multiple of
+       1 + 3L. In a cycle that writes a word, ``room_ok`` compared a free
+       count that still held that word, so a block was taken with one word
+       too few free, the RAM overwrote its oldest word, the 9-bit used count
+       wrapped and ``res_ready`` never held the bank off again.
+     - high
+     - The check takes the word written in that cycle off the free count
+       (Sulafat-TRK control units, Record assembly).
+     - the testbench's room check in every run and the ``fifo_room`` case
+       in the obsfull run, both levels; they failed on the RTL before the
+       mend
+   * - R40
+     - Four deaths with births of one slot, each of its write-backs dropped,
+       took the 3-bit generation round to the carrier word's, and the reborn
+       track continued the old track's carrier.
+     - medium
+     - A carrier bit for each slot, set by the word-1 write-back and cleared
+       by the association's change; a lane continues only with the bit set
+       and an equal generation (specification, Generations).
+     - the ``rebirths`` case in the onesignal run, both levels, which failed
+       before the mend; the model follows the rule with unbounded counts
+   * - R41
+     - A core reset that falls just before a core_clk edge in a write cycle
+       cleared the FIFO RAM's address and data registers at once, while the
+       chip select was still on at the macro, so the write landed on another
+       word, possibly inside a record that the read side still drains.
+     - medium
+     - Port 0's address comes from a register cleared only at an edge, and
+       the write data register has no reset (Sulafat-TRK observable FIFO,
+       Resets).
+     - the FIFO testbench's ``reset_write`` run with the chip select 0.5 ns
+       late, and the broken copy ``address_reset`` that it catches
+   * - R42
+     - The set-up's clock-tree list named clkbuf and small clkinv cells while
+       the tree was built of ``inv_16``, ``inv_12`` and the large clkinv
+       cells, hold repair took any buffer, and the placement stage and the
+       trunk repaired before any don't-use list was set (814 ``o21ai_0`` on
+       the base).
+     - medium
+     - The lists hold the cells the flow uses, each with its place; the
+       builder, trunk and pads take theirs from the list, hold repair runs
+       with every other repeater barred, a check follows every clock at the
+       tree step, global route and the ECO, and every repair step sets the
+       set-up's don't-use list first (doc/setup.rst).
+     - the set-up's check of its lists, and the flow's clock-cell and
+       hold-cell checks at the tree step, global route and the ECO, which
+       passed at both levels in run r40; a clock-tree list without
+       ``inv_16`` stops the trunk, and one without the new cells stops the
+       clock-cell check
+   * - R43
+     - In a simulation that starts with the core reset already low, the
+       carrier bits' new clock gate saw no edge during the reset and the bits
+       stayed 0, so every lane restarted at the first block (the swept
+       carrier words gave the same numbers, so no record changed).
+     - low
+     - The gate takes the lane unit's wake term, as every unit gate does.
+     - no test of the project starts with the reset already low; the
+       review's own bench did, with no wrong lane decision in 27 randomized
+       runs at L = 3, 4 and 5, and the four-state run (``make xcheck``)
+       resets the bits to 1
+   * - R44
+     - With the mends, ``sulafat_trk4``'s first global placement put the
+       lanes and the output unit at the west end and spread the FFT across
+       the band, and the tree step's latest register came at 3.194 ns.
+     - medium
+     - The output unit's write nets into the FIFO RAM are weighted in both
+       global placements (flow/net_weights.tcl).
+     - run r40: both levels placed in the band's order, and
+       ``sulafat_trk4``'s core_clk pins came at 1.859 to 2.666 ns at ss

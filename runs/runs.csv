@@ -85,3 +85,17 @@ r38-sulafat_trk,738fcc8,3,signoff,0.138,7.096,0.000,0.105,0,0,624906,closure_r38
 r38-sulafat_trk4,738fcc8,4,signoff,0.199,7.236,0.000,0.124,0,0,715051,derivative_r38.rst,77589269f50010b80b6e712fdb422ee2943536be08bd35b5a5fec396d359b7dc,1caeebf5ec1043e29455891cc41442d494b0c8342afe38229e61649649769718,e4fb5d816db84e1ca35f2d02b62c5d124c678e8489a93216db4a16b3d90a41cb
 r39-sulafat_trk,a4ffe7f,3,signoff,0.138,7.096,0.000,0.105,0,0,624906,closure_r38.rst,0b3482ccd5bd3a141bb6cbbcbfc656edf6647cd5c174f1450d5b8fd59d9491cd,77aa7717b51c9ebafd597cd2c6a282c6b9e4dc48b601af9dfe294e596b8762f4,5820101c3592a2fff73ad377a19343fd31141796f3bb429498c53233ee32957e
 r39-sulafat_trk4,a4ffe7f,4,signoff,0.199,7.236,0.000,0.124,0,0,715051,derivative_r38.rst,77589269f50010b80b6e712fdb422ee2943536be08bd35b5a5fec396d359b7dc,1caeebf5ec1043e29455891cc41442d494b0c8342afe38229e61649649769718,e4fb5d816db84e1ca35f2d02b62c5d124c678e8489a93216db4a16b3d90a41cb
+S11-1,9facb7e,3,signoff,0.101,,,0.128,,,630890,closure_r40.rst,,,
+S11-1,9facb7e,4,global_route,,,,-0.001,,,,closure_r40.rst,,,
+S11-2,839e9a4,3,signoff,0.062,,,0.100,,,635450,closure_r40.rst,,,
+S11-2,839e9a4,4,clock_tree,,,,-0.164,,,,closure_r40.rst,,,
+S11-3,uncommitted,4,global_route,,,,-0.017,,,,closure_r40.rst,,,
+S11-4,uncommitted,4,placement,,,,,,,,closure_r40.rst,,,
+S11-5,7d91c6e,3,signoff,0.171,,,0.120,,,636170,closure_r40.rst,,,
+S11-5,7d91c6e,4,signoff,0.125,,,0.075,,,716420,closure_r40.rst,,,
+S11-6,uncommitted,3,signoff,0.234,,,0.101,,,631846,closure_r40.rst,,,
+S11-6,uncommitted,4,signoff,0.131,,,0.127,,,719621,closure_r40.rst,,,
+S11-7,b502e34,3,clock_tree,,,,,,,,closure_r40.rst,,,
+S11-7,b502e34,4,signoff,0.134,,,0.116,,,717591,closure_r40.rst,,,
+r40-sulafat_trk,b302baa,3,signoff,0.238,,0.000,0.092,0,0,631820,closure_r40.rst,c0af3ec6956dbafa06a5c63ca326332d81077db5442ef57cbbab733f5e9a074a,9f1754d695392d7abfa55d19f42e382a9612943a34a322058eded5a71c497351,81cb06f46758f7456e06b81b1082caead5336eac25b01784caaeb852cc1792af
+r40-sulafat_trk4,b302baa,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r40.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d

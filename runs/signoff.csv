@@ -1,35 +1,35 @@
 name,figure,value
 sulafat_trk,bench_block_interval_cycles,64
 sulafat_trk,bench_block_latency_cycles,151
-sulafat_trk,cell_area_um2,624906
+sulafat_trk,cell_area_um2,631820
 sulafat_trk,core_area_um2,4.09435e+06
 sulafat_trk,die_area_um2,4.18437e+06
 sulafat_trk,die_aspect,1.49363
-sulafat_trk,excepted_endpoints,8484
+sulafat_trk,excepted_endpoints,8544
 sulafat_trk,exceptions,7
-sulafat_trk,hold_slack_ns,0.105242
+sulafat_trk,hold_slack_ns,0.092303
 sulafat_trk,max_delays_ns,12.5
 sulafat_trk,period_ns,12.5
-sulafat_trk,power_mw,79.0114
-sulafat_trk,setup_slack_ns,0.138482
-sulafat_trk,standard_cell_power_mw,39.2832
-sulafat_trk,synth_cells,42788
-sulafat_trk,timed_endpoints,49391
-sulafat_trk,wire_length_um,2.74296e+06
+sulafat_trk,power_mw,79.2883
+sulafat_trk,setup_slack_ns,0.237849
+sulafat_trk,standard_cell_power_mw,39.5764
+sulafat_trk,synth_cells,42893
+sulafat_trk,timed_endpoints,49748
+sulafat_trk,wire_length_um,2.80802e+06
 sulafat_trk4,bench_block_interval_cycles,64
 sulafat_trk4,bench_block_latency_cycles,159
-sulafat_trk4,cell_area_um2,715051
+sulafat_trk4,cell_area_um2,717573
 sulafat_trk4,core_area_um2,4.19987e+06
 sulafat_trk4,die_area_um2,4.29102e+06
 sulafat_trk4,die_aspect,1.49264
-sulafat_trk4,excepted_endpoints,10430
+sulafat_trk4,excepted_endpoints,10526
 sulafat_trk4,exceptions,7
-sulafat_trk4,hold_slack_ns,0.124308
+sulafat_trk4,hold_slack_ns,0.121017
 sulafat_trk4,max_delays_ns,12.5
 sulafat_trk4,period_ns,12.5
-sulafat_trk4,power_mw,82.1887
-sulafat_trk4,setup_slack_ns,0.199019
-sulafat_trk4,standard_cell_power_mw,42.628
-sulafat_trk4,synth_cells,49053
-sulafat_trk4,timed_endpoints,56203
-sulafat_trk4,wire_length_um,3.29909e+06
+sulafat_trk4,power_mw,80.9871
+sulafat_trk4,setup_slack_ns,0.134181
+sulafat_trk4,standard_cell_power_mw,41.4518
+sulafat_trk4,synth_cells,48845
+sulafat_trk4,timed_endpoints,56686
+sulafat_trk4,wire_length_um,3.26991e+06
