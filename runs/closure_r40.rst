@@ -270,8 +270,13 @@ path comes from ``u_input.port_ready`` (+0.524 ns), so sign-off's table has
 no line for it, and the check compared +0.736 ns with ``res_valid`` to
 ``port_valid`` (+1.288 ns; worst residual input +1.280 ns). Every other
 figure agreed within 0.1 ps, and the Liberty views agreed with the flat
-netlist within 0.7 ps. The check is listed in signoff/pending; its two sides
-are to be made to time the same quantity.
+netlist within 0.7 ps. The hand-off session now writes both figures for each
+input, its own worst path for the comparison with the Liberty view and the
+figure as sign-off's table gives it for the comparison with sign-off
+(flow/handoff_views.tcl, scripts/handoff_views.py). Run again on r40's
+layout, the check passed in both modes at both corners (worst residual input
++1.2799 ns on both sides, every figure within 0.1 ps, the Liberty view within
+1.0 ps of the flat netlist), and its bad-input test failed as it must.
 
 What was not run
 ~~~~~~~~~~~~~~~~

@@ -48,8 +48,9 @@ def worst(slacks, ports, source):
 
 
 # Sign-off lists only the worst setup and the worst hold path of each endpoint. An input's figure there
-# is the worst of the endpoints whose worst path starts at it. The session takes the input's own worst
-# path, which on this block ends at such an endpoint.
+# is the worst of the endpoints whose worst path starts at it, and the session gives that figure beside
+# the input's own worst path. On run r40's base layout res_valid's own worst path ended at ready_q, whose
+# worst path came from port_ready, so the two differed by 0.55 ns.
 def signoff_slacks(path, check):
     side = {"setup": "max", "hold": "min"}[check]
     lines = Path(path).read_text().splitlines()
@@ -72,13 +73,16 @@ def signoff_slacks(path, check):
     return slacks
 
 
-def session_slacks(path):
+def session_slacks(path, as_listed=False):
+    """Each port's own worst slack, or with as_listed its figure as sign-off's table would give it."""
     slacks = {}
     for line_number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         fields = line.split("\t")
-        if len(fields) != 3 or fields[1] not in ("input", "output"):
+        if len(fields) != 4 or fields[1] not in ("input", "output"):
             raise Unreadable(f"{path}:{line_number}: unexpected line '{line}'")
-        slacks[fields[0]] = number(fields[2], f"{path}:{line_number}")
+        if as_listed and fields[3] == "-":
+            continue
+        slacks[fields[0]] = number(fields[3] if as_listed else fields[2], f"{path}:{line_number}")
     return slacks
 
 
@@ -238,7 +242,7 @@ def main():
     check = args.check
     try:
         failed = compare(f"Port {check} slack, hand-off views against sign-off", "sign-off",
-                         signoff_slacks(args.signoff, check), "hand-off", session_slacks(args.slacks),
+                         signoff_slacks(args.signoff, check), "hand-off", session_slacks(args.slacks, True),
                          SIGNOFF_TOLERANCE_NS, FIGURES)
         if args.liberty:
             residual = {figure: ports for figure, ports in FIGURES.items() if ports[0].startswith("res_")}
