@@ -281,5 +281,12 @@ layout, the check passed in both modes at both corners (worst residual input
 What was not run
 ~~~~~~~~~~~~~~~~
 
-``signoff run --release`` was not run: no release is made. A second clean
-clone of the release's commit was not made either.
+Run r41 is a second clean clone of commit e88ba11 (r40's commit with these
+records, the hand-off check's mend and documents), again with an empty build
+folder (44 minutes, beside a CI run). ``make signoff`` left the tree clean,
+both levels' DEF, netlist and GDS checksums equal r40's (runs/runs.csv), and
+every sign-off figure is r40's. ``sulafat_trk4`` ended with SIGNOFF PASS and
+26 of 26 project checks, and the base with SIGNOFF OPEN, 24 of 26 project
+checks (``power-groups`` and its test) and its hand-off check passed in both
+modes at both corners. ``signoff run --release`` was not run: no release is
+made.

@@ -99,3 +99,5 @@ S11-7,b502e34,3,clock_tree,,,,,,,,closure_r40.rst,,,
 S11-7,b502e34,4,signoff,0.134,,,0.116,,,717591,closure_r40.rst,,,
 r40-sulafat_trk,b302baa,3,signoff,0.238,,0.000,0.092,0,0,631820,closure_r40.rst,c0af3ec6956dbafa06a5c63ca326332d81077db5442ef57cbbab733f5e9a074a,9f1754d695392d7abfa55d19f42e382a9612943a34a322058eded5a71c497351,81cb06f46758f7456e06b81b1082caead5336eac25b01784caaeb852cc1792af
 r40-sulafat_trk4,b302baa,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r40.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d
+r41-sulafat_trk,e88ba11,3,signoff,0.238,,0.000,0.092,0,0,631820,closure_r40.rst,c0af3ec6956dbafa06a5c63ca326332d81077db5442ef57cbbab733f5e9a074a,9f1754d695392d7abfa55d19f42e382a9612943a34a322058eded5a71c497351,81cb06f46758f7456e06b81b1082caead5336eac25b01784caaeb852cc1792af
+r41-sulafat_trk4,e88ba11,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r40.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d
