@@ -35,7 +35,7 @@ journal_step clock_tree.test_pins
 # Clock-tree stage margin, both modes
 load_modes $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] shift.sdc] {estimate_parasitics -placement}
 set ::env(SETUP_SLACK_MARGIN) $::env(MARGIN_CLOCK_TREE)
-repair_timing_helper -setup
+repair_setup_stage
 detailed_placement
 estimate_parasitics -placement
 journal_step clock_tree.setup

@@ -1,6 +1,9 @@
 # Placement stage margin
 # The stock flow repairs setup only once the tree is built. Repairing here as well, with ideal clocks, lets
 # the placed design meet its own stage margin, and leaves the tree's repair the clock's share alone.
+# Setup repair here, at the tree step and at global route changes only the cells of the paths that miss
+# the stage margin (repair_setup_stage, tools/pnr_hooks.tcl): sizing every cell together for a few
+# failing ends took 1.6 mW more on the base's workload (trial S12-3, runs/closure_r42.rst).
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start placement $::env(RESULTS_DIR)/3_place.repairs
 
@@ -29,7 +32,7 @@ set_dont_touch $port_buffer
 set_dont_touch [list $ready_net [get_nets -of_objects [get_ports res_ready]]]
 estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(MARGIN_PLACEMENT)
-repair_timing_helper -setup
+repair_setup_stage
 detailed_placement
 estimate_parasitics -placement
 journal_step placement.setup
@@ -39,7 +42,7 @@ journal_step placement.setup
 # cells came out differently sized although the shift mode met its margin, and the tree built on that
 # placement reached ready_q 0.25 ns later (3.05 ns). A shift path under the margin is still repaired here.
 load_modes $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] shift.sdc] {estimate_parasitics -placement}
-repair_timing_helper -setup
+repair_setup_stage
 detailed_placement
 estimate_parasitics -placement
 journal_step placement.setup

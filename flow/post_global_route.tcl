@@ -36,7 +36,7 @@ journal_step global_route.antennas
 set ::clock_tree_built 1
 load_modes $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] shift.sdc] {estimate_parasitics -global_routing}
 global_route -start_incremental
-repair_timing_helper -setup
+repair_setup_stage
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
