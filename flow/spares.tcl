@@ -15,6 +15,16 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
         [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
 }
+# and the ports' pins, from which the plan takes the way of each south or north pin's net into the band
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        puts $file [format "%s port %.3f %.3f %.3f %.3f" [$bterm getName] \
+            [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+            [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+    }
+}
 close $file
 
 set spare_ties {}

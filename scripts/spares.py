@@ -30,6 +30,8 @@ TIE = "sky130_fd_sc_hd__conb_1"
 # flip-flops on its high output, 15 loads each
 TIED_HIGH = {"buf4", "buf8", "delay", "sdfrtp", "sdfxtp"}
 PREFIX = "spare_"
+# Master name of a port's pin in the plan's cell list
+PORT = "port"
 OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
 
 # Route distance from any logic cell to the nearest free spare of each kind
@@ -107,6 +109,28 @@ def read_cells(path):
     return cells
 
 
+def port_ways(cells, band, srams):
+    """Points every STEP_UM on the straight way from each pin south or north of the band into it, outside
+    the SRAMs. The test pins' nets are repaired again at global route, after the plan, and their buffers
+    stand along that way: in trial S12-3 a buffer of test_mode's net at the east end of the south row lay
+    340 um from every spare."""
+    points = []
+    for name, master, box in cells:
+        if master != PORT:
+            continue
+        x, y = centre(box)
+        if y < band[1]:
+            ys = [y + STEP_UM * step for step in range(int((band[1] - y) / STEP_UM) + 1)]
+        elif y > band[3]:
+            ys = [y - STEP_UM * step for step in range(int((y - band[3]) / STEP_UM) + 1)]
+        else:
+            continue
+        for number, way_y in enumerate(ys):
+            if not any(x_low <= x <= x_high and y_low <= way_y <= y_high for x_low, y_low, x_high, y_high in srams):
+                points.append((f"{name}:way{number}", (x, way_y)))
+    return points
+
+
 def band_grid(band):
     """Staggered grid over the band: rows and columns at most PLAN_REACH_UM apart, every other node taken,
     so that no point of the band is farther than PLAN_REACH_UM from a node."""
@@ -122,7 +146,7 @@ def plan(args):
     cells = read_cells(args.cells)
     srams = [box for _, master, box in cells if SRAM.match(master)]
     logic = [(name, centre(box)) for name, master, box in cells
-             if not NOT_LOGIC.match(master) and not name.startswith(PREFIX)]
+             if master != PORT and not NOT_LOGIC.match(master) and not name.startswith(PREFIX)]
     if len(srams) != len(floorplan["macros"]):
         sys.exit(f"spares: {len(srams)} SRAMs placed, the floorplan has {len(floorplan['macros'])}")
     grid = Grid(floorplan["die"], srams)
@@ -132,6 +156,9 @@ def plan(args):
     middle_y = (floorplan["die"][1] + floorplan["die"][3]) / 2
     band = (floorplan["core"][0], max(box[3] for box in srams if box[1] < middle_y),
             floorplan["core"][2], min(box[1] for box in srams if box[1] > middle_y))
+    ways = port_ways(cells, band, srams)
+    placed = len(logic)
+    logic += ways
     clusters = []
     for x, y in band_grid(band):
         if any(abs(px - x) + abs(py - y) <= PLAN_REACH_UM for _, (px, py) in logic):
@@ -180,8 +207,8 @@ def plan(args):
     per_cluster = sum(count for _, _, count in MIX) + 1
     band = sum(1 for _, _, origin in clusters if origin == "band")
     print(f"spares: {len(clusters)} clusters ({band} on the band grid, {len(clusters) - band} in channels), "
-          f"{len(clusters) * per_cluster} cells for {len(logic)} logic cells "
-          f"({100.0 * len(clusters) * per_cluster / len(logic):.2f}%)")
+          f"{len(clusters) * per_cluster} cells for {placed} logic cells "
+          f"({100.0 * len(clusters) * per_cluster / placed:.2f}%) and {len(ways)} points on the pins' ways")
 
 
 # Layout
