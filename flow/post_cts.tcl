@@ -35,7 +35,10 @@ journal_step clock_tree.test_pins
 # Clock-tree stage margin, both modes
 load_modes $::env(FLOW_SDC) [file join [file dirname $::env(FLOW_SDC)] shift.sdc] {estimate_parasitics -placement}
 set ::env(SETUP_SLACK_MARGIN) $::env(MARGIN_CLOCK_TREE)
-repair_setup_stage
+# This repair keeps the full sizing. On the cells of the failing paths alone (repair_setup_stage) it left the
+# paths at the margin, and the hold repair below then took sulafat_trk4's core_clk registers to +0.560 ns
+# against the stage's 0.65 ns (trial S12-4, runs/closure_r42.rst).
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 journal_step clock_tree.setup

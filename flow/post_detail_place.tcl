@@ -1,9 +1,10 @@
 # Placement stage margin
 # The stock flow repairs setup only once the tree is built. Repairing here as well, with ideal clocks, lets
 # the placed design meet its own stage margin, and leaves the tree's repair the clock's share alone.
-# Setup repair here, at the tree step and at global route changes only the cells of the paths that miss
-# the stage margin (repair_setup_stage, tools/pnr_hooks.tcl): sizing every cell together for a few
-# failing ends took 1.6 mW more on the base's workload (trial S12-3, runs/closure_r42.rst).
+# Setup repair here and at global route changes only the cells of the paths that miss the stage margin
+# (repair_setup_stage, tools/pnr_hooks.tcl). Sizing every cell together for a few failing ends took
+# 1.6 mW more on the base's workload: 39.575 mW in r40 against 37.984 mW in trial S12-3, which repaired
+# so at the tree step as well (runs/closure_r42.rst).
 source [file join [file dirname [info script]] stage_repair.tcl]
 journal_start placement $::env(RESULTS_DIR)/3_place.repairs
 
