@@ -297,8 +297,9 @@ STAGE_CLASSES = {
 # it. A gain counts as no loss. The rows of a new run are printed by
 #   python3 scripts/stage_margins.py --losses REPORTS ROUTED --run NAME
 # Each row is the largest loss of trials S9-2, S9-4 and S9-6, layouts of sulafat_trk closed at core_clk 12.5 ns
-# (the record of release 1.5; S9-6 ran that release's flow), and of trial S10-D5, sulafat_trk4's first layout
-# with the set-up as handed over, whose check found five rows over. The larger losses come from the ideal clocks before the tree
+# (the record of release 1.5; S9-6 ran that release's flow), of trial S10-D5, sulafat_trk4's first layout
+# with the set-up as handed over, whose check found five rows over, and of trials S12-3 and S12-4, both levels
+# with placement's setup repair on the failing paths alone, whose check found nine rows over. The larger losses come from the ideal clocks before the tree
 # (core_clk ports, timed from the clock root, lose the tree's depth at placement), from placed wires on
 # obs_clk's paths, from global route's wires and test-pin buffers on core_clk's registers, and, for the
 # shift mode, from scan_en's tree to the flip-flops, which global route buffers.
@@ -306,23 +307,23 @@ LOSS_TO_NEXT = [
     # stage, class, loss (ns), run, where it comes from
     ("synthesis", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("synthesis", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("floorplan", "core_clk registers", 0.502, "S10-D5", "sulafat_trk4's floorplan estimate, +2.140, against +1.638 at placement, where sulafat_trk read +1.650 and +1.511 (S9-4); S9-2 lost 0.0; S9-6 lost 0.139"),
-    ("floorplan", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("floorplan", "core_clk registers", 0.719, "S12-3", "the floorplan step sizes cells for the placement margin without wires, and placement's repair mends only the paths under its margin; +1.884 at the floorplan, +1.165 at placement; S12-4 lost 0.643; S10-D5 lost 0.502"),
+    ("floorplan", "core_clk ports", 0.433, "S12-3", "placement's repair mends only the paths under its margin; +1.605 at the floorplan, +1.172 at placement; S12-4 lost 0.159; S9-2, S9-4 and S9-6 gained"),
     ("floorplan", "obs_clk registers", 1.294, "S9-2", "placed wires on obs_clk's registers; +8.108 at the floorplan, +6.814 at placement; S9-4 lost 1.201; S9-6 lost 1.201"),
-    ("floorplan", "obs_clk ports", 0.801, "S9-4", "placed wires on obs_clk's port paths; +7.252 at the floorplan, +6.451 at placement; S9-2 lost 0.218; S9-6 lost 0.801"),
+    ("floorplan", "obs_clk ports", 1.496, "S12-3", "placed wires on obs_clk's port paths, which placement's repair no longer sizes; +7.073 at the floorplan, +5.577 at placement; S12-4 lost 1.419; S9-4 lost 0.801"),
     ("placement", "core_clk registers", 0.835, "S9-6", "the built tree's skew between units; +1.511 at placement, +0.676 at the clock tree; S9-2 lost 0.814; S9-4 lost 0.713"),
     ("placement", "core_clk ports", 1.483, "S9-2", "the tree's depth at the port registers, ideal before it; +1.611 at placement, +0.128 at the clock tree; S9-4 lost 1.37; S9-6 lost 1.383"),
-    ("placement", "obs_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("placement", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("placement", "obs_clk registers", 0.026, "S12-3", "+7.156 at placement, +7.130 at the clock tree; S12-4 and the S9 trials gained"),
+    ("placement", "obs_clk ports", 0.049, "S12-3", "+5.577 at placement, +5.528 at the clock tree; S12-4 lost 0.045; the S9 trials gained"),
     ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376; S9-6 lost 0.0"),
     ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262; S9-6 lost 0.028"),
     ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0; S9-6 lost 0.021"),
-    ("clock_tree", "obs_clk registers", 0.033, "S10-D5", "+7.235 at the clock tree, +7.202 at global route; S9-2 lost 0.031; S9-4 lost 0.0; S9-6 lost 0.0"),
-    ("clock_tree", "obs_clk ports", 0.085, "S10-D5", "+7.507 at the clock tree, +7.422 at global route; S9-2 lost 0.064; S9-4 lost 0.071; S9-6 lost 0.07"),
-    ("clock_tree", "shift setup", 0.416, "S10-D5", "scan_en's nets, buffered at global route, to the FIFO RAM's chip select on sulafat_trk4's wider die; +5.089 at the clock tree, +4.673 at global route; S9-6 lost 0.341 on scan_en's flip-flop tree; S9-2 lost 0.0; S9-4 lost 0.0"),
+    ("clock_tree", "obs_clk registers", 0.176, "S12-3", "global route's wires on obs_clk's registers; +7.130 at the clock tree, +6.954 at global route; S10-D5 lost 0.033; S12-4 gained"),
+    ("clock_tree", "obs_clk ports", 0.246, "S12-4", "global route's wires on obs_clk's port paths; +5.806 at the clock tree, +5.560 at global route; S12-3 lost 0.116; S10-D5 lost 0.085"),
+    ("clock_tree", "shift setup", 0.441, "S12-4", "scan_en's nets, buffered at global route, on sulafat_trk4's wider die; +3.503 at the clock tree, +3.062 at global route; S10-D5 lost 0.416; S12-3 lost 0.236"),
     ("global_route", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("global_route", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("global_route", "obs_clk registers", 0.033, "S9-6", "+7.130 at global route, +7.097 at the routed layout; S9-2 lost 0.023; S9-4 lost 0.007"),
+    ("global_route", "obs_clk registers", 0.044, "S12-3", "+6.954 at global route, +6.910 at the routed layout; S9-6 lost 0.033; S12-4 lost 0.007"),
     ("global_route", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("global_route", "shift setup", 0.135, "S10-D5", "routed wires from scan_en to the FIFO RAM's chip select; +4.673 at global route, +4.538 at the routed layout; S9-2 lost 0.036; S9-4 lost 0.012; S9-6 lost 0.0"),
 ]
