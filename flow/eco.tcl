@@ -173,7 +173,12 @@ check_antennas
 # The router's checker credits a net's driver also where only a higher metal joins it to the wire at
 # the gate, and so passed a clock net into an SRAM's met3 pin at a side-area ratio of 408 against 400
 # (r21). OpenROAD's checker is run on a DEF of the layout, and each net over its rule is routed again
-# on met4, which reaches the pin through a via of its own and leaves no met3 beside it.
+# on met4, which reaches the pin through a via of its own and leaves no met3 beside it. A clock net
+# still over its rule after that gets a buffer of the clock-tree list beside each pin that is over, so
+# that the long wire ends at a cell's input and the pin's own net is a few microns long. In run r42's
+# first build the router kept an SRAM clock pin's last 80 um on met3 along the SRAM's top edge
+# (side-area ratio 2,222 against 400) on met4 as well, and two diodes beside the pin left the ratio
+# and its bound as they were.
 set flow_dir [file dirname [info script]]
 proc antenna_nets {name} {
     set def $::env(ECO_DIR)/$name.def
@@ -187,31 +192,76 @@ proc antenna_nets {name} {
     set found [regexp {Found (\d+) net violations} [read $summary] -> net_count]
     close $summary
     if {!$found || ![file exists $report]} { error "antenna check on $def gave no result, see $log" }
-    set nets {}
+    set nets [dict create]
     set net ""
+    set pin ""
     set file [open $report]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} continue
-        if {[string match *VIOLATED* $line] && [lsearch -exact $nets $net] < 0} {
-            lappend nets $net
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} { set pin ""; continue }
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} { error "antenna report $report has a violation of net $net under no pin" }
+            if {![dict exists $nets $net] || $pin ni [dict get $nets $net]} { dict lappend nets $net $pin }
         }
     }
     close $file
-    if {[llength $nets] != $net_count} { error "antenna report $report lists [llength $nets] nets, its log $net_count" }
-    puts "ECO antennas ($name): $net_count nets [join $nets]"
+    if {[dict size $nets] != $net_count} { error "antenna report $report lists [dict size $nets] nets, its log $net_count" }
+    puts "ECO antennas ($name): $net_count nets [join [dict keys $nets]]"
     return $nets
 }
 
+# A buffer of the clock-tree list beside a clock pin, the smallest clkbuf of the list
+proc add_antenna_buffer {block net pin_name} {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "antenna report names pin $pin_name, whose cell the layout lacks" }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm eq "NULL"} { error "antenna report names pin $pin_name, which its cell lacks" }
+    set cells [lsort -dictionary [lsearch -all -inline [setup_cells clock_tree] *clkbuf_*]]
+    if {![llength $cells]} { error "antenna repair: the clock-tree list has no clkbuf" }
+    set units [$block getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set number 0
+    while {[$block findInst eco_antenna_$number] ne "NULL"} { incr number }
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin_name] -location [list $x $y] \
+        -buffer_name eco_antenna_$number -net_name eco_antenna_net_$number]
+    puts "ECO antennas: [get_full_name $buffer] ([lindex $cells 0]) on [$net getName] beside $pin_name"
+    return [$block findInst [get_full_name $buffer]]
+}
+
+set rerouted {}
 for {set round 1} {1} {incr round} {
     set nets [antenna_nets round_$round]
-    if {![llength $nets]} break
+    if {![dict size $nets]} break
     if {$round > 3} { error "antenna violations remain after three rounds" }
-    foreach name $nets {
+    set buffers {}
+    dict for {name pins} $nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "antenna report names net $name, which the layout lacks" }
-        route_net_on_layers $name met4
+        if {$name in $rerouted} {
+            if {[$net getSigType] ne "CLOCK"} { error "antenna repair: signal net $name is over its rule on met4 too" }
+            foreach pin $pins { lappend buffers [add_antenna_buffer $block $net $pin] }
+        } else {
+            route_net_on_layers $name met4
+            lappend rerouted $name
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    if {[llength $buffers]} {
+        global_connect
+        set locked_here {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+                $inst setPlacementStatus LOCKED
+                lappend locked_here $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked_here { $inst setPlacementStatus PLACED }
+        check_placement
     }
     global_route -start_incremental
     global_route -end_incremental
