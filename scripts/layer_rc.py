@@ -148,37 +148,12 @@ def compare(spef, table, cuts, def_path, label):
     return failures, {layer: round(capacitance[layer], 5) for layer in LAYERS}
 
 
-def write_mean(paths, out, run):
-    """Mean capacitance per corner and layer of calibration files that the fit wrote, one a routed layout."""
-    tables = []
-    for path in paths:
-        if not Path(path).exists():
-            sys.exit(f"layer_rc: {path} is missing")
-        tables.append(json.loads(Path(path).read_text())["capacitance_ff_per_um"])
-    corners = list(tables[0])
-    for path, table in zip(paths, tables):
-        if sorted(table) != sorted(corners) or any(sorted(table[corner]) != sorted(LAYERS) for corner in corners):
-            sys.exit(f"layer_rc: {path} has other corners or layers than {paths[0]}")
-    mean = {corner: {layer: round(sum(table[corner][layer] for table in tables) / len(tables), 5) for layer in LAYERS}
-            for corner in corners}
-    calibration = {
-        "generated": "by scripts/layer_rc.py --mean-of --calibration-out; do not edit",
-        "run": run,
-        "capacitance_ff_per_um": mean,
-    }
-    Path(out).write_text(json.dumps(calibration, indent=2) + "\n")
-    print(f"layer_rc: mean of {len(tables)} fits written to {out}")
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", help="routed DEF that was extracted")
-    parser.add_argument("--tech-lef")
-    parser.add_argument("--compare", nargs=3, action="append", metavar=("LABEL", "SETUP_TCL", "SPEF"),
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF that was extracted")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--compare", nargs=3, action="append", required=True, metavar=("LABEL", "SETUP_TCL", "SPEF"),
                         help="a corner: its name, the set-up's RC script and the OpenRCX SPEF")
-    parser.add_argument("--mean-of", nargs="+", metavar="JSON",
-                        help="write, as --calibration-out, the mean of these calibration files, one a layout")
     parser.add_argument("--self-test", action="store_true",
                         help="expect a failure with the set-up's met2 capacitance taken 10%% lower")
     parser.add_argument("--calibration-out", metavar="JSON",
@@ -186,12 +161,6 @@ def main():
     parser.add_argument("--run", default="", help="run name to record in the calibration file")
     args = parser.parse_args()
 
-    if args.mean_of:
-        if not args.calibration_out:
-            sys.exit("layer_rc: --mean-of needs --calibration-out")
-        return write_mean(args.mean_of, args.calibration_out, args.run)
-    if not (args.def_file and args.tech_lef and args.compare):
-        sys.exit("layer_rc: --def, --tech-lef and --compare are needed")
     for path in [args.def_file, args.tech_lef] + [p for _, setup, spef in args.compare for p in (setup, spef)]:
         if not Path(path).exists():
             sys.exit(f"layer_rc: {path} is missing")
