@@ -61,6 +61,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
+# Setup repair at placement and global route on the cells of the failing paths alone (repair_setup_stage),
+# for the base: sizing every cell together for a few failing ends took its standard cells over their power
+# bound (runs/closure_r42.rst). sulafat_trk4 meets its own with the full sizing, and with the repair on the
+# failing paths the first build of run r42 failed four of its project checks (layer RC, route correlation,
+# stage margins, spare reach), so it keeps the full sizing.
+SETUP_REPAIR_FAILING_PATHS_sulafat_trk  = 1
+SETUP_REPAIR_FAILING_PATHS_sulafat_trk4 = 0
+export SETUP_REPAIR_FAILING_PATHS = $(SETUP_REPAIR_FAILING_PATHS_$(FLOW_LEVEL))
 export TNS_END_PERCENT       = 100
 # Repair keeps 20% in hand on slew and load, as the ECO stage after routing does. 40% was set when the
 # estimates' wire capacitance was 20 to 30% low; with the calibrated capacitance it bought nothing but
