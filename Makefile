@@ -129,11 +129,11 @@ define content_stamp
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; $(1) fi
 endef
 
-$(SETUP)/inputs: flow/setup.py flow/layer_capacitance.json constraints/common.sdc FORCE
+$(SETUP)/inputs: flow/setup.py $(CAPACITANCE_CALIBRATION) constraints/common.sdc FORCE
 	$(call content_stamp)
 
 $(SETUP)/setup.json: $(SETUP)/inputs
-	$(PYTHON) flow/setup.py --out $(SETUP) --sdc constraints/common.sdc
+	$(PYTHON) flow/setup.py --out $(SETUP) --sdc constraints/common.sdc --calibration $(CAPACITANCE_CALIBRATION)
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v

@@ -7,3 +7,7 @@ FROZEN_CORE = $(FROZEN_CORE_$(LEVEL))
 # Threads of every flow and sign-off step, fixed so that a level's layout repeats exactly. Both levels
 # are built side by side by make signoff.
 NUM_CORES ?= 7
+
+# Wire capacitance per layer of each level's set-up, fitted by OpenRCX on one of its routed layouts
+# (make layer-rc; doc/setup.rst, Layer RC)
+CAPACITANCE_CALIBRATION = flow/layer_capacitance_$(LEVEL).json

@@ -18,21 +18,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", required=True, help="the set-up's output folder of the run handed off")
     parser.add_argument("--stage-margins", required=True, help="the level's stage-margin record under runs/")
+    parser.add_argument("--calibration", required=True, help="the level's wire capacitance file that the set-up read")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     setup = Path(args.setup)
     out = Path(args.out)
     repository = Path(__file__).resolve().parent.parent
-    fit = json.loads((repository / "flow/layer_capacitance.json").read_text())
+    calibration = Path(args.calibration)
+    if not calibration.is_file():
+        sys.exit(f"handoff setup: missing {calibration}")
+    fit = json.loads(calibration.read_text())
 
     # Source, place in the folder, and what it is
     files = [
         (repository / "flow/setup.py", "setup.py",
          "The set-up script. It reads the kit under ``$PDK_ROOT`` and the two files below, and writes "
          "everything else in this folder."),
-        (repository / "flow/layer_capacitance.json", "layer_capacitance.json",
+        (calibration, "layer_capacitance.json",
          f"Signal-layer capacitance (met1 to met4, fF/um) at the min, nom and max extraction corners, fitted "
-         f"to OpenRCX on the routed layout of run {fit['run']} of this block. It must stay beside setup.py."),
+         f"to OpenRCX on the routed layout of run {fit['run']} of this block, which setup.py reads with "
+         f"``--calibration layer_capacitance.json``."),
         (repository / "constraints/common.sdc", "common.sdc",
          "The constraints common to both modes. They hold the SRAM derate by corner role, which "
          "``setup.py --sdc`` compares with the kit's corner ratios."),
@@ -90,7 +95,7 @@ def main():
         "removes what the kit allows. It is run as follows, with ``PDK_ROOT`` and ``FLOW_HOME`` naming",
         "the kit and OpenROAD-flow-scripts::",
         "",
-        "    python3 setup.py --out OUTPUT --sdc common.sdc",
+        "    python3 setup.py --out OUTPUT --sdc common.sdc --calibration layer_capacitance.json",
         "",
         "It also writes ``platform/``, a folder of links into the flow's sky130hd platform in which",
         "``setRC.tcl`` is the max table. The links name this machine's installation, so that folder",
