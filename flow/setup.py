@@ -16,7 +16,6 @@ CELL_LIB_DIR = KIT / "libs.ref/sky130_fd_sc_hd/lib"
 SRAM_DIR = KIT / "libs.ref/sky130_sram_macros"
 RC_RULES = KIT / "libs.tech/openlane/rules.openrcx.sky130A.{}.calibre"
 # Signal-layer capacitance that OpenRCX gives on a routed layout of this block, written by scripts/layer_rc.py
-CAPACITANCE_CALIBRATION = Path(__file__).resolve().parent / "layer_capacitance.json"
 PLATFORM = FLOW_HOME / "platforms/sky130hd"
 PREFIX = "sky130_fd_sc_hd__"
 
@@ -298,8 +297,9 @@ STAGE_CLASSES = {
 #   python3 scripts/stage_margins.py --losses REPORTS ROUTED --run NAME
 # Each row is the largest loss of trials S9-2, S9-4 and S9-6, layouts of sulafat_trk closed at core_clk 12.5 ns
 # (the record of release 1.5; S9-6 ran that release's flow), of trial S10-D5, sulafat_trk4's first layout
-# with the set-up as handed over, whose check found five rows over, and of trials S12-3 and S12-4, both levels
-# with placement's setup repair on the failing paths alone, whose check found nine rows over. The larger losses come from the ideal clocks before the tree
+# with the set-up as handed over, whose check found five rows over, of trials S12-3 and S12-4, both levels
+# with placement's setup repair on the failing paths alone, and of trial S12-5, the base with the repair at
+# placement and global route and a set-up capacitance fitted on those layouts. The larger losses come from the ideal clocks before the tree
 # (core_clk ports, timed from the clock root, lose the tree's depth at placement), from placed wires on
 # obs_clk's paths, from global route's wires and test-pin buffers on core_clk's registers, and, for the
 # shift mode, from scan_en's tree to the flip-flops, which global route buffers.
@@ -314,18 +314,18 @@ LOSS_TO_NEXT = [
     ("placement", "core_clk registers", 0.835, "S9-6", "the built tree's skew between units; +1.511 at placement, +0.676 at the clock tree; S9-2 lost 0.814; S9-4 lost 0.713"),
     ("placement", "core_clk ports", 1.483, "S9-2", "the tree's depth at the port registers, ideal before it; +1.611 at placement, +0.128 at the clock tree; S9-4 lost 1.37; S9-6 lost 1.383"),
     ("placement", "obs_clk registers", 0.026, "S12-3", "+7.156 at placement, +7.130 at the clock tree; S12-4 and the S9 trials gained"),
-    ("placement", "obs_clk ports", 0.049, "S12-3", "+5.577 at placement, +5.528 at the clock tree; S12-4 lost 0.045; the S9 trials gained"),
+    ("placement", "obs_clk ports", 0.055, "S12-5", "+5.603 at placement, +5.548 at the clock tree; S12-3 lost 0.049; S12-4 lost 0.045; the S9 trials gained"),
     ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376; S9-6 lost 0.0"),
     ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262; S9-6 lost 0.028"),
     ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0; S9-6 lost 0.021"),
-    ("clock_tree", "obs_clk registers", 0.176, "S12-3", "global route's wires on obs_clk's registers; +7.130 at the clock tree, +6.954 at global route; S10-D5 lost 0.033; S12-4 gained"),
+    ("clock_tree", "obs_clk registers", 0.252, "S12-5", "global route's wires on obs_clk's registers; +7.162 at the clock tree, +6.910 at global route; S12-3 lost 0.176; S10-D5 lost 0.033"),
     ("clock_tree", "obs_clk ports", 0.246, "S12-4", "global route's wires on obs_clk's port paths; +5.806 at the clock tree, +5.560 at global route; S12-3 lost 0.116; S10-D5 lost 0.085"),
-    ("clock_tree", "shift setup", 0.441, "S12-4", "scan_en's nets, buffered at global route, on sulafat_trk4's wider die; +3.503 at the clock tree, +3.062 at global route; S10-D5 lost 0.416; S12-3 lost 0.236"),
+    ("clock_tree", "shift setup", 1.003, "S12-5", "scan_en's nets, buffered at global route; +4.136 at the clock tree, +3.133 at global route; S12-4 lost 0.441; S10-D5 lost 0.416"),
     ("global_route", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("global_route", "core_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
+    ("global_route", "core_clk ports", 0.026, "S12-5", "+0.208 at global route, +0.182 at the routed layout; the earlier trials gained"),
     ("global_route", "obs_clk registers", 0.044, "S12-3", "+6.954 at global route, +6.910 at the routed layout; S9-6 lost 0.033; S12-4 lost 0.007"),
-    ("global_route", "obs_clk ports", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
-    ("global_route", "shift setup", 0.135, "S10-D5", "routed wires from scan_en to the FIFO RAM's chip select; +4.673 at global route, +4.538 at the routed layout; S9-2 lost 0.036; S9-4 lost 0.012; S9-6 lost 0.0"),
+    ("global_route", "obs_clk ports", 0.016, "S12-5", "+5.450 at global route, +5.434 at the routed layout; the earlier trials gained"),
+    ("global_route", "shift setup", 0.431, "S12-5", "routed wires on scan_en's tree; +3.133 at global route, +2.702 at the routed layout; S10-D5 lost 0.135"),
 ]
 MARGIN_HEADROOM = 0.10
 
@@ -399,6 +399,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--sdc", help="constraints file whose SRAM derates must match")
+    parser.add_argument("--calibration", required=True,
+                        help="the level's wire capacitance per layer, fitted on one of its routed layouts")
     args = parser.parse_args()
     out = Path(args.out)
     for sub in ("cells", "rc", "sram", "platform"):
@@ -427,7 +429,7 @@ def main():
         views[sram] = {"slew_limits_removed": limits, "antenna_pins": pins}
 
     pitches = tech_pitches()
-    calibration = json.loads(CAPACITANCE_CALIBRATION.read_text())["capacitance_ff_per_um"]
+    calibration = json.loads(Path(args.calibration).read_text())["capacitance_ff_per_um"]
     rc = {}
     for extraction in ("max", "nom", "min"):
         rc[extraction] = layer_rc(Path(str(RC_RULES).format(extraction)).read_text(), pitches,
