@@ -644,13 +644,17 @@ clusters on the band grid and 33 outside it, 10 of them in the channel under
 the south row and 7 in the open north-west corner. Release 1.1 (run r23) had
 37 and 29.
 
-The plan counts as logic, besides the placed cells, a point every 5 um on the
-straight way from each pin on the south or north edge into the band, outside
-the SRAMs. The test pins' nets are repaired again at global route, after the
-plan, and their buffers stand along that way: in trial S12-3 (runs/closure_r42.rst)
-a buffer of ``test_mode``'s net, in the channel east of the south row,
-stood 340 um from every spare, where an earlier layout had had a cluster
-there only because placement repair had left two inverters beside it.
+Once every placed logic cell is within reach, the plan does the same for a
+point every 5 um on the straight way from each test pin (``scan_en``,
+``test_mode``) into the band, outside the SRAMs. Those pins' nets are
+repaired again at global route, after the plan, and their buffers stand along
+that way: in trial S12-3 (runs/closure_r42.rst) a buffer of ``test_mode``'s
+net, in the channel east of the south row, stood 340 um from every spare,
+where earlier layouts had had a cluster there only because placement repair
+had left two inverters beside it. A plan whose clusters already reach those
+points is the plan of the placed cells alone: ``sulafat_trk4``'s plan of run
+r40 is unchanged by it, and on S12-3's cells the base gains three clusters on
+``test_mode``'s way.
 
 Size
 ~~~~

@@ -30,8 +30,10 @@ TIE = "sky130_fd_sc_hd__conb_1"
 # flip-flops on its high output, 15 loads each
 TIED_HIGH = {"buf4", "buf8", "delay", "sdfrtp", "sdfxtp"}
 PREFIX = "spare_"
-# Master name of a port's pin in the plan's cell list
+# Master name of a port's pin in the plan's cell list, and the test pins, whose nets global route repairs
+# again after the plan (flow/post_global_route.tcl)
 PORT = "port"
+TEST_PINS = {"scan_en", "test_mode"}
 OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO"}
 
 # Route distance from any logic cell to the nearest free spare of each kind
@@ -110,13 +112,13 @@ def read_cells(path):
 
 
 def port_ways(cells, band, srams):
-    """Points every STEP_UM on the straight way from each pin south or north of the band into it, outside
-    the SRAMs. The test pins' nets are repaired again at global route, after the plan, and their buffers
-    stand along that way: in trial S12-3 a buffer of test_mode's net at the east end of the south row lay
-    340 um from every spare."""
+    """Points every STEP_UM on the straight way from each test pin south or north of the band into it,
+    outside the SRAMs. The test pins' nets are repaired again at global route, after the plan, and their
+    buffers stand along that way: in trial S12-3 a buffer of test_mode's net at the east end of the south
+    row lay 340 um from every spare."""
     points = []
     for name, master, box in cells:
-        if master != PORT:
+        if master != PORT or name not in TEST_PINS:
             continue
         x, y = centre(box)
         if y < band[1]:
@@ -129,6 +131,28 @@ def port_ways(cells, band, srams):
             if not any(x_low <= x <= x_high and y_low <= way_y <= y_high for x_low, y_low, x_high, y_high in srams):
                 points.append((f"{name}:way{number}", (x, way_y)))
     return points
+
+
+def cover(grid, points, clusters, reach, origin):
+    """Adds clusters until every point lies within the plan's reach; returns the reach of every node."""
+    uncovered = [(name, point) for name, point in points if reach[grid.node(*point)] > PLAN_REACH_UM]
+    while uncovered:
+        farthest = max(uncovered, key=lambda cell: (reach[grid.node(*cell[1])], cell[0]))
+        around = grid.distances([farthest[1]])
+        near = [point for _, point in uncovered if around[grid.node(*point)] <= PLAN_REACH_UM]
+        xs, ys = sorted(x for x, _ in near), sorted(y for _, y in near)
+        middle = (xs[len(xs) // 2], ys[len(ys) // 2])
+        spot = min(near, key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
+        added = grid.distances([spot])
+        if added[grid.node(*farthest[1])] > PLAN_REACH_UM:
+            spot = farthest[1]
+            added = grid.distances([spot])
+        clusters.append((spot[0], spot[1], origin))
+        reach = [min(old, new) for old, new in zip(reach, added)]
+        uncovered = [(name, point) for name, point in uncovered if reach[grid.node(*point)] > PLAN_REACH_UM]
+        if len(clusters) > 500:
+            sys.exit("spares: the plan did not converge at 500 clusters")
+    return reach
 
 
 def band_grid(band):
@@ -156,9 +180,6 @@ def plan(args):
     middle_y = (floorplan["die"][1] + floorplan["die"][3]) / 2
     band = (floorplan["core"][0], max(box[3] for box in srams if box[1] < middle_y),
             floorplan["core"][2], min(box[1] for box in srams if box[1] > middle_y))
-    ways = port_ways(cells, band, srams)
-    placed = len(logic)
-    logic += ways
     clusters = []
     for x, y in band_grid(band):
         if any(abs(px - x) + abs(py - y) <= PLAN_REACH_UM for _, (px, py) in logic):
@@ -166,24 +187,12 @@ def plan(args):
     reach = grid.distances([(x, y) for x, y, _ in clusters])
 
     # Then, while a logic cell lies beyond the reach (in a channel or beside an SRAM), a cluster at the
-    # middle of the uncovered cells within one reach of the farthest of them
-    uncovered = [(name, point) for name, point in logic if reach[grid.node(*point)] > PLAN_REACH_UM]
-    while uncovered:
-        farthest = max(uncovered, key=lambda cell: (reach[grid.node(*cell[1])], cell[0]))
-        around = grid.distances([farthest[1]])
-        near = [point for _, point in uncovered if around[grid.node(*point)] <= PLAN_REACH_UM]
-        xs, ys = sorted(x for x, _ in near), sorted(y for _, y in near)
-        middle = (xs[len(xs) // 2], ys[len(ys) // 2])
-        spot = min(near, key=lambda point: abs(point[0] - middle[0]) + abs(point[1] - middle[1]))
-        added = grid.distances([spot])
-        if added[grid.node(*farthest[1])] > PLAN_REACH_UM:
-            spot = farthest[1]
-            added = grid.distances([spot])
-        clusters.append((spot[0], spot[1], "channel"))
-        reach = [min(old, new) for old, new in zip(reach, added)]
-        uncovered = [(name, point) for name, point in uncovered if reach[grid.node(*point)] > PLAN_REACH_UM]
-        if len(clusters) > 500:
-            sys.exit("spares: the plan did not converge at 500 clusters")
+    # middle of the uncovered cells within one reach of the farthest of them; and last the same for the
+    # points on the pins' ways that are still beyond it, so that a plan whose clusters reach them already
+    # is the plan of the placed cells alone
+    reach = cover(grid, logic, clusters, reach, "channel")
+    ways = port_ways(cells, band, srams)
+    cover(grid, ways, clusters, reach, "way")
 
     # Spare instances: Tcl for the flow, and the plan for the reports
     lines = ["# Generated by scripts/spares.py plan: spare clusters, one line per instance",
@@ -206,9 +215,10 @@ def plan(args):
         writer.writerows(table)
     per_cluster = sum(count for _, _, count in MIX) + 1
     band = sum(1 for _, _, origin in clusters if origin == "band")
-    print(f"spares: {len(clusters)} clusters ({band} on the band grid, {len(clusters) - band} in channels), "
-          f"{len(clusters) * per_cluster} cells for {placed} logic cells "
-          f"({100.0 * len(clusters) * per_cluster / placed:.2f}%) and {len(ways)} points on the pins' ways")
+    way = sum(1 for _, _, origin in clusters if origin == "way")
+    print(f"spares: {len(clusters)} clusters ({band} on the band grid, {len(clusters) - band - way} in channels, "
+          f"{way} on the pins' ways), {len(clusters) * per_cluster} cells for {len(logic)} logic cells "
+          f"({100.0 * len(clusters) * per_cluster / len(logic):.2f}%) and {len(ways)} points on the pins' ways")
 
 
 # Layout
