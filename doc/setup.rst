@@ -3,7 +3,7 @@ Sulafat-TRK set-up
 
 The set-up is the layer between the installed sky130A kit and our flow. It is
 one script, ``flow/setup.py``, which reads the kit where it is installed, and
-the capacitance fit of a routed layout in ``flow/layer_capacitance.json``, and
+the level's capacitance fit of a routed layout (``flow/layer_capacitance_LEVEL.json``), and
 writes run-time copies and lists under ``build/LEVEL/flow/setup``. It only tightens
 or removes: no cell, limit or view of the kit is made looser, and nothing of
 the kit is copied into the repository. It fails when the SRAM derates typed
@@ -42,7 +42,7 @@ kit is found through ``PDK_ROOT`` (default ``/opt/pdk``) and the flow through
      - layer resistance, and the context capacitance of li1 and met5
    * - the platform's technology LEF, ``$FLOW_HOME/platforms/sky130hd``
      - track pitch and minimum width of each layer
-   * - ``flow/layer_capacitance.json``, beside the script
+   * - the ``--calibration`` file, ``flow/layer_capacitance_LEVEL.json``
      - the signal layers' capacitance
    * - the ``--sdc`` file
      - the check of the SRAM derate
@@ -188,40 +188,53 @@ layer, and a neighbour at minimum pitch gave -6% to +20%, so no single context
 of the rules fits all four layers. The set-up therefore takes the signal
 layers' capacitance from OpenRCX on a routed layout of this block. ``make
 layer-rc`` fits it per layer and corner (see Layer RC against OpenRCX below),
-and with ``--calibration-out`` writes the fit to ``flow/layer_capacitance.json``,
-which the set-up reads. The file in the repository comes from run r17, the
-first run with this scheme, and the check then held on the next layouts
-without a new fit. li1 and met5 carry no signal wires and keep the context
+and with ``--calibration-out`` writes the fit to a file that the set-up reads.
+Each level has its own (``flow/layer_capacitance_LEVEL.json``, named by
+``flow/levels.mk`` and read with ``setup.py --calibration``), since the wiring
+density follows the level's flow. ``sulafat_trk4``'s file is the fit of run
+r17, the first run with this scheme, which held from r18 to r40. The base's
+is the fit of trial S12-5, its first layout with setup repair on the failing
+paths alone at placement and global route (runs/closure_r42.rst): with that
+repair the routing is sparser, a wire has fewer neighbours, and OpenRCX read
+6 to 15% less capacitance per micron on met1 to met3 than r17's fit on the
+trials before it. li1 and met5 carry no signal wires and keep the context
 figure.
 
 .. list-table:: Layer RC at the max corner, used by the flow at ss
    :header-rows: 1
 
    * - Layer
-     - C (fF/um)
+     - C, base (fF/um)
+     - C, ``sulafat_trk4`` (fF/um)
      - C, one free track (fF/um)
      - R (ohm/um)
    * - li1
      - 0.078
      - 0.078
+     - 0.078
      - 91.0
    * - met1
+     - 0.155
      - 0.167
      - 0.129
      - 1.665
    * - met2
+     - 0.123
      - 0.147
      - 0.113
      - 1.665
    * - met3
+     - 0.167
      - 0.182
      - 0.137
      - 0.232
    * - met4
      - 0.171
+     - 0.171
      - 0.120
      - 0.232
    * - met5
+     - 0.170
      - 0.170
      - 0.170
      - 0.024
@@ -329,9 +342,10 @@ placement on, where its chains and the ``scan_en`` tree are made.
 
 The margins were derived at release 1.5's period of 12.5 ns from trials S9-2,
 S9-4 and S9-6, layouts of ``sulafat_trk`` closed at that period (S9-6 ran
-release 1.5's flow), and from trial S10-D5, the first layout of
-``sulafat_trk4`` with the set-up as handed over. Each class takes the largest
-of the trials' losses. The losses are kept in ``LOSS_TO_NEXT`` in
+release 1.5's flow), from trial S10-D5, the first layout of
+``sulafat_trk4`` with the set-up as handed over, and from trials S12-3 to
+S12-5, the first layouts with setup repair on the failing paths alone
+(runs/closure_r42.rst). Each class takes the largest of the trials' losses. The losses are kept in ``LOSS_TO_NEXT`` in
 ``flow/setup.py``, one row for each stage and class, with the trial that
 measured it.
 
@@ -352,29 +366,29 @@ measured it.
      -
      -
    * - floorplan
-     - 0.502 (S10-D5), margin 0.65
-     - gain, margin 0.10
+     - 0.719 (S12-3), margin 0.85
+     - 0.433 (S12-3), margin 0.55
      - 1.294 (S9-2), margin 1.40
-     - 0.801 (S9-4), margin 0.95
+     - 1.496 (S12-3), margin 1.60
      -
    * - placement
      - 0.835 (S9-6), margin 0.95
      - 1.483 (S9-2), margin 1.60
-     - gain, margin 0.10
-     - gain, margin 0.10
+     - 0.026 (S12-3), margin 0.15
+     - 0.055 (S12-5), margin 0.20
      - 0.511 (S9-4), margin 0.65
    * - clock tree
      - 0.535 (S9-2), margin 0.65
      - 0.034 (S9-4), margin 0.15
-     - 0.033 (S10-D5), margin 0.15
-     - 0.085 (S10-D5), margin 0.20
-     - 0.416 (S10-D5), margin 0.55
+     - 0.252 (S12-5), margin 0.40
+     - 0.246 (S12-4), margin 0.35
+     - 1.003 (S12-5), margin 1.15
    * - global route
      - gain, margin 0.10
-     - gain, margin 0.10
-     - 0.033 (S9-6), margin 0.15
-     - gain, margin 0.10
-     - 0.135 (S10-D5), margin 0.25
+     - 0.026 (S12-5), margin 0.15
+     - 0.044 (S12-3), margin 0.15
+     - 0.016 (S12-5), margin 0.15
+     - 0.431 (S12-5), margin 0.55
 
 "Gain" means that no trial lost setup on that class to the next stage.
 ``sulafat_trk4``'s check (runs/derivative_r38.rst, The set-up inherited) found
@@ -384,6 +398,15 @@ and +1.511 ns), two obs_clk rows by 2 and 14 ps, and the shift mode after the
 tree, where ``scan_en``'s nets to the FIFO RAM's chip select lose 0.416 ns to
 global route and 0.135 ns to routing. None of the margins that the repair
 uses changed.
+Trials S12-3 to S12-5 lost more than the table held on twelve rows. From the
+floorplan to placement the floorplan step sizes cells for the placement margin
+with no wires, and placement's repair now mends only the paths under its own
+margin, so the classes keep less at placement than they did (core_clk
+registers +1.884 ns at the floorplan and +1.165 ns at placement on the base).
+After the tree the shift mode loses up to 1.003 ns to global route on
+``scan_en``'s nets, which global route buffers, and keeps +2.702 ns at the
+routed layout (S12-5). Again none of the margins that the repair uses
+changed.
 The synthesis margins are raised to the synthesis aim (below).
 The large losses have three causes. The floorplan has no wires, and placed
 wires cost obs_clk's paths up to 1.294 ns. Before the tree the clocks are
@@ -523,10 +546,28 @@ check is only counted on a layout that its own fit did not come from.
      - +1.7%
      - +1.6%
      - -3.8%
+   * - S12-3 (base)
+     - fit of r17
+     - +7.3%
+     - +15.5%
+     - +10.8%
+     - +4.4%
+   * - S12-4 (four lanes)
+     - fit of r17
+     - +6.2%
+     - +10.6%
+     - +8.8%
+     - +3.4%
+   * - S12-5 (base)
+     - mean of the fits of S12-3 and S12-4
+     - +0.6%
+     - +5.6%
+     - -0.3%
+     - -3.6%
 
-The file in the repository holds the fit of r17. The routed run that the
-README's results come from is checked in the same way by ``make
-project-checks``.
+``sulafat_trk4``'s file holds the fit of r17, and the base's the fit of S12-5.
+The routed run that the README's results come from is checked in the same way
+by ``make project-checks``.
 
 Using the set-up on a new block
 -------------------------------
@@ -539,10 +580,10 @@ changes them in the set-up. Two parts were measured on Sulafat-TRK and hold
 only as far as the next block resembles it.
 
 The capacitance per micron is what OpenRCX found on this block's routed wiring
-(run r17). It depends on how densely the router packs neighbouring wires, so a
+(run r17 for four lanes, trial S12-5 for the base). It depends on how densely the router packs neighbouring wires, so a
 block with much more or less congestion will see a different figure. The stage
 margins cover this block's own losses from one stage to the next (trials S9-2
-and S9-4), which come from its own paths: the clock tree's depth ahead of the
+to S12-5), which come from its own paths: the clock tree's depth ahead of the
 residual port's registers, the placed wires on the obs_clk paths and the
 routed wires on the core_clk registers. A block with other critical paths
 loses other amounts.
@@ -550,13 +591,13 @@ loses other amounts.
 A new block therefore starts from this set-up and checks both parts on its
 first layouts:
 
-1. Take ``flow/setup.py`` and ``flow/layer_capacitance.json`` into the new
-   repository, with the SRAM derate table of ``constraints/common.sdc`` in its
+1. Take ``flow/setup.py`` and one level's ``flow/layer_capacitance_LEVEL.json``
+   into the new repository, with the SRAM derate table of ``constraints/common.sdc`` in its
    own constraints, and run ``make setup``.
 2. Route a first layout and run ``make layer-rc``. If it fails, some layer
    differs from OpenRCX by more than 5%. Run ``scripts/layer_rc.py`` with the
    arguments that ``make layer-rc`` prints and ``--calibration-out
-   flow/layer_capacitance.json --run NAME`` added, then run the set-up and the
+   flow/layer_capacitance_LEVEL.json --run NAME`` added, then run the set-up and the
    flow again. The check counts only on a layout that its own fit did not come
    from.
 3. Run ``make route-correlation`` and ``make stage-margins`` on the same
