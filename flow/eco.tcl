@@ -102,6 +102,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Antenna loads on clock nets
+# The router's antenna repair hangs buffers with an open output on wires over the rule ("antload" cells).
+# On a clock net such a buffer is a clock cell, and in run r43's first build one buf_1 hung on an obs_clk
+# leaf net, which the clock-cell check stops on. It takes the clock-tree list's smallest clkbuf, whose
+# input has at least as much gate area (clkbuf_2 0.213 um2 against buf_1's 0.1965 um2), and is placed
+# again; its net is routed again below.
+set tree_cells [setup_cells clock_tree]
+set smallest_clkbuf [lindex [lsort -dictionary [lsearch -all -inline $tree_cells *clkbuf_*]] 0]
+if {$smallest_clkbuf eq ""} { error "antenna loads: the clock-tree list has no clkbuf" }
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $tree_cells} continue
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    set on_clock 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} { set on_clock 1 }
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set loaded 1 }
+    }
+    if {!$on_clock} continue
+    if {$loaded} { error "antenna loads: [$inst getName] ($master) drives a load from a clock net, and is on no clock-tree list" }
+    replace_cell [get_cells [$inst getName]] $smallest_clkbuf
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    puts "antenna loads: [$inst getName] on a clock net, $master to $smallest_clkbuf"
+}
+journal_step eco.antenna_loads
+
 # The trunk's pads weighed again on the extracted wires (flow/clock_rebalance.tcl)
 source [file join [file dirname [info script]] clock_rebalance.tcl]
 

@@ -128,7 +128,7 @@ set ::repair_steps {
     placement.flow placement.setup placement.hold
     clock_tree.flow clock_tree.test_pins clock_tree.setup clock_tree.hold
     global_route.flow global_route.test_pins global_route.antennas global_route.setup global_route.hold
-    eco.flow eco.slew eco.hold
+    eco.flow eco.antenna_loads eco.slew eco.hold
 }
 
 # Both modes in one session
