@@ -195,6 +195,16 @@ stage's mends of commits 4467b99 and a895e02.
        passed, but the spare reach failed (a logic cell 235 um from a free
        spare) and the standard cells took 39.106 mW, 0.25 mW under the
        bound: not kept
+   * - S12-8
+     - S12-6 with the global-route stage's slew repair keeping 30% of each
+       limit in hand
+     - global route added 4,433 buffers and the ECO stage 117 (on 115 nets).
+       Sign-off's timing, clock, electrical, power and antenna checks
+       passed (setup +0.150 ns, hold +0.126 ns); 38.144 mW. The route
+       correlation passed (1 endpoint left out; -2.6% to +1.3%), but the
+       spare reach failed: a buffer that global route's slew repair put in
+       the channel between the lanes' and the FIFO's RAMs stood 225 um from
+       a free spare: not kept
 
 Power recovery is the usual answer to spare slack, but the tool judges it by
 area and took it back in the stage. The repair of the failing paths alone is
@@ -262,8 +272,13 @@ extracted delay (mean +0.2%). The cause is the failing-path repair: more of
 the base's drivers keep their synthesis sizes, so more nets stand near the
 slew limit at global route, and the spread between global route's estimate
 and the extraction takes more of them over it. A wider margin at global
-route (S12-7) cleared the check but took most of the power back and broke
-the spare reach. The check's row stands in signoff/pending.
+route cleared the check at 40% (S12-7) and at 30% (S12-8); the first took
+most of the power back, and both broke the spare reach, since the spare
+plan is made at the tree step and global route's slew repair then puts
+buffers in channels that no cluster reaches. The check's row stands in
+signoff/pending. A mend would plan the spares once global route's slew
+repair is done, or add clusters for the cells that it places out of reach;
+neither was made.
 
 Power
 ~~~~~
@@ -361,5 +376,6 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` was not run and no release is made. The route
-correlation was not mended: a mend that keeps the recovered power is not
-known (S12-7's margin cost 1.3 mW).
+correlation was not mended in the layout: S12-8's margin (30%) keeps most of
+the recovered power but needs the spare plan to follow global route's
+buffers, and was not taken to a run.
