@@ -647,8 +647,8 @@ the south row and 7 in the open north-west corner. Release 1.1 (run r23) had
 Once every placed logic cell is within reach, the plan does the same for a
 point every 5 um on the straight way from each test pin (``scan_en``,
 ``test_mode``) into the band, outside the SRAMs. Those pins' nets are
-repaired again at global route, after the plan, and their buffers stand along
-that way: in trial S12-3 (runs/closure_r42.rst) a buffer of ``test_mode``'s
+repaired again at global route, after a plan made at the tree step, and
+their buffers stand along that way: in trial S12-3 (runs/closure_r42.rst) a buffer of ``test_mode``'s
 net, in the channel east of the south row, stood 340 um from every spare,
 where earlier layouts had had a cluster there only because placement repair
 had left two inverters beside it. A plan whose clusters already reach those
@@ -670,9 +670,14 @@ clusters with 990 cells.
 Insertion
 ~~~~~~~~~
 
-The spares are inserted at the end of the clock tree step, after the tree and
-its repair (``flow/spares.tcl``), so the placement and the core_clk tree are
-those of a layout without them. Every placed cell is locked, the detailed
+The spares are inserted after the tree and its repair (``flow/spares.tcl``),
+so the placement and the core_clk tree are those of a layout without them:
+for ``sulafat_trk4`` at the end of the clock tree step, and for the base at
+global route, once the slew repair of that stage is done
+(``SPARES_STAGE`` in flow/config.mk). With the base's setup repair on the
+failing paths alone, that slew repair puts thousands of buffers into the
+channels, and in trials S12-7 and S12-8 (runs/closure_r42.rst) one of them
+stood 225 to 235 um from every spare of a plan made at the tree step. Every placed cell is locked, the detailed
 placer puts the spares into the nearest free sites, and the spares are then
 fixed. Every spare except the flip-flops is dont_touch, and so are the tie
 nets, so that no repair or hold-fix step sizes, moves, removes or uses them.

@@ -69,6 +69,14 @@ export SETUP_SLACK_MARGIN    = $(MARGIN_PLACEMENT)
 SETUP_REPAIR_FAILING_PATHS_sulafat_trk  = 1
 SETUP_REPAIR_FAILING_PATHS_sulafat_trk4 = 0
 export SETUP_REPAIR_FAILING_PATHS = $(SETUP_REPAIR_FAILING_PATHS_$(FLOW_LEVEL))
+# Slew repair at global route (flow/post_global_route.tcl) keeps this share of each limit in hand. With the
+# failing-path repair more of the base's drivers keep their synthesis sizes and more nets stand near the
+# limit: at 20% the ECO stage then found 932 nets over it on the extracted wires and buffered them, on 86 of
+# the 200 worst endpoints that the route-correlation check compares (run r44); at 30%, 100 nets, on one
+# endpoint (trial S12-8), for 0.37 mW more; at 40%, 4 nets, for 1.34 mW more (trial S12-7).
+GLOBAL_ROUTE_SLEW_MARGIN_sulafat_trk  = 30
+GLOBAL_ROUTE_SLEW_MARGIN_sulafat_trk4 = $(SLEW_MARGIN)
+export GLOBAL_ROUTE_SLEW_MARGIN = $(GLOBAL_ROUTE_SLEW_MARGIN_$(FLOW_LEVEL))
 export TNS_END_PERCENT       = 100
 # Repair keeps 20% in hand on slew and load, as the ECO stage after routing does. 40% was set when the
 # estimates' wire capacitance was 20 to 30% low; with the calibrated capacitance it bought nothing but
@@ -106,9 +114,15 @@ export PRE_CTS_TCL           = $(FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC              = $(FLOW_BUILD)/flow.sdc
-# Spare cells, inserted at the end of the tree step (flow/spares.tcl)
+# Spare cells (flow/spares.tcl), inserted at the end of the tree step, or for the base at global route once
+# its slew repair is done: with the failing-path repair that repair puts thousands of buffers into the
+# channels, and in trials S12-7 and S12-8 one of them stood 225 to 235 um from a spare of a plan made at the
+# tree step (runs/closure_r42.rst)
 export SPARES_SCRIPT         = $(abspath $(FLOW_DIR)/../scripts/spares.py)
 export SPARES_FLOORPLAN      = $(FLOORPLAN_DIR)/floorplan.json
+SPARES_STAGE_sulafat_trk     = global_route
+SPARES_STAGE_sulafat_trk4    = clock_tree
+export SPARES_STAGE          = $(SPARES_STAGE_$(FLOW_LEVEL))
 
 # Global route
 # The stock step's own repair after routing is left out: it padded hold ends that met the margin (33

@@ -53,4 +53,7 @@ check_clock_cells clock_tree
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-source [file join [file dirname [info script]] spares.tcl]
+# Spare cells, where the level inserts them here (SPARES_STAGE, flow/config.mk)
+if {$::env(SPARES_STAGE) eq "clock_tree"} {
+    source [file join [file dirname [info script]] spares.tcl]
+}

@@ -17,11 +17,22 @@ set test_pins [get_ports {scan_en test_mode}]
 global_route -start_incremental
 unset_case_analysis $test_pins
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 $test_pins
 detailed_placement
 global_route -end_incremental
 journal_step global_route.test_pins
+
+# Spare cells, where the level inserts them here (SPARES_STAGE, flow/config.mk): the plan then sees the
+# buffers of the slew repair above
+if {$::env(SPARES_STAGE) eq "global_route"} {
+    global_route -start_incremental
+    source [file join [file dirname [info script]] spares.tcl]
+    global_route -end_incremental
+    journal_step global_route.spares
+} elseif {$::env(SPARES_STAGE) ne "clock_tree"} {
+    error "SPARES_STAGE is $::env(SPARES_STAGE), neither clock_tree nor global_route"
+}
 
 # Antennas
 # Repaired with a 30% margin on the ratio. Nets into the SRAMs count through the gate area that

@@ -127,7 +127,7 @@ proc check_clock_cells {stage} {
 set ::repair_steps {
     placement.flow placement.setup placement.hold
     clock_tree.flow clock_tree.test_pins clock_tree.setup clock_tree.hold
-    global_route.flow global_route.test_pins global_route.antennas global_route.setup global_route.hold
+    global_route.flow global_route.test_pins global_route.spares global_route.antennas global_route.setup global_route.hold
     eco.flow eco.antenna_loads eco.slew eco.hold
 }
 

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 STEPS = ["placement.flow", "placement.setup", "placement.hold", "clock_tree.flow", "clock_tree.test_pins", "clock_tree.setup",
-         "clock_tree.hold", "global_route.flow", "global_route.test_pins", "global_route.antennas",
+         "clock_tree.hold", "global_route.flow", "global_route.test_pins", "global_route.spares", "global_route.antennas",
          "global_route.setup", "global_route.hold", "eco.flow", "eco.antenna_loads", "eco.slew", "eco.hold"]
 STAGES = [("placement", "3_place.repairs"), ("clock_tree", "4_cts.repairs"), ("global_route", "5_1_grt.repairs")]
 
