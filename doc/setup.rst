@@ -344,7 +344,7 @@ The margins were derived at release 1.5's period of 12.5 ns from trials S9-2,
 S9-4 and S9-6, layouts of ``sulafat_trk`` closed at that period (S9-6 ran
 release 1.5's flow), from trial S10-D5, the first layout of
 ``sulafat_trk4`` with the set-up as handed over, and from trials S12-3 to
-S12-5, the first layouts with setup repair on the failing paths alone
+S12-9, the first layouts with setup repair on the failing paths alone
 (runs/closure_r42.rst). Each class takes the largest of the trials' losses. The losses are kept in ``LOSS_TO_NEXT`` in
 ``flow/setup.py``, one row for each stage and class, with the trial that
 measured it.
@@ -375,18 +375,18 @@ measured it.
      - 0.835 (S9-6), margin 0.95
      - 1.483 (S9-2), margin 1.60
      - 0.026 (S12-3), margin 0.15
-     - 0.055 (S12-5), margin 0.20
+     - 0.085 (S12-9), margin 0.20
      - 0.511 (S9-4), margin 0.65
    * - clock tree
      - 0.535 (S9-2), margin 0.65
      - 0.034 (S9-4), margin 0.15
      - 0.252 (S12-5), margin 0.40
      - 0.246 (S12-4), margin 0.35
-     - 1.003 (S12-5), margin 1.15
+     - 1.241 (S12-9), margin 1.35
    * - global route
      - gain, margin 0.10
      - 0.026 (S12-5), margin 0.15
-     - 0.044 (S12-3), margin 0.15
+     - 0.051 (S12-9), margin 0.20
      - 0.016 (S12-5), margin 0.15
      - 0.431 (S12-5), margin 0.55
 
@@ -398,14 +398,14 @@ and +1.511 ns), two obs_clk rows by 2 and 14 ps, and the shift mode after the
 tree, where ``scan_en``'s nets to the FIFO RAM's chip select lose 0.416 ns to
 global route and 0.135 ns to routing. None of the margins that the repair
 uses changed.
-Trials S12-3 to S12-5 lost more than the table held on twelve rows. From the
+Trials S12-3 to S12-9 lost more than the table held on twelve rows. From the
 floorplan to placement the floorplan step sizes cells for the placement margin
 with no wires, and placement's repair now mends only the paths under its own
 margin, so the classes keep less at placement than they did (core_clk
 registers +1.884 ns at the floorplan and +1.165 ns at placement on the base).
-After the tree the shift mode loses up to 1.003 ns to global route on
-``scan_en``'s nets, which global route buffers, and keeps +2.702 ns at the
-routed layout (S12-5). Again none of the margins that the repair uses
+After the tree the shift mode loses up to 1.241 ns to global route on
+``scan_en``'s nets, which global route buffers, and keeps +1.404 ns at the
+routed layout (S12-9). Again none of the margins that the repair uses
 changed.
 The synthesis margins are raised to the synthesis aim (below).
 The large losses have three causes. The floorplan has no wires, and placed
@@ -583,7 +583,7 @@ The capacitance per micron is what OpenRCX found on this block's routed wiring
 (run r17 for four lanes, trial S12-5 for the base). It depends on how densely the router packs neighbouring wires, so a
 block with much more or less congestion will see a different figure. The stage
 margins cover this block's own losses from one stage to the next (trials S9-2
-to S12-5), which come from its own paths: the clock tree's depth ahead of the
+to S12-9), which come from its own paths: the clock tree's depth ahead of the
 residual port's registers, the placed wires on the obs_clk paths and the
 routed wires on the core_clk registers. A block with other critical paths
 loses other amounts.

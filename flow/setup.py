@@ -299,7 +299,8 @@ STAGE_CLASSES = {
 # (the record of release 1.5; S9-6 ran that release's flow), of trial S10-D5, sulafat_trk4's first layout
 # with the set-up as handed over, whose check found five rows over, of trials S12-3 and S12-4, both levels
 # with placement's setup repair on the failing paths alone, and of trial S12-5, the base with the repair at
-# placement and global route and a set-up capacitance fitted on those layouts. The larger losses come from the ideal clocks before the tree
+# placement and global route and a set-up capacitance fitted on those layouts, and of trial S12-9, the base
+# with its spares planned at global route and that stage's slew repair at 30%. The larger losses come from the ideal clocks before the tree
 # (core_clk ports, timed from the clock root, lose the tree's depth at placement), from placed wires on
 # obs_clk's paths, from global route's wires and test-pin buffers on core_clk's registers, and, for the
 # shift mode, from scan_en's tree to the flip-flops, which global route buffers.
@@ -314,16 +315,16 @@ LOSS_TO_NEXT = [
     ("placement", "core_clk registers", 0.835, "S9-6", "the built tree's skew between units; +1.511 at placement, +0.676 at the clock tree; S9-2 lost 0.814; S9-4 lost 0.713"),
     ("placement", "core_clk ports", 1.483, "S9-2", "the tree's depth at the port registers, ideal before it; +1.611 at placement, +0.128 at the clock tree; S9-4 lost 1.37; S9-6 lost 1.383"),
     ("placement", "obs_clk registers", 0.026, "S12-3", "+7.156 at placement, +7.130 at the clock tree; S12-4 and the S9 trials gained"),
-    ("placement", "obs_clk ports", 0.055, "S12-5", "+5.603 at placement, +5.548 at the clock tree; S12-3 lost 0.049; S12-4 lost 0.045; the S9 trials gained"),
+    ("placement", "obs_clk ports", 0.085, "S12-9", "+5.585 at placement, +5.500 at the clock tree; S12-5 lost 0.055; S12-3 lost 0.049; the S9 trials gained"),
     ("placement", "shift setup", 0.511, "S9-4", "the built tree on the shift paths; +5.744 at placement, +5.233 at the clock tree; S9-2 lost 0.376; S9-6 lost 0.0"),
     ("clock_tree", "core_clk registers", 0.535, "S9-2", "global route's wires and test-pin buffers; +0.859 at the clock tree, +0.324 at global route; S9-4 lost 0.262; S9-6 lost 0.028"),
     ("clock_tree", "core_clk ports", 0.034, "S9-4", "+0.131 at the clock tree, +0.097 at global route; S9-2 lost 0.0; S9-6 lost 0.021"),
     ("clock_tree", "obs_clk registers", 0.252, "S12-5", "global route's wires on obs_clk's registers; +7.162 at the clock tree, +6.910 at global route; S12-3 lost 0.176; S10-D5 lost 0.033"),
     ("clock_tree", "obs_clk ports", 0.246, "S12-4", "global route's wires on obs_clk's port paths; +5.806 at the clock tree, +5.560 at global route; S12-3 lost 0.116; S10-D5 lost 0.085"),
-    ("clock_tree", "shift setup", 1.003, "S12-5", "scan_en's nets, buffered at global route; +4.136 at the clock tree, +3.133 at global route; S12-4 lost 0.441; S10-D5 lost 0.416"),
+    ("clock_tree", "shift setup", 1.241, "S12-9", "scan_en's nets, buffered at global route with 30% of the slew limit in hand; +2.928 at the clock tree, +1.687 at global route; S12-5 lost 1.003; S12-4 lost 0.441"),
     ("global_route", "core_clk registers", 0.0, "S9-2, S9-4 and S9-6", "gain in all three"),
     ("global_route", "core_clk ports", 0.026, "S12-5", "+0.208 at global route, +0.182 at the routed layout; the earlier trials gained"),
-    ("global_route", "obs_clk registers", 0.044, "S12-3", "+6.954 at global route, +6.910 at the routed layout; S9-6 lost 0.033; S12-4 lost 0.007"),
+    ("global_route", "obs_clk registers", 0.051, "S12-9", "+6.953 at global route, +6.902 at the routed layout; S12-3 lost 0.044; S9-6 lost 0.033"),
     ("global_route", "obs_clk ports", 0.016, "S12-5", "+5.450 at global route, +5.434 at the routed layout; the earlier trials gained"),
     ("global_route", "shift setup", 0.431, "S12-5", "routed wires on scan_en's tree; +3.133 at global route, +2.702 at the routed layout; S10-D5 lost 0.135"),
 ]
