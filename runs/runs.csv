@@ -103,3 +103,5 @@ r41-sulafat_trk,e88ba11,3,signoff,0.238,,0.000,0.092,0,0,631820,closure_r40.rst,
 r41-sulafat_trk4,e88ba11,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r40.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d
 r44-sulafat_trk,a895e02,3,signoff,0.148,,0.000,0.128,0,0,593379,closure_r42.rst,7e1ebfcb0f9657d6d9a356b9963913632540fba6111cedfb084e38faf5afb562,2f3b0c80355c303149d399adb1885fefac0878643e196d43a13d7fc89557f1f7,039d1de9fabe2698e3e42ddee0d896e2da48de0793ab606429c8fb1e5c69b799
 r44-sulafat_trk4,a895e02,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r42.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d
+r46-sulafat_trk,00dfb5d,3,signoff,0.151,,0.000,0.124,0,0,606086,closure_r42.rst,3f3a348b3346d15a0fd09fc41afa95f444c86b578da76611c2bb5d498f93531f,f8c8b4d86ed2465b31ec64608b9cd5530f971415b97c14a5356c7f91c4d0eacf,26bff3653bcdf840b60683ba5d8a0a97853b934733adea47e61d9d13fbaeadf4
+r46-sulafat_trk4,00dfb5d,4,signoff,0.134,,0.000,0.121,0,0,717573,closure_r42.rst,c88a20ef2efeaa8fc514e29a97a34f17c647c0c8be689091e85aab622529fc2c,14133d86c1a95ad0336631c1a6a1191c903be82b438288eb607383b65d4cddd3,5524e3126758cdeb432bcfaee8099bc10f9f68231fa8adc6739b00d10882951d

@@ -1,21 +1,21 @@
 name,figure,value
 sulafat_trk,bench_block_interval_cycles,64
 sulafat_trk,bench_block_latency_cycles,151
-sulafat_trk,cell_area_um2,593379
+sulafat_trk,cell_area_um2,606086
 sulafat_trk,core_area_um2,4.09435e+06
 sulafat_trk,die_area_um2,4.18437e+06
 sulafat_trk,die_aspect,1.49363
 sulafat_trk,excepted_endpoints,8544
 sulafat_trk,exceptions,7
-sulafat_trk,hold_slack_ns,0.127711
+sulafat_trk,hold_slack_ns,0.124431
 sulafat_trk,max_delays_ns,12.5
 sulafat_trk,period_ns,12.5
-sulafat_trk,power_mw,77.4632
-sulafat_trk,setup_slack_ns,0.147588
-sulafat_trk,standard_cell_power_mw,37.7691
+sulafat_trk,power_mw,77.8449
+sulafat_trk,setup_slack_ns,0.151414
+sulafat_trk,standard_cell_power_mw,38.149
 sulafat_trk,synth_cells,42893
 sulafat_trk,timed_endpoints,49748
-sulafat_trk,wire_length_um,2.94108e+06
+sulafat_trk,wire_length_um,2.9454e+06
 sulafat_trk4,bench_block_interval_cycles,64
 sulafat_trk4,bench_block_latency_cycles,159
 sulafat_trk4,cell_area_um2,717573
